@@ -1,0 +1,23 @@
+SYNTH  := gatesyn
+PNR    := laypnr
+LEC    := eqcheck
+SIM    := poppy
+VIEWER := openroad
+
+FLOW_THREADS ?= 8
+
+# $(call synthesize,LEVEL,NETLIST,STAGES,LOG)
+synthesize = $(SYNTH) --run-record $(4).json tools/synth.tcl $(1) $(2) $(3) $(FLOW_THREADS) > $(4) 2>&1
+
+# $(call layout,SCRIPT,LOG)
+layout = $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
+
+# $(call picture,SCRIPT,LOG)
+picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash $(1) > $(2) 2>&1
+
+# $(call prove,LEVEL,DATABASE,STAGES,FOLDER)
+# the checker refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs in in/
+prove = rm -rf $(4) && mkdir -p $(4)/in && cp -r $(3) $(4)/in/stages \
+	&& STAGE_IN=$(2) NETLIST=$(4)/in/netlist.v $(PNR) -exit -no_init -no_splash tools/lec_netlist.tcl > $(4)/netlist.log 2>&1 \
+	&& BUILD_DIR=$(BUILD)/$(1) $(SYNTH) tools/lec.tcl $(1) $(4) $(FLOW_THREADS) > $(4)/reference.log 2>&1 \
+	&& cd $$(realpath $(4)) && $(LEC) --config job.yaml > run.log 2>&1
