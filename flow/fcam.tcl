@@ -1,0 +1,67 @@
+set design fcam
+set block_views [file join [file dirname $::env(BUILD_DIR)] fcam_tile]
+
+# synthesis
+set rtl_dirs {rtl/lib rtl/top}
+set sdc constraints/fcam_func.sdc
+set macros {fcam_tile}
+set macro_lefs [list $block_views/fcam_tile.lef]
+set macro_libs [list $block_views/fcam_tile_slow.lib]
+
+# floorplan
+# tile k stands in column k/2, in the north row when k is even
+set die_margin 1.08
+set tile_gap 5.0
+set edge_gap 5.0
+set spine 50.0
+set macro_halo 0.27
+
+# ports: requests west, results east, APB north at the west end
+set pin_layers {west M4 east M4 north M5}
+set pin_sides {
+    west {clk rst_n scan_* test_mode search* write*}
+    east {result*}
+    north {pclk presetn apb_*}
+}
+
+# taps
+set tap_distance 25
+set narrow_row 14.0
+
+# power grid
+set supply_pin_layer M9
+set strap_pitch 5.4
+set bump_pitch 50.0
+
+# routing layers
+set bottom_layer M2
+set top_layer M7
+set routing_adjustment 0.25
+
+# placement
+set place_density 0.60
+
+# scan chains, numbered by port bit on each clock
+set scan_chains 9
+set scan_enable_port scan_en
+set scan_domains {clk {0 1 2 3 4 5 6 7} pclk {8}}
+set sync_first_stage *sync*first*
+
+# spares
+set spare_reach 30.0
+set spare_share 0.04
+set spare_clock clk
+set tie_group 6
+set spare_cluster {
+    SDFHx1_ASAP7_75t_R 2
+    NAND2x1_ASAP7_75t_R 4
+    NOR2x1_ASAP7_75t_R 4
+    AOI21x1_ASAP7_75t_R 3
+    OAI21x1_ASAP7_75t_R 3
+    XOR2x1_ASAP7_75t_R 2
+    INVx1_ASAP7_75t_R 2
+    BUFx2_ASAP7_75t_R 2
+}
+
+# pictures
+set picture_resolution 0.3

@@ -1,0 +1,96 @@
+source flow/open.tcl
+source flow/scan.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# tiles by query
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fcam_tile"} {
+        if {![regexp {tile\D*(\d+)} [$inst getName] -> index]} {
+            error "floorplan: no tile number in [$inst getName]"
+        }
+        lappend tiles [list $index $inst]
+    }
+}
+if {![llength $tiles]} {
+    error "floorplan: no tiles"
+}
+set tiles [lsort -integer -index 0 $tiles]
+set tile_master [$db findMaster fcam_tile]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set columns [expr {([llength $tiles] + 1) / 2}]
+
+# die from two rows of tiles facing the spine
+# tile origins sit on a common multiple of the M5 pitch and the site width, so the tiles' pins meet the tracks
+set tile_grid 0.432
+set column_pitch [expr {ceil(($tile_width + $tile_gap) / $tile_grid) * $tile_grid}]
+set width [expr {2 * $edge_gap + ($columns - 1) * $column_pitch + $tile_width}]
+set width [expr {ceil($width / $tile_grid) * $tile_grid}]
+set height [expr {2 * $edge_gap + 2 * $tile_height + $spine}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+set die [list 0 0 $width $height]
+set core [list $die_margin $die_margin [expr {$width - $die_margin}] [expr {$height - $die_margin}]]
+initialize_floorplan -site $site -die_area $die -core_area $core
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: %d tiles in %d columns, die %.2f x %.2f um, spine %.2f um" \
+    [llength $tiles] $columns $width $height [expr {$height - 2 * $edge_gap - 2 * $tile_height}]]
+
+# north row upright and south row mirrored, so every port edge faces the spine
+set left [expr {ceil($edge_gap / $tile_grid) * $tile_grid}]
+set south_y [expr {ceil($edge_gap / $row_height) * $row_height}]
+set north_y [expr {floor(($height - $edge_gap - $tile_height) / $row_height) * $row_height}]
+foreach entry $tiles {
+    lassign $entry index inst
+    set x [expr {$left + ($index / 2) * $column_pitch}]
+    if {$index % 2 == 0} {
+        place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX -exact
+    }
+    $inst setPlacementStatus FIRM
+}
+set spine_bottom [expr {$south_y + $tile_height}]
+set spine_top $north_y
+
+# scan flops
+swap_scan_flops
+
+# ports: west and east at the spine, north at the west end
+set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+set sided {}
+foreach {side patterns} $pin_sides {
+    set names {}
+    foreach pattern $patterns {
+        set names [concat $names [lsearch -all -inline -glob $ports $pattern]]
+    }
+    set names [lsort -dictionary -unique $names]
+    set sided [concat $sided $names]
+    set layer [dict get $pin_layers $side]
+    set pitch [expr {double([lindex [[$block findTrackGrid [[$db getTech] findLayer $layer]] [expr {$side eq "north" ? "getGridPatternX" : "getGridPatternY"}] 0] 2]) / $dbu}]
+    set span [expr {[llength $names] * 4 * $pitch}]
+    set edge [dict get {west left east right north top south bottom} $side]
+    if {$side eq "north"} {
+        set region $edge:[format %.3f $left]-[format %.3f [expr {$left + max($span, $tile_width / 2)}]]
+    } else {
+        set middle [expr {($spine_bottom + $spine_top) / 2}]
+        set span [expr {max($span, $spine_top - $spine_bottom)}]
+        set region $edge:[format %.3f [expr {$middle - $span / 2}]]-[format %.3f [expr {$middle + $span / 2}]]
+    }
+    set_io_pin_constraint -pin_names $names -region $region
+    puts "floorplan: [llength $names] ports on $region"
+}
+foreach port $ports {
+    if {$port ni $sided} {
+        error "floorplan: port $port is on no side"
+    }
+}
+if {[llength $sided] != [llength [lsort -unique $sided]]} {
+    error "floorplan: a port is on two sides"
+}
+place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north] -corner_avoidance 2.0
+
+write_db $build/$::env(STAGE_OUT).odb
+write_def $build/$::env(STAGE_OUT).def

@@ -1,0 +1,99 @@
+FLOW_COMMON := flow/open.tcl flow/kit.tcl
+
+FLOW_TILE_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/tile/*.sv))
+FLOW_TILE_SDC := constraints/fcam_tile.sdc constraints/fcam_tile_func.sdc
+FLOW_TOP_RTL  := $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv))
+FLOW_TOP_SDC  := constraints/fcam.sdc constraints/fcam_func.sdc
+
+.PHONY: flow FORCE
+flow: fcam_tile-detail fcam-detail
+
+# hash stamps: a stamp is rewritten, and its stage run again, only when the content of an input changes
+# $(call stamp,STAMP,INPUTS)
+stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# $(call synthesis_rules,LEVEL,SOURCES,CONSTRAINTS)
+define synthesis_rules
+$(BUILD)/$(1)/1_synth.sum: $(filter $(BUILD)/%,$(2)) FORCE
+	@$$(call stamp,$$@,tools/synth.tcl flow/kit.tcl flow/$(1).tcl $(2) $(3))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
+	rm -rf $(BUILD)/$(1)/1_synth_stages
+	BUILD_DIR=$(BUILD)/$(1) $$(call synthesize,$(1),$$@,$(BUILD)/$(1)/1_synth_stages,$(BUILD)/$(1)/1_synth.log)
+
+.PHONY: $(1)-synth
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+endef
+
+# $(call stage_rules,LEVEL,STEP,STAGE,PREVIOUS,SCRIPTS)
+define stage_rules
+$(BUILD)/$(1)/$(2)_$(3).sum: $(4) FORCE
+	@$$(call stamp,$$@,$(5) flow/$(1).tcl $(FLOW_COMMON) $(4))
+
+$(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).sum
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_OUT=$(2)_$(3) \
+	$(if $(filter %.v,$(4)),NETLIST=$(4),STAGE_IN=$(4)) \
+	$$(call layout,$(firstword $(5)),$(BUILD)/$(1)/$(2)_$(3).log)
+
+.PHONY: $(1)-$(3)
+$(1)-$(3): $(BUILD)/$(1)/$(2)_$(3).odb
+endef
+
+# $(call placement_rules,LEVEL,FLOORPLAN AND ITS INPUTS,GRID)
+define placement_rules
+$(call stage_rules,$(1),2_1,floorplan,$(BUILD)/$(1)/1_synth.v,$(2) flow/scan.tcl)
+$(call stage_rules,$(1),2_2,taps,$(BUILD)/$(1)/2_1_floorplan.odb,flow/taps.tcl)
+$(call stage_rules,$(1),2_3,pdn,$(BUILD)/$(1)/2_2_taps.odb,$(3))
+$(call stage_rules,$(1),3_1,place,$(BUILD)/$(1)/2_3_pdn.odb,flow/place.tcl flow/scan.tcl)
+$(call stage_rules,$(1),3_2,spares,$(BUILD)/$(1)/3_1_place.odb,flow/spares.tcl flow/scan.tcl)
+$(call stage_rules,$(1),3_3,detail,$(BUILD)/$(1)/3_2_spares.odb,flow/detail.tcl)
+endef
+
+$(eval $(call synthesis_rules,fcam_tile,$(FLOW_TILE_RTL),$(FLOW_TILE_SDC)))
+$(eval $(call placement_rules,fcam_tile,flow/floorplan.tcl,flow/pdn.tcl))
+
+# views of the placed tile for the top, the slow corner only
+$(BUILD)/fcam_tile/3_4_abstract.sum: $(BUILD)/fcam_tile/3_3_detail.odb FORCE
+	@$(call stamp,$@,flow/abstract.tcl flow/fcam_tile.tcl $(FLOW_COMMON) $<)
+
+$(BUILD)/fcam_tile/fcam_tile_slow.lib: $(BUILD)/fcam_tile/3_4_abstract.sum
+	DESIGN=fcam_tile BUILD_DIR=$(BUILD)/fcam_tile STAGE_IN=$(BUILD)/fcam_tile/3_3_detail.odb STAGE_OUT=3_4_abstract \
+	$(call layout,flow/abstract.tcl,$(BUILD)/fcam_tile/3_4_abstract.log)
+
+.PHONY: fcam_tile-abstract
+fcam_tile-abstract: $(BUILD)/fcam_tile/fcam_tile_slow.lib
+
+$(eval $(call synthesis_rules,fcam,$(FLOW_TOP_RTL) $(BUILD)/fcam_tile/fcam_tile_slow.lib,$(FLOW_TOP_SDC)))
+$(eval $(call placement_rules,fcam,flow/floorplan_top.tcl $(BUILD)/fcam_tile/fcam_tile.lef,flow/pdn_top.tcl))
+
+# equivalence of the placed netlist with the RTL
+# $(call equivalence_rules,LEVEL)
+define equivalence_rules
+$(BUILD)/$(1)/3_3_detail.lec.json: $(BUILD)/$(1)/3_3_detail.odb tools/lec.tcl tools/lec_netlist.tcl flow/$(1).tcl
+	$$(call prove,$(1),$$<,$(BUILD)/$(1)/1_synth_stages,$(BUILD)/$(1)/lec)
+	cp $(BUILD)/$(1)/lec/report.json $$@
+
+.PHONY: $(1)-lec
+$(1)-lec: $(BUILD)/$(1)/3_3_detail.lec.json
+endef
+
+$(eval $(call equivalence_rules,fcam_tile))
+$(eval $(call equivalence_rules,fcam))
+
+# pictures of the placement and its estimated congestion, and global routes for the congestion figures
+# $(call report_rules,LEVEL)
+define report_rules
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/3_3_detail.odb flow/picture.tcl flow/$(1).tcl
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/3_3_detail.def PICTURE_OUT=$(BUILD)/$(1)/placed \
+	$$(call picture,flow/picture.tcl,$(BUILD)/$(1)/picture.log)
+
+$(BUILD)/$(1)/3_3_detail_congestion.rpt: $(BUILD)/$(1)/3_3_detail.odb flow/congestion.tcl flow/$(1).tcl
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$$< STAGE_OUT=3_3_detail \
+	$$(call layout,flow/congestion.tcl,$(BUILD)/$(1)/3_3_detail_congestion.log)
+
+.PHONY: $(1)-report
+$(1)-report: $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/3_3_detail_congestion.rpt
+endef
+
+$(eval $(call report_rules,fcam_tile))
+$(eval $(call report_rules,fcam))

@@ -1,0 +1,34 @@
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/$design.tcl
+
+# technology, cells and macros
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+
+# slow corner
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+}
+
+# design
+if {[info exists ::env(STAGE_IN)]} {
+    read_db $::env(STAGE_IN)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design $design
+}
+
+# constraints
+read_sdc $sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_layout
+if {[info exists ::env(STAGE_IN)]} {
+    set_routing_layers -signal $bottom_layer-$top_layer
+}
