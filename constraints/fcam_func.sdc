@@ -1,0 +1,9 @@
+set clk_period 909
+set pclk_period 10000
+set scan_enable 0
+set test_mode 0
+set core_budget 430
+set apb_budget 4500
+set async_bound 909
+set scan_free [expr {[info exists ::scan_free] && $::scan_free}]
+source [file join [file dirname [info script]] fcam.sdc]

@@ -1,0 +1,69 @@
+include = "signoff/fcam.limits.toml"
+design = "designs/fcam.json"
+
+[files]
+synth = "build/fcam/1_synth.v"
+def = "build/fcam/6_final.def"
+gds = "build/fcam/6_final.gds"
+
+[[macro]]
+name = "fcam_tile"
+lef = "build/fcam_tile/fcam_tile.lef"
+gds = "build/fcam_tile/6_final.gds"
+lib = { slow = "build/fcam_tile/fcam_tile_slow.lib", typical = "build/fcam_tile/fcam_tile_typical.lib", fast = "build/fcam_tile/fcam_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fcam_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fcam_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fcam_capture.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the nine chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins, and each enters a synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady through a pattern"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "four-phase request and acknowledge of the APB bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_wdata", "u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "held from the request until the acknowledge, and taken only once the synchronized handshake says so"

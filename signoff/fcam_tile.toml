@@ -1,0 +1,45 @@
+include = "signoff/fcam_tile.limits.toml"
+design = "designs/fcam_tile.json"
+
+[files]
+synth = "build/fcam_tile/1_synth.v"
+def = "build/fcam_tile/6_final.def"
+gds = "build/fcam_tile/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fcam_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fcam_tile_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fcam_tile_capture.sdc"]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the four chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_read_first", "test_mode"]
+reason = "cfg_read_first is reserved for the read-first stepping, and the tile has no reset synchronizer for test_mode to bypass"

@@ -1,0 +1,9 @@
+set utilization 0.48
+set max_aspect 1.3
+set macro_halo 0.27
+set bottom_layer M2
+set top_layer M6
+set supply_pin_layer M6
+set pin_layer M5
+set scan_chains 4
+set scan_enable_port scan_en
