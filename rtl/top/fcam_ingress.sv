@@ -1,0 +1,139 @@
+module fcam_ingress #(
+  parameter int TILES = 8
+) (
+  input  logic                     clk,
+  input  logic                     early_reset_n,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     accept_enable,
+  input  logic                     same_cycle_write_first,
+
+  input  logic                     search_valid,
+  output logic                     search_ready,
+  input  logic [5:0]               search_table,
+  input  logic [95:0]              search_key,
+
+  input  logic [63:0]              descriptor_valid,
+  input  logic [63:0][TILES-1:0]   descriptor_mask,
+
+  input  logic [1:0]               write_count,
+  input  logic                     write_accept,
+  input  logic                     write_leave,
+
+  input  logic                     issue,
+
+  output logic                     head_valid,
+  output logic [5:0]               head_table,
+  output logic [95:0]              head_key,
+  output logic [TILES-1:0]         head_mask,
+  output logic [1:0]               head_earlier_writes,
+  output logic                     head_beside,
+  output logic                     head_beside_next,
+  output logic                     second_valid,
+  output logic [TILES-1:0]         second_mask,
+  output logic                     second_first,
+  output logic [TILES-1:0]         queued_tiles
+);
+
+  logic [1:0]                  count;
+  logic                        head;
+  logic                        tail;
+  logic                        accept;
+  logic [1:0]                  count_next;
+  logic [TILES-1:0]            lookup_mask;
+  logic [1:0]                  new_earlier_writes;
+
+  logic [1:0][5:0]             entry_table;
+  logic [1:0][95:0]            entry_key;
+  logic [1:0][TILES-1:0]       entry_mask;
+  logic [1:0][1:0]             entry_earlier_writes;
+  logic [1:0]                  entry_beside;
+  logic [1:0]                  entry_beside_next;
+
+  assign accept = search_valid & search_ready;
+  assign tail = head ^ count[0];
+
+  // descriptor lookup on the way in
+  always_comb begin
+    lookup_mask = '0;
+    for (int d = 0; d < 64; d++) begin
+      lookup_mask = lookup_mask | ({TILES{descriptor_valid[d] & (search_table == 6'(d))}} & descriptor_mask[d]);
+    end
+  end
+
+  // order tags
+  assign new_earlier_writes = write_count - 2'(write_leave) + 2'(write_accept & same_cycle_write_first);
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic             load;
+    logic             gated_clk;
+    logic [5:0]       stored_table;
+    logic [95:0]      stored_key;
+    logic [TILES-1:0] stored_mask;
+
+    assign load = accept & (tail == 1'(e));
+
+    fcam_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored_table <= search_table;
+      stored_key <= search_key;
+      stored_mask <= lookup_mask;
+    end
+
+    assign entry_table[e] = stored_table;
+    assign entry_key[e] = stored_key;
+    assign entry_mask[e] = stored_mask;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        entry_earlier_writes[e] <= new_earlier_writes;
+        entry_beside[e] <= write_accept & same_cycle_write_first;
+        entry_beside_next[e] <= write_accept & !same_cycle_write_first;
+      end else if (write_leave & (entry_earlier_writes[e] != 2'd0)) begin
+        entry_earlier_writes[e] <= entry_earlier_writes[e] - 2'd1;
+      end
+    end
+  end
+
+  // queue state
+  assign count_next = count + 2'(accept) - 2'(issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      head <= 1'b0;
+    end else begin
+      count <= count_next;
+      head <= head ^ issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!early_reset_n) begin
+      search_ready <= 1'b0;
+    end else begin
+      search_ready <= accept_enable & (count_next != 2'd2);
+    end
+  end
+
+  // head and second entry
+  assign head_valid = count != 2'd0;
+  assign head_table = entry_table[head];
+  assign head_key = entry_key[head];
+  assign head_mask = entry_mask[head];
+  assign head_earlier_writes = entry_earlier_writes[head];
+  assign head_beside = entry_beside[head];
+  assign head_beside_next = entry_beside_next[head];
+  assign second_valid = count == 2'd2;
+  assign second_mask = entry_mask[!head];
+  assign second_first = entry_earlier_writes[!head] == 2'd0;
+
+  assign queued_tiles = (head_valid ? head_mask : '0) | (second_valid ? second_mask : '0);
+
+endmodule

@@ -1,0 +1,26 @@
+module fcam_reset_sync (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic reset_in_n,
+  output logic early_reset_n,
+  output logic reset_n
+);
+
+  logic stage2;
+  logic stage3;
+
+  fcam_sync u_sync (
+    .clk (clk),
+    .d   (reset_in_n),
+    .q   (stage2)
+  );
+
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+  end
+
+  // scan runs with the reset pin in control
+  assign early_reset_n = test_mode ? reset_in_n : stage2;
+  assign reset_n = test_mode ? reset_in_n : stage3;
+
+endmodule
