@@ -1,0 +1,222 @@
+Design review
+=============
+
+The plan was reviewed before design work began, with only the statement of work and the plan as
+input. Each finding below gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it. Bench runs are named by
+the testbench's plusarg (``+test=NAME``). Model cases are the directed cases of the reference
+model's tests.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix or reason
+     - cover
+   * - R1
+     - Ports 0 and 1 search tile 2 in every cycle. With one holding register and a registered
+       ready, port 1's ready is already 1 in the cycle in which its head loses, so its next search
+       overwrites the loser. A ready that falls after every acceptance halves each port (at most
+       2.5 results per cycle), and a ready driven from arbitration needs about 420 ps of the
+       449 ps that the output budget leaves.
+     - serious
+     - Two-entry queue per search port, ready registered as "the second entry will be free", tile
+       mask looked up on entry.
+     - ``+test=workload`` (results per cycle at least 3.9), ``+test=contention``, model cases
+       latency and contention
+   * - R2
+     - A tile searched on even cycles only never has two idle SRAM cycles in a row, so its held
+       writes never finish, ``write_ready`` stays low for every tile and read-back of the tile
+       never returns. The tile also cannot know of the second idle cycle in time.
+     - serious
+     - A 128-bit capture register per bank, so that a row is read and written back in any two
+       idle cycles, and the top counts each tile's free slots.
+     - ``+test=alternate``, the pipeline model run by ``make model`` with alternating searches
+   * - R3
+     - Search S issues at cycle 99 and compares at E5 in cycle 104. Write W to the entry S matches
+       issues at cycle 100 and is held from cycle 104, so S takes W's new contents.
+     - serious
+     - Compare at T0, where the held slots are exactly the earlier writes and the write in T0 is
+       the same-cycle term, and carry the outcome to E5 and E6.
+     - ``+test=ordering`` (write one cycle before, with and after a search of its entry), model
+       cases ordering and ordering_read_first
+   * - R4
+     - Entry 5 set to table 12, key 0, mask 0 and entry 6 cleared read back the same from the key
+       and mask SRAMs, and the tile's result group flows east, away from the registers.
+     - serious
+     - Table and valid kept transposed in rows 64 to 70 of the table bank, a ``readback_`` output
+       on the tile with a westward chain to ``fcam_regs``, held entries answered from their slot.
+     - ``+test=readback``, ``+test=tables``, model case readback
+   * - R5
+     - With read-first, port 1 searches entry 5 in the same cycle as a write to it, loses to port
+       0, issues a cycle later and sees the new contents. The outcome also depends on the B1
+       port order.
+     - serious
+     - Order defined at acceptance. A write issues only when no earlier search of its tile is
+       queued.
+     - ``+test=contention`` with a same-cycle write, on A0 and on B1
+   * - R6
+     - A core reset arrives while an APB write crosses into ``clk``. The pclk half answers with
+       ``apb_pslverr``, then the clk half leaves reset, still sees the request and writes the
+       descriptor.
+     - serious
+     - The clk half of the bridge is reset by ``presetn`` brought into ``clk``, never by
+       ``rst_n``, and answers an error with no access while the core is in reset.
+     - ``+test=apb_reset`` (core reset at several phases of an APB write)
+   * - R7
+     - A B1 search issued with a write to entry 5 matches the old rows, but the result SRAM, idle
+       two cycles later, takes the new result first. A second write to an entry mid-sweep exposes
+       half-updated rows if read-first gates the same-cycle term after the age priority.
+     - serious
+     - Result SRAM written after the last row, slot freed only after every search that compared
+       against it has left E6, and the same-cycle term has its own valid ahead of the age
+       priority (``same_cycle_valid``, kept through synthesis).
+     - ``+test=ordering`` on B1 with the result SRAM idle and a second write mid-sweep
+   * - R8
+     - Ready is 1 and ``rst_n`` falls just after edge k. The sender counts a search accepted at
+       edge k+1, while every register takes its reset value at that edge.
+     - serious
+     - Resets synchronized with clocks running, ready flops and ``apb_pready`` cleared one stage
+       before the logic behind them, shortest pulse stated.
+     - ``+test=resets`` (each reset alone in mid-traffic, an access in the first cycle after each
+       reset), model case review_reset
+   * - R9
+     - Seven columns and four 8 um channels take 149.04 um of the planned 150 um width, and the
+       small SRAMs stack to 86.4 um, so the outline is at least 149 x 192.4 um, where 3,800 um2
+       of cells is 42%.
+     - serious
+     - Tile sized from the trial cell area, centre channel chosen for 48%, pin channels narrowed
+       below the smallest area (specification, section Floorplan).
+     - the floorplan check in CI (utilization, aspect ratio), the first placement record in
+       ``runs/``
+   * - R10
+     - Spares (about 1,200), tree and repair cells (about 1,000) per tile and the spine repeaters
+       give about 275,000 placed cells with eight tiles, and taps add about 5,000 per tile in
+       narrow channels with end caps.
+     - serious
+     - Placed cells counted as sign-off counts them at the trial placement, ``TILES`` settled
+       before the top floorplan, taps without end caps in the pin channels.
+     - the trial placement record in ``runs/`` and the ``TILES`` decision in the specification
+   * - R-B3
+     - The 430 ps output budget was said to be used up by clock insertion delay.
+     - none
+     - Not adopted. Port budgets count from the mean clock arrival at the port registers, so
+       insertion delay cancels and only the spread among port registers remains, which the top's
+       tree holds within the sign-off window.
+     - sign-off timing of the top (port budgets and skew at port registers)
+
+Lesser points adopted
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - point
+     - cover
+   * - A 4:1 select at each tile rather than each column, since both tiles of a column can take
+       different ports.
+     - ``+test=contention``, model case contention (tiles 0 and 1 of column 0 on two ports)
+   * - Lowest-first arbitration can hold port 3 back without bound, and the interface
+       specification states it.
+     - ``+test=contention``
+   * - Latency counts from the acceptance edge to the load of the result register, as the
+       interface specification states.
+     - ``+test=workload`` (latency figure 11), model case latency
+   * - A tile mode changes only while the tile is idle, and the change starts the clearing sweep.
+     - ``+test=mode_change``, model case review_mode_change
+   * - Spare flops are clocked from an ungated branch and sit on the scan chains in A0.
+     - the scan shift simulation through every chain
+   * - Clock gates take their test enable from ``scan_en``, and leaving test mode needs a reset.
+     - the scan shift simulation, sign-off timing in the capture mode
+   * - Tile port budgets count from the mean clock arrival at the tile's registers.
+     - sign-off timing of the tile
+   * - Channels of at most 10 um also bound the gaps at the die edge.
+     - the floorplan check in CI
+   * - The tile's drop analysis is fed at the top's landing points, so the two shares cover the
+       whole path.
+     - sign-off static IR drop of the tile and of the top
+   * - A write waits behind a full tile only through the slot count, and a tile searched in every
+       cycle holds the write port for every tile, as the interface specification states.
+     - ``+test=alternate``, ``+test=workload``
+
+Second review
+-------------
+
+A second review worked cases through the revised ordering, reset and mode-change rules. Its five
+findings are adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - Port 1 loses tile 1 to port 0, so a write to tile 1 waits behind it. A write W to entry 5
+       of tile 0 is accepted next, together with a search S of entry 5 on port 2. S was allowed to
+       issue with any write accepted beside it, so it issued a cycle before W and returned the old
+       entry. In B1 W also waited for S, while S counted W as earlier and waited for W, so
+       neither issued.
+     - serious
+     - S may issue with its same-cycle write only at the edge at which that write issues (flag
+       ``beside``). With read-first the same-cycle write is ordered after S
+       (``same_cycle_write_first`` = ``!read_first``), S waits for nothing, and W may issue at the
+       same edge as S (flag ``beside_next``).
+     - ``+test=ordering`` and ``+test=contention`` on A0 and B1, model cases
+       review_same_cycle_delayed and review_same_cycle_read_first
+   * - S2
+     - The ready flops were cleared from the synchronizer's first flop, which can be metastable
+       when ``rst_n`` falls close to an edge. Ready flops could then resolve differently from each
+       other and from the logic.
+     - serious
+     - A three-flop chain. Stage 2 clears the ready flops and stage 3 resets the logic behind
+       them.
+     - ``+test=resets``, ``+test=apb_reset``, model case review_reset
+   * - S3
+     - With read-first, write W to entry 5 waits for an earlier search of tile 0. A search of
+       entry 5 accepted a cycle after W could issue at the edge at which W issued. Read-first
+       gates the same-cycle term, so the search returned the old entry although W is ordered
+       before it.
+     - serious
+     - A search accepted at a later edge than a write of its tile issues at least one edge after
+       that write.
+     - ``+test=ordering`` on B1, model cases review_read_first_after_delayed_write and
+       review_after_delayed_write
+   * - S4
+     - Ports 0 and 1 contend for tile 0 in every cycle. A write to tile 3 accepted meanwhile
+       waited for every earlier search, so the write port lost a cycle per contention. Looking at
+       the queue heads alone would, the other way round, let a write pass an earlier tile 3
+       search in a queue's second entry.
+     - moderate
+     - A write waits only for earlier searches whose mask has its tile, and both entries of every
+       queue are checked.
+     - ``+test=ordering``, ``+test=workload``, model case review_write_other_tiles
+   * - S5
+     - A write to tile 2 is held in a slot when software switches tile 2 to hashed mode. The
+       clearing sweep drops the slot without a ``write_release`` (a credit is lost for good), or
+       the held ternary write lands in a hashed tile, and searches accepted during the sweep read
+       half-cleared banks.
+     - serious
+     - A ``TILE_MODE`` write is refused with ``apb_pslverr`` while a changing tile is busy, and the
+       search and write ports are not ready until every tile has finished clearing.
+     - ``+test=mode_change``, model case review_mode_change
+
+Status of the covers
+--------------------
+
+The model cases pass (``python3 -m pytest -q tests``). They check the reference model at its
+ports and do not test the RTL. None of the bench runs named above (``workload``, ``tables``,
+``ordering``, ``contention``, ``alternate``, ``readback``, ``apb_reset``, ``resets`` and
+``mode_change``) has been run yet, and neither have the B1 variants, the pipeline model, the scan
+shift simulation, the trial placement or sign-off. Until they run, every finding is fixed in the
+specification only.

@@ -1,0 +1,105 @@
+Freising-CAM integration notes
+==============================
+
+``fcam`` is a hard block for the emulator compute chip, which carries two of them. With eight
+tiles it is about 650 x 440 um. Requests enter on the west edge, results leave on the east edge
+and the APB slave is on the north edge. The behaviour at its ports is given in the interface
+specification, and its implementation in the specification.
+
+Clocks
+------
+
+============  ============================  ==============================================
+clock         func                          shift and capture
+============  ============================  ==============================================
+``clk``       0.909 ns (1.1 GHz)            10 ns
+``pclk``      10 ns, asynchronous to clk    10 ns
+============  ============================  ==============================================
+
+The block has no generated or divided clock, and it makes no assumption about the phase between
+``clk`` and ``pclk``. Every crossing is inside the APB bridge and the reset synchronizers. The
+timing views carry the clock insertion delay of each clock pin, and the chip's tree balances
+``clk`` at the block's pin against its own registers.
+
+Resets
+------
+
+``rst_n`` (core, with ``clk``) and ``presetn`` (APB, with ``pclk``) are active low. They can be
+asserted and released at any time, with no relation to either clock, because each is synchronized
+inside the block by a three-flop chain in its own clock domain. Each pulse must last at least 4
+cycles of its own clock, and both clocks must run while a reset is asserted. Either reset can be
+applied alone. ``rst_n`` alone loses the searches in flight and clears the descriptors and tile
+modes, and ``presetn`` alone leaves core traffic undisturbed.
+
+After ``rst_n`` rises, the search and write ports stay not ready for at least 256 ``clk`` cycles
+while the tiles clear their memories. Software must then write the descriptors before searches
+can hit.
+
+Ports and budgets
+-----------------
+
+=========================================  ======  ===========================================
+ports                                      edge    timing
+=========================================  ======  ===========================================
+``search0_`` to ``search3_``, ``write_``   west    430 ps in and out
+``clk``, ``rst_n``                         west    clock and asynchronous reset
+``scan_en``, ``test_mode``, chains 0 to 7  west    4.5 ns in shift and capture
+``result0_`` to ``result3_``               east    430 ps out
+``apb_``, ``pclk``, ``presetn``, chain 8   north   4.5 ns in and out
+=========================================  ======  ===========================================
+
+The block has 754 input and 372 output pins. Outside delays count from the mean clock arrival at
+the block's port registers, so the chip must deliver each input within 430 ps of that arrival and
+capture each output with 430 ps of its own path left. The block is timed with a BUFx4 driver on
+every input and a 10 fF load on every output. Every input goes to a register and every output,
+the ready outputs included, comes from a register. No path runs from an input to an output.
+
+Scan
+----
+
+The block has nine scan chains. Chains 0 to 7 are in ``clk`` and chain k runs through tile k's
+four chains (chains ``TILES`` to 7 hold top registers only). Chain 8 is in ``pclk``. ``scan_en``
+= 1 shifts and ``test_mode`` = 1 selects test mode, in which the synchronized resets follow the
+reset pins directly. Clock gates take their test enable from ``scan_en``. Leaving test mode needs a
+reset of both domains.
+
+Power
+-----
+
+The block has one supply (``VDD``) and one ground (``VSS``). Its M8 and M9 straps are fed at
+micro-bumps on a 50 um grid for each rail, with 16 um pads, which the chip's bump plan must
+provide over the block. The block uses M1 to M7 for signals and M8 and M9 for its grid, so no chip
+routing crosses it.
+
+The block's share of static IR drop is 3.0% of the supply on each rail, counted from the bumps
+(1.0% inside the tiles and 2.0% in the top grid). Sign-off analyses the drop with 3.0 mW per
+256x128 SRAM and 1.5 mW per 128x64 SRAM, which is 45 mW of macro power per tile (360 mW for eight
+tiles), and with the standard-cell power of the testbench's workload run.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+
+==============  ==================================================================
+view            contents
+==============  ==================================================================
+GDS             the routed top with the tile's layout merged
+LEF             outline, pins and obstructions for chip placement and routing
+Liberty         timing views at the slow, typical and fast corners
+netlist         the routed Verilog netlist of the top, and of the tile
+SPEF            parasitics of the top and of the tile, per corner
+SDC             constraints of each mode (``func``, ``shift``, ``capture``)
+==============  ==================================================================
+
+The SRAM macros have typical timing views only, so every figure of a path through a macro is an
+estimate at the slow and fast corners.
+
+Stepping B1
+-----------
+
+B1 changes metal only. Its LEF, pins and every layer through V0 are those of A0, so the chip's
+placement and routing stay as they are, and only the GDS, netlist, Liberty and SPEF are taken
+again. Two behaviours change, both described in the interface specification, section Stepping B1.
+``CONTROL[0]`` becomes the read-first bit (reset 0, so B1 behaves as A0 until software sets it),
+and ports 0 and 1 take turns at priority when they contend for a tile.

@@ -1,0 +1,414 @@
+Freising-CAM specification
+==========================
+
+Freising-CAM is the content-addressable memory engine of an emulator compute chip, built in ASAP7
+for a 1.1 GHz core clock. It holds up to 64 emulated tables (binary, ternary or hashed) in
+``TILES`` identical tiles. Four search ports and one write port enter on the west edge, four
+result ports leave on the east edge, and an APB register file is reached from the north edge. The
+chip carries two engines, so the engine is a hard block and the tile sets its size. The
+behaviour at the ports and registers is given in the interface specification.
+
+Levels and parameters
+---------------------
+
+The engine top is ``fcam``. The tile ``fcam_tile`` is a hardened partition, placed ``TILES``
+times. ``TILES`` is a parameter of ``fcam`` from 6 to 8 (default 8), and it is settled from the
+trial placement as described in `Sizes and the TILES decision`_. The widths that depend on it
+(descriptor tile masks, merge, floorplan columns) follow the parameter.
+
+Tile k is placed in column k/2 (counted from the west), in the north row when k is even and the
+south row when k is odd. With an odd ``TILES`` the south slot of the last column stays empty.
+Result indices are global (tile, then local index), so the lowest-numbered hit is found by a
+merge that runs from west to east.
+
+Tile storage
+------------
+
+A tile stores 128 ternary entries of a 96-bit key as transposed indicators, after A. M. S.
+Abdelhadi and G. G. F. Lemieux, *Modular SRAM-based Binary Content-Addressable Memories*.
+Thirteen 256x128 SRAMs (banks 0 to 12) are read in every search. Banks 0 to 11 are addressed by
+the key slices ``key[8s+7:8s]`` and bank 12 (the table bank) by ``{2'b00, table}``. Bit e of a
+row is 1 when entry e accepts that row.
+
+===============  ==========================================================================
+bank and row     bit e is 1 when
+===============  ==========================================================================
+s = 0..11, v     entry e is valid and ``((v ^ key_e[8s+7:8s]) & mask_e[8s+7:8s]) == 0``
+12, v < 64       entry e is valid and ``table_e == v``
+12, 64 + i       ``table_e[i]`` (i = 0..5), kept for read-back
+12, 70           entry e is valid
+12, 71..255      never (rows stay 0)
+===============  ==========================================================================
+
+The thirteen rows read for a search are AND-reduced to a 128-bit match vector, the lowest set
+bit is priority-encoded, and the 64-bit result is read from a 128x64 result SRAM at that index.
+Three more 128x64 SRAMs hold each entry's key and mask for read-back, as key[63:0],
+{mask[31:0], key[95:64]} and mask[95:32].
+
+In hashed mode the same thirteen macros hold 256 exact-match rows each (3,328 in the tile). A
+row holds key[95:0] in bits 95:0, the table in bits 101:96, the valid bit in bit 102 and a 24-bit
+result in bits 126:103. Bit 127 is 0. Banks 0 to 6 are probed at hash h0 and banks 7 to 12 at hash
+h1, which the interface specification defines. The four 128x64 SRAMs are unused in hashed mode
+and are cleared with the rest.
+
+Memories and wrappers
+---------------------
+
+Every macro, clock gate and synchronizer stands behind a wrapper, and no other module
+instantiates a library cell by name.
+
+=====================  =========================  ================================================
+wrapper                cell                       ports
+=====================  =========================  ================================================
+``fcam_sram_256x128``  ``fakeram_256x128``        clk, ce, we, addr[7:0], wdata[127:0], rdata[127:0]
+``fcam_sram_128x64``   ``fakeram7_128x64``        clk, ce, we, addr[6:0], wdata[63:0], rdata[63:0]
+``fcam_clock_gate``    ``ICGx1_ASAP7_75t_R``      clk, enable, test_enable, gated_clk
+``fcam_sync``          two flops                  clk, d, q (parameter WIDTH)
+=====================  =========================  ================================================
+
+The macros register their read data. Data appear after the edge at which ``ce_in`` = 1 and
+``we_in`` = 0 were sampled. A write replaces the word. On a write, or with ``ce_in`` = 0, the
+output becomes unknown at that edge, so read data are captured in the cycle after the read and
+an idle macro's output is never used. The kit's 256x128 model ORs write data into the word and is
+not used in simulation. The project's own behavioural models of both macros replace the word.
+
+The macro timing views are typical only (clock to output 218 ps, setup and hold 50 ps on every
+input). Every timing figure that includes a macro path is therefore an estimate.
+
+Units
+-----
+
+=========================  =================================================================
+unit                       function
+=========================  =================================================================
+``fcam_apb_bridge``        APB slave in pclk and the four-phase handshake into clk
+``fcam_regs``              descriptors, tile modes, read-back, status (clk)
+``fcam_ingress``           two-entry queue per search port, descriptor lookup on entry
+``fcam_arbiter``           issue register E1, port order, write ordering, tile credits
+``fcam_crossbar``          4:1 select at each tile
+``fcam_write_dispatch``    write queue and read-back commands onto the tile command bus
+``fcam_merge``             column merge E8, half-spine merge E9
+``fcam_egress``            result registers E10
+``fcam_tile_input``        tile input register T0
+``fcam_hash``              h0 and h1
+``fcam_bank``              one per 256x128 SRAM: address select, row capture register, write
+                           data, hashed compare
+``fcam_write_engine``      row updates, clearing sweep, key, mask and result writes, read-back
+``fcam_bypass``            two held writes and the compare at T0
+``fcam_match``             AND-reduce and bypass override
+``fcam_priority``          lowest-match encoder
+``fcam_result``            result SRAM read and tile result register E7
+=========================  =================================================================
+
+Pipeline and latency
+--------------------
+
+======  =============================================================  =====================
+edge    register                                                       place
+======  =============================================================  =====================
+E0      search written into the port queue with its tile mask          west edge
+E1      issue register (per port key and table, per tile select and    west end of spine
+        valid, write command, read-back command)
+E1b     copy of E1                                                     middle of spine
+E2      tile input register T0, bypass compare                         tile port edge
+E3      per-bank SRAM address                                          beside each bank
+E4      SRAM read (macro output register)                              thirteen banks
+E5      match vector after AND-reduce and override (hashed: 13 hits    tile centre channel
+        and their results)
+E6      result SRAM read at the encoded index (hashed: selected        result SRAM
+        result)
+E7      tile result register                                           tile port edge
+E8      column merge of the two tiles of a column, per port            spine at each column
+E9      west half merged and east half merged                          middle of spine
+E10     result register ``resultP_*``                                  east edge
+======  =============================================================  =====================
+
+The latency L counts from the edge at which a search is accepted (E0) to the edge at which its
+result register is loaded (E10). The twelve edges E0, E1, E1b and E2 to E10 are eleven cycles
+apart, so L = 11 when the search issues in the cycle after acceptance. A search that waits at its
+queue head returns exactly 10 cycles after the edge at which it issues. The tile alone takes 5
+cycles from T0 (E2) to its result register (E7). The statement of work allows at most 12 cycles,
+and the first plan counted 9 without the spine stages. L is fixed at 11 and does not change after
+the trial placement, because the compiler schedules on it.
+
+The two spine stages E1b and E9 follow from the spine length. Four tile columns of 149.04 um
+with gaps and margins of 10 um make a spine of about 650 um. The figures below are estimates from
+the slow-corner library (BUFx4 and DFFHQNx1, RVT) and the flow's M5 resistance and capacitance,
+not from a run.
+
+=================================================================  =====================
+item                                                               estimate
+=================================================================  =====================
+repeated M5 wire, slow corner                                      about 80 ps per 100 um
+flop clock to output, slow corner                                  about 100 ps
+E1 to the farthest tile input pin (about 640 um), without E1b      about 650 ps
+tile input budget (60% of 909 ps)                                  545 ps
+E1b to the farthest tile input pin (about 320 um)                  about 400 ps
+column 0 merge (E8) to E10 (about 565 um, three selects), no E9    about 690 ps with derates
+the same path in halves with E9                                    about 430 ps
+=================================================================  =====================
+
+The request side cannot meet the tile's input budget without E1b. The merge side would leave
+about 150 ps at the slow corner without E9, before any detour around the crossbar wiring. The
+stage is taken as well, because the latency is fixed before the first placement and cannot move
+afterwards.
+
+Write engine and bypass
+-----------------------
+
+A tile holds two writes in bypass slots, each with all its fields. A write reaching T0 takes a
+free slot. The top guarantees that one is free by counting two credits per tile, taken when a
+write to the tile is accepted and returned on the tile's ``write_release`` pulse. A write that
+will be discarded takes no credit.
+
+Row updates use idle cycles only, that is cycles in which no search reads the banks at E3 and
+E4. A ternary write reads row r of all thirteen banks into each bank's 128-bit capture register
+in one idle cycle and writes the modified row back in any later idle cycle, for r = 0 to 255.
+This takes 512 idle cycles, which need not be adjacent, so a tile searched every other cycle still
+makes progress. The key and mask SRAMs are then written, and the result SRAM last, in an idle cycle
+of the result SRAM. A hashed write is one row write in one idle cycle. Slots are processed oldest
+first, one at a time. A slot is freed only after its result SRAM write and after every search that
+compared against it has left E6. ``write_release`` then pulses once.
+
+A search compares its key and table at T0 with each held slot and with the write in T0 beside it
+(the same-cycle term). The newest applicable term wins, in the order same-cycle term, newer slot,
+older slot. The outcome is carried to E5 and E6, where it overrides the match bit of the written
+entry and, if that entry wins, the result data (hashed: the hit and result of the written bank when
+the probe row equals the written row). The same-cycle term has its own valid signal
+(``same_cycle_valid`` in ``fcam_bypass``) ahead of the age priority, kept as a named net through
+synthesis. In B1 it is gated by the read-first bit. In A0 ``cfg_read_first`` is unread.
+
+After reset and after every change of ``cfg_hashed`` the tile writes 0 into all 256 rows of the
+thirteen banks and all 128 rows of the four small SRAMs (256 cycles) and then raises
+``init_done``. Held slots are discarded by reset only. A read-back is answered from the newest
+slot that targets the entry, otherwise from the key, mask and result SRAMs and rows 64 to 70 of the
+table bank, read in idle cycles. Its answer travels on a westward chain along the spine to
+``fcam_regs``.
+
+Ordering at the top
+-------------------
+
+Order is defined at acceptance. Each accepted search carries ``earlier_writes`` (0 to 2, the
+queued writes ordered before it), the flag ``beside`` (its last earlier write was accepted in the
+same cycle) and, in B1, ``beside_next`` (a write accepted in the same cycle is ordered after it).
+The control net ``same_cycle_write_first`` selects whether a same-cycle write is ordered before
+the search. It is constant 1 in A0 and ``!read_first`` in B1. The port order is one select
+(``port_order`` in ``fcam_arbiter``), tied to 0 in A0 and driven by a toggle flop in B1. The
+issue rules and their outcomes are given in the interface specification, section Ordering.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (0.909 ns) runs everything except the pclk half of ``fcam_apb_bridge``. ``pclk`` (10 ns)
+is asynchronous to ``clk``. The bridge passes each access to ``clk`` by a four-phase request and
+acknowledge through ``fcam_sync``, with address and data held stable, and the clk half holds its
+response stable while the acknowledge is high. Both clocks run while the resets are asserted.
+
+``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each is synchronized in its
+own domain by a three-flop chain (``fcam_sync`` followed by a third flop). Stage 2 clears the port
+ready flops (``searchP_ready``, ``write_ready``, ``apb_pready``) and stage 3 resets the logic
+behind them, one cycle later. The first synchronizer flop can be metastable, so nothing but stage
+2 reads it. Downstream of the chains every register is reset synchronously, because ASAP7 has no
+scan flop with an asynchronous reset. The clk half of the bridge is reset by ``presetn`` brought
+into ``clk`` by its own three-flop chain, never by ``rst_n``. The tile registers the synchronized
+core reset (stage 3) just inside its port.
+
+The shortest reset pulse is 4 cycles of the reset's own clock. With both clocks running, a pulse
+of this length passes every chain.
+
+===========  ===========  =============  ===========  =============
+mode         ``clk``      ``pclk``       ``scan_en``  ``test_mode``
+===========  ===========  =============  ===========  =============
+``func``     0.909 ns     10 ns          0            0
+``shift``    10 ns        10 ns          1            1
+``capture``  10 ns        10 ns          0            1
+===========  ===========  =============  ===========  =============
+
+Clock gates take their test enable from ``scan_en``, so capture tests their functional enables.
+With ``test_mode`` = 1 each synchronized reset is replaced by its port value (a mux after the
+chain), and leaving test mode needs a reset. Scan chains stay within one clock domain and never
+end on a synchronizer's first stage. The tile has four chains in ``clk``. The top has nine: chains
+0 to 7 in ``clk`` (chain k runs through tile k's chains when tile k exists) and chain 8 in
+``pclk``. The RTL ties ``scan_out`` low and the flow stitches the chains. Spare flops are clocked
+from an ungated branch and sit on the chains in A0.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+Utilization is the standard-cell area (taps, spares, clock tree and repair cells included, fill
+and decap not) over the core area that the macros leave. The tile is sized for 48% from the cell
+area A of the trial placement.
+
+The thirteen banks stand in two rows of seven columns. A bank takes the seventh column of the
+north row, and the four small SRAMs are stacked (4 x 21.6 = 86.4 um) in the seventh column of the
+south row with the result SRAM at the south end. All macro pins lie on one long edge. Columns 0 to
+5 form three pairs that face each other across 8 um pin channels (one macro of each pair placed
+MY), and column 6 faces a fourth 8 um channel on its west side. The backs of neighbouring pairs
+abut. The north row is unflipped and the south row is flipped (MX, and R180 for the mirrored
+member of each pair), so every read-data half (the lower 36.6 um of a bank's pin edge) faces the
+centre channel and entry e's read pins of a facing pair lie on one horizontal line. Entry e's
+partial AND runs along its own M6 track across the row, and the two row halves meet in the
+centre channel, where the match register, the bypass and the priority encoder are placed. The
+write-data and address pins lie farther out, next to each bank's address register and
+write-data logic in its channel. The result SRAM is next to the port edge, so that E6 to E7
+stays short.
+
+=======================================================  ==================================
+quantity                                                 value
+=======================================================  ==================================
+macro area, 13 x 16.72 x 84.0 + 4 x 16.72 x 21.6         18,258.24 + 1,444.61 = 19,702.85 um2
+width, 7 x 16.72 + 4 channels x 8 (halos inside them)    117.04 + 32.00 = 149.04 um
+                                                         (2,760 sites of 0.054 um)
+rows, 84.0 + 86.4                                        170.4 um
+trial cell area A                                        see runs/, trial placement record
+height H                                                 (A / 0.48 + 19,702.85) / 149.04,
+                                                         rounded down to whole 0.27 um rows
+centre channel                                           H - 170.4 um
+smallest A with a centre channel                         0.48 x (149.04 x 170.4 - 19,702.85)
+                                                         = 2,733 um2
+smallest A with the 8.64 um centre channel               0.48 x (149.04 x 179.04 - 19,702.85)
+                                                         = 3,351 um2
+largest A at aspect 1.3 (H = 193.59 um)                  4,392 um2
+=======================================================  ==================================
+
+Below 2,733 um2 no centre channel reaches 48%. The centre channel is kept at least 8.64 um (32
+rows) wide for the match register, bypass and encoder, so below 3,351 um2 the pin channels are
+narrowed instead (to no less than 4 um). Above
+4,392 um2 the aspect ratio would pass 1.3, and the pin channels are widened until H / W is 1.3.
+Rounding H down keeps utilization at or above 48%. At the planning estimate of 3,800 um2 the tile
+would be 149.04 x 185.22 um with a 14.82 um centre channel and an aspect ratio of 1.24. That
+outline is an estimate, and the drawn outline uses A from the trial placement. The tile's die adds
+a margin of 1.08 um (four rows) around the core.
+
+The tile ports are on the south edge. The tile has 391 input and 348 output pins, one per 0.20 um
+of the 149 um edge, or about one in four M5 tracks. Taps in the narrow pin channels go without
+end caps where the rules allow, so that taps do not crowd the channels.
+
+Top
+~~~
+
+The tiles are placed in two rows, the south row mirrored (MX), so that both rows' port edges face
+a spine of about 50 um that holds the crossbar, arbitration, write dispatch and merge. Tiles in a
+row stand at most 10 um apart and at most 10 um from the die edge.
+
+======================================================  =================================
+quantity                                                value at the planning estimate
+======================================================  =================================
+width, 4 x 149.04 + 3 gaps x 10 + 2 margins x 10        646.2 um
+height, 2 x 185.22 + spine 50 + 2 margins x 10          440.4 um
+======================================================  =================================
+
+Requests and ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and scan chains 0 to 7 enter at the
+west end of the spine. Results leave at its east end. The APB pins, ``pclk``, ``presetn`` and scan
+chain 8 are on the north edge at the west end, next to ``fcam_regs``. The top has 754 input and
+372 output pins.
+
+Timing budgets
+--------------
+
+Port budgets at both levels count from the mean clock arrival at the level's own port registers,
+so clock insertion delay cancels. What remains is the spread of arrival times among the port
+registers, which each level's clock tree holds within the sign-off window.
+
+===================================  ================================  ==========================
+ports                                outside the level                 left inside (909 ps cycle)
+===================================  ================================  ==========================
+top search, write, result            430 ps                            479 ps
+top APB (pclk, 10 ns)                4.5 ns                            5.5 ns
+tile inputs                          arrive at 60% (545 ps)            364 ps to T0
+tile outputs                         leave by 35% (318 ps)             591 ps to the top's E8
+===================================  ================================  ==========================
+
+The 30 ps setup uncertainty and the register setup time come out of the figures left inside. Every
+top input goes to a register (E0 or the write queue), every top output comes from a register,
+and no path runs from a top input to a top output.
+
+Power grid and IR drop
+----------------------
+
+The tile's grid uses M1 rails with straps on M2, M5 and M6 over the banks' M4 supply pins, and its
+supply pins are on M6. The top adds M8 and M9 straps fed at micro-bumps on a 50 um grid for each
+rail (16 um pads, about 100 per rail over the engine), which are given to sign-off as power
+sources, and lands on the tiles' M6 pins through M7. Signal routing uses M1 to M6 in the tile and
+M1 to M7 at the top.
+
+The static drop limit of 3.0% of the supply on each rail is split 1.0% to the tile and 2.0% to the
+top. The tile's analysis is fed only at the points where the top's grid lands on its pins, so the
+two shares add up along the whole path. The macros are taken at 3.0 mW per 256x128 and 1.5 mW per
+128x64, which is 45 mW of macro power per tile (360 mW for eight tiles).
+
+Clock tree
+----------
+
+Each level builds its own tree. The top's tree balances the tiles' clock pins, with their internal
+latency from the tile's timing views, against the top's own registers. The SRAM clock pins join
+the register tree after it is built, not a separate macro tree. Flat timing across both levels
+is a script of the project.
+
+Threshold voltage
+-----------------
+
+RVT is the base flavour. LVT and SLVT cells are used only on paths that need them, and SLVT stays
+at or below 35% of the cells of each level.
+
+Spare cells
+-----------
+
+Spare clusters of two flops and about twenty gates (NAND, NOR, AOI, OAI, XOR, inverters and
+buffers) are placed after global placement, with inputs tied, so that a cluster lies within 30 um
+of every placement site. Spares take at least 3% of the level's cell area. A cluster of two
+DFFHQNx1, four NAND2, four NOR2, three AOI21, three OAI21, two XOR2, two INVx2 and two BUFx2
+covers about 2.0 um2. At the planning estimate of 3,800 um2 that is at least 57 clusters
+(about 1,250 cells) in the tile, which is more than the 30 um reach needs along the tile's
+channels. At the top the reach along the gaps between tiles can set the count instead. The
+placement script takes the larger of the two counts.
+
+Sizes and the TILES decision
+----------------------------
+
+=========================================  ==============  ==============
+budget                                     tile            top
+=========================================  ==============  ==============
+planned cells                              24,000          16,000
+cell ceiling in the limits (twice)         48,000          32,000
+SRAM macros                                13 + 4          none of its own
+routing layers                             M1 to M6        M1 to M7, supply to M9
+static drop                                1.0%            2.0%
+=========================================  ==============  ==============
+
+Cells are counted at the first synthesis and again at the trial placement, as sign-off counts
+placed cells (no tap, fill or decap, but spares, tree and repair cells included). The planned
+sizes above are replaced by the trial placement's counts, and the tile outline is drawn from its
+cell area A.
+
+``TILES`` is then set within 6 to 8 so that ``TILES`` x (tile cells) + (top cells) comes nearest
+to 210,000, before the top floorplan is drawn. With the planned sizes, eight tiles give 208,000.
+The spares, tree and repair cells (about 2,200 per tile) and the spine repeaters are expected to
+raise the placed count well above the synthesis count.
+
+================================  =======================================
+TILES decision                    value
+================================  =======================================
+placed cells per tile             see runs/, trial placement record
+placed cells at the top           see runs/, trial placement record
+``TILES``                         8 until the trial placement settles it
+================================  =======================================
+
+Stepping B1
+-----------
+
+Two changes form stepping B1. Both are made in metal on the routed A0 databases with spare cells,
+each within 30 spare gates and two spare flops, and no cell is added, moved or resized. Every
+layer through V0 matches A0 by GDS XOR.
+
+* Tile: ``cfg_read_first`` is driven from the read-first bit in ``CONTROL``, and it gates the
+  same-cycle term of the bypass. The top orders a same-cycle write after the search
+  (``same_cycle_write_first`` = ``!read_first``).
+* Top: ``port_order`` is driven by a toggle flop, so ports 0 and 1 swap priority on alternate
+  cycles while ports 2 and 3 stay last.
+
+Each B1 level is proved equivalent to its patched RTL and signed off as a variant of the A0
+configuration with a frozen table.
