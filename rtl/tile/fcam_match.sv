@@ -1,0 +1,132 @@
+module fcam_match (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              hashed,
+  input  logic              e4_valid,
+  input  logic [12:0][127:0] rows,
+  input  logic [12:0]       bank_hit,
+  input  logic [12:0][23:0] bank_result,
+  input  logic [1:0]        e3_term_valid,
+  input  logic [1:0]        e3_term_outcome,
+  input  logic [1:0][11:0]  slot_address,
+  input  logic [7:0]        e3_hash0,
+  input  logic [7:0]        e3_hash1,
+  input  logic [7:0]        e4_hash0,
+  input  logic [7:0]        e4_hash1,
+  output logic              e5_valid,
+  output logic [127:0]      match,
+  output logic [12:0]       hits,
+  output logic [12:0][23:0] results,
+  output logic [1:0]        slot_hit,
+  output logic [7:0]        e5_hash0,
+  output logic [7:0]        e5_hash1
+);
+
+  logic [1:0]   term_valid;
+  logic [1:0]   term_outcome;
+  logic [1:0]   probe_hit;
+  logic [1:0]   probe_hit_next;
+  logic [127:0] row_and;
+  logic [127:0] override_mask;
+  logic [127:0] override_value;
+  logic [127:0] match_next;
+  logic [1:0][127:0] entry_select;
+  logic [1:0][12:0] bank_select;
+  logic [12:0]  bank_override;
+  logic [12:0]  bank_override_value;
+  logic [12:0]  hits_next;
+  logic [1:0]   slot_hit_next;
+  logic         ternary_clk;
+  logic         hashed_clk;
+
+  // E4 terms, the hashed probe row is compared a stage early
+  for (genvar slot = 0; slot < 2; slot++) begin : g_probe
+    logic [7:0] probe;
+
+    assign probe = (slot_address[slot][11:8] < 4'd7) ? e3_hash0 : e3_hash1;
+    assign probe_hit_next[slot] = e3_term_valid[slot] & (probe == slot_address[slot][7:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      term_valid <= 2'b00;
+      probe_hit <= 2'b00;
+    end else begin
+      term_valid <= e3_term_valid;
+      probe_hit <= probe_hit_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_outcome <= e3_term_outcome;
+  end
+
+  // AND of the thirteen rows
+  always_comb begin
+    for (int entry = 0; entry < 128; entry++) begin
+      row_and[entry] = 1'b1;
+      for (int bank = 0; bank < 13; bank++) begin
+        row_and[entry] = row_and[entry] & rows[bank][entry];
+      end
+    end
+  end
+
+  // ternary override, the terms have distinct entries
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    assign entry_select[slot] = 128'd1 << slot_address[slot][6:0];
+  end
+
+  assign override_mask = ({128{term_valid[0]}} & entry_select[0]) | ({128{term_valid[1]}} & entry_select[1]);
+  assign override_value = ({128{term_valid[0] & term_outcome[0]}} & entry_select[0]) | ({128{term_valid[1] & term_outcome[1]}} & entry_select[1]);
+  assign match_next = (row_and & ~override_mask) | override_value;
+
+  // hashed override applies where the probe row is the slot's row
+  for (genvar slot = 0; slot < 2; slot++) begin : g_bank
+    assign bank_select[slot] = {13{probe_hit[slot]}} & (13'd1 << slot_address[slot][11:8]);
+  end
+
+  assign bank_override = bank_select[0] | bank_select[1];
+  assign bank_override_value = ({13{term_outcome[0]}} & bank_select[0]) | ({13{term_outcome[1]}} & bank_select[1]);
+  assign hits_next = (bank_hit & ~bank_override) | bank_override_value;
+
+  assign slot_hit_next[0] = term_outcome[0] & (hashed ? probe_hit[0] : term_valid[0]);
+  assign slot_hit_next[1] = term_outcome[1] & (hashed ? probe_hit[1] : term_valid[1]);
+
+  // E5
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      e5_valid <= 1'b0;
+      slot_hit <= 2'b00;
+    end else begin
+      e5_valid <= e4_valid;
+      slot_hit <= slot_hit_next;
+    end
+  end
+
+  fcam_clock_gate u_ternary_gate (
+    .clk         (clk),
+    .enable      (e4_valid & !hashed),
+    .test_enable (scan_en),
+    .gated_clk   (ternary_clk)
+  );
+
+  always_ff @(posedge ternary_clk) begin
+    match <= match_next;
+  end
+
+  fcam_clock_gate u_hashed_gate (
+    .clk         (clk),
+    .enable      (e4_valid & hashed),
+    .test_enable (scan_en),
+    .gated_clk   (hashed_clk)
+  );
+
+  always_ff @(posedge hashed_clk) begin
+    hits <= hits_next;
+    results <= bank_result;
+    e5_hash0 <= e4_hash0;
+    e5_hash1 <= e4_hash1;
+  end
+
+endmodule

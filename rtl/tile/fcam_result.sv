@@ -1,0 +1,127 @@
+module fcam_result (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              hashed,
+  input  logic              e5_valid,
+  input  logic [127:0]      match,
+  input  logic [12:0]       hits,
+  input  logic [12:0][23:0] results,
+  input  logic [1:0]        slot_hit,
+  input  logic [7:0]        e5_hash0,
+  input  logic [7:0]        e5_hash1,
+  input  logic [1:0][11:0]  slot_address,
+  input  logic [1:0][63:0]  slot_data,
+  input  logic              engine_ce,
+  input  logic              engine_we,
+  input  logic [6:0]        engine_address,
+  input  logic [63:0]       engine_wdata,
+  output logic              result_busy,
+  output logic [63:0]       result_rdata,
+  output logic              result_valid,
+  output logic              result_hit,
+  output logic [11:0]       result_index,
+  output logic [63:0]       result_data
+);
+
+  logic        entry_any;
+  logic [6:0]  entry;
+  logic        bank_any;
+  logic [3:0]  bank;
+  logic        ce;
+  logic        we;
+  logic [6:0]  address;
+  logic        e6_valid;
+  logic        e6_hit;
+  logic [11:0] e6_index;
+  logic [23:0] e6_result;
+  logic [1:0]  e6_slot_hit;
+  logic [1:0]  slot_select;
+  logic [15:0][23:0] bank_results;
+  logic [63:0] data;
+
+  // lowest entry and lowest bank
+  fcam_priority #(
+    .WIDTH (128)
+  ) u_entry_priority (
+    .request (match),
+    .any     (entry_any),
+    .index   (entry)
+  );
+
+  fcam_priority #(
+    .WIDTH (13)
+  ) u_bank_priority (
+    .request (hits),
+    .any     (bank_any),
+    .index   (bank)
+  );
+
+  // result SRAM, a ternary search at E5 comes first
+  assign result_busy = e5_valid & !hashed;
+  assign ce = result_busy | engine_ce;
+  assign we = !result_busy & engine_we;
+  assign address = result_busy ? entry : engine_address;
+
+  fcam_sram_128x64 u_sram (
+    .clk   (clk),
+    .ce    (ce),
+    .we    (we),
+    .addr  (address),
+    .wdata (engine_wdata),
+    .rdata (result_rdata)
+  );
+
+  assign bank_results = {72'd0, results};
+
+  // E6
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      e6_valid <= 1'b0;
+      e6_hit <= 1'b0;
+      e6_slot_hit <= 2'b00;
+    end else begin
+      e6_valid <= e5_valid;
+      e6_hit <= e5_valid & (hashed ? bank_any : entry_any);
+      e6_slot_hit <= slot_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e6_index <= hashed ? {bank, (bank < 4'd7) ? e5_hash0 : e5_hash1} : {5'd0, entry};
+    e6_result <= bank_results[bank];
+  end
+
+  // held write data replaces the read result
+  for (genvar slot = 0; slot < 2; slot++) begin : g_select
+    assign slot_select[slot] = e6_slot_hit[slot] & (e6_index[6:0] == slot_address[slot][6:0]) & (!hashed | (e6_index[11:7] == slot_address[slot][11:7]));
+  end
+
+  always_comb begin
+    if (slot_select[0]) begin
+      data = slot_data[0];
+    end else if (slot_select[1]) begin
+      data = slot_data[1];
+    end else if (hashed) begin
+      data = {40'd0, e6_result};
+    end else begin
+      data = result_rdata;
+    end
+  end
+
+  // E7
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= 1'b0;
+      result_hit <= 1'b0;
+    end else begin
+      result_valid <= e6_valid;
+      result_hit <= e6_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_index <= e6_index & {12{e6_hit}};
+    result_data <= data & {64{e6_hit}};
+  end
+
+endmodule

@@ -1,0 +1,460 @@
+module fcam_write_engine (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              hashed,
+  input  logic              search_valid,
+  input  logic              result_busy,
+  input  logic              command_valid,
+  input  logic [2:0]        command_op,
+  input  logic [11:0]       command_address,
+  input  logic [1:0]        slot_pending,
+  input  logic              newest_slot,
+  input  logic [1:0]        slot_set,
+  input  logic [1:0][11:0]  slot_address,
+  input  logic [1:0][5:0]   slot_table,
+  input  logic [1:0][95:0]  slot_key,
+  input  logic [1:0][95:0]  slot_mask,
+  input  logic [1:0][63:0]  slot_data,
+  input  logic              readback_hit,
+  input  logic              readback_slot,
+  output logic [1:0]        retire,
+  output logic [12:0]       bank_ce,
+  output logic              bank_we,
+  output logic [7:0]        bank_address,
+  output logic [12:0]       capture_enable,
+  output logic [127:0]      capture_select,
+  output logic [127:0]      capture_row,
+  output logic [12:0]       capture_bit,
+  input  logic [127:0]      table_row,
+  input  logic [12:0][126:0] held_rows,
+  output logic              result_ce,
+  output logic              result_we,
+  output logic [6:0]        result_address,
+  output logic [63:0]       result_wdata,
+  input  logic [63:0]       result_rdata,
+  output logic              init_done,
+  output logic              readback_valid,
+  output logic [262:0]      readback_data
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    ROW_READ,
+    ROW_WAIT,
+    ROW_WRITE,
+    KEY_WRITE,
+    RESULT_WRITE,
+    HASH_WRITE,
+    READ_SMALL,
+    READ_ROWS,
+    READ_HASH,
+    READ_WAIT
+  } state_t;
+
+  state_t      state;
+  logic        sweeping;
+  logic        swept_mode;
+  logic [7:0]  row;
+  logic        active;
+  logic [6:0]  active_entry;
+  logic        readback_pending;
+  logic [11:0] readback_address;
+
+  logic        row_read_e3;
+  logic        row_read_e4;
+  logic        bit_read_e3;
+  logic        bit_read_e4;
+  logic [2:0]  bit_index_e3;
+  logic [2:0]  bit_index_e4;
+  logic        hash_read_e3;
+  logic        hash_read_e4;
+  logic        hash_captured;
+  logic        small_read;
+  logic        slot_read;
+  logic        slot_source;
+
+  // active slot
+  logic        active_set;
+  logic [11:0] active_address;
+  logic [5:0]  active_table;
+  logic [95:0] active_key;
+  logic [95:0] active_mask;
+  logic [63:0] active_data;
+  logic [12:0] active_bank;
+  logic [12:0] readback_bank;
+
+  assign active_set = slot_set[active];
+  assign active_address = slot_address[active];
+  assign active_table = slot_table[active];
+  assign active_key = slot_key[active];
+  assign active_mask = slot_mask[active];
+  assign active_data = slot_data[active];
+  assign active_bank = 13'd1 << active_address[11:8];
+  assign readback_bank = 13'd1 << readback_address[11:8];
+
+  // what may issue this cycle
+  logic running;
+  logic idle;
+  logic result_free;
+  logic oldest;
+  logic [1:0] waiting;
+  logic [1:0] finished;
+  logic sweep_step;
+  logic row_read_issue;
+  logic key_write_issue;
+  logic result_write_issue;
+  logic hash_write_issue;
+  logic small_read_issue;
+  logic bit_read_issue;
+  logic hash_read_issue;
+  logic readback_command;
+  logic readback_now;
+  logic readback_finish;
+
+  assign running = !sweeping;
+  assign idle = !search_valid;
+  assign result_free = !result_busy;
+  // a slot leaves pending one edge after its last write, so the pick skips it meanwhile
+  assign waiting = slot_pending & ~retire;
+  assign oldest = (&waiting) ? !newest_slot : waiting[1];
+  assign sweep_step = sweeping & idle & result_free;
+  assign row_read_issue = running & (state == ROW_READ) & idle;
+  assign key_write_issue = running & (state == KEY_WRITE);
+  assign result_write_issue = running & (state == RESULT_WRITE) & result_free;
+  assign hash_write_issue = running & (state == HASH_WRITE) & idle;
+  assign small_read_issue = running & (state == READ_SMALL) & result_free;
+  assign bit_read_issue = running & (state == READ_ROWS) & idle;
+  assign hash_read_issue = running & (state == READ_HASH) & idle;
+  assign readback_command = command_valid & (command_op == 3'd4);
+  assign readback_now = readback_command & readback_hit;
+  assign readback_finish = (bit_read_e4 & (bit_index_e4 == 3'd6)) | hash_captured;
+
+  assign finished[0] = (result_write_issue | hash_write_issue) & !active;
+  assign finished[1] = (result_write_issue | hash_write_issue) & active;
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      sweeping <= 1'b1;
+      swept_mode <= 1'b0;
+      row <= 8'd0;
+      active <= 1'b0;
+      active_entry <= 7'd0;
+      init_done <= 1'b0;
+    end else if (hashed != swept_mode) begin
+      state <= IDLE;
+      sweeping <= 1'b1;
+      swept_mode <= hashed;
+      row <= 8'd0;
+      init_done <= 1'b0;
+    end else if (sweeping) begin
+      if (sweep_step) begin
+        row <= row + 8'd1;
+        if (row == 8'd255) begin
+          sweeping <= 1'b0;
+          init_done <= 1'b1;
+        end
+      end
+    end else begin
+      case (state)
+        IDLE: begin
+          if (readback_pending) begin
+            row <= 8'd64;
+            state <= hashed ? READ_HASH : READ_SMALL;
+          end else if (|waiting) begin
+            active <= oldest;
+            active_entry <= slot_address[oldest][6:0];
+            row <= 8'd0;
+            state <= hashed ? HASH_WRITE : ROW_READ;
+          end
+        end
+        ROW_READ: begin
+          if (idle) begin
+            state <= ROW_WAIT;
+          end
+        end
+        ROW_WAIT: begin
+          state <= ROW_WRITE;
+        end
+        ROW_WRITE: begin
+          if (idle) begin
+            if (row == 8'd255) begin
+              state <= KEY_WRITE;
+            end else begin
+              row <= row + 8'd1;
+              state <= ROW_READ;
+            end
+          end
+        end
+        KEY_WRITE: begin
+          state <= RESULT_WRITE;
+        end
+        RESULT_WRITE: begin
+          if (result_free) begin
+            state <= IDLE;
+          end
+        end
+        HASH_WRITE: begin
+          if (idle) begin
+            state <= IDLE;
+          end
+        end
+        READ_SMALL: begin
+          if (result_free) begin
+            state <= READ_ROWS;
+          end
+        end
+        READ_ROWS: begin
+          if (idle) begin
+            if (row == 8'd70) begin
+              state <= READ_WAIT;
+            end else begin
+              row <= row + 8'd1;
+            end
+          end
+        end
+        READ_HASH: begin
+          if (idle) begin
+            state <= READ_WAIT;
+          end
+        end
+        READ_WAIT: begin
+          if (readback_finish) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // captures land two edges after the read is issued
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_read_e3 <= 1'b0;
+      row_read_e4 <= 1'b0;
+      bit_read_e3 <= 1'b0;
+      bit_read_e4 <= 1'b0;
+      hash_read_e3 <= 1'b0;
+      hash_read_e4 <= 1'b0;
+      hash_captured <= 1'b0;
+      small_read <= 1'b0;
+      slot_read <= 1'b0;
+      retire <= 2'b00;
+    end else begin
+      row_read_e3 <= row_read_issue;
+      row_read_e4 <= row_read_e3;
+      bit_read_e3 <= bit_read_issue;
+      bit_read_e4 <= bit_read_e3;
+      hash_read_e3 <= hash_read_issue;
+      hash_read_e4 <= hash_read_e3;
+      hash_captured <= hash_read_e4;
+      small_read <= small_read_issue;
+      slot_read <= readback_now;
+      retire <= finished;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_source <= readback_slot;
+    bit_index_e3 <= row[2:0];
+    bit_index_e4 <= bit_index_e3;
+  end
+
+  // bank requests, taken only when no search is at T0
+  always_comb begin
+    bank_ce = 13'd0;
+    bank_we = 1'b0;
+    bank_address = row;
+    if (sweeping) begin
+      bank_ce = {13{result_free}};
+      bank_we = 1'b1;
+    end else begin
+      case (state)
+        ROW_READ: begin
+          bank_ce = {13{running}};
+        end
+        ROW_WRITE: begin
+          bank_ce = {13{running}};
+          bank_we = 1'b1;
+        end
+        HASH_WRITE: begin
+          bank_ce = active_bank & {13{running}};
+          bank_we = 1'b1;
+          bank_address = active_address[7:0];
+        end
+        READ_ROWS: begin
+          bank_ce[12] = running;
+        end
+        READ_HASH: begin
+          bank_ce = readback_bank & {13{running}};
+          bank_address = readback_address[7:0];
+        end
+        default: begin
+          bank_ce = 13'd0;
+        end
+      endcase
+    end
+  end
+
+  // new bit e of row r in each bank, registered because the row stays put until the capture
+  logic [12:0] new_bits;
+  logic [12:0] row_bits;
+  logic        table_bank_bit;
+  logic [7:0]  table_column;
+
+  assign table_column = {2'b01, active_table};
+
+  always_comb begin
+    for (int bank = 0; bank < 12; bank++) begin
+      new_bits[bank] = active_set & (((row ^ active_key[8*bank +: 8]) & active_mask[8*bank +: 8]) == 8'd0);
+    end
+    if (row[7:6] == 2'b00) begin
+      table_bank_bit = active_table == row[5:0];
+    end else if (row[7:3] == 5'b01000) begin
+      table_bank_bit = table_column[row[2:0]];
+    end else begin
+      table_bank_bit = 1'b0;
+    end
+    new_bits[12] = active_set & table_bank_bit;
+  end
+
+  always_ff @(posedge clk) begin
+    row_bits <= new_bits;
+  end
+
+  // capture registers: row pass, hashed row, zero load, hashed read-back
+  logic zero_load;
+
+  assign zero_load = sweep_step | hash_read_issue;
+  assign capture_enable = {13{row_read_e4 | zero_load}} | ({13{hash_write_issue}} & active_bank) | ({13{hash_read_e4}} & readback_bank);
+  assign capture_select = row_read_e4 ? (128'd1 << active_entry) : {128{!hash_read_e4}};
+  assign capture_row = {128{hash_write_issue}} & {1'b0, active_data[23:0], active_set, active_table, active_key};
+  assign capture_bit = {13{row_read_e4}} & row_bits;
+
+  // key, mask and result SRAMs
+  logic        small_sweep;
+  logic        small_ce;
+  logic        small_we;
+  logic [6:0]  small_address;
+  logic [63:0] key_low_wdata;
+  logic [63:0] key_mask_wdata;
+  logic [63:0] mask_high_wdata;
+  logic [63:0] key_low_rdata;
+  logic [63:0] key_mask_rdata;
+  logic [63:0] mask_high_rdata;
+
+  assign small_sweep = sweep_step & !row[7];
+  assign small_ce = small_sweep | key_write_issue | small_read_issue;
+  assign small_we = small_sweep | key_write_issue;
+  assign small_address = sweeping ? row[6:0] : ((state == READ_SMALL) ? readback_address[6:0] : active_address[6:0]);
+  assign key_low_wdata = active_key[63:0] & {64{!sweeping}};
+  assign key_mask_wdata = {active_mask[31:0], active_key[95:64]} & {64{!sweeping}};
+  assign mask_high_wdata = active_mask[95:32] & {64{!sweeping}};
+
+  fcam_sram_128x64 u_key_low (
+    .clk   (clk),
+    .ce    (small_ce),
+    .we    (small_we),
+    .addr  (small_address),
+    .wdata (key_low_wdata),
+    .rdata (key_low_rdata)
+  );
+
+  fcam_sram_128x64 u_key_mask (
+    .clk   (clk),
+    .ce    (small_ce),
+    .we    (small_we),
+    .addr  (small_address),
+    .wdata (key_mask_wdata),
+    .rdata (key_mask_rdata)
+  );
+
+  fcam_sram_128x64 u_mask_high (
+    .clk   (clk),
+    .ce    (small_ce),
+    .we    (small_we),
+    .addr  (small_address),
+    .wdata (mask_high_wdata),
+    .rdata (mask_high_rdata)
+  );
+
+  // result SRAM is written last, and in the sweep
+  assign result_ce = small_sweep | result_write_issue | small_read_issue;
+  assign result_we = small_sweep | result_write_issue;
+  assign result_address = small_address;
+  assign result_wdata = active_data & {64{!sweeping}};
+
+  // read-back
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      readback_pending <= 1'b0;
+      readback_valid <= 1'b0;
+    end else begin
+      if (readback_command & !readback_hit) begin
+        readback_pending <= 1'b1;
+      end else if (readback_finish) begin
+        readback_pending <= 1'b0;
+      end
+      readback_valid <= slot_read | readback_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readback_command) begin
+      readback_address <= command_address;
+    end
+  end
+
+  logic [126:0] held_row;
+  logic         fields_clk;
+  logic [255:0] fields_next;
+  logic [255:0] fields;
+  logic [6:0]   flags;
+
+  always_comb begin
+    held_row = 127'd0;
+    for (int bank = 0; bank < 13; bank++) begin
+      held_row = held_row | held_rows[bank];
+    end
+  end
+
+  always_comb begin
+    if (slot_read) begin
+      fields_next = {slot_key[slot_source], slot_mask[slot_source], slot_data[slot_source]};
+    end else if (small_read) begin
+      fields_next = {key_mask_rdata[31:0], key_low_rdata, mask_high_rdata, key_mask_rdata[63:32], result_rdata};
+    end else begin
+      fields_next = {held_row[95:0], {96{held_row[102]}}, 40'd0, held_row[126:103]};
+    end
+  end
+
+  fcam_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (slot_read | small_read | hash_captured),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    fields <= fields_next;
+  end
+
+  // valid and table, bit by bit from rows 64 to 70 of the table bank
+  always_ff @(posedge clk) begin
+    if (slot_read) begin
+      flags <= {slot_set[slot_source], slot_table[slot_source]};
+    end else if (hash_captured) begin
+      flags <= held_row[102:96];
+    end else if (bit_read_e4) begin
+      flags[bit_index_e4] <= table_row[readback_address[6:0]];
+    end
+  end
+
+  assign readback_data = {flags, fields};
+
+endmodule
