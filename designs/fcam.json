@@ -5,6 +5,7 @@
     "rtl/lib/fcam_sram_128x64.sv",
     "rtl/lib/fcam_sram_256x128.sv",
     "rtl/lib/fcam_sync.sv",
+    "rtl/lib/fcam_test_mux.sv",
     "rtl/tile/fcam_bank.sv",
     "rtl/tile/fcam_bypass.sv",
     "rtl/tile/fcam_hash.sv",

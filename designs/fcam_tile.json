@@ -32,6 +32,7 @@
   "bench": {
     "top": "fcam_tb",
     "files": [
+      "rtl/lib/fcam_test_mux.sv",
       "rtl/top/fcam.sv",
       "rtl/top/fcam_apb_bridge.sv",
       "rtl/top/fcam_arbiter.sv",

@@ -141,8 +141,7 @@ module fcam #(
     .access_error       (access_error)
   );
 
-  logic [63:0]               descriptor_valid;
-  logic [63:0][TILES-1:0]    descriptor_mask;
+  logic [63:0][TILES-1:0]    descriptor_tiles;
   logic [TILES-1:0]          tile_hashed;
   logic [TILES-1:0]          tile_init_done;
   logic [TILES-1:0]          queued_search_tiles;
@@ -172,8 +171,7 @@ module fcam #(
     .access_done           (access_done),
     .access_rdata          (access_rdata),
     .access_error          (access_error),
-    .descriptor_valid      (descriptor_valid),
-    .descriptor_mask       (descriptor_mask),
+    .descriptor_tiles      (descriptor_tiles),
     .tile_hashed           (tile_hashed),
     .init_done             (tile_init_done),
     .queued_search_tiles   (queued_search_tiles),
@@ -297,8 +295,7 @@ module fcam #(
       .search_ready           (port_ready[p]),
       .search_table           (port_table[p]),
       .search_key             (port_key[p]),
-      .descriptor_valid       (descriptor_valid),
-      .descriptor_mask        (descriptor_mask),
+      .descriptor_tiles       (descriptor_tiles),
       .write_count            (write_count),
       .write_accept           (write_accept),
       .write_leave            (write_issue),
@@ -352,51 +349,54 @@ module fcam #(
     .search_in_flight    (search_in_flight)
   );
 
-  // spine repeater
-  localparam int REPEATER_CONTROL = 4 + 5 * TILES;
+  // spine repeaters, one copy of the issue register at each column
+  localparam int COLUMNS = (TILES + 1) / 2;
   localparam int REPEATER_DATA = 4 * 6 + 4 * 96 + 3 + 12 + 6 + 96 + 96 + 64;
 
-  logic [3:0]               spine_valid;
-  logic [3:0][5:0]          spine_table;
-  logic [3:0][95:0]         spine_key;
-  logic [TILES-1:0][3:0]    spine_tile_select;
-  logic [TILES-1:0]         spine_command_valid;
-  logic [2:0]               spine_command_op;
-  logic [11:0]              spine_command_addr;
-  logic [5:0]               spine_command_table;
-  logic [95:0]              spine_command_key;
-  logic [95:0]              spine_command_mask;
-  logic [63:0]              spine_command_data;
-
-  fcam_spine_repeater #(
-    .CONTROL_WIDTH (REPEATER_CONTROL),
-    .DATA_WIDTH    (REPEATER_DATA)
-  ) u_spine_repeater (
-    .clk         (clk),
-    .rst_n       (core_reset_n),
-    .control_in  ({issue_valid, issue_tile_select, command_valid}),
-    .data_in     ({issue_table, issue_key, command_op, command_addr,
-                   command_table, command_key, command_mask, command_data}),
-    .control_out ({spine_valid, spine_tile_select, spine_command_valid}),
-    .data_out    ({spine_table, spine_key, spine_command_op, spine_command_addr,
-                   spine_command_table, spine_command_key, spine_command_mask, spine_command_data})
-  );
-
-  // tile selects
+  logic [TILES-1:0][3:0]     spine_tile_select;
   logic [TILES-1:0]          tile_search_valid;
   logic [TILES-1:0][5:0]     tile_search_table;
   logic [TILES-1:0][95:0]    tile_search_key;
+  logic [TILES-1:0]          spine_command_valid;
+  logic [COLUMNS-1:0][2:0]   spine_command_op;
+  logic [COLUMNS-1:0][11:0]  spine_command_addr;
+  logic [COLUMNS-1:0][5:0]   spine_command_table;
+  logic [COLUMNS-1:0][95:0]  spine_command_key;
+  logic [COLUMNS-1:0][95:0]  spine_command_mask;
+  logic [COLUMNS-1:0][63:0]  spine_command_data;
 
-  fcam_crossbar #(
-    .TILES (TILES)
-  ) u_crossbar (
-    .port_table   (spine_table),
-    .port_key     (spine_key),
-    .tile_select  (spine_tile_select),
-    .search_valid (tile_search_valid),
-    .search_table (tile_search_table),
-    .search_key   (tile_search_key)
-  );
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    localparam int FIRST = 2 * c;
+    localparam int COUNT = (2 * c + 1 < TILES) ? 2 : 1;
+
+    logic [3:0][5:0]  spine_table;
+    logic [3:0][95:0] spine_key;
+
+    fcam_spine_repeater #(
+      .CONTROL_WIDTH (5 * COUNT),
+      .DATA_WIDTH    (REPEATER_DATA)
+    ) u_spine_repeater (
+      .clk         (clk),
+      .rst_n       (core_reset_n),
+      .control_in  ({issue_tile_select[FIRST +: COUNT], command_valid[FIRST +: COUNT]}),
+      .data_in     ({issue_table, issue_key, command_op, command_addr,
+                     command_table, command_key, command_mask, command_data}),
+      .control_out ({spine_tile_select[FIRST +: COUNT], spine_command_valid[FIRST +: COUNT]}),
+      .data_out    ({spine_table, spine_key, spine_command_op[c], spine_command_addr[c],
+                     spine_command_table[c], spine_command_key[c], spine_command_mask[c], spine_command_data[c]})
+    );
+
+    fcam_crossbar #(
+      .TILES (COUNT)
+    ) u_crossbar (
+      .port_table   (spine_table),
+      .port_key     (spine_key),
+      .tile_select  (spine_tile_select[FIRST +: COUNT]),
+      .search_valid (tile_search_valid[FIRST +: COUNT]),
+      .search_table (tile_search_table[FIRST +: COUNT]),
+      .search_key   (tile_search_key[FIRST +: COUNT])
+    );
+  end
 
   // tiles
   logic [TILES-1:0]          tile_result_valid;
@@ -405,9 +405,12 @@ module fcam #(
   logic [TILES-1:0][63:0]    tile_result_data;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
-    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0] tile_scan_in;
     logic [3:0] tile_scan_out;
-    /* verilator lint_on UNUSEDSIGNAL */
+
+    // the flow places the top's own flops of chain t between the tile and scan_out[t]
+    assign tile_scan_in = {tile_scan_out[2:0], scan_in[t]};
+    assign scan_out[t] = tile_scan_out[3];
 
     fcam_tile u_tile (
       .clk            (clk),
@@ -416,12 +419,12 @@ module fcam #(
       .search_table   (tile_search_table[t]),
       .search_key     (tile_search_key[t]),
       .write_valid    (spine_command_valid[t]),
-      .write_op       (spine_command_op),
-      .write_addr     (spine_command_addr),
-      .write_table    (spine_command_table),
-      .write_key      (spine_command_key),
-      .write_mask     (spine_command_mask),
-      .write_data     (spine_command_data),
+      .write_op       (spine_command_op[t / 2]),
+      .write_addr     (spine_command_addr[t / 2]),
+      .write_table    (spine_command_table[t / 2]),
+      .write_key      (spine_command_key[t / 2]),
+      .write_mask     (spine_command_mask[t / 2]),
+      .write_data     (spine_command_data[t / 2]),
       .write_release  (tile_release[t]),
       .result_valid   (tile_result_valid[t]),
       .result_hit     (tile_result_hit[t]),
@@ -434,10 +437,13 @@ module fcam #(
       .init_done      (tile_init_done[t]),
       .scan_en        (scan_en),
       .test_mode      (test_mode),
-      .scan_in        (4'd0),
+      .scan_in        (tile_scan_in),
       .scan_out       (tile_scan_out)
     );
   end
+
+  // chains without a tile, and the pclk chain, hold only the top's own flops
+  assign scan_out[8:TILES] = '0;
 
   // result merge and result registers
   logic [3:0]          merged_valid;
@@ -454,8 +460,8 @@ module fcam #(
   ) u_merge (
     .clk               (clk),
     .rst_n             (core_reset_n),
-    .issue_valid       (spine_valid),
-    .issue_tile_select (spine_tile_select),
+    .issue_valid       (issue_valid),
+    .tile_select       (spine_tile_select),
     .tile_result_valid (tile_result_valid),
     .tile_result_hit   (tile_result_hit),
     .tile_result_index (tile_result_index),
@@ -495,8 +501,5 @@ module fcam #(
   assign result3_hit = result_hit[3];
   assign result3_index = result_index[3];
   assign result3_data = result_data[3];
-
-  // chains are stitched by the flow
-  assign scan_out = 9'd0;
 
 endmodule

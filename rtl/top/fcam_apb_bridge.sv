@@ -93,17 +93,27 @@ module fcam_apb_bridge (
   );
 
   logic waiting;
+  logic captured;
+  logic capture;
   logic take;
   logic core_in_reset;
   logic finish;
   logic refuse;
 
-  assign take = request_sync & !acknowledge & !waiting & clk_early_reset_n;
+  // address and data cross into clk flops before any decoding, while the request holds them stable
+  assign capture = request_sync & !acknowledge & !waiting & !captured & clk_early_reset_n;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      access_write <= held_write;
+      access_address <= held_address;
+      access_wdata <= held_wdata;
+    end
+  end
+
+  assign take = captured & clk_early_reset_n;
   assign core_in_reset = !core_early_reset_n | !core_reset_n;
   assign access_valid = take & !core_in_reset;
-  assign access_write = held_write;
-  assign access_address = held_address;
-  assign access_wdata = held_wdata;
 
   // an access that meets a core reset ends with an error, since the reset undoes it
   assign refuse = (take | waiting) & core_in_reset;
@@ -113,6 +123,7 @@ module fcam_apb_bridge (
   always_ff @(posedge clk) begin
     if (!clk_reset_n) begin
       acknowledge <= 1'b1;
+      captured <= 1'b0;
       waiting <= 1'b0;
     end else begin
       if (finish) begin
@@ -120,6 +131,7 @@ module fcam_apb_bridge (
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+      captured <= capture;
       waiting <= (take | waiting) & !finish;
     end
   end

@@ -13,8 +13,7 @@ module fcam_ingress #(
   input  logic [5:0]               search_table,
   input  logic [95:0]              search_key,
 
-  input  logic [63:0]              descriptor_valid,
-  input  logic [63:0][TILES-1:0]   descriptor_mask,
+  input  logic [63:0][TILES-1:0]   descriptor_tiles,
 
   input  logic [1:0]               write_count,
   input  logic                     write_accept,
@@ -40,6 +39,13 @@ module fcam_ingress #(
   logic                        tail;
   logic                        accept;
   logic [1:0]                  count_next;
+  logic                        fresh;
+  logic                        fresh_entry;
+  logic [7:0]                  table_low;
+  logic [7:0][TILES-1:0]       candidates;
+  logic                        candidate_clk;
+  logic [7:0]                  fresh_table_high;
+  logic [7:0][TILES-1:0]       fresh_candidates;
   logic [TILES-1:0]            lookup_mask;
   logic [1:0]                  new_earlier_writes;
 
@@ -53,11 +59,45 @@ module fcam_ingress #(
   assign accept = search_valid & search_ready;
   assign tail = head ^ count[0];
 
-  // descriptor lookup on the way in
+  // descriptor lookup in two steps
+  // the late port table only picks, by its low bits, the eight descriptors that it can still name. These are
+  // registered at acceptance, and the high bits choose among them in the next cycle, when the arbiter needs the mask
+  assign table_low = 8'd1 << search_table[2:0];
+
+  always_comb begin
+    for (int high = 0; high < 8; high++) begin
+      candidates[high] = '0;
+      for (int low = 0; low < 8; low++) begin
+        candidates[high] = candidates[high] | ({TILES{table_low[low]}} & descriptor_tiles[8 * high + low]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= accept;
+    end
+  end
+
+  fcam_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    fresh_entry <= tail;
+    fresh_table_high <= 8'd1 << search_table[5:3];
+    fresh_candidates <= candidates;
+  end
+
   always_comb begin
     lookup_mask = '0;
-    for (int d = 0; d < 64; d++) begin
-      lookup_mask = lookup_mask | ({TILES{descriptor_valid[d] & (search_table == 6'(d))}} & descriptor_mask[d]);
+    for (int high = 0; high < 8; high++) begin
+      lookup_mask = lookup_mask | ({TILES{fresh_table_high[high]}} & fresh_candidates[high]);
     end
   end
 
@@ -67,11 +107,13 @@ module fcam_ingress #(
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic             load;
     logic             gated_clk;
+    logic             looked_up;
     logic [5:0]       stored_table;
     logic [95:0]      stored_key;
     logic [TILES-1:0] stored_mask;
 
     assign load = accept & (tail == 1'(e));
+    assign looked_up = fresh & (fresh_entry == 1'(e));
 
     fcam_clock_gate u_gate (
       .clk         (clk),
@@ -83,12 +125,17 @@ module fcam_ingress #(
     always_ff @(posedge gated_clk) begin
       stored_table <= search_table;
       stored_key <= search_key;
-      stored_mask <= lookup_mask;
+    end
+
+    always_ff @(posedge clk) begin
+      if (looked_up) begin
+        stored_mask <= lookup_mask;
+      end
     end
 
     assign entry_table[e] = stored_table;
     assign entry_key[e] = stored_key;
-    assign entry_mask[e] = stored_mask;
+    assign entry_mask[e] = looked_up ? lookup_mask : stored_mask;
 
     always_ff @(posedge clk) begin
       if (load) begin

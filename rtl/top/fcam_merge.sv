@@ -5,7 +5,7 @@ module fcam_merge #(
   input  logic                      rst_n,
 
   input  logic [3:0]                issue_valid,
-  input  logic [TILES-1:0][3:0]     issue_tile_select,
+  input  logic [TILES-1:0][3:0]     tile_select,
 
   input  logic [TILES-1:0]          tile_result_valid,
   input  logic [TILES-1:0]          tile_result_hit,
@@ -21,8 +21,8 @@ module fcam_merge #(
   localparam int COLUMNS = (TILES + 1) / 2;
   localparam int WEST_TILES = 2 * ((COLUMNS + 1) / 2);
 
-  // E2 to E7 in the tile, then E8 and E9
-  localparam int VALID_STAGES = 8;
+  // valid from E1 and owners from the column repeaters (E1b), both up to E9
+  localparam int VALID_STAGES = 9;
   localparam int OWNER_STAGES = 6;
 
   logic [VALID_STAGES-1:0][3:0]             valid_stage;
@@ -39,8 +39,8 @@ module fcam_merge #(
   end
 
   for (genvar t = 0; t < TILES; t++) begin : g_owner
-    assign issue_owner[t][0] = issue_tile_select[t][1] | issue_tile_select[t][3];
-    assign issue_owner[t][1] = issue_tile_select[t][2] | issue_tile_select[t][3];
+    assign issue_owner[t][0] = tile_select[t][1] | tile_select[t][3];
+    assign issue_owner[t][1] = tile_select[t][2] | tile_select[t][3];
   end
 
   always_ff @(posedge clk) begin

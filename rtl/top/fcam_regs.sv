@@ -15,8 +15,7 @@ module fcam_regs #(
   output logic [31:0]                   access_rdata,
   output logic                          access_error,
 
-  output logic [63:0]                   descriptor_valid,
-  output logic [63:0][TILES-1:0]        descriptor_mask,
+  output logic [63:0][TILES-1:0]        descriptor_tiles,
   output logic [TILES-1:0]              tile_hashed,
 
   input  logic [TILES-1:0]              init_done,
@@ -55,6 +54,8 @@ module fcam_regs #(
   localparam logic [9:0] ADDRESS_RB_DATA1  = 10'h017;
   localparam logic [9:0] ADDRESS_RB_INFO   = 10'h018;
 
+  logic [63:0]           descriptor_valid;
+  logic [63:0][TILES-1:0] descriptor_mask;
   logic                  descriptor_select;
   logic                  descriptor_write;
   logic                  mode_write;
@@ -113,6 +114,7 @@ module fcam_regs #(
 
     assign descriptor_valid[t] = stored_valid;
     assign descriptor_mask[t] = stored_mask;
+    assign descriptor_tiles[t] = stored_valid ? stored_mask : '0;
   end
 
   // tile status

@@ -20,7 +20,18 @@ module fcam_reset_sync (
   end
 
   // scan runs with the reset pin in control
-  assign early_reset_n = test_mode ? reset_in_n : stage2;
-  assign reset_n = test_mode ? reset_in_n : stage3;
+  fcam_test_mux u_early_bypass (
+    .test_mode        (test_mode),
+    .test_value       (reset_in_n),
+    .functional_value (stage2),
+    .selected         (early_reset_n)
+  );
+
+  fcam_test_mux u_bypass (
+    .test_mode        (test_mode),
+    .test_value       (reset_in_n),
+    .functional_value (stage3),
+    .selected         (reset_n)
+  );
 
 endmodule

@@ -48,7 +48,6 @@ module fcam_write_dispatch #(
   logic                      head;
   logic                      tail;
   logic [1:0]                count_next;
-  logic                      discard;
   logic [TILES-1:0]          accept_tiles;
   logic [TILES-1:0]          released;
   logic [TILES-1:0][1:0]     credits;
@@ -71,8 +70,12 @@ module fcam_write_dispatch #(
   assign tail = head ^ count[0];
 
   // writes that can have no effect take no credit and are dropped at issue
+  // the credits take the decision per tile from the registered modes, so the late port fields pass only a
+  // tile decode and a few gates on their way to them
   logic tile_present;
   logic tile_mode;
+  logic bank_present;
+  logic discard;
 
   always_comb begin
     tile_present = 1'b0;
@@ -85,10 +88,14 @@ module fcam_write_dispatch #(
     end
   end
 
-  assign discard = !tile_present | (write_op[1] ^ tile_mode) | (write_op[1] & (write_addr[11:8] > 4'd12));
+  assign bank_present = !(write_addr[11] & write_addr[10] & (write_addr[9] | write_addr[8]));
+  assign discard = !tile_present | (write_op[1] ^ tile_mode) | (write_op[1] & !bank_present);
 
   for (genvar t = 0; t < TILES; t++) begin : g_accept_tiles
-    assign accept_tiles[t] = !discard & (write_tile == 3'(t));
+    logic mode_match;
+
+    assign mode_match = write_op[1] ? (tile_hashed[t] & bank_present) : !tile_hashed[t];
+    assign accept_tiles[t] = (write_tile == 3'(t)) & mode_match;
   end
 
   // write queue
