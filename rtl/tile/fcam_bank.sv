@@ -10,22 +10,27 @@ module fcam_bank (
   input  logic         engine_we,
   input  logic [7:0]   engine_address,
   input  logic         capture_enable,
-  input  logic [127:0] capture_select,
-  input  logic [127:0] capture_row,
+  input  logic         capture_pass,
+  input  logic         capture_clear,
+  input  logic [6:0]   capture_entry,
   input  logic         capture_bit,
-  input  logic [5:0]   compare_table,
-  input  logic [95:0]  compare_key,
-  output logic [127:0] read_data,
-  output logic [126:0] held_row,
+  input  logic [126:0] row_bus,
+  output logic [127:0] match_term,
   output logic         hit,
   output logic [23:0]  result
 );
 
   logic         ce;
   logic         we;
+  logic         read_valid;
   logic [7:0]   search_address;
   logic [7:0]   row_address;
+  logic [127:0] read_data;
   logic         capture_clk;
+  logic [6:0]   entry;
+  logic         entry_bit;
+  logic [127:0] entry_select;
+  logic [127:0] entry_row;
   logic [127:0] capture_next;
   logic [127:0] capture;
 
@@ -36,9 +41,11 @@ module fcam_bank (
     if (reset) begin
       ce <= 1'b0;
       we <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
       ce <= search_valid | engine_ce;
       we <= !search_valid & engine_we;
+      read_valid <= ce & !we;
     end
   end
 
@@ -55,7 +62,10 @@ module fcam_bank (
     .rdata (read_data)
   );
 
-  // row capture, also the write data
+  // the row joins the AND only when it was read, so a read of one bank alone passes its row to the centre
+  assign match_term = read_data | {128{!read_valid}};
+
+  // row capture, also the write data: the row read with the entry's new bit, a hashed row, or zeros
   fcam_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (capture_enable),
@@ -63,20 +73,23 @@ module fcam_bank (
     .gated_clk   (capture_clk)
   );
 
-  always_comb begin
-    for (int position = 0; position < 128; position++) begin
-      capture_next[position] = capture_select[position] ? (capture_row[position] | capture_bit) : read_data[position];
-    end
+  // each bank holds its own copy of the entry number and of its new bit, so only these cross the tile
+  // the engine fixes the entry and the row counter two cycles or more before that row lands here
+  always_ff @(posedge clk) begin
+    entry <= capture_entry;
+    entry_bit <= capture_bit;
   end
+
+  assign entry_select = 128'd1 << entry;
+  assign entry_row = (read_data & ~entry_select) | ({128{entry_bit}} & entry_select);
+  assign capture_next = capture_pass ? entry_row : {1'b0, row_bus & {127{!capture_clear}}};
 
   always_ff @(posedge capture_clk) begin
     capture <= capture_next;
   end
 
-  assign held_row = capture[126:0];
-
   // hashed compare
-  assign hit = read_data[102] & (read_data[101:96] == compare_table) & (read_data[95:0] == compare_key);
+  assign hit = read_data[102] & (read_data[101:96] == row_bus[101:96]) & (read_data[95:0] == row_bus[95:0]);
   assign result = read_data[126:103];
 
 endmodule

@@ -148,7 +148,8 @@ module fcam_bypass (
   logic [1:0] term_outcome;
   logic [1:0] readback_hits;
 
-  assign same_cycle_valid = update;
+  // its own gate ahead of the age priority, so the read-first stepping can gate the same-cycle term alone
+  assign same_cycle_valid = search_valid & write_valid & !write_op[2];
   assign same_cycle_outcome = entry_matches(entry_set, entry_table, entry_key, entry_mask, search_table, search_key);
   assign slots_same_target = same_target(slot_address[0], slot_address[1], hashed);
 

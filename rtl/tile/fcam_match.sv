@@ -4,7 +4,7 @@ module fcam_match (
   input  logic              scan_en,
   input  logic              hashed,
   input  logic              e4_valid,
-  input  logic [12:0][127:0] rows,
+  input  logic [12:0][127:0] terms,
   input  logic [12:0]       bank_hit,
   input  logic [12:0][23:0] bank_result,
   input  logic [1:0]        e3_term_valid,
@@ -14,8 +14,10 @@ module fcam_match (
   input  logic [7:0]        e3_hash1,
   input  logic [7:0]        e4_hash0,
   input  logic [7:0]        e4_hash1,
+  output logic [127:0]      row_and,
   output logic              e5_valid,
   output logic [127:0]      match,
+  output logic [7:0]        match_groups,
   output logic [12:0]       hits,
   output logic [12:0][23:0] results,
   output logic [1:0]        slot_hit,
@@ -27,7 +29,6 @@ module fcam_match (
   logic [1:0]   term_outcome;
   logic [1:0]   probe_hit;
   logic [1:0]   probe_hit_next;
-  logic [127:0] row_and;
   logic [127:0] override_mask;
   logic [127:0] override_value;
   logic [127:0] match_next;
@@ -36,6 +37,7 @@ module fcam_match (
   logic [12:0]  bank_override;
   logic [12:0]  bank_override_value;
   logic [12:0]  hits_next;
+  logic [7:0]   groups_next;
   logic [1:0]   slot_hit_next;
   logic         ternary_clk;
   logic         hashed_clk;
@@ -62,15 +64,30 @@ module fcam_match (
     term_outcome <= e3_term_outcome;
   end
 
-  // AND of the thirteen rows
-  always_comb begin
-    for (int entry = 0; entry < 128; entry++) begin
-      row_and[entry] = 1'b1;
-      for (int bank = 0; bank < 13; bank++) begin
-        row_and[entry] = row_and[entry] & rows[bank][entry];
-      end
-    end
+  // AND of the thirteen rows in floorplan order, first across each pin channel (north 0-1, 2-3 and 4-5,
+  // south 7-8, 9-10 and 11-12), then west to east along each bank row to the centre channel
+  // kept, so synthesis builds the AND in this order
+  (* keep *) logic [2:0][127:0] north_pair;
+  (* keep *) logic [2:0][127:0] south_pair;
+  (* keep *) logic [2:0][127:0] north_chain;
+  (* keep *) logic [2:0][127:0] south_chain;
+  (* keep *) logic [127:0]      north_row;
+
+  for (genvar pair = 0; pair < 3; pair++) begin : g_pair
+    assign north_pair[pair] = terms[2*pair] & terms[2*pair+1];
+    assign south_pair[pair] = terms[7+2*pair] & terms[8+2*pair];
   end
+
+  assign north_chain[0] = north_pair[0];
+  assign south_chain[0] = south_pair[0];
+
+  for (genvar pair = 1; pair < 3; pair++) begin : g_chain
+    assign north_chain[pair] = north_chain[pair-1] & north_pair[pair];
+    assign south_chain[pair] = south_chain[pair-1] & south_pair[pair];
+  end
+
+  assign north_row = north_chain[2] & terms[6];
+  assign row_and = north_row & south_chain[2];
 
   // ternary override, the terms have distinct entries
   for (genvar slot = 0; slot < 2; slot++) begin : g_entry
@@ -80,6 +97,11 @@ module fcam_match (
   assign override_mask = ({128{term_valid[0]}} & entry_select[0]) | ({128{term_valid[1]}} & entry_select[1]);
   assign override_value = ({128{term_valid[0] & term_outcome[0]}} & entry_select[0]) | ({128{term_valid[1] & term_outcome[1]}} & entry_select[1]);
   assign match_next = (row_and & ~override_mask) | override_value;
+
+  // a bit for each group of sixteen entries, so the encoder at E5 starts from the group
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    assign groups_next[group] = |match_next[16*group +: 16];
+  end
 
   // hashed override applies where the probe row is the slot's row
   for (genvar slot = 0; slot < 2; slot++) begin : g_bank
@@ -113,6 +135,7 @@ module fcam_match (
 
   always_ff @(posedge ternary_clk) begin
     match <= match_next;
+    match_groups <= groups_next;
   end
 
   fcam_clock_gate u_hashed_gate (

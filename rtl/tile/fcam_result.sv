@@ -4,6 +4,7 @@ module fcam_result (
   input  logic              hashed,
   input  logic              e5_valid,
   input  logic [127:0]      match,
+  input  logic [7:0]        match_groups,
   input  logic [12:0]       hits,
   input  logic [12:0][23:0] results,
   input  logic [1:0]        slot_hit,
@@ -39,15 +40,35 @@ module fcam_result (
   logic [15:0][23:0] bank_results;
   logic [63:0] data;
 
-  // lowest entry and lowest bank
-  fcam_priority #(
-    .WIDTH (128)
-  ) u_entry_priority (
-    .request (match),
-    .any     (entry_any),
-    .index   (entry)
-  );
+  // lowest entry: the lowest group with a match, then the lowest entry within each group
+  logic [2:0]      group;
+  logic [7:0]      member_any;
+  logic [7:0][3:0] member;
 
+  // verilator lint_off PINCONNECTEMPTY
+  fcam_priority #(
+    .WIDTH (8)
+  ) u_group_priority (
+    .request (match_groups),
+    .any     (),
+    .index   (group)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  for (genvar index = 0; index < 8; index++) begin : g_member
+    fcam_priority #(
+      .WIDTH (16)
+    ) u_member_priority (
+      .request (match[16*index +: 16]),
+      .any     (member_any[index]),
+      .index   (member[index])
+    );
+  end
+
+  assign entry_any = |member_any;
+  assign entry = {group, member[group]};
+
+  // lowest bank
   fcam_priority #(
     .WIDTH (13)
   ) u_bank_priority (

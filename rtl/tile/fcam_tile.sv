@@ -30,7 +30,13 @@ module fcam_tile (
   output logic [3:0]   scan_out
 );
 
-  logic        reset;
+  logic        reset_bypass;
+  logic        reset_search;
+  logic        reset_north;
+  logic        reset_south;
+  logic        reset_match;
+  logic        reset_result;
+  logic        reset_engine;
   logic        hashed;
   logic        t0_search_valid;
   logic [5:0]  t0_search_table;
@@ -60,7 +66,13 @@ module fcam_tile (
     .write_mask       (write_mask),
     .write_data       (write_data),
     .cfg_hashed       (cfg_hashed),
-    .reset            (reset),
+    .reset_bypass     (reset_bypass),
+    .reset_search     (reset_search),
+    .reset_north      (reset_north),
+    .reset_south      (reset_south),
+    .reset_match      (reset_match),
+    .reset_result     (reset_result),
+    .reset_engine     (reset_engine),
     .hashed           (hashed),
     .t0_search_valid  (t0_search_valid),
     .t0_search_table  (t0_search_table),
@@ -101,7 +113,7 @@ module fcam_tile (
 
   fcam_bypass u_bypass (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (reset_bypass),
     .scan_en         (scan_en),
     .hashed          (hashed),
     .search_valid    (t0_search_valid),
@@ -130,44 +142,50 @@ module fcam_tile (
     .write_release   (write_release)
   );
 
-  // search stages for the hashed compare
-  logic [7:0]  e3_hash0;
-  logic [7:0]  e3_hash1;
-  logic        e4_valid;
-  logic [5:0]  e4_table;
-  logic [95:0] e4_key;
-  logic [7:0]  e4_hash0;
-  logic [7:0]  e4_hash1;
+  // search stages for the hashed compare, and the row bus
+  logic         bus_request;
+  logic [126:0] bus_row;
+  logic         bus_ready;
+  logic [7:0]   e3_hash0;
+  logic [7:0]   e3_hash1;
+  logic         e4_valid;
+  logic [126:0] e4_north_row;
+  logic [126:0] e4_south_row;
+  logic [7:0]   e4_hash0;
+  logic [7:0]   e4_hash1;
 
   fcam_search_pipe u_search_pipe (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .hashed       (hashed),
-    .search_valid (t0_search_valid),
-    .search_table (t0_search_table),
-    .search_key   (t0_search_key),
-    .hash0        (hash0),
-    .hash1        (hash1),
-    .e3_hash0     (e3_hash0),
-    .e3_hash1     (e3_hash1),
-    .e4_valid     (e4_valid),
-    .e4_table     (e4_table),
-    .e4_key       (e4_key),
-    .e4_hash0     (e4_hash0),
-    .e4_hash1     (e4_hash1)
+    .clk            (clk),
+    .reset          (reset_search),
+    .scan_en        (scan_en),
+    .hashed         (hashed),
+    .search_valid   (t0_search_valid),
+    .search_table   (t0_search_table),
+    .search_key     (t0_search_key),
+    .hash0          (hash0),
+    .hash1          (hash1),
+    .engine_request (bus_request),
+    .engine_row     (bus_row),
+    .engine_ready   (bus_ready),
+    .e3_hash0       (e3_hash0),
+    .e3_hash1       (e3_hash1),
+    .e4_valid       (e4_valid),
+    .e4_north_row   (e4_north_row),
+    .e4_south_row   (e4_south_row),
+    .e4_hash0       (e4_hash0),
+    .e4_hash1       (e4_hash1)
   );
 
-  // thirteen banks
+  // thirteen banks, 0 to 6 in the north row and 7 to 12 in the south row, each row west to east
   logic [12:0]        bank_ce;
   logic               bank_we;
   logic [7:0]         bank_address;
   logic [12:0]        capture_enable;
-  logic [127:0]       capture_select;
-  logic [127:0]       capture_row;
+  logic               capture_pass;
+  logic               capture_clear;
+  logic [6:0]         capture_entry;
   logic [12:0]        capture_bit;
-  logic [12:0][127:0] read_data;
-  logic [12:0][126:0] held_rows;
+  logic [12:0][127:0] match_terms;
   logic [12:0]        bank_hit;
   logic [12:0][23:0]  bank_result;
 
@@ -184,32 +202,33 @@ module fcam_tile (
     assign hashed_address = (bank < 7) ? hash0 : hash1;
 
     fcam_bank u_bank (
-      .clk            (clk),
-      .reset          (reset),
-      .scan_en        (scan_en),
-      .hashed         (hashed),
-      .search_valid   (t0_search_valid),
+      .clk             (clk),
+      .reset           ((bank < 7) ? reset_north : reset_south),
+      .scan_en         (scan_en),
+      .hashed          (hashed),
+      .search_valid    (t0_search_valid),
       .ternary_address (ternary_address),
       .hashed_address  (hashed_address),
-      .engine_ce      (bank_ce[bank]),
-      .engine_we      (bank_we),
-      .engine_address (bank_address),
-      .capture_enable (capture_enable[bank]),
-      .capture_select (capture_select),
-      .capture_row    (capture_row),
-      .capture_bit    (capture_bit[bank]),
-      .compare_table  (e4_table),
-      .compare_key    (e4_key),
-      .read_data      (read_data[bank]),
-      .held_row       (held_rows[bank]),
-      .hit            (bank_hit[bank]),
-      .result         (bank_result[bank])
+      .engine_ce       (bank_ce[bank]),
+      .engine_we       (bank_we),
+      .engine_address  (bank_address),
+      .capture_enable  (capture_enable[bank]),
+      .capture_pass    (capture_pass),
+      .capture_clear   (capture_clear),
+      .capture_entry   (capture_entry),
+      .capture_bit     (capture_bit[bank]),
+      .row_bus         ((bank < 7) ? e4_north_row : e4_south_row),
+      .match_term      (match_terms[bank]),
+      .hit             (bank_hit[bank]),
+      .result          (bank_result[bank])
     );
   end
 
   // E5
+  logic [127:0]      row_and;
   logic              e5_valid;
   logic [127:0]      match;
+  logic [7:0]        match_groups;
   logic [12:0]       hits;
   logic [12:0][23:0] results;
   logic [1:0]        slot_hit;
@@ -218,11 +237,11 @@ module fcam_tile (
 
   fcam_match u_match (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset_match),
     .scan_en      (scan_en),
     .hashed       (hashed),
     .e4_valid     (e4_valid),
-    .rows         (read_data),
+    .terms        (match_terms),
     .bank_hit     (bank_hit),
     .bank_result  (bank_result),
     .e3_term_valid   (e3_term_valid),
@@ -232,8 +251,10 @@ module fcam_tile (
     .e3_hash1     (e3_hash1),
     .e4_hash0     (e4_hash0),
     .e4_hash1     (e4_hash1),
+    .row_and      (row_and),
     .e5_valid     (e5_valid),
     .match        (match),
+    .match_groups (match_groups),
     .hits         (hits),
     .results      (results),
     .slot_hit     (slot_hit),
@@ -251,10 +272,11 @@ module fcam_tile (
 
   fcam_result u_result (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (reset_result),
     .hashed         (hashed),
     .e5_valid       (e5_valid),
     .match          (match),
+    .match_groups   (match_groups),
     .hits           (hits),
     .results        (results),
     .slot_hit       (slot_hit),
@@ -277,7 +299,7 @@ module fcam_tile (
   // row updates, clearing sweep and read-back
   fcam_write_engine u_write_engine (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (reset_engine),
     .scan_en         (scan_en),
     .hashed          (hashed),
     .search_valid    (t0_search_valid),
@@ -300,11 +322,14 @@ module fcam_tile (
     .bank_we         (bank_we),
     .bank_address    (bank_address),
     .capture_enable  (capture_enable),
-    .capture_select  (capture_select),
-    .capture_row     (capture_row),
+    .capture_pass    (capture_pass),
+    .capture_clear   (capture_clear),
+    .capture_entry   (capture_entry),
     .capture_bit     (capture_bit),
-    .table_row       (read_data[12]),
-    .held_rows       (held_rows),
+    .bus_request     (bus_request),
+    .bus_row         (bus_row),
+    .bus_ready       (bus_ready),
+    .read_row        (row_and),
     .result_ce       (result_ce),
     .result_we       (result_we),
     .result_address  (result_address),

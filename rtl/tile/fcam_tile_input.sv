@@ -12,7 +12,13 @@ module fcam_tile_input (
   input  logic [95:0] write_mask,
   input  logic [63:0] write_data,
   input  logic        cfg_hashed,
-  output logic        reset,
+  output logic        reset_bypass,
+  output logic        reset_search,
+  output logic        reset_north,
+  output logic        reset_south,
+  output logic        reset_match,
+  output logic        reset_result,
+  output logic        reset_engine,
   output logic        hashed,
   output logic        t0_search_valid,
   output logic [5:0]  t0_search_table,
@@ -26,8 +32,18 @@ module fcam_tile_input (
   output logic [63:0] t0_write_data
 );
 
+  logic reset;
+
+  // one reset register for each unit, to keep its fan-out local
   always_ff @(posedge clk) begin
     reset <= !rst_n;
+    reset_bypass <= !rst_n;
+    reset_search <= !rst_n;
+    reset_north <= !rst_n;
+    reset_south <= !rst_n;
+    reset_match <= !rst_n;
+    reset_result <= !rst_n;
+    reset_engine <= !rst_n;
   end
 
   always_ff @(posedge clk) begin

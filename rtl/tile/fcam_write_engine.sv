@@ -23,11 +23,14 @@ module fcam_write_engine (
   output logic              bank_we,
   output logic [7:0]        bank_address,
   output logic [12:0]       capture_enable,
-  output logic [127:0]      capture_select,
-  output logic [127:0]      capture_row,
+  output logic              capture_pass,
+  output logic              capture_clear,
+  output logic [6:0]        capture_entry,
   output logic [12:0]       capture_bit,
-  input  logic [127:0]      table_row,
-  input  logic [12:0][126:0] held_rows,
+  output logic              bus_request,
+  output logic [126:0]      bus_row,
+  input  logic              bus_ready,
+  input  logic [127:0]      read_row,
   output logic              result_ce,
   output logic              result_we,
   output logic [6:0]        result_address,
@@ -58,6 +61,8 @@ module fcam_write_engine (
   logic [7:0]  row;
   logic        active;
   logic [6:0]  active_entry;
+  logic [7:0]  active_row;
+  logic [12:0] active_bank;
   logic        readback_pending;
   logic [11:0] readback_address;
 
@@ -76,21 +81,17 @@ module fcam_write_engine (
 
   // active slot
   logic        active_set;
-  logic [11:0] active_address;
   logic [5:0]  active_table;
   logic [95:0] active_key;
   logic [95:0] active_mask;
   logic [63:0] active_data;
-  logic [12:0] active_bank;
   logic [12:0] readback_bank;
 
   assign active_set = slot_set[active];
-  assign active_address = slot_address[active];
   assign active_table = slot_table[active];
   assign active_key = slot_key[active];
   assign active_mask = slot_mask[active];
   assign active_data = slot_data[active];
-  assign active_bank = 13'd1 << active_address[11:8];
   assign readback_bank = 13'd1 << readback_address[11:8];
 
   // what may issue this cycle
@@ -105,6 +106,8 @@ module fcam_write_engine (
   logic key_write_issue;
   logic result_write_issue;
   logic hash_write_issue;
+  logic hash_capture;
+  logic row_loaded;
   logic small_read_issue;
   logic bit_read_issue;
   logic hash_read_issue;
@@ -122,7 +125,8 @@ module fcam_write_engine (
   assign row_read_issue = running & (state == ROW_READ) & idle;
   assign key_write_issue = running & (state == KEY_WRITE);
   assign result_write_issue = running & (state == RESULT_WRITE) & result_free;
-  assign hash_write_issue = running & (state == HASH_WRITE) & idle;
+  assign hash_capture = running & (state == HASH_WRITE) & bus_ready & !row_loaded;
+  assign hash_write_issue = running & (state == HASH_WRITE) & idle & (bus_ready | row_loaded);
   assign small_read_issue = running & (state == READ_SMALL) & result_free;
   assign bit_read_issue = running & (state == READ_ROWS) & idle;
   assign hash_read_issue = running & (state == READ_HASH) & idle;
@@ -142,6 +146,8 @@ module fcam_write_engine (
       row <= 8'd0;
       active <= 1'b0;
       active_entry <= 7'd0;
+      active_row <= 8'd0;
+      active_bank <= 13'd0;
       init_done <= 1'b0;
     end else if (hashed != swept_mode) begin
       state <= IDLE;
@@ -166,6 +172,8 @@ module fcam_write_engine (
           end else if (|waiting) begin
             active <= oldest;
             active_entry <= slot_address[oldest][6:0];
+            active_row <= slot_address[oldest][7:0];
+            active_bank <= 13'd1 << slot_address[oldest][11:8];
             row <= 8'd0;
             state <= hashed ? HASH_WRITE : ROW_READ;
           end
@@ -197,7 +205,7 @@ module fcam_write_engine (
           end
         end
         HASH_WRITE: begin
-          if (idle) begin
+          if (idle & (bus_ready | row_loaded)) begin
             state <= IDLE;
           end
         end
@@ -285,7 +293,7 @@ module fcam_write_engine (
         HASH_WRITE: begin
           bank_ce = active_bank & {13{running}};
           bank_we = 1'b1;
-          bank_address = active_address[7:0];
+          bank_address = active_row;
         end
         READ_ROWS: begin
           bank_ce[12] = running;
@@ -327,14 +335,30 @@ module fcam_write_engine (
     row_bits <= new_bits;
   end
 
-  // capture registers: row pass, hashed row, zero load, hashed read-back
-  logic zero_load;
+  // capture registers: row pass, zeros in the sweep, or a hashed row from the row bus
+  assign capture_enable = {13{row_read_e4 | sweep_step}} | ({13{hash_capture}} & active_bank);
+  assign capture_pass = row_read_e4;
+  assign capture_clear = sweep_step;
+  assign capture_entry = active_entry;
+  assign capture_bit = row_bits;
 
-  assign zero_load = sweep_step | hash_read_issue;
-  assign capture_enable = {13{row_read_e4 | zero_load}} | ({13{hash_write_issue}} & active_bank) | ({13{hash_read_e4}} & readback_bank);
-  assign capture_select = row_read_e4 ? (128'd1 << active_entry) : {128{!hash_read_e4}};
-  assign capture_row = {128{hash_write_issue}} & {1'b0, active_data[23:0], active_set, active_table, active_key};
-  assign capture_bit = {13{row_read_e4}} & row_bits;
+  // a hashed row reaches its bank on the row bus, which is free only when no search enters E4, so the
+  // capture register takes it in any such cycle and the write waits for an idle cycle after that
+  logic hash_start;
+  logic bus_slot;
+
+  assign hash_start = (state == IDLE) & !readback_pending & (|waiting) & hashed;
+  assign bus_request = running & (hash_start | ((state == HASH_WRITE) & !row_loaded));
+  assign bus_slot = (state == IDLE) ? oldest : active;
+  assign bus_row = {slot_data[bus_slot][23:0], slot_set[bus_slot], slot_table[bus_slot], slot_key[bus_slot]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_loaded <= 1'b0;
+    end else begin
+      row_loaded <= running & (state == HASH_WRITE) & !hash_write_issue & (row_loaded | hash_capture);
+    end
+  end
 
   // key, mask and result SRAMs
   logic        small_sweep;
@@ -351,7 +375,7 @@ module fcam_write_engine (
   assign small_sweep = sweep_step & !row[7];
   assign small_ce = small_sweep | key_write_issue | small_read_issue;
   assign small_we = small_sweep | key_write_issue;
-  assign small_address = sweeping ? row[6:0] : ((state == READ_SMALL) ? readback_address[6:0] : active_address[6:0]);
+  assign small_address = sweeping ? row[6:0] : ((state == READ_SMALL) ? readback_address[6:0] : active_entry);
   assign key_low_wdata = active_key[63:0] & {64{!sweeping}};
   assign key_mask_wdata = {active_mask[31:0], active_key[95:64]} & {64{!sweeping}};
   assign mask_high_wdata = active_mask[95:32] & {64{!sweeping}};
@@ -410,18 +434,10 @@ module fcam_write_engine (
     end
   end
 
-  logic [126:0] held_row;
   logic         fields_clk;
   logic [255:0] fields_next;
   logic [255:0] fields;
   logic [6:0]   flags;
-
-  always_comb begin
-    held_row = 127'd0;
-    for (int bank = 0; bank < 13; bank++) begin
-      held_row = held_row | held_rows[bank];
-    end
-  end
 
   always_comb begin
     if (slot_read) begin
@@ -429,13 +445,13 @@ module fcam_write_engine (
     end else if (small_read) begin
       fields_next = {key_mask_rdata[31:0], key_low_rdata, mask_high_rdata, key_mask_rdata[63:32], result_rdata};
     end else begin
-      fields_next = {held_row[95:0], {96{held_row[102]}}, 40'd0, held_row[126:103]};
+      fields_next = {read_row[95:0], {96{read_row[102]}}, 40'd0, read_row[126:103]};
     end
   end
 
   fcam_clock_gate u_fields_gate (
     .clk         (clk),
-    .enable      (slot_read | small_read | hash_captured),
+    .enable      (slot_read | small_read | hash_read_e4),
     .test_enable (scan_en),
     .gated_clk   (fields_clk)
   );
@@ -445,13 +461,14 @@ module fcam_write_engine (
   end
 
   // valid and table, bit by bit from rows 64 to 70 of the table bank
+  // a read-back reads one bank alone, so the AND of the rows is that bank's row
   always_ff @(posedge clk) begin
     if (slot_read) begin
       flags <= {slot_set[slot_source], slot_table[slot_source]};
-    end else if (hash_captured) begin
-      flags <= held_row[102:96];
+    end else if (hash_read_e4) begin
+      flags <= read_row[102:96];
     end else if (bit_read_e4) begin
-      flags[bit_index_e4] <= table_row[readback_address[6:0]];
+      flags[bit_index_e4] <= read_row[readback_address[6:0]];
     end
   end
 
