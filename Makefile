@@ -1,0 +1,22 @@
+# Freising-CAM build
+#   make bench      testbench runs on the RTL
+#   make model      protocol models (outside CI)
+#   make flow       synthesis and layout of both levels, as far as the flow goes
+#   make ci         what CI runs on every landing
+#   make signoff    every level from a clean checkout, then the sign-off command
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+ROOT  := $(CURDIR)
+BUILD := build
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+include ci.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/*
