@@ -8,6 +8,7 @@ foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
 }
 set_dont_use $dont_use_synthesis
+unset_dont_use $clock_gate_cells
 set_tie_cells -low [list $tie_low L] -high [list $tie_high H]
 
 # registers keep their names and polarity for the equivalence check and the scan chains
@@ -28,6 +29,13 @@ foreach folder $rtl_dirs {
 }
 read_rtl -top $design {*}$packages {*}$modules
 link_design $design
+foreach name $kept_nets {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} {
+        error "synthesis: kept net $name is missing"
+    }
+    set_dont_touch $net
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $stages
