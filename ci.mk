@@ -54,8 +54,9 @@ ci-equivalence-tile:
 ci-early-tile:
 	$(SIGNOFF) run signoff/fcam_tile.toml --early $(TILE_PLACED) -j $(CI_THREADS) --out $(CI_LOGS)/early_tile
 
+# the top's check reads the tile's views at every corner, so a clean checkout builds them first
 ci-early-top:
-	$(MAKE) --no-print-directory fcam-synth
+	$(MAKE) --no-print-directory fcam_tile-abstract fcam-synth
 	$(SIGNOFF) run signoff/fcam.toml --early $(TOP_NETLIST) -j $(CI_THREADS) --out $(CI_LOGS)/early_top
 
 # own tests and checks

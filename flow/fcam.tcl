@@ -6,7 +6,8 @@ set rtl_dirs {rtl/lib rtl/top}
 set sdc constraints/fcam_func.sdc
 set macros {fcam_tile}
 set macro_lefs [list $block_views/fcam_tile.lef]
-set macro_libs [list $block_views/fcam_tile_slow.lib]
+set macro_libs [list $block_views/fcam_tile_$corner.lib]
+set kept_nets {}
 
 # floorplan
 # tile k stands in column k/2, in the north row when k is even

@@ -6,27 +6,37 @@ set sdc constraints/fcam_tile_func.sdc
 set macros {fakeram_256x128 fakeram7_128x64}
 set macro_lefs [lmap macro $macros {file join $platform lef $macro.lef}]
 set macro_libs [lmap macro $macros {file join $cell_libs $macro.lib}]
+# the stepping's read-first gate lands on this net
+set kept_nets {u_bypass.same_cycle_valid}
 
 # floorplan
+# the core is sized for the placed cells, with a margin over the least utilization
+# placement adds taps, spares, port buffers and repair, 15 to 20% of the trial netlist's area in the runs so far
 set utilization 0.48
+set utilization_margin 0.02
+set placed_growth 1.15
 set max_aspect 1.3
 set pair_channel 8.0
 set narrowest_pin_channel 4.0
-set least_centre_channel 8.64
+# the centre channel, where the match, priority and write logic gather, is as tall as the aspect ratio allows
+set least_centre_channel 21.6
 set narrowest_centre_channel 2.16
 set die_margin 1.08
 # rows along the port edge hold the port buffers and registers, so port wires stay out of the pin channels
 set port_strip 4.32
 set macro_halo 0.27
 
-# ports, west to east along the south edge
+# ports, west to east along the south edge, each group across from the logic that it feeds or comes from
+# the key and mask bits are interleaved, so the bypass compares bit by bit where they enter
 set pin_layer M5
 set pin_groups {
     {scan_in* scan_en test_mode cfg_* rst_n}
-    {search_*}
-    {clk}
-    {write_valid write_op* write_addr* write_table* write_key* write_mask* write_data*}
+    {write_data*}
     {write_release init_done readback_*}
+    {clk}
+    {search_valid search_table* write_valid write_op* write_table*}
+    {-interleave search_key* write_key* write_mask*}
+    {write_addr*}
     {result_*}
     {scan_out*}
 }

@@ -33,7 +33,7 @@ set stack_height [expr {4 * $small_height}]
 # seven columns, three facing pairs and the stack column, each pair and the stack with one pin channel
 set channel $pair_channel
 set rows_height [expr {$bank_height + $stack_height + $port_strip}]
-set free_area [expr {$cell_area / $utilization}]
+set free_area [expr {$cell_area * $placed_growth / ($utilization + $utilization_margin)}]
 set core_area [expr {$free_area + $macro_area}]
 set width [expr {7 * $macro_width + 4 * $channel}]
 set height [expr {$core_area / $width}]
@@ -63,9 +63,9 @@ initialize_floorplan -site $site -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
 set free [expr {$width * $height - $macro_area}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, centre channel %.2f um, utilization %.1f%%, aspect %.3f" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, centre channel %.2f um, utilization %.1f%% of the trial cells, %.1f%% expected after placement, aspect %.3f" \
     $cell_area $macro_area $width $height [expr {$height - $rows_height}] \
-    [expr {100 * $cell_area / $free}] [expr {$height / $width}]]
+    [expr {100 * $cell_area / $free}] [expr {100 * $cell_area * $placed_growth / $free}] [expr {$height / $width}]]
 
 # macros by query
 set banks {}
@@ -147,11 +147,28 @@ set ports [lmap bterm [$block getBTerms] {$bterm getName}]
 set groups {}
 set total 0
 foreach patterns $pin_groups {
-    set names {}
-    foreach pattern $patterns {
-        set names [concat $names [lsearch -all -inline -glob $ports $pattern]]
+    set interleave [expr {[lindex $patterns 0] eq "-interleave"}]
+    if {$interleave} {
+        set patterns [lrange $patterns 1 end]
     }
-    set names [lsort -dictionary -unique $names]
+    set names {}
+    set order 0
+    foreach pattern $patterns {
+        foreach name [lsort -dictionary [lsearch -all -inline -glob $ports $pattern]] {
+            set bit [expr {[regexp {\[(\d+)\]$} $name -> index] ? $index : 0}]
+            lappend names [list $bit $order $name]
+        }
+        incr order
+    }
+    if {$interleave} {
+        set names [lsort -integer -index 0 [lsort -integer -index 1 $names]]
+    } else {
+        set names [lsort -dictionary -index 2 $names]
+    }
+    set names [lmap entry $names {lindex $entry 2}]
+    if {[llength $names] != [llength [lsort -unique $names]]} {
+        error "floorplan: a port is in two pin groups"
+    }
     lappend groups $names
     incr total [llength $names]
 }

@@ -52,19 +52,35 @@ endef
 $(eval $(call synthesis_rules,fcam_tile,$(FLOW_TILE_RTL),$(FLOW_TILE_SDC)))
 $(eval $(call placement_rules,fcam_tile,flow/floorplan.tcl,flow/pdn.tcl))
 
-# views of the placed tile for the top, the slow corner only
+# views of the placed tile for the top: the abstract, and a timing model for each corner
+# each corner has a session of its own, since a session with several gives every view the slow clock-to-output
+TILE_CORNERS := slow typical fast
+
 $(BUILD)/fcam_tile/3_4_abstract.sum: $(BUILD)/fcam_tile/3_3_detail.odb FORCE
 	@$(call stamp,$@,flow/abstract.tcl flow/fcam_tile.tcl $(FLOW_COMMON) $<)
 
-$(BUILD)/fcam_tile/fcam_tile_slow.lib: $(BUILD)/fcam_tile/3_4_abstract.sum
+$(BUILD)/fcam_tile/fcam_tile.lef: $(BUILD)/fcam_tile/3_4_abstract.sum
 	DESIGN=fcam_tile BUILD_DIR=$(BUILD)/fcam_tile STAGE_IN=$(BUILD)/fcam_tile/3_3_detail.odb STAGE_OUT=3_4_abstract \
 	$(call layout,flow/abstract.tcl,$(BUILD)/fcam_tile/3_4_abstract.log)
 
+# $(call timing_view_rules,CORNER)
+define timing_view_rules
+$(BUILD)/fcam_tile/3_4_timing_$(1).sum: $(BUILD)/fcam_tile/3_3_detail.odb FORCE
+	@$$(call stamp,$$@,flow/timing_model.tcl flow/fcam_tile.tcl $(FLOW_COMMON) $(FLOW_TILE_SDC) $$<)
+
+$(BUILD)/fcam_tile/fcam_tile_$(1).lib: $(BUILD)/fcam_tile/3_4_timing_$(1).sum
+	CORNER=$(1) DESIGN=fcam_tile BUILD_DIR=$(BUILD)/fcam_tile STAGE_IN=$(BUILD)/fcam_tile/3_3_detail.odb \
+	$$(call layout,flow/timing_model.tcl,$(BUILD)/fcam_tile/3_4_timing_$(1).log)
+endef
+
+$(foreach corner,$(TILE_CORNERS),$(eval $(call timing_view_rules,$(corner))))
+
 .PHONY: fcam_tile-abstract
-fcam_tile-abstract: $(BUILD)/fcam_tile/fcam_tile_slow.lib
+fcam_tile-abstract: $(BUILD)/fcam_tile/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_$(corner).lib)
 
 $(eval $(call synthesis_rules,fcam,$(FLOW_TOP_RTL) $(BUILD)/fcam_tile/fcam_tile_slow.lib,$(FLOW_TOP_SDC)))
 $(eval $(call placement_rules,fcam,flow/floorplan_top.tcl $(BUILD)/fcam_tile/fcam_tile.lef,flow/pdn_top.tcl))
+$(BUILD)/fcam/2_1_floorplan.sum: $(BUILD)/fcam_tile/fcam_tile.lef
 
 # equivalence of the placed netlist with the RTL
 # $(call equivalence_rules,LEVEL)
@@ -80,8 +96,8 @@ endef
 $(eval $(call equivalence_rules,fcam_tile))
 $(eval $(call equivalence_rules,fcam))
 
-# pictures of the placement and its estimated congestion, and global routes for the congestion figures
-# $(call report_rules,LEVEL)
+# pictures of the placement and its estimated congestion, and global routes for the congestion figures and map
+# $(call report_rules,LEVEL,MACRO LEFS)
 define report_rules
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/3_3_detail.odb flow/picture.tcl flow/$(1).tcl
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/3_3_detail.def PICTURE_OUT=$(BUILD)/$(1)/placed \
@@ -91,9 +107,15 @@ $(BUILD)/$(1)/3_3_detail_congestion.rpt: $(BUILD)/$(1)/3_3_detail.odb flow/conge
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$$< STAGE_OUT=3_3_detail \
 	$$(call layout,flow/congestion.tcl,$(BUILD)/$(1)/3_3_detail_congestion.log)
 
+$(BUILD)/$(1)/3_3_detail_congestion.png: $(BUILD)/$(1)/3_3_detail_congestion.rpt flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py --report $$< --def $(BUILD)/$(1)/3_3_detail.def $(addprefix --lef ,$(2)) --out $$@
+
 .PHONY: $(1)-report
-$(1)-report: $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/3_3_detail_congestion.rpt
+$(1)-report: $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/3_3_detail_congestion.png
 endef
 
-$(eval $(call report_rules,fcam_tile))
-$(eval $(call report_rules,fcam))
+PYTHON ?= python3
+FLOW_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+$(eval $(call report_rules,fcam_tile,$(FLOW_KIT_LEF)/fakeram_256x128.lef $(FLOW_KIT_LEF)/fakeram7_128x64.lef))
+$(eval $(call report_rules,fcam,$(BUILD)/fcam_tile/fcam_tile.lef))

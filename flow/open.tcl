@@ -12,8 +12,8 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 
-# slow corner
-foreach lib [concat $slow_libs $macro_libs] {
+# cells and macros at the session's corner
+foreach lib [concat $corner_libs $macro_libs] {
     read_liberty $lib
 }
 
@@ -29,6 +29,14 @@ if {[info exists ::env(STAGE_IN)]} {
 read_sdc $sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_layout
+unset_dont_use $clock_gate_cells
+foreach name $kept_nets {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+        error "open: kept net $name is missing"
+    }
+    set_dont_touch $net
+}
 if {[info exists ::env(STAGE_IN)]} {
     set_routing_layers -signal $bottom_layer-$top_layer
 }

@@ -71,10 +71,11 @@ proc stitch_chains {} {
             set tail [nearest_flop $flops [$block findBTerm scan_out\[$chain\]] $sync_first_stage]
             set tail_flop [lindex $flops $tail]
             set flops [lreplace $flops $tail $tail]
-            set head [nearest_flop $flops [$block findBTerm scan_in\[$chain\]] {}]
+            set source [chain_source $chain]
+            set head [nearest_flop $flops [lindex $source 1] {}]
             set head_flop [lindex $flops $head]
             set flops [lreplace $flops $head $head]
-            lappend ends [list $head_flop $tail_flop]
+            lappend ends [list $head_flop $tail_flop $source]
         }
 
         # distance from the scan port edge, and place along it
@@ -98,17 +99,10 @@ proc stitch_chains {} {
             set middle [expr {[llength $slice] / 2}]
             set out [lsort -integer -index 1 [lrange $slice 0 [expr {$middle - 1}]]]
             set back [lsort -integer -decreasing -index 1 [lrange $slice $middle end]]
-            lassign [lindex $ends $part] head_flop tail_flop
+            lassign [lindex $ends $part] head_flop tail_flop source
             set members [concat [list $head_flop] [lmap entry [concat $out $back] {lindex $entry 2}] [list $tail_flop]]
-            set in_port scan_in\[$chain\]
             set out_port scan_out\[$chain\]
-
-            set in_term [$block findBTerm $in_port]
-            set net [$in_term getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block scan_in_$chain]
-                $in_term connect $net
-            }
+            lassign $source net start
             foreach inst $members {
                 [$inst findITerm SI] connect $net
                 set pin [$inst findITerm QN]
@@ -119,26 +113,125 @@ proc stitch_chains {} {
                 }
             }
 
-            # the scan output was tied low in the netlist
+            # the netlist tied the scan output low, or joined it to a block's chain
             set out_term [$block findBTerm $out_port]
             set old [$out_term getNet]
             if {$old ne $net} {
                 if {$old ne "NULL"} {
                     $out_term disconnect
-                    set drivers [$old getITerms]
-                    if {[llength [$old getBTerms]] == 0 && [llength $drivers] == 1} {
-                        set tie [[lindex $drivers 0] getInst]
-                        if {[string match TIE* [[$tie getMaster] getName]]} {
-                            odb::dbInst_destroy $tie
-                            odb::dbNet_destroy $old
-                        }
-                    }
+                    drop_unread $old
                 }
                 $out_term connect $net
             }
-            puts "scan: chain $chain on $clock, [llength $members] flops, $in_port to $out_port"
+            puts "scan: chain $chain on $clock, [llength $members] flops, [pin_name $start] to $out_port"
         }
     }
+}
+
+# a chain starts at its scan input, or, where that input enters a block, at the end of the block's own chains
+# a block's chain i ends at scan_out[i], which feeds that block's scan_in[i + 1] until the last one
+proc chain_source {chain} {
+    set block [ord::get_db_block]
+    set start [$block findBTerm scan_in\[$chain\]]
+    set net [$start getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_in_$chain]
+        $start connect $net
+    }
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set next NULL
+        foreach iterm [net_sinks $net] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+                set next [$inst findITerm [regsub {^scan_in} $pin scan_out]]
+            }
+        }
+        if {$next eq "NULL"} {
+            return [list $net $start]
+        }
+        if {[$next getNet] eq "NULL"} {
+            set name [[$next getInst] getName]_[regsub -all {\W} [[$next getMTerm] getName] _]
+            $next connect [odb::dbNet_create $block $name]
+        }
+        set start $next
+        set net [$start getNet]
+    }
+    error "scan: the blocks on chain $chain form a loop"
+}
+
+# placement buffers nets, so a net's readers are found through the buffers and inverters it put in
+proc is_repeater {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return 0
+    }
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        incr inputs [$iterm isInputSignal]
+        incr outputs [$iterm isOutputSignal]
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![is_repeater $inst]} {
+            lappend sinks $iterm
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                set sinks [concat $sinks [net_sinks [$pin getNet]]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# a net that nothing reads any more goes, with the tie cell, buffers or inverters that drove it
+proc drop_unread {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            lappend drivers [$iterm getInst]
+        }
+        if {[llength $drivers] != 1} {
+            return
+        }
+        set driver [lindex $drivers 0]
+        set input NULL
+        if {[is_repeater $driver]} {
+            foreach pin [$driver getITerms] {
+                if {[$pin isInputSignal]} {
+                    set input [$pin getNet]
+                }
+            }
+        } elseif {![string match TIE* [[$driver getMaster] getName]]} {
+            return
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$input eq "NULL"} {
+            return
+        }
+        set net $input
+    }
+}
+
+proc pin_name {pin} {
+    if {[catch {$pin getInst}]} {
+        return [$pin getName]
+    }
+    return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
 # index of the flop nearest a port, passing over names that match skip
