@@ -5,7 +5,8 @@ The plan was reviewed before design work began, with only the statement of work 
 input. Each finding below gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it. Bench runs are named by
 the testbench's plusarg (``+test=NAME``). Model cases are the directed cases of the reference
-model's tests.
+model's tests. Protocol model runs are those of the protocol models (Protocol models, section
+Results).
 
 First review
 ------------
@@ -37,7 +38,9 @@ First review
      - serious
      - A 128-bit capture register per bank, so that a row is read and written back in any two
        idle cycles, and the top counts each tile's free slots.
-     - ``+test=alternate``, the pipeline model run by ``make model`` with alternating searches
+     - ``+test=alternate``, protocol models ``pipeline_same_cycle_first`` and
+       ``pipeline_read_first``, whose write engine reads and writes back rows in any idle cycles
+       under every input pattern
    * - R3
      - Search S issues at cycle 99 and compares at E5 in cycle 104. Write W to the entry S matches
        issues at cycle 100 and is held from cycle 104, so S takes W's new contents.
@@ -45,14 +48,16 @@ First review
      - Compare at T0, where the held slots are exactly the earlier writes and the write in T0 is
        the same-cycle term, and carry the outcome to E5 and E6.
      - ``+test=ordering`` (write one cycle before, with and after a search of its entry), model
-       cases ordering and ordering_read_first
+       cases ordering and ordering_read_first, protocol models ``pipeline_same_cycle_first`` and
+       ``pipeline_read_first`` (every result equals the lookup after the writes ordered before it)
    * - R4
      - Entry 5 set to table 12, key 0, mask 0 and entry 6 cleared read back the same from the key
        and mask SRAMs, and the tile's result group flows east, away from the registers.
      - serious
      - Table and valid kept transposed in rows 64 to 70 of the table bank, a ``readback_`` output
        on the tile with a westward chain to ``fcam_regs``, held entries answered from their slot.
-     - ``+test=readback``, ``+test=tables``, model case readback
+     - ``+test=readback``, model case readback, protocol models ``commands_one_tile`` and
+       ``negative_readback_torn``
    * - R5
      - With read-first, port 1 searches entry 5 in the same cycle as a write to it, loses to port
        0, issues a cycle later and sees the new contents. The outcome also depends on the B1
@@ -60,7 +65,8 @@ First review
      - serious
      - Order defined at acceptance. A write issues only when no earlier search of its tile is
        queued.
-     - ``+test=contention`` with a same-cycle write, on A0 and on B1
+     - ``+test=ordering`` (writes beside searches that lose to another port), ``+test=contention``,
+       protocol model ``pipeline_read_first``, the B1 bench runs
    * - R6
      - A core reset arrives while an APB write crosses into ``clk``. The pclk half answers with
        ``apb_pslverr``, then the clk half leaves reset, still sees the request and writes the
@@ -68,7 +74,7 @@ First review
      - serious
      - The clk half of the bridge is reset by ``presetn`` brought into ``clk``, never by
        ``rst_n``, and answers an error with no access while the core is in reset.
-     - ``+test=apb_reset`` (core reset at several phases of an APB write)
+     - ``+test=apb_core_reset`` (core reset at 36 phases of a descriptor write and 12 of a read)
    * - R7
      - A B1 search issued with a write to entry 5 matches the old rows, but the result SRAM, idle
        two cycles later, takes the new result first. A second write to an entry mid-sweep exposes
@@ -77,7 +83,9 @@ First review
      - Result SRAM written after the last row, slot freed only after every search that compared
        against it has left E6, and the same-cycle term has its own valid ahead of the age
        priority (``same_cycle_valid``, kept through synthesis).
-     - ``+test=ordering`` on B1 with the result SRAM idle and a second write mid-sweep
+     - protocol models ``pipeline_read_first``, ``pipeline_retire_at_result_read_first``,
+       ``negative_read_first_ungated``, ``negative_release_under_search`` and
+       ``negative_two_releases``, ``+test=ordering`` on B1
    * - R8
      - Ready is 1 and ``rst_n`` falls just after edge k. The sender counts a search accepted at
        edge k+1, while every register takes its reset value at that edge.
@@ -122,7 +130,8 @@ Lesser points adopted
      - cover
    * - A 4:1 select at each tile rather than each column, since both tiles of a column can take
        different ports.
-     - ``+test=contention``, model case contention (tiles 0 and 1 of column 0 on two ports)
+     - ``+test=contention``, ``+test=workload``, model case contention (tiles 0 and 1 of column 0
+       on two ports)
    * - Lowest-first arbitration can hold port 3 back without bound, and the interface
        specification states it.
      - ``+test=contention``
@@ -130,7 +139,7 @@ Lesser points adopted
        interface specification states.
      - ``+test=workload`` (latency figure 11), model case latency
    * - A tile mode changes only while the tile is idle, and the change starts the clearing sweep.
-     - ``+test=mode_change``, model case review_mode_change
+     - ``+test=mode``, model case review_mode_change
    * - Spare flops are clocked from an ungated branch and sit on the scan chains in A0.
      - the scan shift simulation through every chain
    * - Clock gates take their test enable from ``scan_en``, and leaving test mode needs a reset.
@@ -173,7 +182,8 @@ findings are adopted.
        (``same_cycle_write_first`` = ``!read_first``), S waits for nothing, and W may issue at the
        same edge as S (flag ``beside_next``).
      - ``+test=ordering`` and ``+test=contention`` on A0 and B1, model cases
-       review_same_cycle_delayed and review_same_cycle_read_first
+       review_same_cycle_delayed and review_same_cycle_read_first, protocol models
+       ``pipeline_same_cycle_first`` and ``pipeline_read_first``
    * - S2
      - The ready flops were cleared from the synchronizer's first flop, which can be metastable
        when ``rst_n`` falls close to an edge. Ready flops could then resolve differently from each
@@ -181,7 +191,7 @@ findings are adopted.
      - serious
      - A three-flop chain. Stage 2 clears the ready flops and stage 3 resets the logic behind
        them.
-     - ``+test=resets``, ``+test=apb_reset``, model case review_reset
+     - ``+test=resets``, ``+test=apb_core_reset``, model case review_reset
    * - S3
      - With read-first, write W to entry 5 waits for an earlier search of tile 0. A search of
        entry 5 accepted a cycle after W could issue at the edge at which W issued. Read-first
@@ -191,7 +201,7 @@ findings are adopted.
      - A search accepted at a later edge than a write of its tile issues at least one edge after
        that write.
      - ``+test=ordering`` on B1, model cases review_read_first_after_delayed_write and
-       review_after_delayed_write
+       review_after_delayed_write, protocol model ``pipeline_read_first``
    * - S4
      - Ports 0 and 1 contend for tile 0 in every cycle. A write to tile 3 accepted meanwhile
        waited for every earlier search, so the write port lost a cycle per contention. Looking at
@@ -200,7 +210,8 @@ findings are adopted.
      - moderate
      - A write waits only for earlier searches whose mask has its tile, and both entries of every
        queue are checked.
-     - ``+test=ordering``, ``+test=workload``, model case review_write_other_tiles
+     - ``+test=ordering``, ``+test=workload``, model case review_write_other_tiles, protocol model
+       ``negative_write_checks_heads_only``
    * - S5
      - A write to tile 2 is held in a slot when software switches tile 2 to hashed mode. The
        clearing sweep drops the slot without a ``write_release`` (a credit is lost for good), or
@@ -209,14 +220,65 @@ findings are adopted.
      - serious
      - A ``TILE_MODE`` write is refused with ``apb_pslverr`` while a changing tile is busy, and the
        search and write ports are not ready until every tile has finished clearing.
-     - ``+test=mode_change``, model case review_mode_change
+     - ``+test=mode``, model case review_mode_change, protocol model ``commands_two_tiles``
+       (credits are never lost)
+
+Protocol model findings
+-----------------------
+
+The protocol models found three rules missing from the first specification (Protocol models,
+section Findings). All three are adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - P1
+     - A search stream holds the older slot while the newer one finishes its result write. When
+       the stream stops, both slots free at one edge behind one ``write_release`` pulse, a credit
+       is lost for good, and after two such losses ``write_ready`` stays low for every tile.
+     - serious
+     - A slot leaves the compare once its final write is issued and frees 4 edges later, when the
+       last search that compared against it leaves E6. The engine finishes one slot at a time.
+     - protocol models ``pipeline_retire_at_result`` and ``negative_two_releases``,
+       ``+test=alternate``
+   * - P2
+     - Two slots hold writes to one entry and the newer frees first. The older slot still wins
+       over the memories, so a search or read-back sees the older write.
+     - serious
+     - Slots free in the order they were taken.
+     - protocol model ``negative_release_any_order``, ``+test=ordering`` (two writes to one entry
+       with searches between them), ``+test=readback`` (entry held twice)
+   * - P3
+     - A read-back served from the memories meets a later write to the same entry, whose row pass
+       rewrites rows 64 to 70 between the read-back's reads, and returns fields of two writes.
+     - serious
+     - The write engine serves a pending read-back before it starts another slot.
+     - protocol models ``commands_one_tile`` and ``negative_readback_torn``, ``+test=workload``
+       (read-backs under traffic)
 
 Status of the covers
 --------------------
 
 The model cases pass (``python3 -m pytest -q tests``). They check the reference model at its
-ports and do not test the RTL. None of the bench runs named above (``workload``, ``tables``,
-``ordering``, ``contention``, ``alternate``, ``readback``, ``apb_reset``, ``resets`` and
-``mode_change``) has been run yet, and neither have the B1 variants, the pipeline model, the scan
-shift simulation, the trial placement or sign-off. Until they run, every finding is fixed in the
-specification only.
+ports and do not test the RTL. The protocol model runs report the outcomes listed in Protocol
+models, section Results (no error in the six positive runs, the expected error in every negative
+run).
+
+The bench runs ``workload``, ``ternary``, ``hashed``, ``ordering``, ``contention``, ``alternate``,
+``readback``, ``apb_core_reset``, ``resets`` and ``mode`` were run in Verilator on this revision
+(``make -f tb/bench.mk bench-verilator``). Nine pass. The workload run reports 4.000 results per
+cycle and a latency of 11 cycles.
+
+``mode`` fails. The testbench does not expect the two cycles of low ready outputs that every
+``TILE_MODE`` write causes, also a refused one (interface specification, section Tile mode change),
+and reports each of those cycles as a mismatch. The RTL follows the specification there.
+
+Not run yet are the bench runs in the four-state simulator, the B1 variants, the scan shift
+simulation, the trial placement and sign-off. The B1 parts of R5, R7, S1 and S3 are covered by
+the protocol models only.

@@ -31,9 +31,12 @@ cycles of its own clock, and both clocks must run while a reset is asserted. Eit
 applied alone. ``rst_n`` alone loses the searches in flight and clears the descriptors and tile
 modes, and ``presetn`` alone leaves core traffic undisturbed.
 
-After ``rst_n`` rises, the search and write ports stay not ready for at least 256 ``clk`` cycles
-while the tiles clear their memories. Software must then write the descriptors before searches
-can hit.
+The search and write ready outputs are low after the third ``clk`` edge that follows the fall of
+``rst_n``, one edge before the logic behind them is reset, and every search still in flight is
+lost. After ``rst_n`` rises, the search and write ports stay not ready for at least 256
+``clk`` cycles while the tiles clear their memories. An APB access that reaches the core while it
+is in reset returns ``apb_pslverr``. Software must then write the descriptors before searches can
+hit. The interface specification, section Resets, gives the exact edges.
 
 Ports and budgets
 -----------------
@@ -57,11 +60,12 @@ the ready outputs included, comes from a register. No path runs from an input to
 Scan
 ----
 
-The block has nine scan chains. Chains 0 to 7 are in ``clk`` and chain k runs through tile k's
-four chains (chains ``TILES`` to 7 hold top registers only). Chain 8 is in ``pclk``. ``scan_en``
-= 1 shifts and ``test_mode`` = 1 selects test mode, in which the synchronized resets follow the
-reset pins directly. Clock gates take their test enable from ``scan_en``. Leaving test mode needs a
-reset of both domains.
+The block has nine scan ports. Chain k, for k below ``TILES``, is in ``clk`` and runs through tile
+k's four chains and then through top registers. Chain 8 is in ``pclk`` and holds top registers
+only. With fewer than eight tiles, ``scan_out[k]`` is tied low for k from ``TILES`` to 7 and
+``scan_in[k]`` is unused. ``scan_en`` = 1 shifts and ``test_mode`` = 1 selects test mode, in which
+the synchronized resets follow the reset pins directly. Clock gates take their test enable from
+``scan_en``. Leaving test mode needs a reset of both domains.
 
 Power
 -----

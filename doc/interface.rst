@@ -77,8 +77,9 @@ Searches
 
 At acceptance the search's table number selects descriptor ``DESC[table]``. The search is sent to
 the tiles whose bits are set in the descriptor's tile mask, or to no tile when the descriptor is
-invalid. The mask is taken at acceptance, and later descriptor changes do not affect a search
-already accepted. Each tile of the mask is looked up in its own mode.
+invalid. The descriptor is taken as it stood in the cycle before the acceptance edge, and later
+descriptor changes do not affect a search already accepted. Each tile of the mask is looked up in
+its own mode.
 
 In a ternary tile entry e matches a search of table t and key k when the entry is valid,
 ``table_e == t`` and ``((k ^ key_e) & mask_e) == 0``. The lowest matching entry wins.
@@ -111,8 +112,9 @@ edge  register                                edge  register
 ====  ======================================  ====  ========================================
 E0    acceptance into the port queue          E6    tile result SRAM read
 E1    issue                                   E7    tile result register
-E1b   spine repeater                          E8    column merge
-E2    tile input register                     E9    spine repeater on the merge
+E1b   copy of the issue register at the       E8    column register
+      tile's column
+E2    tile input register                     E9    half-spine merge
 E3    SRAM address                            E10   result register ``resultP_*``
 E4    SRAM read
 E5    match vector
@@ -138,14 +140,22 @@ Writes
 
 A write is discarded when ``write_tile`` is ``TILES`` or more, when its operation belongs to the
 other mode than the tile's (0 and 1 are ternary, 2 and 3 hashed), or when a hashed bank is 13 to
-15. A discarded write is accepted like any other, takes part in the ordering below, and has no
-effect. It is never seen by a search or a read-back and takes no bypass slot.
+15. The decision is made at acceptance with ``TILE_MODE`` as it stands then. A discarded write is
+accepted like any other and is ordered like any other, but it has no effect, takes no bypass slot,
+never waits for a search and never holds one back. It leaves the write queue at the edge after it
+reaches the head.
 
 At most two writes to one tile can be accepted and not yet complete. ``write_ready`` is 1 when
 the write queue will hold at most one entry after the current edge and no tile has two such
-writes. Writes to a tile complete one at a time in acceptance order. A ternary write needs at
-least 512 cycles in which its tile is not searched, and a hashed write at least one. A tile that
-is searched in every cycle therefore never completes a write, and once it has two accepted writes
+writes. Writes to a tile complete one at a time in acceptance order.
+
+A write completes in cycles in which its tile has no search at its input register (idle cycles).
+A ternary write reads and writes back each of 256 rows, each row in two idle cycles at least two
+cycles apart, and then writes the entry's key, mask and result. A hashed write needs one cycle in
+which no search enters the tile's SRAM read stage, followed by one idle cycle. With no search to
+its tile, a ternary write completes about 780 cycles after it issues and a hashed write about 12
+cycles after. A tile that is searched in every other cycle uses every idle cycle. A tile that is
+searched in every cycle never completes a write, and once it has two accepted writes
 ``write_ready`` stays low for every tile.
 
 Ordering
@@ -161,7 +171,8 @@ its entry that are ordered before it. Searches of different ports accepted at th
 not ordered against each other, and nothing that one of them returns depends on the other.
 
 A search or write issues at the earliest at the edge after its acceptance. At each edge the
-following rules decide what issues, on the queues as they stood after the previous edge.
+following rules decide what issues, on the queues as they stood after the previous edge. Rules 3
+and 4 count only writes that are not discarded.
 
 1. Only the head of each search queue and the head of the write queue can issue.
 2. The search heads are taken in port order 0, 1, 2, 3. A head issues when its tile mask shares
@@ -202,6 +213,7 @@ searches on two ports whose masks are        both issue at the next edge, also w
 disjoint                                     stand in one column
 write queued behind searches of other        the write issues at the edge after its acceptance
 tiles
+discarded write and searches of its tile     neither waits for the other
 two writes to one entry                      they take effect in acceptance order
 write when some tile has two accepted        not accepted (``write_ready`` low) until that tile
 writes not yet complete                      completes one, whichever tile the write is for
@@ -212,20 +224,26 @@ completed                                    never part of it
 descriptor write and searches of its table   searches accepted before the APB setup phase use the
                                              old descriptor, searches accepted after ``pready``
                                              the new one, and searches in between either
-tile mode change and traffic                 see `Tile mode change`_
+tile mode write and traffic                  see `Tile mode change`_
 ===========================================  =====================================================
 
 Read-back
 ---------
 
 A write to ``RB_CMD`` starts a read-back in tile ``[14:12]``, of the ternary entry in ``[6:0]``
-(``[11:7]`` ignored) or of the hashed row given by bank ``[11:8]`` and row ``[7:0]``.
-``STATUS.busy`` is 1 until the answer is in the ``RB_*`` registers, and then ``STATUS.done`` is
-set. The read-back waits until the write queue is empty, so it reflects every write accepted before
-the ``RB_CMD`` write completed. It takes a variable number of cycles, because the tile reads its
-memories only in cycles without a search. A tile that is searched in every cycle never answers.
-``RB_CMD`` is refused with ``apb_pslverr`` while a read-back is busy and when the tile is ``TILES``
-or more.
+(``[11:7]`` ignored) or of the hashed row given by bank ``[11:8]`` and row ``[7:0]``. It is
+refused with ``apb_pslverr`` and has no effect while ``STATUS.busy`` is 1 and when the tile is
+``TILES`` or more. An accepted ``RB_CMD`` write clears ``STATUS.done`` and sets ``STATUS.busy``.
+When the answer is in the ``RB_*`` registers, ``STATUS.busy`` falls and ``STATUS.done`` rises.
+
+The command is sent to the tile once the write queue is empty, every tile has finished clearing
+and no tile mode change is pending, so the answer reflects every write accepted before the
+``RB_CMD`` write completed. An entry that still has a write in progress reads exactly as that write
+will leave it, and such an answer is ready a few cycles after the command reaches the tile.
+Otherwise the tile first finishes the row pass of the write it is working on and then reads its
+memories in idle cycles. A ternary read-back needs one cycle without a ternary search at the
+result SRAM and seven idle cycles, and a hashed read-back one idle cycle. A tile that is searched
+in every cycle never answers.
 
 ==========================  ==============================  ==================================
 field                       ternary entry                   hashed row
@@ -238,81 +256,108 @@ field                       ternary entry                   hashed row
 ==========================  ==============================  ==================================
 
 Every field of an invalid entry or row reads 0. A hashed read-back of bank 13 to 15 reads as an
-invalid row. An entry that still has a write in progress reads as that write will leave it.
+invalid row and sets ``STATUS.done`` like any other. The ``RB_*`` registers read 0 after a core
+reset.
 
 APB
 ---
 
 The slave follows APB3. The setup phase has ``psel`` = 1 and ``penable`` = 0, and the access phase
 has ``penable`` = 1 and lasts until ``pready`` = 1. ``pready`` is 1 for one ``pclk`` cycle, together
-with ``prdata`` and ``pslverr``. Each access takes about 8 to 12 ``pclk`` cycles, because it crosses
-into ``clk`` and back.
+with ``prdata`` and ``pslverr``. An access completes about five ``pclk`` cycles after its setup
+phase, because it crosses into ``clk`` and back. ``apb_prdata`` and ``apb_pslverr`` keep their
+values between transfers and are reset to 0 by ``presetn``.
 
 ====================  ===========  =======  =====================================================
 address               register     access   fields
 ====================  ===========  =======  =====================================================
 0x000                 ID           RO       0x4643_4100 + ``TILES``
 0x004                 STATUS       RO       [0] every tile is initialized, [1] read-back busy,
-                                            [2] read-back done (cleared by a write to RB_CMD)
-0x008                 CONTROL      RO       reads 0 in A0
+                                            [2] read-back done
+0x008                 CONTROL      RO       reads 0 in A0, writes are ignored
 0x010                 TILE_MODE    RW       [TILES-1:0] 1 = hashed
 0x020                 RB_CMD       WO       [11:0] address, [14:12] tile
 0x040, 0x044, 0x048   RB_KEY0..2   RO       key[31:0], key[63:32], key[95:64]
 0x04C, 0x050, 0x054   RB_MASK0..2  RO       mask[31:0], mask[63:32], mask[95:64]
 0x058, 0x05C          RB_DATA0..1  RO       data[31:0], data[63:32]
 0x060                 RB_INFO      RO       [5:0] table, [8] valid
-0x100 + 4t, t < 64    DESC[t]      RW       [31] valid, [7:0] tile mask
+0x100 + 4t, t < 64    DESC[t]      RW       [31] valid, [TILES-1:0] tile mask
 ====================  ===========  =======  =====================================================
 
-Bits not listed read 0. Tile bits ``TILES`` and above of ``TILE_MODE`` and of the descriptor masks
-read 0. A write to a read-only register is ignored without error, and a read of ``RB_CMD`` returns
-0. An access to any other address returns ``pslverr`` = 1 and ``prdata`` = 0. The registers are
-reset by ``rst_n`` to 0 (descriptors invalid, every tile ternary, read-back registers 0).
-``presetn`` alone does not change them.
+Bits not listed read 0. A ``DESC`` write stores bit 31 and bits ``[TILES-1:0]`` only, and a
+``TILE_MODE`` write ignores bits ``TILES`` and above. A descriptor reads back its stored mask also
+while it is invalid.
+
+==================================================  ==============================================
+access                                              response
+==================================================  ==============================================
+read of a mapped register other than ``RB_CMD``     ``prdata`` = value, ``pslverr`` = 0
+write to ``DESC``, or an accepted write to          ``pslverr`` = 0
+``TILE_MODE`` or ``RB_CMD``
+write to ``CONTROL``                                ignored, ``pslverr`` = 0
+write to ID, STATUS, ``RB_KEY*``, ``RB_MASK*``,     ``pslverr`` = 1, no effect
+``RB_DATA*`` or ``RB_INFO``
+read of ``RB_CMD``                                  ``pslverr`` = 1
+refused write to ``TILE_MODE`` or ``RB_CMD``        ``pslverr`` = 1, no effect
+access to any other address                         ``pslverr`` = 1, no effect
+access performed while the core is in reset         ``pslverr`` = 1, no effect (see `Resets`_)
+==================================================  ==============================================
+
+``prdata`` is 0 for every write and for every access answered with ``pslverr`` = 1. The registers
+are reset by ``rst_n`` (descriptors invalid with mask 0, every tile ternary, read-back registers
+and STATUS bits 1 and 2 at 0). ``presetn`` alone does not change them.
 
 Tile mode change
 ----------------
 
-A write to ``TILE_MODE`` that changes the mode of a busy tile is refused with ``apb_pslverr``, and
-no bit changes. A tile is busy when any of these holds:
+A ``TILE_MODE`` write is taken in one ``clk`` cycle (c) and judged in the next (c + 1) against the
+state after edge c + 1, which includes the transfers accepted at that edge. Every ``TILE_MODE``
+write, also one that is refused or writes the current value, holds every search and write ready
+output low after edges c + 1 and c + 2, so no transfer is accepted at edges c + 2 and c + 3.
 
-* a queued search has the tile in its mask,
-* a write to the tile is queued,
-* a write to the tile is not yet complete,
-* a search or read-back sent to the tile has not yet returned,
-* a search with the tile in its mask or a write to the tile is accepted at the edge at which the
-  ``TILE_MODE`` write is performed.
+The write is refused with ``apb_pslverr`` and no bit changes when a tile whose bit changes is busy.
+A tile is busy when any of these holds:
 
-Bits that do not change impose nothing. An accepted change clears every entry and row of each tile
-whose bit changed. All search and write ready signals are low from the edge of the change until
-every tile has finished clearing (at least 256 cycles), and ``STATUS[0]`` is 0 meanwhile. The
-contents of tiles whose bit did not change are kept.
+* either entry of any search queue has the tile in its mask,
+* a queued write names the tile, also a write that will be discarded,
+* a write to the tile is not yet complete (its bypass slot not yet returned),
+* a search was issued to the tile at one of the last 10 edges, so its result register is not yet
+  loaded,
+* a read-back of the tile is pending or in flight.
+
+Bits that do not change impose nothing, and a write of the current value is accepted and changes
+nothing. An accepted change takes effect at edge c + 2 and clears every entry and row of each tile
+whose bit changed. The contents of the other tiles are kept. The ready outputs stay low until every
+tile has finished clearing, which takes 256 cycles, and ``STATUS[0]`` is 0 while a tile clears.
+With no other tile clearing, the ready outputs are 1 again after edge c + 262, and the first
+transfer can be accepted at edge c + 263.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a three-flop chain in
 their own clock. Each must be held low for at least 4 cycles of its own clock, with both clocks
-running. A ready output falls one cycle before the logic behind it is reset, so no transfer is
-accepted at or after the edge at which that logic enters reset. Either edge of either reset can
-fall anywhere relative to the other clock.
+running. Either edge of either reset can fall anywhere relative to the other clock. The edge
+counts below start at edge 1, the first rising edge of the reset's own clock after the reset pin
+falls. When the pin changes within the setup window of edge 1, every count can be one edge later.
 
 ``rst_n`` alone
-    Every search in flight is lost and returns no result, the queues are emptied and incomplete
-    writes are discarded. The registers take their reset values. Counting the ``clk`` edges after
-    ``rst_n`` falls, results due at the first three edges are delivered, results due from the
-    fifth edge on are lost, and a result due at the fourth edge is either. No transfer is accepted
-    from the fifth edge on. A search returns either its correct result or none. The APB port keeps
-    working, and an access that reaches the core while it is in reset returns ``pslverr`` = 1 and
-    ``prdata`` = 0 and has no effect.
+    The search and write ready outputs are 0 after edge 3, so no transfer is accepted at edge 4 or
+    later. The logic is reset at edge 4. Every search in flight is lost, and no result is delivered
+    at edge 4 or later until new searches have been accepted. A transfer accepted at edge 3 or
+    earlier may be lost. The queues are emptied, incomplete writes are discarded and the registers
+    take their reset values. The APB port keeps working. An access that the core performs in a
+    ``clk`` cycle after edge 2, and until 3 edges after ``rst_n`` rises, returns ``pslverr`` = 1 and
+    ``prdata`` = 0 and has no effect. An access performed earlier is completed and then cleared by
+    the reset.
 
 ``presetn`` alone
-    Both halves of the APB bridge are reset and core traffic continues undisturbed. An access in
-    progress is abandoned and gets no ``pready``. A write abandoned this way may or may not have
-    taken effect. The registers keep their values.
+    Both halves of the APB bridge are reset and core traffic continues undisturbed. ``apb_pready``
+    is 0 after ``pclk`` edge 3. An access in progress is abandoned and gets no ``pready``. A write
+    abandoned this way may or may not have taken effect. The registers keep their values.
 
 First access after ``rst_n``
-    The search and write ready signals stay low until the core is out of reset and every tile has
+    The search and write ready outputs stay low until the core is out of reset and every tile has
     cleared its memories, at least 256 cycles after ``rst_n`` rises. The first search then behaves
     like any other, and with the descriptors still invalid it returns a miss. An APB access whose
     setup phase starts after ``rst_n`` rises is served normally, because its request reaches the
@@ -320,11 +365,18 @@ First access after ``rst_n``
 
 First access after ``presetn``
     An access whose setup phase falls in the first ``pclk`` cycle after ``presetn`` rises is held
-    with ``pready`` low until the bridge is out of reset, and then completes normally. A requester
-    that kept its access phase through the reset has it taken again as a new access.
+    with ``pready`` low until the bridge is out of reset, and then completes normally. A request
+    left in the bridge from before the reset is never performed. A requester that kept its access
+    phase through the reset has it taken again as a new access.
 
-With ``test_mode`` = 1 the synchronized resets follow the reset pins directly. Leaving test mode
-needs a reset.
+Scan and test mode
+------------------
+
+``scan_en`` = 1 shifts and ``test_mode`` = 1 selects test mode, in which the synchronized resets
+follow the reset pins directly. Leaving test mode needs a reset of both domains. Chain k, for k
+below ``TILES``, runs from ``scan_in[k]`` through chains 0 to 3 of tile k and then through the top's
+own ``clk`` registers of chain k to ``scan_out[k]``. Chain 8 holds the ``pclk`` registers alone.
+For k from ``TILES`` to 7 ``scan_out[k]`` is tied low and ``scan_in[k]`` is unused.
 
 Ports of fcam_tile
 ------------------
@@ -351,8 +403,8 @@ port                   dir  width  description
 ``write_release``      out  1      one-cycle pulse when a held write completes
 ``result_valid``       out  1      search result
 ``result_hit``         out  1      1 when an entry or row matched
-``result_index``       out  12     ternary {5'b0, entry}, hashed {bank, row}
-``result_data``        out  64     ternary data, hashed {40'b0, result}
+``result_index``       out  12     ternary {5'b0, entry}, hashed {bank, row}, 0 on a miss
+``result_data``        out  64     ternary data, hashed {40'b0, result}, 0 on a miss
 ``readback_valid``     out  1      one-cycle pulse with the read-back answer
 ``readback_data``      out  263    {valid[262], table[261:256], key[255:160], mask[159:64],
                                    data[63:0]}
@@ -365,13 +417,31 @@ port                   dir  width  description
 ``scan_out``           out  4      scan chains
 =====================  ===  =====  ===============================================================
 
-A search sampled at edge c returns on ``result_*`` at edge c + 5. ``result_index`` and
-``result_data`` are not defined when ``result_hit`` is 0. A search sees every command sampled at an
-earlier edge and the command sampled at the same edge. The top presents no search or command while
-``init_done`` is low, no write when the tile already holds two incomplete writes, at most one
-read-back before its ``readback_valid``, and no discarded write. ``write_release`` pulses once for
-each write, after the write's last memory update and after every search that was sampled while the
-write was held has passed the tile's result SRAM read.
+A search sampled at edge c returns on ``result_*`` at edge c + 5. A search sees every write
+sampled at an earlier edge and the write sampled at the same edge. The top presents no search or
+command while ``init_done`` is low, no write when the tile already holds two incomplete writes, at
+most one read-back before its ``readback_valid``, and no discarded write.
+
+=====================================  ============================================================
+event                                  timing at the tile's ports
+=====================================  ============================================================
+``cfg_hashed`` changes                 ``init_done`` is 0 after the second edge that follows, and
+                                       1 again after 256 clearing steps, each in a cycle with no
+                                       search at T0 and none at E5
+read-back of an entry or row held in   ``readback_valid`` 2 edges after the command is sampled
+a slot
+ternary read-back from the memories    after the write in progress, one result SRAM cycle and
+                                       seven idle cycles, ``readback_valid`` 2 edges after the
+                                       edge that ends the last idle cycle
+hashed read-back from the memories     after the write in progress, one idle cycle,
+                                       ``readback_valid`` 3 edges after the edge that ends it
+``write_release``                      once for each write, at the edge that loads the last search
+                                       that compared against it into E7, which is 5 edges after
+                                       the result SRAM write of a ternary write and 4 edges after
+                                       the row write of a hashed write. Never two in one cycle
+=====================================  ============================================================
+
+A read-back reflects every write sampled before it and none sampled after it.
 
 Stepping B1
 -----------
@@ -383,6 +453,6 @@ B1 differs from A0 in two points. Everything not listed here is the same.
   does not wait for the write. The write waits for it as rule 4 says, except that both may issue at
   the same edge, and rule 3's exception no longer applies. A search accepted at a later edge than a
   write still issues at least one edge after it. Every tile then has ``cfg_read_first`` = 1, and a
-  search in the tile no longer sees the command sampled at the same edge.
+  search in the tile no longer sees the write sampled at the same edge.
 * The search port order alternates in every cycle between 0, 1, 2, 3 and 1, 0, 2, 3, so that ports
   0 and 1 share a contended tile. The phase of the alternation after reset is not specified.

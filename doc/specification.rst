@@ -54,8 +54,8 @@ and are cleared with the rest.
 Memories and wrappers
 ---------------------
 
-Every macro, clock gate and synchronizer stands behind a wrapper, and no other module
-instantiates a library cell by name.
+Every macro, clock gate, synchronizer and test multiplexer stands behind a wrapper, and no other
+module instantiates a library cell by name.
 
 =====================  =========================  ================================================
 wrapper                cell                       ports
@@ -64,6 +64,7 @@ wrapper                cell                       ports
 ``fcam_sram_128x64``   ``fakeram7_128x64``        clk, ce, we, addr[6:0], wdata[63:0], rdata[63:0]
 ``fcam_clock_gate``    ``ICGx1_ASAP7_75t_R``      clk, enable, test_enable, gated_clk
 ``fcam_sync``          two flops                  clk, d, q (parameter WIDTH)
+``fcam_test_mux``      ``AO22x1_ASAP7_75t_R``     test_mode, test_value, functional_value, selected
 =====================  =========================  ================================================
 
 The macros register their read data. Data appear after the edge at which ``ce_in`` = 1 and
@@ -75,6 +76,9 @@ not used in simulation. The project's own behavioural models of both macros repl
 The macro timing views are typical only (clock to output 218 ps, setup and hold 50 ps on every
 input). Every timing figure that includes a macro path is therefore an estimate.
 
+The reset bypass multiplexers of test mode are instantiated cells behind ``fcam_test_mux``, so
+synthesis cannot fold the reset pin into the functional logic behind the synchronizer.
+
 Units
 -----
 
@@ -82,22 +86,28 @@ Units
 unit                       function
 =========================  =================================================================
 ``fcam_apb_bridge``        APB slave in pclk and the four-phase handshake into clk
-``fcam_regs``              descriptors, tile modes, read-back, status (clk)
-``fcam_ingress``           two-entry queue per search port, descriptor lookup on entry
-``fcam_arbiter``           issue register E1, port order, write ordering, tile credits
-``fcam_crossbar``          4:1 select at each tile
-``fcam_write_dispatch``    write queue and read-back commands onto the tile command bus
-``fcam_merge``             column merge E8, half-spine merge E9
+``fcam_reset_sync``        three-flop reset chain and its test-mode bypass
+``fcam_regs``              descriptors, tile modes and their busy check, read-back, status,
+                           the tiles' ``init_done`` registered once
+``fcam_ingress``           two-entry queue per search port, descriptor lookup in two steps
+``fcam_arbiter``           issue register E1, port order, write ordering, searches in flight
+``fcam_write_dispatch``    write queue, discard decision, tile credits with the tiles'
+                           ``write_release`` registered once, write and read-back commands
+``fcam_spine_repeater``    E1b, one copy of the issue register at each column
+``fcam_crossbar``          4:1 select at each tile, after E1b
+``fcam_merge``             column registers E8, half-spine merge E9
 ``fcam_egress``            result registers E10
-``fcam_tile_input``        tile input register T0
+``fcam_readback_chain``    westward read-back chain, one register per column
+``fcam_tile_input``        tile input register T0 and the tile's reset registers
 ``fcam_hash``              h0 and h1
-``fcam_bank``              one per 256x128 SRAM: address select, row capture register, write
-                           data, hashed compare
-``fcam_write_engine``      row updates, clearing sweep, key, mask and result writes, read-back
 ``fcam_bypass``            two held writes and the compare at T0
-``fcam_match``             AND-reduce and bypass override
-``fcam_priority``          lowest-match encoder
-``fcam_result``            result SRAM read and tile result register E7
+``fcam_search_pipe``       E3 and E4 copies of a hashed search, and the row bus
+``fcam_bank``              one per 256x128 SRAM: address register, row capture register,
+                           hashed compare
+``fcam_match``             row AND, bypass override, group bits (E5)
+``fcam_priority``          lowest-request encoder
+``fcam_result``            result SRAM read (E6) and tile result register E7
+``fcam_write_engine``      row updates, clearing sweep, key, mask and result writes, read-back
 =========================  =================================================================
 
 Pipeline and latency
@@ -106,21 +116,22 @@ Pipeline and latency
 ======  =============================================================  =====================
 edge    register                                                       place
 ======  =============================================================  =====================
-E0      search written into the port queue with its tile mask          west edge
+E0      search written into the port queue, with the eight candidate   west edge
+        descriptors of its table
 E1      issue register (per port key and table, per tile select and    west end of spine
-        valid, write command, read-back command)
-E1b     copy of E1                                                     middle of spine
+        valid, write or read-back command)
+E1b     copy of E1, one per column                                     at each column
 E2      tile input register T0, bypass compare                         tile port edge
 E3      per-bank SRAM address                                          beside each bank
 E4      SRAM read (macro output register)                              thirteen banks
-E5      match vector after AND-reduce and override (hashed: 13 hits    tile centre channel
-        and their results)
+E5      match vector after the row AND and the override, eight group   tile centre channel
+        bits (hashed: 13 hits and their results)
 E6      result SRAM read at the encoded index (hashed: selected        result SRAM
         result)
 E7      tile result register                                           tile port edge
-E8      column merge of the two tiles of a column, per port            spine at each column
-E9      west half merged and east half merged                          middle of spine
-E10     result register ``resultP_*``                                  east edge
+E8      each tile's result with the port that owns it                  spine at each column
+E9      per-port merge of the west half and of the east half           middle of spine
+E10     halves merged into ``resultP_*``                               east edge
 ======  =============================================================  =====================
 
 The latency L counts from the edge at which a search is accepted (E0) to the edge at which its
@@ -131,10 +142,17 @@ cycles from T0 (E2) to its result register (E7). The statement of work allows at
 and the first plan counted 9 without the spine stages. L is fixed at 11 and does not change after
 the trial placement, because the compiler schedules on it.
 
+The descriptor lookup is split over E0 and E1, because the search port's table arrives late in
+the cycle. At acceptance ``table[2:0]`` selects the eight descriptors that the table can still
+name, and these are registered at the port. In the next cycle the registered ``table[5:3]``
+makes the final 8:1 choice, in time for the arbiter. The mask is therefore the descriptor as it
+stood before the acceptance edge.
+
 The two spine stages E1b and E9 follow from the spine length. Four tile columns of 149.04 um
-with gaps and margins of 10 um make a spine of about 650 um. The figures below are estimates from
-the slow-corner library (BUFx4 and DFFHQNx1, RVT) and the flow's M5 resistance and capacitance,
-not from a run.
+with gaps and margins of 10 um make a spine of about 650 um. E1b is placed at each column, so the
+long wire runs between two top registers and the tile's input budget covers only the column's
+own select. The figures below are estimates from the slow-corner library (BUFx4 and DFFHQNx1, RVT)
+and the flow's M5 resistance and capacitance, not from a run.
 
 =================================================================  =====================
 item                                                               estimate
@@ -143,7 +161,8 @@ repeated M5 wire, slow corner                                      about 80 ps p
 flop clock to output, slow corner                                  about 100 ps
 E1 to the farthest tile input pin (about 640 um), without E1b      about 650 ps
 tile input budget (60% of 909 ps)                                  545 ps
-E1b to the farthest tile input pin (about 320 um)                  about 400 ps
+E1 to the farthest column's E1b (about 560 um), a whole cycle      about 550 ps
+E1b to its tiles' input pins with the 4:1 select (under 60 um)     about 200 ps
 column 0 merge (E8) to E10 (about 565 um, three selects), no E9    about 690 ps with derates
 the same path in halves with E9                                    about 430 ps
 =================================================================  =====================
@@ -153,37 +172,76 @@ about 150 ps at the slow corner without E9, before any detour around the crossba
 stage is taken as well, because the latency is fixed before the first placement and cannot move
 afterwards.
 
+The merge registers each tile's result at E8 together with the port that issued to the tile, which
+travels from E1b beside the tile pipeline. At E9 each half of the spine (the west columns and the
+east columns) picks, per port, its lowest tile with a hit. At E10 the west half wins over the east
+half. A miss carries index 0 and data 0 from the tile onwards.
+
 Write engine and bypass
 -----------------------
 
 A tile holds two writes in bypass slots, each with all its fields. A write reaching T0 takes a
 free slot. The top guarantees that one is free by counting two credits per tile, taken when a
-write to the tile is accepted and returned on the tile's ``write_release`` pulse. A write that
-will be discarded takes no credit.
+write to the tile is accepted and returned one cycle after the tile's ``write_release`` pulse,
+which the top registers once. A write that will be discarded takes no credit.
 
-Row updates use idle cycles only, that is cycles in which no search reads the banks at E3 and
-E4. A ternary write reads row r of all thirteen banks into each bank's 128-bit capture register
-in one idle cycle and writes the modified row back in any later idle cycle, for r = 0 to 255.
-This takes 512 idle cycles, which need not be adjacent, so a tile searched every other cycle still
-makes progress. The key and mask SRAMs are then written, and the result SRAM last, in an idle cycle
-of the result SRAM. A hashed write is one row write in one idle cycle. Slots are processed oldest
-first, one at a time. A slot is freed only after its result SRAM write and after every search that
-compared against it has left E6. ``write_release`` then pulses once.
+Row updates use idle cycles only, that is cycles with no search at T0, so that the row access is
+loaded into the E3 address register instead of a search. A ternary write reads row r of all
+thirteen banks into each bank's 128-bit capture register in one idle cycle and writes the
+modified row back in a later idle cycle, for r = 0 to 255. The write-back comes at the earliest
+two cycles after the read, because the read data reach the capture register only then and are not
+forwarded. An idle tile therefore takes 768 cycles for the rows (256 reads and 256 writes, 512
+macro accesses). A tile searched in every other cycle uses every idle cycle, so its writes still
+make progress. The key and mask SRAMs are written in the cycle after the last row write is
+issued, and the result SRAM in the next cycle that has no ternary search at E5. Each bank keeps its
+own copy of the entry number and of its new bit, so only these cross the tile.
+
+A hashed write sends its row to the banks on the row bus, which carries a search's key and table
+from E3 to E4. The bus is free in a cycle in which no search enters E4, and the row waits in the
+capture register of its bank until an idle cycle writes it. Slots are processed oldest first, one
+at a time.
+
+A slot stops being compared from the second edge after its final write (result SRAM or hashed row)
+is issued. It is freed 4 edges later, at the edge that loads the last search that compared against
+it into E7, and ``write_release`` pulses at that edge. The write engine finishes one slot at a
+time, so two slots never free in one cycle, and they free in the order they were taken. These are
+the two rules that the protocol models call for (Protocol models, section Findings, run
+``pipeline_retire_at_result``). The idle cycles, the result SRAM cycle and the credit return also
+follow that document's section Decisions taken in the models.
 
 A search compares its key and table at T0 with each held slot and with the write in T0 beside it
 (the same-cycle term). The newest applicable term wins, in the order same-cycle term, newer slot,
 older slot. The outcome is carried to E5 and E6, where it overrides the match bit of the written
 entry and, if that entry wins, the result data (hashed: the hit and result of the written bank when
-the probe row equals the written row). The same-cycle term has its own valid signal
-(``same_cycle_valid`` in ``fcam_bypass``) ahead of the age priority, kept as a named net through
-synthesis. In B1 it is gated by the read-first bit. In A0 ``cfg_read_first`` is unread.
+the probe row equals the written row). The same-cycle term has its own valid signal,
+``same_cycle_valid`` = ``search_valid & write_valid & !write_op[2]`` at T0 in ``fcam_bypass``. It
+feeds only the age priority and is kept as a named net through synthesis, because it is the point
+at which B1 gates the term with the read-first bit. In A0 ``cfg_read_first`` is unread.
 
-After reset and after every change of ``cfg_hashed`` the tile writes 0 into all 256 rows of the
-thirteen banks and all 128 rows of the four small SRAMs (256 cycles) and then raises
-``init_done``. Held slots are discarded by reset only. A read-back is answered from the newest
-slot that targets the entry, otherwise from the key, mask and result SRAMs and rows 64 to 70 of the
-table bank, read in idle cycles. Its answer travels on a westward chain along the spine to
-``fcam_regs``.
+The row AND follows the floorplan. North bank b stands in column b and south bank b in column
+b - 7. Facing banks are ANDed first across their pin channel (0-1, 2-3 and 4-5 in the north row,
+7-8, 9-10 and 11-12 in the south row), then each row is ANDed from west to east towards the centre
+channel, where bank 6 joins the north row and the two rows meet. ``fcam_match`` spells out this
+order and keeps its nets, so a floorplan change that moves a bank must change ``fcam_match``. E5
+also holds one bit for each group of 16 entries, and the encoder at E6 starts from the lowest
+group with a match.
+
+After reset, and two edges after every change of ``cfg_hashed``, ``init_done`` falls and the tile
+writes 0 into all 256 rows of the thirteen banks (256 steps). The four small SRAMs are cleared in
+the first 128 steps. Each step needs a cycle with no search at T0 and none at E5, which the top
+guarantees by holding its ready outputs low. ``init_done`` rises after the last step. Held slots
+are discarded by reset only.
+
+A read-back of an entry or row held in a slot is answered from the newest such slot, 2 edges after
+T0. Otherwise it is served by the write engine between slots, so it can wait for a whole row pass
+of the write in progress, and it comes before any later write. A ternary read-back reads the key,
+mask and result SRAMs in one cycle with the result SRAM free, then rows 64 to 70 of the table bank
+in seven idle cycles. Only bank 12 is read then, and a bank that is not read passes all ones into
+the row AND, so the table bank's row comes through the AND unchanged. A hashed read-back reads its
+row in one idle cycle and answers 3 edges after that cycle ends. A read-back thus reflects every
+write that reached the tile before it and none that reached it later, which the protocol models
+require (Protocol models, section Findings, a read-back torn by a later write). The answer
+travels on a westward chain along the spine to ``fcam_regs``.
 
 Ordering at the top
 -------------------
@@ -194,15 +252,35 @@ same cycle) and, in B1, ``beside_next`` (a write accepted in the same cycle is o
 The control net ``same_cycle_write_first`` selects whether a same-cycle write is ordered before
 the search. It is constant 1 in A0 and ``!read_first`` in B1. The port order is one select
 (``port_order`` in ``fcam_arbiter``), tied to 0 in A0 and driven by a toggle flop in B1. The
-issue rules and their outcomes are given in the interface specification, section Ordering.
+issue rules and their outcomes are given in the interface specification, section Ordering. The
+protocol models confirm them and show that the write must check both entries of every search
+queue (Protocol models, section Findings).
+
+A write is judged for discarding at acceptance, with the tile modes as they stand then. A
+discarded write is stored with an empty tile set, so it counts in ``earlier_writes`` but never
+waits for a search and never holds one back. It leaves the queue at the edge after it reaches the
+head, and it sends no command.
+
+A ``TILE_MODE`` write is judged in ``fcam_regs`` one cycle after it is taken, so that the transfers
+accepted at the edge between are seen in the queues. The register keeps ``accept_enable`` low in
+both cycles, which holds every ready flop low for two cycles. An accepted change also holds it low
+until ``init_done`` has been seen low and then high again. Searches in flight are tracked per tile
+by a counter loaded at issue, which covers the 10 cycles from E1 to E10.
+
+The read-back command is sent on the tile command bus in a cycle with an empty write queue, so no
+write can issue beside it, and only when every tile reports ``init_done`` and no mode change is
+pending.
 
 Clocks, resets and modes
 ------------------------
 
 ``clk`` (0.909 ns) runs everything except the pclk half of ``fcam_apb_bridge``. ``pclk`` (10 ns)
-is asynchronous to ``clk``. The bridge passes each access to ``clk`` by a four-phase request and
-acknowledge through ``fcam_sync``, with address and data held stable, and the clk half holds its
-response stable while the acknowledge is high. Both clocks run while the resets are asserted.
+is asynchronous to ``clk``. The pclk half holds address, data and direction and raises a request,
+which reaches ``clk`` through ``fcam_sync``. One cycle after the synchronized request rises, the
+clk half copies the held address and data into clk registers, and it performs the access in the
+following cycle, which is the cycle that takes the request. It then raises the acknowledge and
+holds its response stable while the acknowledge is high. Both clocks run while the resets are
+asserted.
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each is synchronized in its
 own domain by a three-flop chain (``fcam_sync`` followed by a third flop). Stage 2 clears the port
@@ -210,8 +288,10 @@ ready flops (``searchP_ready``, ``write_ready``, ``apb_pready``) and stage 3 res
 behind them, one cycle later. The first synchronizer flop can be metastable, so nothing but stage
 2 reads it. Downstream of the chains every register is reset synchronously, because ASAP7 has no
 scan flop with an asynchronous reset. The clk half of the bridge is reset by ``presetn`` brought
-into ``clk`` by its own three-flop chain, never by ``rst_n``. The tile registers the synchronized
-core reset (stage 3) just inside its port.
+into ``clk`` by its own three-flop chain, never by ``rst_n``. It treats the core as in reset while
+stage 2 or stage 3 of the core chain is low, and then answers with ``pslverr`` and performs
+nothing. Its acknowledge leaves reset high, so a request left from before a ``presetn`` is never
+taken. The tile registers the synchronized core reset (stage 3) just inside its port.
 
 The shortest reset pulse is 4 cycles of the reset's own clock. With both clocks running, a pulse
 of this length passes every chain.
@@ -225,12 +305,14 @@ mode         ``clk``      ``pclk``       ``scan_en``  ``test_mode``
 ===========  ===========  =============  ===========  =============
 
 Clock gates take their test enable from ``scan_en``, so capture tests their functional enables.
-With ``test_mode`` = 1 each synchronized reset is replaced by its port value (a mux after the
-chain), and leaving test mode needs a reset. Scan chains stay within one clock domain and never
-end on a synchronizer's first stage. The tile has four chains in ``clk``. The top has nine: chains
-0 to 7 in ``clk`` (chain k runs through tile k's chains when tile k exists) and chain 8 in
-``pclk``. The RTL ties ``scan_out`` low and the flow stitches the chains. Spare flops are clocked
-from an ungated branch and sit on the chains in A0.
+With ``test_mode`` = 1 each synchronized reset is replaced by its port value (a ``fcam_test_mux``
+after the chain), and leaving test mode needs a reset. Scan chains stay within one clock domain
+and never end on a synchronizer's first stage. The tile has four chains in ``clk``. The top has
+nine. Chain k, for k below ``TILES``, runs from ``scan_in[k]`` through chains 0 to 3 of tile k and
+then through the top's own ``clk`` flops of chain k to ``scan_out[k]``. Chain 8 holds the ``pclk``
+flops alone. For k from ``TILES`` to 7, ``scan_out[k]`` is tied low. The RTL joins the tile chains
+and ties the remaining outputs low, and the flow stitches the top's own flops. Spare flops are
+clocked from an ungated branch and sit on the chains in A0.
 
 Floorplan
 ---------

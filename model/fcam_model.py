@@ -12,6 +12,15 @@ LATENCY = 11
 ISSUE_TO_RESULT = 10
 TILE_LATENCY = 5
 
+# core reset, in clk edges after the last edge before rst_n falls
+RESET_READY_LOW = 3
+RESET_LOGIC = 4
+RESET_APB_REFUSED = 3
+
+# tile mode write, in clk edges after the edge at which it is judged
+MODE_HOLD = 1
+MODE_SWEEP_HOLD = 260
+
 OP_SET_ENTRY = 0
 OP_CLEAR_ENTRY = 1
 OP_SET_ROW = 2
@@ -28,6 +37,7 @@ ADDR_RB_DATA = (0x058, 0x05C)
 ADDR_RB_INFO = 0x060
 ADDR_DESC = 0x100
 TABLES = 64
+READ_ONLY = (ADDR_ID, ADDR_STATUS, ADDR_RB_INFO) + ADDR_RB_KEY + ADDR_RB_MASK + ADDR_RB_DATA
 ID_BASE = 0x46434100
 
 
@@ -212,7 +222,7 @@ class Engine:
             return ID_BASE + self.tile_count, 0
         if addr == ADDR_STATUS:
             return 1 | (self.readback_done << 2), 0
-        if addr in (ADDR_CONTROL, ADDR_RB_CMD):
+        if addr == ADDR_CONTROL:
             return 0, 0
         if addr == ADDR_TILE_MODE:
             return self.tile_mode(), 0
@@ -235,7 +245,9 @@ class Engine:
         addr &= 0xFFC
         if self.in_reset:
             return 1
-        if addr in (ADDR_ID, ADDR_STATUS, ADDR_CONTROL, ADDR_RB_INFO) + ADDR_RB_KEY + ADDR_RB_MASK + ADDR_RB_DATA:
+        if addr in READ_ONLY:
+            return 1
+        if addr == ADDR_CONTROL:
             return 0
         if addr == ADDR_TILE_MODE:
             requested = value & self.tile_bits
@@ -299,7 +311,8 @@ class Frontend:
     Edge n loads the registers of cycle n. Offers made for edge n are accepted when the
     ready flop loaded at edge n-1 is high. Search results are computed against the engine
     at acceptance, which is exact because a search sees the writes ordered before it and
-    no others.
+    no others. An APB access given at edge n was taken in the cycle before edge n, so its
+    register write lands at edge n, and a TILE_MODE write is judged on the state after edge n.
     """
 
     def __init__(self, engine: Engine, alternate_ports: bool = False, port_order_phase: int = 0) -> None:
@@ -316,8 +329,10 @@ class Frontend:
         self.delivered: List[Delivered] = []
         self.lost: List[str] = []
         self.log: Dict[str, Dict[str, int]] = {}
-        self.reset_stage2_edge: Optional[int] = None
+        self.reset_fall_edge: Optional[int] = None
         self.in_reset = False
+        self.hold_until = -1
+        self.readback_tile: Optional[int] = None
 
     def order_key(self, edge: int, is_write: bool) -> Tuple[int, int]:
         write_first = not self.engine.read_first
@@ -343,10 +358,35 @@ class Frontend:
                 busy |= 1 << tile
         for delivery in self.pending:
             busy |= self.log[delivery.name].get("mask", 0)
+        if self.readback_tile is not None:
+            busy |= 1 << self.readback_tile
         return busy
 
-    def assert_core_reset(self, stage2_edge: int) -> None:
-        self.reset_stage2_edge = stage2_edge
+    def assert_core_reset(self, fall_edge: int) -> None:
+        """rst_n falls after edge fall_edge, so edge fall_edge + 1 is the first edge that sees it."""
+        self.reset_fall_edge = fall_edge
+
+    def apb_read(self, addr: int) -> Tuple[int, int]:
+        return self.engine.apb_read(addr)
+
+    def apb_write(self, addr: int, value: int) -> int:
+        if (addr & 0xFFC) != ADDR_TILE_MODE or self.engine.in_reset:
+            return self.engine.apb_write(addr, value)
+        before = self.engine.tile_mode()
+        error = self.engine.apb_write(addr, value, self.busy_tiles())
+        hold = MODE_HOLD
+        if not error and self.engine.tile_mode() != before:
+            hold = MODE_SWEEP_HOLD
+        self.hold_until = max(self.hold_until, self.edge + hold)
+        self.search_ready = [False] * 4
+        self.write_ready = False
+        return error
+
+    def start_readback(self, tile: int) -> None:
+        self.readback_tile = tile
+
+    def end_readback(self) -> None:
+        self.readback_tile = None
 
     def release_core_reset(self) -> None:
         self.in_reset = False
@@ -355,6 +395,8 @@ class Frontend:
         self.write_ready = True
 
     def write_may_issue(self, queued: QueuedWrite, searches_issuing: Set[str]) -> bool:
+        if queued.discard:
+            return True
         tile_bit = 1 << queued.write.tile
         for queue in self.search_queues:
             for search in queue:
@@ -367,7 +409,7 @@ class Frontend:
 
     def search_may_issue(self, search: QueuedSearch, write_issuing: Optional[QueuedWrite]) -> bool:
         for queued in self.write_queue:
-            if queued.order >= search.order or not (search.mask >> queued.write.tile) & 1:
+            if queued.discard or queued.order >= search.order or not (search.mask >> queued.write.tile) & 1:
                 continue
             if search.beside and queued is write_issuing and queued.accepted == search.accepted:
                 continue
@@ -425,7 +467,9 @@ class Frontend:
         self.engine.reset_core()
         self.engine.in_reset = True
         self.in_reset = True
-        self.reset_stage2_edge = None
+        self.reset_fall_edge = None
+        self.hold_until = -1
+        self.readback_tile = None
 
     def step(self, searches: Optional[Dict[int, Tuple[str, int, int]]] = None,
              write: Optional[Tuple[str, Write]] = None, releases: Tuple[int, ...] = ()) -> Dict[str, bool]:
@@ -434,7 +478,10 @@ class Frontend:
         searches = searches or {}
         accepted: Dict[str, bool] = {}
 
-        if self.reset_stage2_edge is not None and self.edge == self.reset_stage2_edge + 1:
+        fall = self.reset_fall_edge
+        if fall is not None and self.edge >= fall + RESET_APB_REFUSED:
+            self.engine.in_reset = True
+        if fall is not None and self.edge == fall + RESET_LOGIC:
             self.enter_reset()
             for name, *_ in searches.values():
                 accepted[name] = False
@@ -496,8 +543,8 @@ class Frontend:
             if self.credits[tile] > 2:
                 raise ValueError("write_release on tile %d without a held write" % tile)
 
-        stage2_low = self.reset_stage2_edge is not None and self.edge >= self.reset_stage2_edge
-        blocked = self.in_reset or stage2_low
+        ready_cleared = fall is not None and self.edge >= fall + RESET_READY_LOW
+        blocked = self.in_reset or ready_cleared or self.edge <= self.hold_until
         self.search_ready = [len(queue) <= 1 and not blocked for queue in self.search_queues]
         self.write_ready = len(self.write_queue) <= 1 and min(self.credits) >= 1 and not blocked
         return accepted

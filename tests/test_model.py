@@ -84,8 +84,8 @@ def run_cycles(case):
     for position, step in enumerate(case["setup"]):
         apply_step(engine, step, "setup %d" % position)
     frontend = fm.Frontend(engine, case.get("alternate_ports", False))
-    if "reset_stage2_edge" in case:
-        frontend.assert_core_reset(case["reset_stage2_edge"])
+    if "reset_fall_edge" in case:
+        frontend.assert_core_reset(case["reset_fall_edge"])
 
     by_edge = {}
     for item in case["edges"]:
@@ -107,8 +107,20 @@ def run_cycles(case):
                 frontend.release_core_reset()
         accepted.update(frontend.step(searches, write, tuple(releases)))
         for item in items:
-            if "apb_write" in item or "apb_read" in item:
-                apply_step(engine, item, "edge %d" % edge, frontend.busy_tiles())
+            label = "edge %d" % edge
+            if "readback_start" in item:
+                frontend.start_readback(item["readback_start"])
+            if item.get("readback_end"):
+                frontend.end_readback()
+            if "apb_write" in item:
+                access = item["apb_write"]
+                error = frontend.apb_write(number(access["addr"]), number(access["data"]))
+                if "expect_error" in item:
+                    assert error == item["expect_error"], label
+            elif "apb_read" in item:
+                data, error = frontend.apb_read(number(item["apb_read"]["addr"]))
+                assert error == item.get("expect_error", 0), label
+                assert data == number(item["expect"]), label
     return frontend, accepted
 
 
