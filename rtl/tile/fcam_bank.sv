@@ -5,13 +5,13 @@ module fcam_bank (
   input  logic         hashed,
   input  logic         search_valid,
   input  logic [7:0]   ternary_address,
-  input  logic [7:0]   hashed_address,
+  input  logic [7:0]   probe_address,
   input  logic         engine_ce,
   input  logic         engine_we,
   input  logic [7:0]   engine_address,
   input  logic         capture_enable,
-  input  logic         capture_pass,
-  input  logic         capture_clear,
+  input  logic         capture_pass_next,
+  input  logic         capture_clear_next,
   input  logic [6:0]   capture_entry,
   input  logic         capture_bit,
   input  logic [126:0] row_bus,
@@ -20,13 +20,17 @@ module fcam_bank (
   output logic [23:0]  result
 );
 
+  logic         search_hashed;
   logic         ce;
   logic         we;
   logic         read_valid;
-  logic [7:0]   search_address;
+  logic         probe_read;
   logic [7:0]   row_address;
+  logic [7:0]   address;
   logic [127:0] read_data;
   logic         capture_clk;
+  logic         capture_pass;
+  logic         capture_clear;
   logic [6:0]   entry;
   logic         entry_bit;
   logic [127:0] entry_select;
@@ -34,30 +38,43 @@ module fcam_bank (
   logic [127:0] capture_next;
   logic [127:0] capture;
 
-  assign search_address = hashed ? hashed_address : ternary_address;
+  // own copy of the mode, a cycle behind the tile's, so the flag stays local
+  // a mode change is followed by the clearing sweep, and no search reaches the bank before it ends
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      search_hashed <= 1'b0;
+    end else begin
+      search_hashed <= hashed;
+    end
+  end
 
   // address register, searches first
   always_ff @(posedge clk) begin
     if (reset) begin
       ce <= 1'b0;
       we <= 1'b0;
+      probe_read <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       ce <= search_valid | engine_ce;
       we <= !search_valid & engine_we;
+      probe_read <= search_valid & search_hashed;
       read_valid <= ce & !we;
     end
   end
 
   always_ff @(posedge clk) begin
-    row_address <= search_valid ? search_address : engine_address;
+    row_address <= search_valid ? ternary_address : engine_address;
   end
+
+  // a hashed probe takes its row from the hash register at E3, so the hash is not on the path into this register
+  assign address = probe_read ? probe_address : row_address;
 
   fcam_sram_256x128 u_sram (
     .clk   (clk),
     .ce    (ce),
     .we    (we),
-    .addr  (row_address),
+    .addr  (address),
     .wdata (capture),
     .rdata (read_data)
   );
@@ -78,6 +95,17 @@ module fcam_bank (
   always_ff @(posedge clk) begin
     entry <= capture_entry;
     entry_bit <= capture_bit;
+  end
+
+  // own copies of the engine's pass and clear selects, taken from their next values
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture_pass <= 1'b0;
+      capture_clear <= 1'b1;
+    end else begin
+      capture_pass <= capture_pass_next;
+      capture_clear <= capture_clear_next;
+    end
   end
 
   assign entry_select = 128'd1 << entry;

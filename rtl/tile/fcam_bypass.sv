@@ -120,8 +120,8 @@ module fcam_bypass (
     end
   end
 
-  // compare at T0
-  function automatic logic entry_matches(
+  // compare at T0, byte by byte, with the bytes joined at E3
+  function automatic logic [12:0] match_parts(
     input logic        set,
     input logic [5:0]  stored_table,
     input logic [95:0] stored_key,
@@ -129,39 +129,46 @@ module fcam_bypass (
     input logic [5:0]  table_id,
     input logic [95:0] key
   );
-    return set & (stored_table == table_id) & (((key ^ stored_key) & stored_mask) == 96'd0);
+    logic [95:0] differ;
+
+    differ = (key ^ stored_key) & stored_mask;
+    match_parts[12] = set & (stored_table == table_id);
+    for (int slice = 0; slice < 12; slice++) begin
+      match_parts[slice] = differ[8*slice +: 8] == 8'd0;
+    end
   endfunction
 
   function automatic logic same_target(input logic [11:0] first, input logic [11:0] second, input logic whole);
     return (first[6:0] == second[6:0]) & (!whole | (first[11:7] == second[11:7]));
   endfunction
 
-  logic       same_cycle_valid;
-  logic       same_cycle_outcome;
-  logic       slots_same_target;
-  logic [1:0] write_same_target;
-  logic [1:0] slot_outcome;
-  logic [1:0] older_shadowed;
-  logic [1:0] held_term;
-  logic [1:0] same_cycle_term;
-  logic [1:0] term_valid;
-  logic [1:0] term_outcome;
-  logic [1:0] readback_hits;
+  logic        same_cycle_valid;
+  logic [12:0] same_cycle_parts;
+  logic        slots_same_target;
+  logic [1:0]  write_same_target;
+  logic [1:0][12:0] slot_parts;
+  logic [1:0]  older_shadowed;
+  logic [1:0]  held_term;
+  logic [1:0]  same_cycle_term;
+  logic [1:0]  term_valid;
+  logic [1:0][12:0] term_parts;
+  logic [1:0][12:0] e3_term_parts;
+  logic [1:0]  readback_hits;
 
   // its own gate ahead of the age priority, so the read-first stepping can gate the same-cycle term alone
   assign same_cycle_valid = search_valid & write_valid & !write_op[2];
-  assign same_cycle_outcome = entry_matches(entry_set, entry_table, entry_key, entry_mask, search_table, search_key);
+  assign same_cycle_parts = match_parts(entry_set, entry_table, entry_key, entry_mask, search_table, search_key);
   assign slots_same_target = same_target(slot_address[0], slot_address[1], hashed);
 
   // newest term wins: same cycle, then the newer slot, then the older
   for (genvar slot = 0; slot < 2; slot++) begin : g_term
     assign write_same_target[slot] = same_target(write_address, slot_address[slot], hashed);
-    assign slot_outcome[slot] = entry_matches(slot_set[slot], slot_table[slot], slot_key[slot], slot_mask[slot], search_table, search_key);
+    assign slot_parts[slot] = match_parts(slot_set[slot], slot_table[slot], slot_key[slot], slot_mask[slot], search_table, search_key);
     assign older_shadowed[slot] = slot_pending[1-slot] & (newest_slot == 1'(1-slot)) & slots_same_target;
     assign held_term[slot] = slot_pending[slot] & !(same_cycle_valid & write_same_target[slot]) & !older_shadowed[slot];
     assign same_cycle_term[slot] = same_cycle_valid & load[slot];
     assign term_valid[slot] = search_valid & (same_cycle_term[slot] | held_term[slot]);
-    assign term_outcome[slot] = same_cycle_term[slot] ? same_cycle_outcome : slot_outcome[slot];
+    assign term_parts[slot] = same_cycle_term[slot] ? same_cycle_parts : slot_parts[slot];
   end
 
   always_ff @(posedge clk) begin
@@ -173,8 +180,11 @@ module fcam_bypass (
   end
 
   always_ff @(posedge clk) begin
-    e3_term_outcome <= term_outcome;
+    e3_term_parts <= term_parts;
   end
+
+  assign e3_term_outcome[0] = &e3_term_parts[0];
+  assign e3_term_outcome[1] = &e3_term_parts[1];
 
   // read-back answered from the newest held write to its address
   assign readback_hits = slot_pending & write_same_target;

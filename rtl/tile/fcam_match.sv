@@ -18,8 +18,9 @@ module fcam_match (
   output logic              e5_valid,
   output logic [127:0]      match,
   output logic [7:0]        match_groups,
-  output logic [12:0]       hits,
-  output logic [12:0][23:0] results,
+  output logic [6:0]        pair_hit,
+  output logic [6:0]        pair_upper,
+  output logic [6:0][23:0]  pair_result,
   output logic [1:0]        slot_hit,
   output logic [7:0]        e5_hash0,
   output logic [7:0]        e5_hash1
@@ -34,9 +35,11 @@ module fcam_match (
   logic [127:0] match_next;
   logic [1:0][127:0] entry_select;
   logic [1:0][12:0] bank_select;
+  logic [12:0]  override_next;
+  logic [12:0]  override_value_next;
   logic [12:0]  bank_override;
   logic [12:0]  bank_override_value;
-  logic [12:0]  hits_next;
+  logic [12:0]  hits;
   logic [7:0]   groups_next;
   logic [1:0]   slot_hit_next;
   logic         ternary_clk;
@@ -50,18 +53,29 @@ module fcam_match (
     assign probe_hit_next[slot] = e3_term_valid[slot] & (probe == slot_address[slot][7:0]);
   end
 
+  // hashed override for each bank where the probe row is the slot's row, registered beside its pair
+  for (genvar slot = 0; slot < 2; slot++) begin : g_bank
+    assign bank_select[slot] = {13{probe_hit_next[slot]}} & (13'd1 << slot_address[slot][11:8]);
+  end
+
+  assign override_next = bank_select[0] | bank_select[1];
+  assign override_value_next = ({13{e3_term_outcome[0]}} & bank_select[0]) | ({13{e3_term_outcome[1]}} & bank_select[1]);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       term_valid <= 2'b00;
       probe_hit <= 2'b00;
+      bank_override <= 13'd0;
     end else begin
       term_valid <= e3_term_valid;
       probe_hit <= probe_hit_next;
+      bank_override <= override_next;
     end
   end
 
   always_ff @(posedge clk) begin
     term_outcome <= e3_term_outcome;
+    bank_override_value <= override_value_next;
   end
 
   // AND of the thirteen rows in floorplan order, first across each pin channel (north 0-1, 2-3 and 4-5,
@@ -103,14 +117,7 @@ module fcam_match (
     assign groups_next[group] = |match_next[16*group +: 16];
   end
 
-  // hashed override applies where the probe row is the slot's row
-  for (genvar slot = 0; slot < 2; slot++) begin : g_bank
-    assign bank_select[slot] = {13{probe_hit[slot]}} & (13'd1 << slot_address[slot][11:8]);
-  end
-
-  assign bank_override = bank_select[0] | bank_select[1];
-  assign bank_override_value = ({13{term_outcome[0]}} & bank_select[0]) | ({13{term_outcome[1]}} & bank_select[1]);
-  assign hits_next = (bank_hit & ~bank_override) | bank_override_value;
+  assign hits = (bank_hit & ~bank_override) | bank_override_value;
 
   assign slot_hit_next[0] = term_outcome[0] & (hashed ? probe_hit[0] : term_valid[0]);
   assign slot_hit_next[1] = term_outcome[1] & (hashed ? probe_hit[1] : term_valid[1]);
@@ -138,6 +145,47 @@ module fcam_match (
     match_groups <= groups_next;
   end
 
+  // hashed: the lowest hit of each pin channel and its result, registered in the channel
+  // channels west to east, north 0-1, 2-3, 4-5 and 6, then south 7-8, 9-10 and 11-12
+  for (genvar channel = 0; channel < 7; channel++) begin : g_channel
+    localparam int WEST = (channel < 4) ? 2 * channel : 2 * channel - 1;
+
+    logic        pair_clk;
+    logic        hit_next;
+    logic        upper_next;
+    logic [23:0] result_next;
+    logic        hit;
+    logic        upper;
+    logic [23:0] result;
+
+    if (channel == 3) begin : g_single
+      assign hit_next = hits[WEST];
+      assign upper_next = 1'b0;
+      assign result_next = bank_result[WEST];
+    end else begin : g_two
+      assign hit_next = hits[WEST] | hits[WEST+1];
+      assign upper_next = !hits[WEST];
+      assign result_next = hits[WEST] ? bank_result[WEST] : bank_result[WEST+1];
+    end
+
+    fcam_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (e4_valid & hashed),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      hit <= hit_next;
+      upper <= upper_next;
+      result <= result_next;
+    end
+
+    assign pair_hit[channel] = hit;
+    assign pair_upper[channel] = upper;
+    assign pair_result[channel] = result;
+  end
+
   fcam_clock_gate u_hashed_gate (
     .clk         (clk),
     .enable      (e4_valid & hashed),
@@ -146,8 +194,6 @@ module fcam_match (
   );
 
   always_ff @(posedge hashed_clk) begin
-    hits <= hits_next;
-    results <= bank_result;
     e5_hash0 <= e4_hash0;
     e5_hash1 <= e4_hash1;
   end

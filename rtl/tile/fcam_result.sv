@@ -5,8 +5,9 @@ module fcam_result (
   input  logic              e5_valid,
   input  logic [127:0]      match,
   input  logic [7:0]        match_groups,
-  input  logic [12:0]       hits,
-  input  logic [12:0][23:0] results,
+  input  logic [6:0]        pair_hit,
+  input  logic [6:0]        pair_upper,
+  input  logic [6:0][23:0]  pair_result,
   input  logic [1:0]        slot_hit,
   input  logic [7:0]        e5_hash0,
   input  logic [7:0]        e5_hash1,
@@ -37,7 +38,7 @@ module fcam_result (
   logic [23:0] e6_result;
   logic [1:0]  e6_slot_hit;
   logic [1:0]  slot_select;
-  logic [15:0][23:0] bank_results;
+  logic [23:0] bank_result;
   logic [63:0] data;
 
   // lowest entry: the lowest group with a match, then the lowest entry within each group
@@ -68,14 +69,39 @@ module fcam_result (
   assign entry_any = |member_any;
   assign entry = {group, member[group]};
 
-  // lowest bank
-  fcam_priority #(
-    .WIDTH (13)
-  ) u_bank_priority (
-    .request (hits),
-    .any     (bank_any),
-    .index   (bank)
-  );
+  // lowest bank, carried west to east along each bank row from the pin channels, north row first
+  // kept, so synthesis builds the chain in this order
+  (* keep *) logic [3:0]       north_hit;
+  (* keep *) logic [3:0][3:0]  north_bank;
+  (* keep *) logic [3:0][23:0] north_result;
+  (* keep *) logic [2:0]       south_hit;
+  (* keep *) logic [2:0][3:0]  south_bank;
+  (* keep *) logic [2:0][23:0] south_result;
+
+  assign north_hit[0] = pair_hit[0];
+  assign north_bank[0] = {3'd0, pair_upper[0]};
+  assign north_result[0] = pair_result[0];
+
+  for (genvar channel = 1; channel < 4; channel++) begin : g_north
+    assign north_hit[channel] = north_hit[channel-1] | pair_hit[channel];
+    assign north_bank[channel] = north_hit[channel-1] ? north_bank[channel-1] : 4'(2 * channel) + {3'd0, pair_upper[channel]};
+    assign north_result[channel] = north_hit[channel-1] ? north_result[channel-1] : pair_result[channel];
+  end
+
+  assign south_hit[0] = pair_hit[4];
+  assign south_bank[0] = 4'd7 + {3'd0, pair_upper[4]};
+  assign south_result[0] = pair_result[4];
+
+  for (genvar channel = 1; channel < 3; channel++) begin : g_south
+    assign south_hit[channel] = south_hit[channel-1] | pair_hit[4+channel];
+    assign south_bank[channel] = south_hit[channel-1] ? south_bank[channel-1] : 4'(7 + 2 * channel) + {3'd0, pair_upper[4+channel]};
+    assign south_result[channel] = south_hit[channel-1] ? south_result[channel-1] : pair_result[4+channel];
+  end
+
+  // the rows meet at the east end
+  assign bank_any = north_hit[3] | south_hit[2];
+  assign bank = north_hit[3] ? north_bank[3] : south_bank[2];
+  assign bank_result = north_hit[3] ? north_result[3] : south_result[2];
 
   // result SRAM, a ternary search at E5 comes first
   assign result_busy = e5_valid & !hashed;
@@ -92,8 +118,6 @@ module fcam_result (
     .rdata (result_rdata)
   );
 
-  assign bank_results = {72'd0, results};
-
   // E6
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -109,7 +133,7 @@ module fcam_result (
 
   always_ff @(posedge clk) begin
     e6_index <= hashed ? {bank, (bank < 4'd7) ? e5_hash0 : e5_hash1} : {5'd0, entry};
-    e6_result <= bank_results[bank];
+    e6_result <= bank_result;
   end
 
   // held write data replaces the read result

@@ -149,8 +149,7 @@ module fcam_tile (
   logic [7:0]   e3_hash0;
   logic [7:0]   e3_hash1;
   logic         e4_valid;
-  logic [126:0] e4_north_row;
-  logic [126:0] e4_south_row;
+  logic [6:0][126:0] e4_rows;
   logic [7:0]   e4_hash0;
   logic [7:0]   e4_hash1;
 
@@ -170,8 +169,7 @@ module fcam_tile (
     .e3_hash0       (e3_hash0),
     .e3_hash1       (e3_hash1),
     .e4_valid       (e4_valid),
-    .e4_north_row   (e4_north_row),
-    .e4_south_row   (e4_south_row),
+    .e4_rows        (e4_rows),
     .e4_hash0       (e4_hash0),
     .e4_hash1       (e4_hash1)
   );
@@ -181,17 +179,20 @@ module fcam_tile (
   logic               bank_we;
   logic [7:0]         bank_address;
   logic [12:0]        capture_enable;
-  logic               capture_pass;
-  logic               capture_clear;
+  logic               capture_pass_next;
+  logic               capture_clear_next;
   logic [6:0]         capture_entry;
   logic [12:0]        capture_bit;
   logic [12:0][127:0] match_terms;
   logic [12:0]        bank_hit;
   logic [12:0][23:0]  bank_result;
 
+  // each facing pair shares a row bus copy, north 0 to 3 (bank 6 alone) and south 4 to 6
   for (genvar bank = 0; bank < 13; bank++) begin : g_bank
+    localparam int CHANNEL = (bank < 7) ? bank / 2 : (bank + 1) / 2;
+
     logic [7:0] ternary_address;
-    logic [7:0] hashed_address;
+    logic [7:0] probe_address;
 
     if (bank < 12) begin : g_key_slice
       assign ternary_address = t0_search_key[8*bank +: 8];
@@ -199,7 +200,7 @@ module fcam_tile (
       assign ternary_address = {2'b00, t0_search_table};
     end
 
-    assign hashed_address = (bank < 7) ? hash0 : hash1;
+    assign probe_address = (bank < 7) ? e3_hash0 : e3_hash1;
 
     fcam_bank u_bank (
       .clk             (clk),
@@ -208,16 +209,16 @@ module fcam_tile (
       .hashed          (hashed),
       .search_valid    (t0_search_valid),
       .ternary_address (ternary_address),
-      .hashed_address  (hashed_address),
+      .probe_address   (probe_address),
       .engine_ce       (bank_ce[bank]),
       .engine_we       (bank_we),
       .engine_address  (bank_address),
       .capture_enable  (capture_enable[bank]),
-      .capture_pass    (capture_pass),
-      .capture_clear   (capture_clear),
+      .capture_pass_next  (capture_pass_next),
+      .capture_clear_next (capture_clear_next),
       .capture_entry   (capture_entry),
       .capture_bit     (capture_bit[bank]),
-      .row_bus         ((bank < 7) ? e4_north_row : e4_south_row),
+      .row_bus         (e4_rows[CHANNEL]),
       .match_term      (match_terms[bank]),
       .hit             (bank_hit[bank]),
       .result          (bank_result[bank])
@@ -229,8 +230,9 @@ module fcam_tile (
   logic              e5_valid;
   logic [127:0]      match;
   logic [7:0]        match_groups;
-  logic [12:0]       hits;
-  logic [12:0][23:0] results;
+  logic [6:0]        pair_hit;
+  logic [6:0]        pair_upper;
+  logic [6:0][23:0]  pair_result;
   logic [1:0]        slot_hit;
   logic [7:0]        e5_hash0;
   logic [7:0]        e5_hash1;
@@ -255,8 +257,9 @@ module fcam_tile (
     .e5_valid     (e5_valid),
     .match        (match),
     .match_groups (match_groups),
-    .hits         (hits),
-    .results      (results),
+    .pair_hit     (pair_hit),
+    .pair_upper   (pair_upper),
+    .pair_result  (pair_result),
     .slot_hit     (slot_hit),
     .e5_hash0     (e5_hash0),
     .e5_hash1     (e5_hash1)
@@ -277,8 +280,9 @@ module fcam_tile (
     .e5_valid       (e5_valid),
     .match          (match),
     .match_groups   (match_groups),
-    .hits           (hits),
-    .results        (results),
+    .pair_hit       (pair_hit),
+    .pair_upper     (pair_upper),
+    .pair_result    (pair_result),
     .slot_hit       (slot_hit),
     .e5_hash0       (e5_hash0),
     .e5_hash1       (e5_hash1),
@@ -322,8 +326,8 @@ module fcam_tile (
     .bank_we         (bank_we),
     .bank_address    (bank_address),
     .capture_enable  (capture_enable),
-    .capture_pass    (capture_pass),
-    .capture_clear   (capture_clear),
+    .capture_pass_next  (capture_pass_next),
+    .capture_clear_next (capture_clear_next),
     .capture_entry   (capture_entry),
     .capture_bit     (capture_bit),
     .bus_request     (bus_request),

@@ -23,8 +23,8 @@ module fcam_write_engine (
   output logic              bank_we,
   output logic [7:0]        bank_address,
   output logic [12:0]       capture_enable,
-  output logic              capture_pass,
-  output logic              capture_clear,
+  output logic              capture_pass_next,
+  output logic              capture_clear_next,
   output logic [6:0]        capture_entry,
   output logic [12:0]       capture_bit,
   output logic              bus_request,
@@ -56,7 +56,9 @@ module fcam_write_engine (
   } state_t;
 
   state_t      state;
+  logic        mode_change;
   logic        sweeping;
+  logic        sweeping_next;
   logic        swept_mode;
   logic [7:0]  row;
   logic        active;
@@ -137,11 +139,22 @@ module fcam_write_engine (
   assign finished[0] = (result_write_issue | hash_write_issue) & !active;
   assign finished[1] = (result_write_issue | hash_write_issue) & active;
 
+  // clearing sweep, after reset and after every mode change
+  assign mode_change = hashed != swept_mode;
+  assign sweeping_next = mode_change | (sweeping & !(sweep_step & (row == 8'd255)));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweeping <= 1'b1;
+    end else begin
+      sweeping <= sweeping_next;
+    end
+  end
+
   // sequencer
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      sweeping <= 1'b1;
       swept_mode <= 1'b0;
       row <= 8'd0;
       active <= 1'b0;
@@ -149,9 +162,8 @@ module fcam_write_engine (
       active_row <= 8'd0;
       active_bank <= 13'd0;
       init_done <= 1'b0;
-    end else if (hashed != swept_mode) begin
+    end else if (mode_change) begin
       state <= IDLE;
-      sweeping <= 1'b1;
       swept_mode <= hashed;
       row <= 8'd0;
       init_done <= 1'b0;
@@ -159,7 +171,6 @@ module fcam_write_engine (
       if (sweep_step) begin
         row <= row + 8'd1;
         if (row == 8'd255) begin
-          sweeping <= 1'b0;
           init_done <= 1'b1;
         end
       end
@@ -336,9 +347,10 @@ module fcam_write_engine (
   end
 
   // capture registers: row pass, zeros in the sweep, or a hashed row from the row bus
+  // each bank registers the pass and clear selects itself, from their values a cycle ahead
   assign capture_enable = {13{row_read_e4 | sweep_step}} | ({13{hash_capture}} & active_bank);
-  assign capture_pass = row_read_e4;
-  assign capture_clear = sweep_step;
+  assign capture_pass_next = row_read_e3;
+  assign capture_clear_next = sweeping_next;
   assign capture_entry = active_entry;
   assign capture_bit = row_bits;
 
