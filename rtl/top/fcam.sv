@@ -1,5 +1,5 @@
 module fcam #(
-  parameter int TILES = 8
+  parameter int TILES = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -203,6 +203,7 @@ module fcam #(
 
   // write port
   logic [1:0]          write_count;
+  logic                write_head;
   logic                write_accept;
   logic [TILES-1:0]    write_head_tiles;
   logic [TILES-1:0]    write_second_tiles;
@@ -236,6 +237,7 @@ module fcam #(
     .tile_hashed      (tile_hashed),
     .tile_release     (tile_release),
     .count            (write_count),
+    .head             (write_head),
     .accept           (write_accept),
     .head_tiles       (write_head_tiles),
     .second_tiles     (write_second_tiles),
@@ -297,6 +299,7 @@ module fcam #(
       .search_key             (port_key[p]),
       .descriptor_tiles       (descriptor_tiles),
       .write_count            (write_count),
+      .write_head             (write_head),
       .write_accept           (write_accept),
       .write_leave            (write_issue),
       .issue                  (search_issue[p]),

@@ -1,5 +1,5 @@
 module fcam_arbiter #(
-  parameter int TILES = 8
+  parameter int TILES = 7
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -35,13 +35,15 @@ module fcam_arbiter #(
   logic [3:0]            write_blocked_hard;
   logic [3:0]            write_pair_candidate;
   logic                  write_issue_base;
-  logic [3:0]            eligible;
   logic [3:0]            head_hits_write;
   logic [3:0]            head_hits_second_write;
-  logic [3:0]            paired;
-  logic                  first_win;
-  logic                  second_win;
   logic                  overlap_01;
+  logic                  overlap_02;
+  logic                  overlap_03;
+  logic                  overlap_12;
+  logic                  overlap_13;
+  logic                  overlap_23;
+  logic [1:0][3:0]       case_issue;
 
   // port priority: 0 gives 0,1,2,3 and 1 gives 1,0,2,3
   assign port_order = 1'b0;
@@ -58,29 +60,48 @@ module fcam_arbiter #(
   assign write_issue_base = (write_count != 2'd0) & !(|write_blocked_hard) & !(|write_pair_candidate);
 
   // searches against writes ordered before them
-  for (genvar p = 0; p < 4; p++) begin : g_eligible
-    assign paired[p] = (head_earlier_writes[p] == 2'd1) & head_beside[p] & write_issue_base;
-    assign eligible[p] = head_valid[p]
-                       & !((head_earlier_writes[p] != 2'd0) & head_hits_write[p] & !paired[p])
-                       & !((head_earlier_writes[p] == 2'd2) & head_hits_second_write[p]);
-  end
-
-  // lowest port first, ports 0 and 1 swapped by port_order
+  // the grants are formed for both outcomes of the head write, which is known only late, and picked at the end
   assign overlap_01 = |(head_mask[0] & head_mask[1]);
-  assign first_win = port_order ? eligible[1] : eligible[0];
-  assign second_win = (port_order ? eligible[0] : eligible[1]) & !(first_win & overlap_01);
+  assign overlap_02 = |(head_mask[0] & head_mask[2]);
+  assign overlap_03 = |(head_mask[0] & head_mask[3]);
+  assign overlap_12 = |(head_mask[1] & head_mask[2]);
+  assign overlap_13 = |(head_mask[1] & head_mask[3]);
+  assign overlap_23 = |(head_mask[2] & head_mask[3]);
 
-  always_comb begin
-    search_issue[0] = port_order ? second_win : first_win;
-    search_issue[1] = port_order ? first_win : second_win;
-    search_issue[2] = eligible[2]
-                    & !(search_issue[0] & (|(head_mask[0] & head_mask[2])))
-                    & !(search_issue[1] & (|(head_mask[1] & head_mask[2])));
-    search_issue[3] = eligible[3]
-                    & !(search_issue[0] & (|(head_mask[0] & head_mask[3])))
-                    & !(search_issue[1] & (|(head_mask[1] & head_mask[3])))
-                    & !(search_issue[2] & (|(head_mask[2] & head_mask[3])));
+  for (genvar w = 0; w < 2; w++) begin : g_case
+    logic [3:0] eligible;
+    logic       first_win;
+    logic       second_win;
+    logic       third_win;
+    logic       fourth_win;
+
+    for (genvar p = 0; p < 4; p++) begin : g_eligible
+      logic paired;
+
+      assign paired = (w == 1) & (head_earlier_writes[p] == 2'd1) & head_beside[p];
+      assign eligible[p] = head_valid[p]
+                         & !((head_earlier_writes[p] != 2'd0) & head_hits_write[p] & !paired)
+                         & !((head_earlier_writes[p] == 2'd2) & head_hits_second_write[p]);
+    end
+
+    // lowest port first, ports 0 and 1 swapped by port_order
+    assign first_win = port_order ? eligible[1] : eligible[0];
+    assign second_win = (port_order ? eligible[0] : eligible[1]) & !(first_win & overlap_01);
+    assign third_win = eligible[2]
+                     & !(eligible[0] & overlap_02 & !(port_order & eligible[1] & overlap_01))
+                     & !(eligible[1] & overlap_12 & !(!port_order & eligible[0] & overlap_01));
+    assign fourth_win = eligible[3]
+                      & !(case_issue[w][0] & overlap_03)
+                      & !(case_issue[w][1] & overlap_13)
+                      & !(third_win & overlap_23);
+
+    assign case_issue[w][0] = port_order ? second_win : first_win;
+    assign case_issue[w][1] = port_order ? first_win : second_win;
+    assign case_issue[w][2] = third_win;
+    assign case_issue[w][3] = fourth_win;
   end
+
+  assign search_issue = write_issue_base ? case_issue[1] : case_issue[0];
 
   // a paired search issues with the write accepted beside it
   assign write_issue = (write_count != 2'd0)

@@ -1,5 +1,5 @@
 module fcam_ingress #(
-  parameter int TILES = 8
+  parameter int TILES = 7
 ) (
   input  logic                     clk,
   input  logic                     early_reset_n,
@@ -16,6 +16,7 @@ module fcam_ingress #(
   input  logic [63:0][TILES-1:0]   descriptor_tiles,
 
   input  logic [1:0]               write_count,
+  input  logic                     write_head,
   input  logic                     write_accept,
   input  logic                     write_leave,
 
@@ -47,12 +48,16 @@ module fcam_ingress #(
   logic [7:0]                  fresh_table_high;
   logic [7:0][TILES-1:0]       fresh_candidates;
   logic [TILES-1:0]            lookup_mask;
-  logic [1:0]                  new_earlier_writes;
+  logic                        beside_write;
+  logic                        write_tail;
+  logic [1:0]                  write_slot_held;
+  logic [1:0]                  write_slot_leaving;
+  logic [1:0]                  write_slot_arriving;
 
   logic [1:0][5:0]             entry_table;
   logic [1:0][95:0]            entry_key;
   logic [1:0][TILES-1:0]       entry_mask;
-  logic [1:0][1:0]             entry_earlier_writes;
+  logic [1:0][1:0]             entry_earlier_slots;
   logic [1:0]                  entry_beside;
   logic [1:0]                  entry_beside_next;
 
@@ -102,7 +107,16 @@ module fcam_ingress #(
   end
 
   // order tags
-  assign new_earlier_writes = write_count - 2'(write_leave) + 2'(write_accept & same_cycle_write_first);
+  // each entry marks the write queue slots whose writes are ordered before it, so a write accepted or issued
+  // in this cycle only sets or clears one bit, and the count of earlier writes is the number of marks
+  assign beside_write = write_accept & same_cycle_write_first;
+  assign write_tail = write_head ^ write_count[0];
+
+  for (genvar w = 0; w < 2; w++) begin : g_write_slot
+    assign write_slot_held[w] = (write_count == 2'd2) | ((write_count == 2'd1) & (write_head == 1'(w)));
+    assign write_slot_leaving[w] = write_leave & (write_head == 1'(w));
+    assign write_slot_arriving[w] = beside_write & (write_tail == 1'(w));
+  end
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic             load;
@@ -138,18 +152,31 @@ module fcam_ingress #(
     assign entry_mask[e] = looked_up ? lookup_mask : stored_mask;
 
     always_ff @(posedge clk) begin
+      for (int w = 0; w < 2; w++) begin
+        if (load) begin
+          entry_earlier_slots[e][w] <= (write_slot_held[w] & !write_slot_leaving[w]) | write_slot_arriving[w];
+        end else begin
+          entry_earlier_slots[e][w] <= entry_earlier_slots[e][w] & !write_slot_leaving[w];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (load) begin
-        entry_earlier_writes[e] <= new_earlier_writes;
-        entry_beside[e] <= write_accept & same_cycle_write_first;
+        entry_beside[e] <= beside_write;
         entry_beside_next[e] <= write_accept & !same_cycle_write_first;
-      end else if (write_leave & (entry_earlier_writes[e] != 2'd0)) begin
-        entry_earlier_writes[e] <= entry_earlier_writes[e] - 2'd1;
       end
     end
   end
 
   // queue state
-  assign count_next = count + 2'(accept) - 2'(issue);
+  // issue comes last from the arbiter, so it only selects between counts formed without it
+  logic [1:0] count_stay;
+  logic [1:0] count_leave;
+
+  assign count_stay = count + 2'(accept);
+  assign count_leave = count_stay - 2'd1;
+  assign count_next = issue ? count_leave : count_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,7 +192,7 @@ module fcam_ingress #(
     if (!early_reset_n) begin
       search_ready <= 1'b0;
     end else begin
-      search_ready <= accept_enable & (count_next != 2'd2);
+      search_ready <= accept_enable & (issue ? (count_leave != 2'd2) : (count_stay != 2'd2));
     end
   end
 
@@ -174,12 +201,13 @@ module fcam_ingress #(
   assign head_table = entry_table[head];
   assign head_key = entry_key[head];
   assign head_mask = entry_mask[head];
-  assign head_earlier_writes = entry_earlier_writes[head];
+  assign head_earlier_writes = {&entry_earlier_slots[head], ^entry_earlier_slots[head]};
   assign head_beside = entry_beside[head];
-  assign head_beside_next = entry_beside_next[head];
+  // gated again so that synthesis drops the pairing logic while a same-cycle write is ordered first
+  assign head_beside_next = entry_beside_next[head] & !same_cycle_write_first;
   assign second_valid = count == 2'd2;
   assign second_mask = entry_mask[!head];
-  assign second_first = entry_earlier_writes[!head] == 2'd0;
+  assign second_first = entry_earlier_slots[!head] == 2'b00;
 
   assign queued_tiles = (head_valid ? head_mask : '0) | (second_valid ? second_mask : '0);
 

@@ -1,5 +1,5 @@
 module fcam_regs #(
-  parameter int TILES = 8
+  parameter int TILES = 7
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

@@ -1,5 +1,5 @@
 module fcam_write_dispatch #(
-  parameter int TILES = 8
+  parameter int TILES = 7
 ) (
   input  logic                    clk,
   input  logic                    early_reset_n,
@@ -21,6 +21,7 @@ module fcam_write_dispatch #(
   input  logic [TILES-1:0]        tile_release,
 
   output logic [1:0]              count,
+  output logic                    head,
   output logic                    accept,
   output logic [TILES-1:0]        head_tiles,
   output logic [TILES-1:0]        second_tiles,
@@ -45,17 +46,14 @@ module fcam_write_dispatch #(
 
   localparam logic [2:0] OP_READBACK = 3'd4;
 
-  logic                      head;
   logic                      tail;
   logic [1:0]                count_next;
   logic [TILES-1:0]          accept_tiles;
   logic [TILES-1:0]          released;
-  logic [TILES-1:0][1:0]     credits;
-  logic [TILES-1:0][1:0]     credits_next;
-  logic [TILES-1:0]          credit_last;
+  logic [TILES-1:0][1:0]     credits_free;
   logic [TILES-1:0]          credit_none;
-  logic                      takes_last_credit;
-  logic                      queue_full_next;
+  logic [TILES-1:0]          last_ternary;
+  logic [TILES-1:0]          last_hashed;
 
   logic [1:0][1:0]           entry_op;
   logic [1:0][2:0]           entry_tile;
@@ -70,26 +68,9 @@ module fcam_write_dispatch #(
   assign tail = head ^ count[0];
 
   // writes that can have no effect take no credit and are dropped at issue
-  // the credits take the decision per tile from the registered modes, so the late port fields pass only a
-  // tile decode and a few gates on their way to them
-  logic tile_present;
-  logic tile_mode;
   logic bank_present;
-  logic discard;
-
-  always_comb begin
-    tile_present = 1'b0;
-    tile_mode = 1'b0;
-    for (int t = 0; t < TILES; t++) begin
-      if (write_tile == 3'(t)) begin
-        tile_present = 1'b1;
-        tile_mode = tile_hashed[t];
-      end
-    end
-  end
 
   assign bank_present = !(write_addr[11] & write_addr[10] & (write_addr[9] | write_addr[8]));
-  assign discard = !tile_present | (write_op[1] ^ tile_mode) | (write_op[1] & !bank_present);
 
   for (genvar t = 0; t < TILES; t++) begin : g_accept_tiles
     logic mode_match;
@@ -141,7 +122,12 @@ module fcam_write_dispatch #(
     assign entry_tiles[e] = stored_tiles;
   end
 
-  assign count_next = count + 2'(accept) - 2'(issue);
+  logic [1:0] count_stay;
+  logic [1:0] count_leave;
+
+  assign count_stay = count + 2'(accept);
+  assign count_leave = count_stay - 2'd1;
+  assign count_next = issue ? count_leave : count_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,46 +156,63 @@ module fcam_write_dispatch #(
     end
   end
 
+  // credits of a tile as a thermometer code, 2'b11 for two free slots, 2'b01 for one and 2'b00 for none
+  // a taken credit then shifts the code down, so the late accept only gates and selects the next state
   for (genvar t = 0; t < TILES; t++) begin : g_credit
     logic [1:0] credits_kept;
-    logic [1:0] credits_taken;
+    logic       take;
+    logic       credit_last;
 
-    assign credits_kept = credits[t] + 2'(released[t]);
-    assign credits_taken = credits_kept - 2'd1;
-    assign credits_next[t] = (accept & accept_tiles[t]) ? credits_taken : credits_kept;
-    assign credits_full[t] = credits[t] == 2'd2;
-    assign credit_last[t] = (credits[t] == 2'd1) & !released[t];
-    assign credit_none[t] = (credits[t] == 2'd0) & !released[t];
+    assign credits_kept = released[t] ? {credits_free[t][0], 1'b1} : credits_free[t];
+    assign take = accept & accept_tiles[t];
+    assign credits_full[t] = credits_free[t][1];
+    assign credit_last = credits_free[t][0] & !credits_free[t][1] & !released[t];
+    assign credit_none[t] = !credits_free[t][0] & !released[t];
+    assign last_ternary[t] = credit_last & !tile_hashed[t];
+    assign last_hashed[t] = credit_last & tile_hashed[t];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits[t] <= 2'd2;
+        credits_free[t] <= 2'b11;
       end else begin
-        credits[t] <= credits_next[t];
+        credits_free[t] <= take ? {1'b0, credits_kept[1]} : credits_kept;
       end
     end
   end
 
-  // the write port inputs reach the ready flop through few gates, since they arrive late
+  // write ready
+  // every term is formed from registers for each tile the write may name, and the late port fields and the
+  // issue decision only select among them in the last gates before the flop
+  logic       ready_idle;
+  logic [7:0] ready_ternary;
+  logic [7:0] ready_hashed;
+  logic       ready_taken;
+  logic       ready_if_valid;
+  logic       ready_if_idle;
+
+  assign ready_idle = accept_enable & !(|credit_none);
+
+  // a write to a tile that is not present takes no credit
   always_comb begin
-    takes_last_credit = 1'b0;
+    for (int t = 0; t < 8; t++) begin
+      ready_ternary[t] = ready_idle;
+      ready_hashed[t] = ready_idle;
+    end
     for (int t = 0; t < TILES; t++) begin
-      if (write_tile == 3'(t)) begin
-        takes_last_credit = credit_last[t];
-      end
+      ready_ternary[t] = ready_idle & !last_ternary[t];
+      ready_hashed[t] = ready_idle & !last_hashed[t];
     end
   end
 
-  assign queue_full_next = ((count == 2'd2) & !issue) | ((count == 2'd1) & !issue & accept);
+  assign ready_taken = write_op[1] ? (bank_present ? ready_hashed[write_tile] : ready_idle) : ready_ternary[write_tile];
+  assign ready_if_idle = ready_idle & !((count == 2'd2) & !issue);
+  assign ready_if_valid = write_ready ? ready_taken & !(((count == 2'd1) | (count == 2'd2)) & !issue) : ready_if_idle;
 
   always_ff @(posedge clk) begin
     if (!early_reset_n) begin
       write_ready <= 1'b0;
     end else begin
-      write_ready <= accept_enable
-                   & !queue_full_next
-                   & !(|credit_none)
-                   & !(accept & !discard & takes_last_credit);
+      write_ready <= write_valid ? ready_if_valid : ready_if_idle;
     end
   end
 
