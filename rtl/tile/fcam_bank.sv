@@ -23,7 +23,7 @@ module fcam_bank (
   logic         search_hashed;
   logic         ce;
   logic         we;
-  logic         read_valid;
+  logic [3:0]   read_valid;
   logic         probe_read;
   logic [7:0]   row_address;
   logic [7:0]   address;
@@ -54,12 +54,12 @@ module fcam_bank (
       ce <= 1'b0;
       we <= 1'b0;
       probe_read <= 1'b0;
-      read_valid <= 1'b0;
+      read_valid <= 4'd0;
     end else begin
       ce <= search_valid | engine_ce;
       we <= !search_valid & engine_we;
       probe_read <= search_valid & search_hashed;
-      read_valid <= ce & !we;
+      read_valid <= {4{ce & !we}};
     end
   end
 
@@ -80,7 +80,10 @@ module fcam_bank (
   );
 
   // the row joins the AND only when it was read, so a read of one bank alone passes its row to the centre
-  assign match_term = read_data | {128{!read_valid}};
+  // one read flag for each 32 bits, to keep the fan-out at the macro pins small
+  for (genvar part = 0; part < 4; part++) begin : g_term
+    assign match_term[32*part +: 32] = read_data[32*part +: 32] | {32{!read_valid[part]}};
+  end
 
   // row capture, also the write data: the row read with the entry's new bit, a hashed row, or zeros
   fcam_clock_gate u_capture_gate (

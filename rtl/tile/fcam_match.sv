@@ -17,7 +17,7 @@ module fcam_match (
   output logic [127:0]      row_and,
   output logic              e5_valid,
   output logic [127:0]      match,
-  output logic [7:0]        match_groups,
+  output logic [7:0]        first_group,
   output logic [6:0]        pair_hit,
   output logic [6:0]        pair_upper,
   output logic [6:0][23:0]  pair_result,
@@ -41,6 +41,7 @@ module fcam_match (
   logic [12:0]  bank_override_value;
   logic [12:0]  hits;
   logic [7:0]   groups_next;
+  logic [7:0]   first_next;
   logic [1:0]   slot_hit_next;
   logic         ternary_clk;
   logic         hashed_clk;
@@ -104,18 +105,33 @@ module fcam_match (
   assign row_and = north_row & south_chain[2];
 
   // ternary override, the terms have distinct entries
+  // the entry decode is registered from the held address, which stays put while a search compares against it
+  logic [1:0][7:0]  entry_group;
+  logic [1:0][15:0] entry_member;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      entry_group[slot] <= 8'd1 << slot_address[slot][6:4];
+      entry_member[slot] <= 16'd1 << slot_address[slot][3:0];
+    end
+  end
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-    assign entry_select[slot] = 128'd1 << slot_address[slot][6:0];
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      assign entry_select[slot][16*group +: 16] = entry_member[slot] & {16{entry_group[slot][group]}};
+    end
   end
 
   assign override_mask = ({128{term_valid[0]}} & entry_select[0]) | ({128{term_valid[1]}} & entry_select[1]);
   assign override_value = ({128{term_valid[0] & term_outcome[0]}} & entry_select[0]) | ({128{term_valid[1] & term_outcome[1]}} & entry_select[1]);
   assign match_next = (row_and & ~override_mask) | override_value;
 
-  // a bit for each group of sixteen entries, so the encoder at E5 starts from the group
+  // the lowest group of sixteen entries with a match, one-hot, so the encoder at E5 starts from the group
   for (genvar group = 0; group < 8; group++) begin : g_group
     assign groups_next[group] = |match_next[16*group +: 16];
   end
+
+  assign first_next = groups_next & ~(groups_next - 8'd1);
 
   assign hits = (bank_hit & ~bank_override) | bank_override_value;
 
@@ -142,7 +158,7 @@ module fcam_match (
 
   always_ff @(posedge ternary_clk) begin
     match <= match_next;
-    match_groups <= groups_next;
+    first_group <= first_next;
   end
 
   // hashed: the lowest hit of each pin channel and its result, registered in the channel

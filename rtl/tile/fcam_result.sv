@@ -4,7 +4,7 @@ module fcam_result (
   input  logic              hashed,
   input  logic              e5_valid,
   input  logic [127:0]      match,
-  input  logic [7:0]        match_groups,
+  input  logic [7:0]        first_group,
   input  logic [6:0]        pair_hit,
   input  logic [6:0]        pair_upper,
   input  logic [6:0][23:0]  pair_result,
@@ -41,20 +41,10 @@ module fcam_result (
   logic [23:0] bank_result;
   logic [63:0] data;
 
-  // lowest entry: the lowest group with a match, then the lowest entry within each group
+  // lowest entry: the lowest group with a match, one-hot from E5, then the lowest entry within each group
   logic [2:0]      group;
   logic [7:0]      member_any;
   logic [7:0][3:0] member;
-
-  // verilator lint_off PINCONNECTEMPTY
-  fcam_priority #(
-    .WIDTH (8)
-  ) u_group_priority (
-    .request (match_groups),
-    .any     (),
-    .index   (group)
-  );
-  // verilator lint_on PINCONNECTEMPTY
 
   for (genvar index = 0; index < 8; index++) begin : g_member
     fcam_priority #(
@@ -66,8 +56,19 @@ module fcam_result (
     );
   end
 
+  logic [3:0] first_member;
+
+  always_comb begin
+    group = 3'd0;
+    first_member = 4'd0;
+    for (int index = 0; index < 8; index++) begin
+      group |= {3{first_group[index]}} & 3'(index);
+      first_member |= {4{first_group[index]}} & member[index];
+    end
+  end
+
   assign entry_any = |member_any;
-  assign entry = {group, member[group]};
+  assign entry = {group, first_member};
 
   // lowest bank, carried west to east along each bank row from the pin channels, north row first
   // kept, so synthesis builds the chain in this order

@@ -229,7 +229,7 @@ module fcam_tile (
   logic [127:0]      row_and;
   logic              e5_valid;
   logic [127:0]      match;
-  logic [7:0]        match_groups;
+  logic [7:0]        first_group;
   logic [6:0]        pair_hit;
   logic [6:0]        pair_upper;
   logic [6:0][23:0]  pair_result;
@@ -256,7 +256,7 @@ module fcam_tile (
     .row_and      (row_and),
     .e5_valid     (e5_valid),
     .match        (match),
-    .match_groups (match_groups),
+    .first_group  (first_group),
     .pair_hit     (pair_hit),
     .pair_upper   (pair_upper),
     .pair_result  (pair_result),
@@ -279,7 +279,7 @@ module fcam_tile (
     .hashed         (hashed),
     .e5_valid       (e5_valid),
     .match          (match),
-    .match_groups   (match_groups),
+    .first_group    (first_group),
     .pair_hit       (pair_hit),
     .pair_upper     (pair_upper),
     .pair_result    (pair_result),

@@ -302,7 +302,7 @@ module fcam_write_engine (
           bank_we = 1'b1;
         end
         HASH_WRITE: begin
-          bank_ce = active_bank & {13{running}};
+          bank_ce = active_bank & {13{hash_write_issue}};
           bank_we = 1'b1;
           bank_address = active_row;
         end
@@ -328,9 +328,20 @@ module fcam_write_engine (
 
   assign table_column = {2'b01, active_table};
 
+  // copies of the active slot, one for each three key bytes, so the slot select stays local
+  logic [3:0] bit_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bit_slot <= 4'd0;
+    end else if (!mode_change && !sweeping && (state == IDLE) && !readback_pending && (|waiting)) begin
+      bit_slot <= {4{oldest}};
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < 12; bank++) begin
-      new_bits[bank] = active_set & (((row ^ active_key[8*bank +: 8]) & active_mask[8*bank +: 8]) == 8'd0);
+      new_bits[bank] = slot_set[bit_slot[bank / 3]] & (((row ^ slot_key[bit_slot[bank / 3]][8*bank +: 8]) & slot_mask[bit_slot[bank / 3]][8*bank +: 8]) == 8'd0);
     end
     if (row[7:6] == 2'b00) begin
       table_bank_bit = active_table == row[5:0];
@@ -447,18 +458,42 @@ module fcam_write_engine (
   end
 
   logic         fields_clk;
+  logic         row_in_bank;
+  logic [255:0] slot_fields;
+  logic [255:0] small_fields;
+  logic [255:0] row_fields;
   logic [255:0] fields_next;
   logic [255:0] fields;
   logic [6:0]   flags;
 
-  always_comb begin
-    if (slot_read) begin
-      fields_next = {slot_key[slot_source], slot_mask[slot_source], slot_data[slot_source]};
-    end else if (small_read) begin
-      fields_next = {key_mask_rdata[31:0], key_low_rdata, mask_high_rdata, key_mask_rdata[63:32], result_rdata};
+  // a hashed read-back of banks 13 to 15 reads no bank, and the row then reads as an invalid one
+  assign row_in_bank = readback_address[11:8] < 4'd13;
+
+  assign slot_fields = {slot_key[slot_source], slot_mask[slot_source], slot_data[slot_source]};
+  assign small_fields = {key_mask_rdata[31:0], key_low_rdata, mask_high_rdata, key_mask_rdata[63:32], result_rdata};
+  assign row_fields = {read_row[95:0], {96{read_row[102]}}, 40'd0, read_row[126:103]};
+
+  // source selects registered a cycle ahead, one copy for each 32 field bits, to keep their fan-out local
+  logic [7:0] pick_slot;
+  logic [7:0] pick_small;
+  logic [7:0] pick_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_slot <= 8'd0;
+      pick_small <= 8'd0;
+      pick_row <= 8'd0;
     end else begin
-      fields_next = {read_row[95:0], {96{read_row[102]}}, 40'd0, read_row[126:103]};
+      pick_slot <= {8{readback_now}};
+      pick_small <= {8{small_read_issue}};
+      pick_row <= {8{hash_read_e3 & row_in_bank}};
     end
+  end
+
+  for (genvar group = 0; group < 8; group++) begin : g_fields
+    assign fields_next[32*group +: 32] = (slot_fields[32*group +: 32] & {32{pick_slot[group]}})
+                                       | (small_fields[32*group +: 32] & {32{pick_small[group]}})
+                                       | (row_fields[32*group +: 32] & {32{pick_row[group]}});
   end
 
   fcam_clock_gate u_fields_gate (
@@ -478,7 +513,7 @@ module fcam_write_engine (
     if (slot_read) begin
       flags <= {slot_set[slot_source], slot_table[slot_source]};
     end else if (hash_read_e4) begin
-      flags <= read_row[102:96];
+      flags <= read_row[102:96] & {7{row_in_bank}};
     end else if (bit_read_e4) begin
       flags[bit_index_e4] <= read_row[readback_address[6:0]];
     end
