@@ -1,5 +1,5 @@
 # Freising-CAM build
-#   make bench      testbench runs on the RTL
+#   make bench      testbench runs on the RTL, in Verilator and the team's simulator
 #   make model      protocol models (outside CI)
 #   make flow       synthesis and layout of both levels, as far as the flow goes
 #   make ci         what CI runs on every landing
@@ -15,6 +15,7 @@ BUILD := build
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tb/bench.mk
 include ci.mk
 
 .PHONY: clean

@@ -73,7 +73,8 @@
       "+test=readback",
       "+test=apb_core_reset",
       "+test=resets",
-      "+test=mode"
+      "+test=mode",
+      "+test=fill"
     ]
   },
   "spec": "doc/specification.rst",

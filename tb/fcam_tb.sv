@@ -1,0 +1,2111 @@
+module fcam_tb;
+
+  // delays in whole picoseconds, so that no simulator rounds a clock period
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import fcam_tb_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real period_ns = 0.909;
+  int clk_high_ps = 455;
+  int clk_low_ps = 454;
+  int pclk_offset_ps = 1300;
+  longint unsigned apb_idle_random = 64'h2545_F491_4F6C_DD1D;
+
+  // ports
+  logic        search_valid [PORTS];
+  logic        search_ready [PORTS];
+  logic [5:0]  search_table [PORTS];
+  logic [95:0] search_key [PORTS];
+  logic        write_valid;
+  logic        write_ready;
+  logic [1:0]  write_op;
+  logic [2:0]  write_tile;
+  logic [11:0] write_addr;
+  logic [5:0]  write_table;
+  logic [95:0] write_key;
+  logic [95:0] write_mask;
+  logic [63:0] write_data;
+  logic        result_valid [PORTS];
+  logic        result_hit [PORTS];
+  logic [14:0] result_index [PORTS];
+  logic [63:0] result_data [PORTS];
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  fcam dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .search0_valid (search_valid[0]),
+    .search0_ready (search_ready[0]),
+    .search0_table (search_table[0]),
+    .search0_key   (search_key[0]),
+    .search1_valid (search_valid[1]),
+    .search1_ready (search_ready[1]),
+    .search1_table (search_table[1]),
+    .search1_key   (search_key[1]),
+    .search2_valid (search_valid[2]),
+    .search2_ready (search_ready[2]),
+    .search2_table (search_table[2]),
+    .search2_key   (search_key[2]),
+    .search3_valid (search_valid[3]),
+    .search3_ready (search_ready[3]),
+    .search3_table (search_table[3]),
+    .search3_key   (search_key[3]),
+    .write_valid   (write_valid),
+    .write_ready   (write_ready),
+    .write_op      (write_op),
+    .write_tile    (write_tile),
+    .write_addr    (write_addr),
+    .write_table   (write_table),
+    .write_key     (write_key),
+    .write_mask    (write_mask),
+    .write_data    (write_data),
+    .result0_valid (result_valid[0]),
+    .result0_hit   (result_hit[0]),
+    .result0_index (result_index[0]),
+    .result0_data  (result_data[0]),
+    .result1_valid (result_valid[1]),
+    .result1_hit   (result_hit[1]),
+    .result1_index (result_index[1]),
+    .result1_data  (result_data[1]),
+    .result2_valid (result_valid[2]),
+    .result2_hit   (result_hit[2]),
+    .result2_index (result_index[2]),
+    .result2_data  (result_data[2]),
+    .result3_valid (result_valid[3]),
+    .result3_hit   (result_hit[3]),
+    .result3_index (result_index[3]),
+    .result3_data  (result_data[3]),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  fcam_tb_env env;
+
+  // run control
+  string       test_name = "";
+  int          seed = 1;
+  longint      watchdog_cycles = 100000;
+  int          error_limit = 60;
+  bit          finished = 1'b0;
+
+  // at a falling edge the counters hold the number of the rising edge just passed
+  longint cycle = 0;
+  longint pcycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge pclk)
+    pcycle <= pcycle + 1;
+
+  event observed;
+  event apb_observed;
+
+  // ready outputs are exact, held low after a reset or sweep, or may fall for a mode change
+  typedef enum int {READY_RUN, READY_HELD, READY_MODE} ready_phase_t;
+
+  ready_phase_t ready_phase = READY_HELD;
+  longint       rise_earliest = 0;
+  longint       rise_latest = 64'h7FFF_FFFF_FFFF;
+  bit           rise_write_too = 1'b1;
+  longint       last_rise = -1;
+  bit           ready_last [PORTS];
+  bit           write_ready_last = 1'b0;
+  longint       core_fall = 0;
+  longint       core_rise = -1;
+  longint       core_release_at = -1;
+  bit           core_logic_reset = 1'b0;
+  bit           judging = 1'b0;
+  int           write_low_run = 0;
+  int           write_stall_limit = 3000;
+  bit           expect_write_ready_high = 1'b0;
+  bit           search_accept_now [PORTS];
+  bit           write_accept_now = 1'b0;
+
+  // issue and acceptance at the rising edge just passed
+  function automatic void core_step();
+    longint k;
+    bit logic_reset;
+    bit write_issue;
+    logic [7:0] taken;
+    k = cycle;
+    write_accept_now = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      search_accept_now[p] = 1'b0;
+
+    if (k == core_fall + 3)
+      ready_phase = READY_HELD;
+    logic_reset = (k >= core_fall + 4) && (core_rise < 0 || k <= core_rise + 3);
+    if (logic_reset) begin
+      if (!core_logic_reset)
+        env.flush_core();
+      core_logic_reset = 1'b1;
+      return;
+    end
+    core_logic_reset = 1'b0;
+
+    // head write
+    write_issue = 1'b0;
+    if (env.write_queue.size() > 0 && env.write_queue[0].accepted < k) begin
+      write_issue = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < env.search_queue[p].size(); i++)
+          if (env.search_queue[p][i].accepted < env.write_queue[0].accepted && env.search_queue[p][i].tiles[env.write_queue[0].tile])
+            write_issue = 1'b0;
+      if (!write_issue)
+        env.count_write_waited++;
+    end
+
+    // search heads, lowest port first
+    taken = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      search_entry_t head;
+      result_entry_t result;
+      bit allowed;
+      if (env.search_queue[p].size() == 0 || env.search_queue[p][0].accepted >= k)
+        continue;
+      head = env.search_queue[p][0];
+      allowed = 1'b1;
+      for (int i = 0; i < head.earlier; i++)
+        if (head.tiles[env.write_queue[i].tile] && !(head.beside && head.earlier == 1 && write_issue))
+          allowed = 1'b0;
+      if (!allowed) begin
+        env.count_search_waited++;
+        continue;
+      end
+      if ((head.tiles & taken) != '0) begin
+        env.count_lost_overlap++;
+        continue;
+      end
+      taken |= head.tiles;
+      if (head.tiles == '0)
+        env.count_empty_mask++;
+      if (head.beside && head.earlier == 1 && write_issue && head.tiles[env.write_queue[0].tile])
+        env.count_beside_with++;
+      if (head.beside && k > head.accepted + 1)
+        env.count_beside_after++;
+      if (k > head.accepted + 1)
+        env.count_late_issue++;
+      result.due = k + ISSUE_TO_RESULT;
+      result.accepted = head.accepted;
+      result.issued = k;
+      result.id = head.id;
+      result.table_id = head.table_id;
+      result.key = head.key;
+      result.hit = head.hit;
+      result.index = head.index;
+      result.data = head.data;
+      env.expected[p].push_back(result);
+      if (k >= env.trace_from && k <= env.trace_to)
+        $display("edge %0d: port %0d issues search accepted at %0d, tiles 0x%02h", k, p, head.accepted, head.tiles);
+      void'(env.search_queue[p].pop_front());
+    end
+
+    if (write_issue) begin
+      write_entry_t issued;
+      issued = env.write_queue.pop_front();
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < env.search_queue[p].size(); i++)
+          if (env.search_queue[p][i].earlier > 0)
+            env.search_queue[p][i].earlier--;
+      if (!issued.discarded) begin
+        credit_hold_t hold;
+        hold.tile = issued.tile;
+        hold.free_after = k + ((issued.op < OP_SET_ROW) ? TERNARY_HOLD : HASHED_HOLD);
+        env.credit_holds.push_back(hold);
+      end
+    end
+
+    // acceptance, the write first because a search sees a write accepted with it
+    if (write_valid === 1'b1 && write_ready_last) begin
+      write_entry_t entry;
+      write_accept_now = 1'b1;
+      entry.accepted = k;
+      entry.op = write_op;
+      entry.tile = write_tile;
+      entry.addr = write_addr;
+      entry.discarded = env.model.is_discarded(write_op, write_tile, write_addr);
+      if (entry.discarded)
+        env.count_discarded++;
+      else
+        env.model.apply_write(write_op, write_tile, write_addr, write_table, write_key, write_mask, write_data);
+      if (k >= env.trace_from && k <= env.trace_to)
+        $display("edge %0d: write accepted op %0d tile %0d addr 0x%03h table %0d key 0x%024h mask 0x%024h data 0x%016h%s", k, write_op,
+                 write_tile, write_addr, write_table, write_key, write_mask, write_data, entry.discarded ? " (discarded)" : "");
+      env.write_queue.push_back(entry);
+      env.count_write_accepted++;
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (search_valid[p] === 1'b1 && ready_last[p]) begin
+        search_entry_t entry;
+        int tiles_hit;
+        int winner_matches;
+        search_accept_now[p] = 1'b1;
+        entry.id = env.next_search_id++;
+        entry.accepted = k;
+        entry.table_id = search_table[p];
+        entry.key = search_key[p];
+        entry.tiles = env.desc_valid[search_table[p]] ? env.desc_tiles[search_table[p]] : 8'h00;
+        entry.earlier = env.write_queue.size();
+        entry.beside = write_accept_now;
+        for (int i = 0; i < env.write_queue.size(); i++)
+          if (entry.tiles[env.write_queue[i].tile])
+            env.count_write_before++;
+        env.model.search(entry.tiles, entry.table_id, entry.key, entry.hit, entry.index, entry.data);
+        if (env.measure_matches) begin
+          env.model.count_matches(entry.tiles, entry.table_id, entry.key, tiles_hit, winner_matches);
+          if (tiles_hit > 1)
+            env.count_multi_tile++;
+          if (winner_matches > 1)
+            env.count_multi_entry++;
+        end
+        if (entry.hit && env.model.hashed[entry.index[14:12]]) begin
+          env.count_hashed_hits++;
+          if (entry.index[11:8] >= 4'd7)
+            env.count_high_bank_hits++;
+        end
+        if (last_rise >= 0 && k == last_rise + 1)
+          env.count_first_cycle_accept++;
+        if (k >= env.trace_from && k <= env.trace_to)
+          $display("edge %0d: port %0d accepts table %0d key 0x%024h tiles 0x%02h, expects %s", k, p, entry.table_id, entry.key,
+                   entry.tiles, env.describe_result(entry.hit, entry.index, entry.data));
+        env.search_queue[p].push_back(entry);
+        env.count_search_accepted++;
+      end
+    end
+
+    if (k >= env.trace_from && k <= env.trace_to) begin
+      string line;
+      line = $sformatf("edge %0d:", k);
+      for (int p = 0; p < PORTS; p++) begin
+        line = {line, $sformatf(" p%0d[v%b r%b acc%b q%0d rv%b", p, search_valid[p], ready_last[p], search_accept_now[p],
+                                env.search_queue[p].size(), result_valid[p])};
+        if (env.search_queue[p].size() > 0)
+          line = {line, $sformatf(" head %0d:%02h/%0d%s", env.search_queue[p][0].accepted, env.search_queue[p][0].tiles,
+                                  env.search_queue[p][0].earlier, env.search_queue[p][0].beside ? "b" : "")};
+        line = {line, "]"};
+      end
+      line = {line, $sformatf(" w[v%b r%b acc%b q%0d issue%b", write_valid, write_ready_last, write_accept_now, env.write_queue.size(), write_issue)};
+      for (int i = 0; i < env.write_queue.size(); i++)
+        line = {line, $sformatf(" %0d:t%0d%s", env.write_queue[i].accepted, env.write_queue[i].tile, env.write_queue[i].discarded ? "d" : "")};
+      line = {line, "]"};
+      $display("%s", line);
+    end
+
+    // a write accepted just after a search of its tile, still queued
+    if (write_accept_now)
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < env.search_queue[p].size(); i++)
+          if (env.search_queue[p][i].accepted == k - 1 && env.search_queue[p][i].tiles[write_tile])
+            env.count_write_after++;
+  endfunction
+
+  function automatic void check_write_ready_run(longint k);
+    if (write_ready === 1'b1) begin
+      int holds [MAX_TILES];
+      write_low_run = 0;
+      if (env.write_queue.size() > 1)
+        env.fail("write_ready is high although the write queue holds two writes after this edge");
+      for (int t = 0; t < env.tiles; t++)
+        holds[t] = 0;
+      for (int i = 0; i < env.write_queue.size(); i++)
+        if (!env.write_queue[i].discarded)
+          holds[env.write_queue[i].tile]++;
+      for (int i = 0; i < env.credit_holds.size(); i++)
+        if (k < env.credit_holds[i].free_after)
+          holds[env.credit_holds[i].tile]++;
+      for (int t = 0; t < env.tiles; t++)
+        if (holds[t] >= 2)
+          env.fail($sformatf("write_ready is high although tile %0d has two writes that cannot have released their bypass slots yet", t));
+    end else if (write_ready === 1'b0) begin
+      write_low_run++;
+      if (write_low_run == write_stall_limit)
+        env.fail($sformatf("write_ready has been low for %0d cycles", write_stall_limit));
+      if (expect_write_ready_high)
+        env.fail("write_ready is low although every tile should have a free bypass slot");
+    end else begin
+      env.fail($sformatf("write_ready is %b", write_ready));
+    end
+  endfunction
+
+  function automatic void check_core_outputs();
+    longint k;
+    bit all_low;
+    bit any_wrong;
+    k = cycle;
+
+    // results
+    for (int p = 0; p < PORTS; p++) begin
+      if (env.expected[p].size() > 0 && env.expected[p][0].due < k) begin
+        env.fail($sformatf("port %0d: internal, result due at edge %0d was skipped", p, env.expected[p][0].due));
+        void'(env.expected[p].pop_front());
+      end
+      if (env.expected[p].size() > 0 && env.expected[p][0].due == k) begin
+        result_entry_t want;
+        want = env.expected[p].pop_front();
+        if (result_valid[p] !== 1'b1) begin
+          env.fail($sformatf("port %0d: no result (valid=%b); the search accepted at edge %0d and issued at edge %0d (table %0d, key 0x%024h) is due now, expected %s",
+                         p, result_valid[p], want.accepted, want.issued, want.table_id, want.key, env.describe_result(want.hit, want.index, want.data)));
+        end else begin
+          if (result_hit[p] !== want.hit || result_index[p] !== want.index || result_data[p] !== want.data)
+            env.fail($sformatf("port %0d: search accepted at edge %0d (table %0d, key 0x%024h) returned %s, expected %s",
+                           p, want.accepted, want.table_id, want.key, env.describe_result(result_hit[p], result_index[p], result_data[p]),
+                           env.describe_result(want.hit, want.index, want.data)));
+          env.count_results[p]++;
+          if (want.hit)
+            env.count_hits++;
+          else
+            env.count_misses++;
+          if (k - want.accepted < env.min_latency)
+            env.min_latency = k - want.accepted;
+          if (k - want.accepted > env.max_wait_latency)
+            env.max_wait_latency = k - want.accepted;
+          if (k >= env.window_start && k < env.window_end)
+            env.window_results++;
+        end
+      end else if (result_valid[p] !== 1'b0) begin
+        env.fail($sformatf("port %0d: result_valid is %b but no search result is due", p, result_valid[p]));
+      end
+    end
+
+    // ready outputs
+    case (ready_phase)
+      READY_RUN: begin
+        for (int p = 0; p < PORTS; p++)
+          if (search_ready[p] !== env.search_ready_model(p))
+            env.fail($sformatf("port %0d: search_ready is %b, expected %b (queue holds %0d after this edge)",
+                           p, search_ready[p], env.search_ready_model(p), env.search_queue[p].size()));
+        check_write_ready_run(k);
+      end
+      READY_MODE: begin
+        all_low = write_ready === 1'b0;
+        any_wrong = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (search_ready[p] !== 1'b0)
+            all_low = 1'b0;
+          if (search_ready[p] !== env.search_ready_model(p))
+            any_wrong = 1'b1;
+        end
+        if (!any_wrong) begin
+          check_write_ready_run(k);
+        end else if (all_low) begin
+          ready_phase = READY_HELD;
+          rise_earliest = k + 240;
+          rise_latest = k + 420;
+          rise_write_too = 1'b0;
+        end else begin
+          env.fail("ready outputs did not fall together for the clearing sweep");
+        end
+      end
+      default: begin
+        all_low = write_ready === 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          if (search_ready[p] !== 1'b0)
+            all_low = 1'b0;
+        if (all_low) begin
+          if (k == rise_latest)
+            env.fail($sformatf("ready outputs still low at edge %0d, the clearing sweep should have ended", k));
+        end else if (core_logic_reset || (core_rise < 0 && k >= core_fall + 3)) begin
+          env.fail("a ready output is not low while the core is in reset");
+        end else begin
+          if (k < rise_earliest)
+            env.fail($sformatf("ready outputs rose at edge %0d, before a clearing sweep of 256 cycles could end (edge %0d at the earliest)", k, rise_earliest));
+          for (int p = 0; p < PORTS; p++)
+            if (search_ready[p] !== env.search_ready_model(p))
+              env.fail($sformatf("port %0d: search_ready is %b when the ports open, expected %b", p, search_ready[p], env.search_ready_model(p)));
+          if (rise_write_too && write_ready !== 1'b1)
+            env.fail("write_ready did not rise with the search ready outputs after reset");
+          ready_phase = READY_RUN;
+          last_rise = k;
+          write_low_run = 0;
+          check_write_ready_run(k);
+        end
+      end
+    endcase
+  endfunction
+
+  // a write that is presented beside a search while an earlier write to the search's tiles is still queued,
+  // but itself goes to another tile, leaves the search's issue cycle open in the ordering rules, so it waits
+  function automatic bit write_would_pair_open(logic [2:0] tile);
+    for (int p = 0; p < PORTS; p++) begin
+      logic [7:0] tiles;
+      if (search_valid[p] !== 1'b1)
+        continue;
+      tiles = env.desc_valid[search_table[p]] ? env.desc_tiles[search_table[p]] : 8'h00;
+      if (tiles[tile])
+        continue;
+      for (int i = 0; i < env.write_queue.size(); i++)
+        if (tiles[env.write_queue[i].tile])
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void drive_core();
+    longint next_edge;
+    next_edge = cycle + 1;
+    // idle ports carry random payload
+    for (int p = 0; p < PORTS; p++) begin
+      bit present;
+      if (search_accept_now[p])
+        void'(env.search_plan[p].pop_front());
+      search_valid[p] = 1'b0;
+      search_table[p] = 6'(env.random_below(64));
+      search_key[p] = env.random_key();
+      present = env.search_plan[p].size() > 0 && env.search_plan[p][0].not_before <= next_edge && !env.table_locked[env.search_plan[p][0].table_id];
+      if (present) begin
+        search_valid[p] = 1'b1;
+        search_table[p] = env.search_plan[p][0].table_id;
+        search_key[p] = env.search_plan[p][0].key;
+      end
+    end
+    if (write_accept_now)
+      void'(env.write_plan.pop_front());
+    write_valid = 1'b0;
+    write_op = 2'(env.random_below(4));
+    write_tile = 3'(env.random_below(8));
+    write_addr = 12'(env.random_below(4096));
+    write_table = 6'(env.random_below(64));
+    write_key = env.random_key();
+    write_mask = env.random_key();
+    write_data = env.random_data();
+    if (env.write_plan.size() > 0 && env.write_plan[0].not_before <= next_edge && !write_would_pair_open(env.write_plan[0].tile)) begin
+      write_valid = 1'b1;
+      write_op = env.write_plan[0].op;
+      write_tile = env.write_plan[0].tile;
+      write_addr = env.write_plan[0].addr;
+      write_table = env.write_plan[0].table_id;
+      write_key = env.write_plan[0].key;
+      write_mask = env.write_plan[0].mask;
+      write_data = env.write_plan[0].data;
+    end
+  endfunction
+
+  int core_reset_request = 0;
+
+  always @(negedge clk) begin
+    env.now = cycle;
+    if (cycle >= 6)
+      judging = 1'b1;
+    core_step();
+    if (judging)
+      check_core_outputs();
+    for (int p = 0; p < PORTS; p++)
+      ready_last[p] = search_ready[p] === 1'b1;
+    write_ready_last = write_ready === 1'b1;
+    if (core_reset_request > 0) begin
+      rst_n = 1'b0;
+      core_fall = cycle;
+      core_rise = -1;
+      core_release_at = cycle + core_reset_request;
+      rise_latest = 64'h7FFF_FFFF_FFFF;
+      core_reset_request = 0;
+    end else if (cycle == core_release_at) begin
+      rst_n = 1'b1;
+      core_rise = cycle;
+      rise_earliest = cycle + 256;
+      rise_latest = cycle + 420;
+      rise_write_too = 1'b1;
+    end
+    env.generate_traffic();
+    drive_core();
+    if (cycle > watchdog_cycles && !finished) begin
+      env.fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (env.error_count > error_limit && !finished)
+      finish_run();
+    -> observed;
+  end
+
+  // APB master and its checks in the pclk domain, judging the commands that tests post
+  typedef enum int {APB_IDLE, APB_SETUP, APB_ACCESS, APB_FINISH} apb_state_t;
+
+  apb_state_t   apb_state = APB_IDLE;
+  apb_command_t apb_current;
+  int           apb_wait = 0;
+  longint       apb_fall = 0;
+  longint       apb_rise = -1;
+  longint       apb_release_at = -1;
+  int           apb_reset_request = 0;
+  bit           apb_abandon = 1'b0;
+  longint       apb_resume_at = 0;
+  bit           apb_judging = 1'b0;
+  longint       apb_held_transfers = 0;
+
+  function automatic void apb_step();
+    longint k;
+    bit held;
+    k = pcycle;
+    if (apb_reset_request > 0) begin
+      presetn = 1'b0;
+      apb_fall = k;
+      apb_rise = -1;
+      apb_release_at = k + apb_reset_request;
+      apb_reset_request = 0;
+    end else if (k == apb_release_at) begin
+      presetn = 1'b1;
+      apb_rise = k;
+    end
+    held = (k >= apb_fall + 3) && (apb_rise < 0 || k <= apb_rise + 3);
+    if (k >= 5)
+      apb_judging = 1'b1;
+
+    // a master reset with the bridge drops its transfer and retries it a while after the reset
+    if (apb_abandon && presetn !== 1'b1 && (apb_state == APB_SETUP || apb_state == APB_ACCESS)) begin
+      env.apb_commands.push_front(apb_current);
+      apb_state = APB_IDLE;
+      apb_resume_at = apb_release_at + 20;
+    end
+
+    if (apb_judging) begin
+      if (held && apb_pready !== 1'b0)
+        env.fail($sformatf("apb_pready is %b while the APB bridge is in reset (pclk edge %0d)", apb_pready, k));
+      if (!held && apb_pready !== 1'b0 && apb_pready !== 1'b1)
+        env.fail($sformatf("apb_pready is %b", apb_pready));
+      if (apb_pready === 1'b1 && apb_state != APB_SETUP && apb_state != APB_ACCESS && !(apb_rise < 0 && k <= apb_fall + 2))
+        env.fail("apb_pready is high outside the access phase of a transfer (it must pulse for one pclk cycle)");
+    end
+
+    case (apb_state)
+      APB_IDLE: begin
+        if (env.apb_commands.size() > 0 && presetn === 1'b1 && k >= apb_resume_at) begin
+          apb_current = env.apb_commands.pop_front();
+          apb_psel = 1'b1;
+          apb_penable = 1'b0;
+          apb_pwrite = apb_current.write;
+          apb_paddr = apb_current.addr;
+          apb_pwdata = apb_current.wdata;
+          apb_state = APB_SETUP;
+        end else begin
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          apb_idle_random ^= apb_idle_random << 13;
+          apb_idle_random ^= apb_idle_random >> 7;
+          apb_idle_random ^= apb_idle_random << 17;
+          apb_pwrite = apb_idle_random[63];
+          apb_paddr = apb_idle_random[43:32];
+          apb_pwdata = apb_idle_random[31:0];
+        end
+      end
+      APB_SETUP: begin
+        apb_penable = 1'b1;
+        apb_wait = 0;
+        apb_state = APB_ACCESS;
+        if (apb_pready === 1'b1 && !held) begin
+          env.apb_complete(apb_current, apb_prdata, apb_pslverr);
+          apb_state = APB_FINISH;
+        end
+      end
+      APB_ACCESS: begin
+        if (apb_pready === 1'b1 && !held) begin
+          env.apb_complete(apb_current, apb_prdata, apb_pslverr);
+          apb_state = APB_FINISH;
+        end else if (held || presetn !== 1'b1) begin
+          apb_wait = 0;
+          apb_held_transfers++;
+        end else begin
+          apb_wait++;
+          if (apb_wait == 200) begin
+            env.fail($sformatf("APB %s of %s (0x%03h) got no apb_pready within 200 pclk cycles", apb_current.write ? string'("write") : string'("read"),
+                           apb_current.what, apb_current.addr));
+            apb_current.polls = 0;
+            apb_current.want_error = -1;
+            apb_current.care = '0;
+            env.apb_complete(apb_current, '0, 1'b1);
+            apb_state = APB_FINISH;
+          end
+        end
+      end
+      default: begin
+        apb_idle_random ^= apb_idle_random << 13;
+        apb_idle_random ^= apb_idle_random >> 7;
+        apb_idle_random ^= apb_idle_random << 17;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_state = APB_IDLE;
+
+        // half of the transfers follow the previous one with no idle cycle between them
+        if (env.apb_commands.size() > 0 && presetn === 1'b1 && k >= apb_resume_at && apb_idle_random[5]) begin
+          apb_current = env.apb_commands.pop_front();
+          apb_psel = 1'b1;
+          apb_pwrite = apb_current.write;
+          apb_paddr = apb_current.addr;
+          apb_pwdata = apb_current.wdata;
+          apb_state = APB_SETUP;
+        end
+      end
+    endcase
+  endfunction
+
+  always @(negedge pclk) begin
+    apb_step();
+    -> apb_observed;
+  end
+
+  // a read must return want, and a refused access reads zero
+
+  // want_error -1 leaves the response open, as for a write to a read-only register
+
+  // reads again while the register shows busy_data, until it shows want
+
+  // tests resume on a falling clk edge, so that their random draws keep one order in every simulator
+  task automatic apb_sync();
+    while (env.apb_commands.size() > 0 || apb_state != APB_IDLE)
+      @(apb_observed);
+    @(observed);
+  endtask
+
+  // waits
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(observed);
+  endtask
+
+  task automatic wait_quiet();
+    env.stop_traffic();
+    while (!env.core_quiet())
+      @(observed);
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_ready();
+    while (ready_phase != READY_RUN)
+      @(observed);
+  endtask
+
+  // slots released in every tile
+  task automatic wait_writes_done();
+    while (env.write_plan.size() > 0 || env.write_queue.size() > 0)
+      @(observed);
+    wait_cycles(WRITES_SETTLE);
+  endtask
+
+  task automatic pulse_core_reset(int low_cycles);
+    core_reset_request = low_cycles;
+    while (core_reset_request != 0 || rst_n !== 1'b1)
+      @(observed);
+  endtask
+
+  task automatic pulse_apb_reset(int low_cycles);
+    apb_reset_request = low_cycles;
+    while (apb_reset_request != 0 || presetn !== 1'b1)
+      @(apb_observed);
+    @(observed);
+  endtask
+
+  task automatic set_descriptor(int table_id, bit valid, logic [7:0] tiles);
+    env.table_locked[table_id] = 1'b1;
+    wait_cycles(2);
+    env.expect_write(REG_DESC + 12'(4 * table_id), {valid, 23'b0, tiles}, 0, $sformatf("DESC[%0d]", table_id));
+    apb_sync();
+    env.desc_valid[table_id] = valid;
+    env.desc_tiles[table_id] = tiles & env.tile_mask;
+    env.table_locked[table_id] = 1'b0;
+  endtask
+
+  task automatic write_tile_mode(logic [7:0] value, bit expect_accept);
+    int ticket;
+    logic error;
+    logic [7:0] previous;
+    previous = env.tile_mode;
+    value &= env.tile_mask;
+    if (expect_accept && value == previous) begin
+      env.expect_write(REG_TILE_MODE, {24'h0, value}, 0, "TILE_MODE, unchanged");
+      apb_sync();
+      return;
+    end
+    if (expect_accept && ready_phase == READY_RUN)
+      ready_phase = READY_MODE;
+    ticket = env.apb_post(1'b1, REG_TILE_MODE, {24'h0, value}, expect_accept ? 0 : 1, '0, '0,
+                      expect_accept ? "TILE_MODE, changing idle tiles" : "TILE_MODE, changing a busy tile");
+    apb_sync();
+    error = env.apb_result_error[ticket];
+    if (expect_accept && error === 1'b0) begin
+      if (ready_phase == READY_MODE)
+        env.fail($sformatf("ready outputs did not fall after the TILE_MODE write 0x%02h was accepted", value));
+      for (int t = 0; t < env.tiles; t++)
+        if (value[t] != previous[t]) begin
+          env.model.clear_tile(t);
+          env.model.hashed[t] = value[t];
+        end
+      env.tile_mode = value;
+    end else if (ready_phase == READY_MODE) begin
+      ready_phase = READY_RUN;
+    end
+    env.expect_read(REG_TILE_MODE, {24'h0, env.tile_mode}, 0, "TILE_MODE");
+  endtask
+
+  task automatic check_readback(int tile, logic [11:0] addr, string what);
+    bit valid;
+    logic [5:0] table_id;
+    logic [95:0] key;
+    logic [95:0] mask;
+    logic [63:0] data;
+    env.readback_lock = 1'b1;
+    env.readback_lock_tile = tile;
+    env.readback_lock_addr = addr;
+    while (env.writes_pending_to(tile))
+      @(observed);
+    env.expect_write(REG_RB_CMD, {17'b0, 3'(tile), addr}, 0, {"RB_CMD, ", what});
+    apb_sync();
+    env.model.readback(3'(tile), addr, valid, table_id, key, mask, data);
+    env.expect_poll(REG_STATUS, 32'h5, 32'h3, 30, {"STATUS during read-back, ", what});
+    env.expect_read(REG_RB_KEY0, key[31:0], 0, {"RB_KEY0, ", what});
+    env.expect_read(REG_RB_KEY0 + 4, key[63:32], 0, {"RB_KEY1, ", what});
+    env.expect_read(REG_RB_KEY0 + 8, key[95:64], 0, {"RB_KEY2, ", what});
+    env.expect_read(REG_RB_MASK0, mask[31:0], 0, {"RB_MASK0, ", what});
+    env.expect_read(REG_RB_MASK0 + 4, mask[63:32], 0, {"RB_MASK1, ", what});
+    env.expect_read(REG_RB_MASK0 + 8, mask[95:64], 0, {"RB_MASK2, ", what});
+    env.expect_read(REG_RB_DATA0, data[31:0], 0, {"RB_DATA0, ", what});
+    env.expect_read(REG_RB_DATA0 + 4, data[63:32], 0, {"RB_DATA1, ", what});
+    env.expect_read(REG_RB_INFO, {23'b0, valid, 2'b0, table_id}, 0, {"RB_INFO, ", what});
+    apb_sync();
+    env.readback_lock = 1'b0;
+    env.count_readbacks++;
+  endtask
+
+  task automatic start_bench();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(70);
+    core_release_at = cycle + 1;
+    apb_release_at = pcycle + 1;
+    wait_ready();
+    while (presetn !== 1'b1)
+      @(apb_observed);
+    @(observed);
+    read_tile_count();
+  endtask
+
+  task automatic read_tile_count();
+    int ticket;
+    int count;
+    ticket = env.apb_post(1'b0, REG_ID, '0, 0, '0, '0, "ID");
+    apb_sync();
+    count = env.apb_result_data[ticket] - ID_BASE;
+    if (count < 6 || count > 8) begin
+      env.fail($sformatf("ID reads 0x%08h, which gives no tile count from 6 to 8", env.apb_result_data[ticket]));
+      count = MAX_TILES;
+    end
+    env.set_tiles(count);
+  endtask
+
+  task automatic finish_run();
+    finished = 1'b1;
+    env.print_figures();
+    if (env.error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches", env.error_count);
+    $finish;
+  endtask
+
+  // drain what is in flight and stop
+  task automatic end_run();
+    int waited;
+    env.stop_traffic();
+    waited = 0;
+    while (!env.core_quiet() && waited < 5000) begin
+      @(observed);
+      waited++;
+    end
+    if (!env.core_quiet())
+      env.fail("traffic did not drain at the end of the run");
+    apb_sync();
+
+    // every slot has been released, so one more write to each tile keeps the port ready
+    if (ready_phase == READY_RUN) begin
+      wait_writes_done();
+      expect_write_ready_high = 1'b1;
+      for (int t = 0; t < env.tiles; t++) begin
+        int bank;
+        int row;
+        bank = env.random_below(BANKS);
+        row = env.random_below(256);
+        if (env.model.hashed[t])
+          env.push_drawn_write(OP_CLEAR_ROW, t, {4'(bank), 8'(row)}, 0, 1'b0, 0);
+        else
+          env.push_drawn_write(OP_CLEAR_ENTRY, t, 12'(row), 0, 1'b0, 0);
+      end
+      while (!env.core_quiet())
+        @(observed);
+      wait_cycles(2);
+      expect_write_ready_high = 1'b0;
+    end
+    wait_cycles(20);
+    finish_run();
+  endtask
+
+  logic [11:0] unmapped_addresses [10] = '{12'h00C, 12'h014, 12'h018, 12'h024, 12'h03C, 12'h064, 12'h0FC, 12'h200, 12'h7F0, 12'hFFC};
+
+  task automatic wait_plans_sent();
+    while (env.write_plan.size() > 0)
+      @(observed);
+  endtask
+
+  // every port on its own pair of tiles, searching every cycle
+  bit workload_running = 1'b0;
+  bit workload_readback_busy = 1'b0;
+
+  task automatic workload_readbacks();
+    workload_readback_busy = 1'b1;
+    while (workload_running) begin
+      int tile;
+      int bank;
+      int row;
+      wait_cycles(150);
+      if (!workload_running)
+        break;
+      tile = env.random_below(env.tiles);
+      bank = env.random_below(BANKS);
+      row = env.random_below(256);
+      if (env.model.hashed[tile])
+        check_readback(tile, {4'(bank), 8'(row)}, "workload, hashed");
+      else
+        check_readback(tile, 12'(row % 24), "workload, ternary");
+    end
+    workload_readback_busy = 1'b0;
+  endtask
+
+  task automatic run_workload();
+    int tables [$];
+    longint start;
+    start_bench();
+    write_tile_mode(8'hAA, 1'b1);
+    wait_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      set_descriptor(8 + 3 * p, 1'b1, 8'(1 << (2 * p)));
+      set_descriptor(9 + 3 * p, 1'b1, 8'(1 << (2 * p + 1)));
+      set_descriptor(10 + 3 * p, 1'b1, 8'(3 << (2 * p)));
+    end
+    for (int i = 0; i < 10; i++)
+      for (int p = 0; p < PORTS; p++)
+        env.plant_hashed_key((i % 2) ? 9 + 3 * p : 10 + 3 * p, 1);
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < PORTS; p++)
+        env.plant_ternary_key((i % 2) ? 8 + 3 * p : 10 + 3 * p, 1);
+    wait_plans_sent();
+
+    for (int p = 0; p < PORTS; p++) begin
+      tables = '{8 + 3 * p, 9 + 3 * p, 8 + 3 * p, 9 + 3 * p, 10 + 3 * p};
+      env.stream_tables[p] = tables;
+      env.stream_rate[p] = 100;
+    end
+    env.hit_percent = 70;
+    env.write_tiles = '{1, 3, 5, 7, 1, 3, 5, 7, 0, 2, 4, 6};
+    env.write_discard_percent = 5;
+    env.write_entry_span = 24;
+    env.write_rate = 3;
+    wait_cycles(20);
+    start = cycle;
+    env.window_start = start + LATENCY;
+    env.window_end = start + LATENCY + 4000;
+    workload_running = 1'b1;
+    fork
+      workload_readbacks();
+    join_none
+    wait_cycles(4000);
+    workload_running = 1'b0;
+    wait_cycles(LATENCY + 2);
+    while (workload_readback_busy)
+      @(observed);
+    $display("FIGURE results_per_cycle %0.3f", real'(env.window_results) / 4000.0);
+    $display("FIGURE latency_cycles %0d", env.min_latency);
+    env.require(env.count_readbacks >= 2, "read-backs during the workload");
+    end_run();
+  endtask
+
+  // ternary and binary tables across several tiles
+  task automatic run_ternary();
+    int tables [$];
+    start_bench();
+    env.measure_matches = 1'b1;
+    set_descriptor(1, 1'b1, 8'h07);
+    set_descriptor(2, 1'b1, 8'h18);
+    set_descriptor(3, 1'b1, 8'hFF);
+    set_descriptor(4, 1'b1, 8'h00);
+    set_descriptor(5, 1'b0, 8'h0F);
+    set_descriptor(6, 1'b1, 8'hE0);
+    set_descriptor(7, 1'b1, 8'h20);
+    for (int t = 0; t < env.tiles; t++)
+      env.entry_next[t] = env.random_below(8);
+    for (int i = 0; i < 4; i++) begin
+      env.plant_ternary_key(1, 3);
+      env.plant_ternary_key(3, 3);
+      env.plant_ternary_key(6, 2);
+    end
+    // binary table
+    for (int i = 0; i < 6; i++) begin
+      int tile;
+      tile = 3 + env.random_below(2);
+      env.push_drawn_write(OP_SET_ENTRY, tile, 12'(env.take_entry(tile)), 2, 1'b1, 0);
+    end
+    // the same key under two tables in one tile
+    begin
+      logic [95:0] key;
+      key = env.random_key();
+      env.plan_entry(5, 40, 7, key, '1, env.random_data(), 0);
+      env.plan_entry(5, 41, 6, key, '1, env.random_data(), 0);
+    end
+    tables = '{1, 2, 3, 4, 5, 6, 7};
+    env.set_streams(70, tables);
+    env.hit_percent = 75;
+    env.write_tiles = '{0, 1, 2, 3, 4, 5, 6, 7};
+    env.write_discard_percent = 0;
+    env.write_entry_span = 48;
+    env.write_rate = 4;
+    wait_cycles(3000);
+
+    // discarded writes take no credit, so the port stays ready while they stream
+    wait_quiet();
+    wait_writes_done();
+    expect_write_ready_high = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      int tile;
+      int op;
+      int addr;
+      int table_id;
+      tile = env.random_below(env.tiles);
+      op = 2 + env.random_below(2);
+      addr = env.random_below(4096);
+      table_id = 1 + env.random_below(7);
+      env.push_write(2'(op), tile, 12'(addr), table_id, env.pool_key[3][0], '1, env.random_data(), 0);
+      if (i % 4 == 0)
+        env.push_search(0, 3, env.pick_key(3), cycle + 2 * i);
+    end
+    wait_quiet();
+    expect_write_ready_high = 1'b0;
+    env.set_streams(60, tables);
+    env.write_rate = 3;
+    wait_cycles(800);
+    env.require(env.count_multi_tile > 0, "a key hitting in several tiles");
+    env.require(env.count_multi_entry > 0, "a key hitting several entries of one tile");
+    env.require(env.count_empty_mask > 0, "searches of an invalid table or empty mask");
+    env.require(env.count_discarded >= 24, "discarded writes");
+    end_run();
+  endtask
+
+  // hashed tables, and a table across ternary and hashed tiles
+  task automatic run_hashed();
+    int tables [$];
+    logic [95:0] key;
+    start_bench();
+    env.measure_matches = 1'b1;
+    write_tile_mode(8'hF4, 1'b1);
+    wait_ready();
+    set_descriptor(10, 1'b1, 8'h70);
+    set_descriptor(11, 1'b1, 8'h86);
+    set_descriptor(12, 1'b1, 8'hF0);
+    set_descriptor(13, 1'b1, 8'h40);
+    set_descriptor(14, 1'b0, 8'h40);
+    set_descriptor(15, 1'b1, 8'h00);
+    for (int t = 0; t < env.tiles; t++)
+      env.entry_next[t] = env.random_below(8);
+
+    // one key in two banks of tile 5 and in tile 6, where bank 3 of tile 5 must win
+    key = env.random_key();
+    env.remember_key(10, key, '1);
+    env.plan_row(5, 9, 10, key, env.random_data(), 0);
+    env.plan_row(5, 3, 10, key, env.random_data(), 0);
+    env.plan_row(6, 0, 10, key, env.random_data(), 0);
+    // high banks use the second hash
+    key = env.random_key();
+    env.remember_key(10, key, '1);
+    env.plan_row(6, 12, 10, key, env.random_data(), 0);
+    env.plan_row(6, 7, 10, key, env.random_data(), 0);
+    // a row away from its hash is never probed by its key
+    key = env.random_key();
+    env.remember_key(10, key, '1);
+    env.push_write(OP_SET_ROW, 4, {4'd2, probe_row(key, 10, 2) ^ 8'h5A}, 10, key, '0, env.random_data(), 0);
+    // the same row and key under another table
+    key = env.random_key();
+    env.plan_row(6, 4, 13, key, env.random_data(), 0);
+    env.remember_key(10, key, '1);
+    // ternary tile 1 ahead of hashed tile 2 and 7
+    key = env.random_key();
+    env.plan_entry(1, 17, 11, key, '1, env.random_data(), 0);
+    env.plan_row(2, 5, 11, key, env.random_data(), 0);
+    env.plan_row(7, 11, 11, key, env.random_data(), 0);
+    key = env.random_key();
+    env.plan_row(2, 10, 11, key, env.random_data(), 0);
+    env.plan_row(7, 1, 11, key, env.random_data(), 0);
+    for (int i = 0; i < 12; i++) begin
+      env.plant_hashed_key(10, 2);
+      env.plant_hashed_key(12, 1 + env.random_below(3));
+      env.plant_hashed_key(11, 1);
+    end
+    for (int i = 0; i < 4; i++)
+      env.plant_ternary_key(11, 1);
+    wait_plans_sent();
+
+    tables = '{10, 11, 12, 13, 14, 15, 10, 12};
+    env.set_streams(70, tables);
+    env.hit_percent = 80;
+    env.write_tiles = '{1, 2, 4, 5, 6, 7, 4, 5, 6, 7};
+    env.write_discard_percent = 0;
+    env.write_clear_percent = 25;
+    env.write_entry_span = 32;
+    env.write_rate = 8;
+    wait_cycles(2500);
+
+    // discarded writes to banks above 12, ternary operations on hashed tiles and hashed ones on tile 1
+    env.stop_traffic();
+    wait_quiet();
+    for (int i = 0; i < 16; i++) begin
+      int tile;
+      int choice;
+      int address;
+      tile = 4 + env.random_below(4);
+      choice = env.random_below(2);
+      address = env.random_below(4096);
+      if (i % 4 == 3)
+        env.push_drawn_write(2'(2 + choice), 1, 12'(address), 11, 1'b1, 0);
+      else if (i % 2 == 0)
+        env.push_drawn_write(OP_SET_ROW, tile, {4'(13 + choice + address % 2), 8'(address)}, 12, 1'b1, 0);
+      else
+        env.push_drawn_write(2'(choice), tile, 12'(address), 12, 1'b1, 0);
+      if (i % 3 == 0)
+        env.push_search(0, 12, env.pick_key(12), cycle + 4 * i);
+    end
+    wait_quiet();
+
+    // clear planted rows and search them again
+    for (int i = 0; i < 6; i++) begin
+      int slot;
+      if (env.pool_key[12].size() == 0)
+        break;
+      slot = env.random_below(env.pool_key[12].size());
+      key = env.pool_key[12][slot];
+      for (int b = 0; b < BANKS; b++)
+        for (int t = 4; t < 8; t++)
+          if (env.model.row_valid[t][b][probe_row(key, 12, b)] && env.model.row_key[t][b][probe_row(key, 12, b)] == key)
+            env.push_drawn_write(OP_CLEAR_ROW, t, {4'(b), probe_row(key, 12, b)}, 12, 1'b0, 0);
+      env.push_search(i % PORTS, 12, key, cycle + 30 + 3 * i);
+    end
+    wait_quiet();
+    env.set_streams(60, tables);
+    env.write_rate = 5;
+    wait_cycles(800);
+    env.require(env.count_multi_tile > 0, "a key hitting in several tiles");
+    env.require(env.count_multi_entry > 0, "a key hitting in several banks of one tile");
+    env.require(env.count_high_bank_hits > 0, "hits in banks probed by the second hash");
+    env.require(env.count_hashed_hits > 20, "hashed hits");
+    env.require(env.count_discarded > 0, "discarded writes");
+    end_run();
+  endtask
+
+  // a write one cycle before, in the same cycle as, and one cycle after a search of its entry
+  longint last_write_to [MAX_TILES];
+
+  task automatic wait_tile_free(int tile);
+    while (env.write_plan.size() > 0 || env.write_queue.size() > 0 || cycle < last_write_to[tile] + WRITES_SETTLE
+           || ready_phase != READY_RUN || !write_ready_last)
+      @(observed);
+  endtask
+
+  task automatic ordering_case(int tile, int table_id, int port, int relation, logic [1:0] op, bit contend);
+    logic [95:0] key;
+    logic [11:0] addr;
+    longint base;
+    int bank;
+    int upper;
+    int entry;
+    wait_tile_free(tile);
+    key = env.pool_key[table_id][env.random_below(env.pool_key[table_id].size())];
+    bank = env.random_below(BANKS);
+    upper = env.random_below(32);
+    entry = env.random_below(8);
+    addr = {5'(upper), 7'(entry)};
+    if (env.model.hashed[tile])
+      addr = {4'(bank), probe_row(key, table_id, bank)};
+    base = cycle + 4;
+    env.push_write(op, tile, addr, table_id, key, '1, env.random_data(), (relation > 0) ? base + 1 : base);
+    env.push_search(port, table_id, key, (relation < 0) ? base + 1 : base);
+    if (contend)
+      env.push_search((port + 1) % PORTS, table_id, key, (relation < 0) ? base + 1 : base);
+    last_write_to[tile] = base + 2;
+    wait_cycles(20);
+  endtask
+
+  task automatic run_ordering();
+    logic [95:0] key;
+    longint base;
+    start_bench();
+    write_tile_mode(8'(3 << (env.tiles - 2)), 1'b1);
+    wait_ready();
+    for (int t = 0; t < 8; t++)
+      set_descriptor(20 + t, 1'b1, 8'(1 << t));
+    set_descriptor(28, 1'b1, 8'h18);
+    for (int t = 0; t < 6; t++) begin
+      env.entry_next[t] = 4;
+      for (int i = 0; i < 2; i++) begin
+        env.push_drawn_write(OP_SET_ENTRY, t, 12'(env.take_entry(t)), 20 + t, 1'b1, 0);
+      end
+    end
+    for (int t = 6; t < 8; t++)
+      for (int i = 0; i < 3; i++)
+        env.plant_hashed_key(20 + t, 1);
+    wait_plans_sent();
+    for (int t = 0; t < env.tiles; t++)
+      last_write_to[t] = cycle;
+
+    // set, clear and set lower, each before, beside and after the search, alone and with a losing port
+    for (int relation = -1; relation <= 1; relation++)
+      for (int contend = 0; contend < 2; contend++)
+        for (int t = 0; t < env.tiles; t++) begin
+          logic [1:0] op;
+          if (env.model.hashed[t])
+            op = ((relation + contend + t) % 3 == 0) ? OP_CLEAR_ROW : OP_SET_ROW;
+          else
+            op = ((relation + contend + t) % 3 == 0) ? OP_CLEAR_ENTRY : OP_SET_ENTRY;
+          ordering_case(t, 20 + t, (t + relation + 1) % 3, relation, op, contend);
+        end
+
+    // two writes to one entry or row with searches between them, where the newest slot wins
+    for (int t = 0; t < env.tiles; t++) begin
+      logic [11:0] addr;
+      logic [1:0] op;
+      logic [63:0] first;
+      logic [63:0] second;
+      wait_tile_free(t);
+      key = env.pool_key[20 + t][0];
+      first = env.random_data();
+      second = env.random_data();
+      addr = 12'd30;
+      op = OP_SET_ENTRY;
+      if (env.model.hashed[t]) begin
+        addr = {4'd9, probe_row(key, 6'(20 + t), 9)};
+        op = OP_SET_ROW;
+      end
+      base = cycle + 4;
+      env.push_write(op, t, addr, 20 + t, key, '1, first, base);
+      env.push_search(t % PORTS, 20 + t, key, base + 1);
+      env.push_write(op, t, addr, 20 + t, key, '1, second, base + 1);
+      env.push_search((t + 1) % PORTS, 20 + t, key, base + 1);
+      env.push_search((t + 2) % PORTS, 20 + t, key, base + 2);
+      env.push_search((t + 3) % PORTS, 20 + t, key, base + 40);
+      last_write_to[t] = base + 2;
+      wait_cycles(50);
+    end
+
+    // a search that loses to a stream on port 0, and a write to its entry behind it
+    for (int p = 1; p < PORTS; p++) begin
+      int t;
+      logic [63:0] data;
+      t = (2 * p) % (env.tiles - 2);
+      wait_quiet();
+      wait_tile_free(t);
+      key = env.pool_key[20 + t][0];
+      data = env.random_data();
+      env.stream_tables[0] = '{20 + t};
+      env.stream_rate[0] = 100;
+      wait_cycles(8);
+      base = cycle + 2;
+      env.push_search(p, 20 + t, key, base);
+      env.push_write(OP_SET_ENTRY, t, 12'd0, 20 + t, key, '1, data, base + 1);
+      last_write_to[t] = base + 2;
+      wait_cycles(40);
+      env.stop_traffic();
+    end
+
+    // port 0 held behind a write that waits for a starved search of two tiles, then a write to its entry behind it
+    begin
+      logic [63:0] data;
+      logic [63:0] later;
+      wait_quiet();
+      wait_tile_free(3);
+      key = env.pool_key[23][0];
+      data = env.random_data();
+      later = env.random_data();
+      env.stream_tables[1] = '{24};
+      env.stream_rate[1] = 100;
+      wait_cycles(8);
+      base = cycle + 2;
+      env.push_search(3, 28, key, base);
+      env.push_write(OP_SET_ENTRY, 3, 12'd1, 23, key, '1, data, base + 1);
+      env.push_search(0, 23, key, base + 2);
+      env.push_write(OP_SET_ENTRY, 3, 12'd0, 23, key, '1, later, base + 3);
+      env.push_search(0, 23, key, base + 4);
+      last_write_to[3] = base + 4;
+      wait_cycles(30);
+      env.stop_traffic();
+      wait_quiet();
+    end
+
+    env.require(env.count_beside_with > 0, "a search issued with the write accepted beside it");
+    env.require(env.count_beside_after > 0, "a search accepted beside a write that lost arbitration");
+    env.require(env.count_write_waited > 0, "a write held behind an earlier search of its tile");
+    env.require(env.count_search_waited > 0, "a search held behind an earlier write to its tile");
+    env.require(env.count_write_before > 0, "a search accepted after a write to its tile");
+    env.require(env.count_write_after > 0, "a write accepted one cycle after a search of its tile");
+    end_run();
+  endtask
+
+  // losing ports presenting every cycle
+  task automatic run_contention();
+    int tables [$];
+    start_bench();
+    env.measure_matches = 1'b1;
+    write_tile_mode(8'(3 << (env.tiles - 2)), 1'b1);
+    wait_ready();
+    set_descriptor(30, 1'b1, 8'h03);
+    set_descriptor(31, 1'b1, 8'h06);
+    set_descriptor(32, 1'b1, 8'h0F);
+    set_descriptor(33, 1'b1, 8'h04);
+    set_descriptor(34, 1'b1, 8'h30);
+    set_descriptor(35, 1'b1, 8'hFF);
+    set_descriptor(36, 1'b1, 8'h00);
+    set_descriptor(37, 1'b0, 8'hFF);
+    set_descriptor(38, 1'b1, 8'(3 << (env.tiles - 2)));
+    set_descriptor(39, 1'b1, 8'(3 << (env.tiles - 3)));
+    for (int t = 0; t < env.tiles; t++)
+      env.entry_next[t] = env.random_below(4);
+    for (int i = 0; i < 3; i++) begin
+      env.plant_ternary_key(30, 2);
+      env.plant_ternary_key(31, 2);
+      env.plant_ternary_key(32, 2);
+      env.plant_ternary_key(33, 1);
+      env.plant_ternary_key(34, 2);
+      env.plant_ternary_key(35, 3);
+      env.plant_hashed_key(38, 2);
+      env.plant_hashed_key(39, 1);
+      env.plant_ternary_key(39, 1);
+    end
+    wait_plans_sent();
+
+    tables = '{30, 31, 32, 33, 34, 35, 36, 37, 38, 39};
+    env.set_streams(100, tables);
+    env.hit_percent = 70;
+    env.write_tiles = '{0, 1, 2, 3, 4, 5, 6, 7};
+    env.write_discard_percent = 0;
+    env.write_entry_span = 24;
+    env.write_rate = 6;
+    wait_cycles(2000);
+
+    // port 3 behind port 0 on one tile, without bound until port 0 stops
+    env.stop_traffic();
+    env.stream_tables[0] = '{33};
+    env.stream_tables[3] = '{33};
+    env.stream_rate[0] = 100;
+    env.stream_rate[3] = 100;
+    wait_cycles(200);
+    env.stream_rate[0] = 0;
+    wait_cycles(40);
+
+    tables = '{30, 31, 32, 33};
+    env.set_streams(100, tables);
+    env.stream_tables[2] = '{36, 37, 33, 35};
+    env.write_rate = 4;
+    wait_cycles(1200);
+    env.require(env.count_lost_overlap > 100, "searches losing arbitration");
+    env.require(env.count_late_issue > 100, "searches issued later than the cycle after acceptance");
+    env.require(env.count_empty_mask > 0, "searches of an invalid table or empty mask under contention");
+    env.require(env.count_search_waited > 0, "searches held behind writes");
+    end_run();
+  endtask
+
+  // a tile searched every other cycle still completes its writes
+  task automatic run_alternate();
+    int tables [$];
+    logic [95:0] key;
+    start_bench();
+    write_tile_mode(8'h20, 1'b1);
+    wait_ready();
+    set_descriptor(40, 1'b1, 8'h10);
+    set_descriptor(41, 1'b1, 8'h20);
+    set_descriptor(42, 1'b1, 8'h03);
+    for (int t = 0; t < env.tiles; t++)
+      env.entry_next[t] = 1;
+    env.plant_ternary_key(40, 1);
+    env.plant_hashed_key(41, 1);
+    env.plant_ternary_key(42, 1);
+    wait_plans_sent();
+
+    env.stream_tables[0] = '{40};
+    env.stream_tables[1] = '{41};
+    env.stream_tables[2] = '{42};
+    env.stream_rate[0] = 100;
+    env.stream_rate[1] = 100;
+    env.stream_rate[2] = 50;
+    env.stream_alternate[0] = 1'b1;
+    env.stream_alternate[1] = 1'b1;
+    env.hit_percent = 90;
+    wait_cycles(20);
+    for (int i = 0; i < 6; i++) begin
+      env.plant_ternary_key(40, 1);
+      env.plant_hashed_key(41, 1);
+      if (i % 2 == 0)
+        env.plant_ternary_key(42, 1);
+    end
+    wait_plans_sent();
+    wait_writes_done();
+
+    // the same tile searched in every cycle keeps both slots, and so the port, held
+    write_stall_limit = 1000000;
+    env.stream_alternate[0] = 1'b0;
+    wait_cycles(10);
+    env.plant_ternary_key(40, 1);
+    env.plant_ternary_key(40, 1);
+    env.plant_ternary_key(42, 1);
+    wait_cycles(1500);
+    if (write_ready !== 1'b0 || env.write_plan.size() == 0)
+      env.fail("write_ready rose while tile 4, searched in every cycle, held two writes");
+    env.stream_alternate[0] = 1'b1;
+    write_stall_limit = 3000;
+    write_low_run = 0;
+    wait_plans_sent();
+    wait_writes_done();
+    env.stop_traffic();
+    wait_quiet();
+
+    // the rows and small memories hold what the bypass showed
+    for (int e = 0; e < 6; e++)
+      check_readback(4, 12'(1 + 2 * e), "tile searched every other cycle");
+    for (int i = 0; i < env.pool_key[41].size() && i < 3; i++) begin
+      key = env.pool_key[41][i];
+      for (int b = 0; b < BANKS; b++)
+        if (env.model.row_valid[5][b][probe_row(key, 41, b)])
+          check_readback(5, {4'(b), probe_row(key, 41, b)}, "hashed tile searched every other cycle");
+    end
+    tables = '{40, 41, 42};
+    env.set_streams(50, tables);
+    wait_cycles(300);
+    end_run();
+  endtask
+
+  // read-back of set, cleared and held entries, and the register map
+  task automatic run_readback();
+    logic [95:0] key;
+    start_bench();
+    env.expect_read(REG_ID, ID_BASE + env.tiles, 1'b0, "ID");
+    env.expect_read(REG_ID | 12'h3, ID_BASE + env.tiles, 1'b0, "ID with paddr[1:0] set");
+    env.expect_read(REG_STATUS, 32'h1, 1'b0, "STATUS after reset");
+    env.expect_read(REG_CONTROL, 32'h0, 1'b0, "CONTROL");
+    env.expect_write(REG_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL");
+    env.expect_read(REG_CONTROL, 32'h0, 1'b0, "CONTROL after a write");
+    env.expect_write(REG_ID, 32'h1234_5678, -1, "ID");
+    env.expect_read(REG_ID, ID_BASE + env.tiles, 1'b0, "ID after a write");
+    env.expect_read(REG_TILE_MODE, 32'h0, 1'b0, "TILE_MODE after reset");
+    foreach (unmapped_addresses[i]) begin
+      env.expect_read(unmapped_addresses[i], 32'h0, 1'b1, "an unmapped address");
+      env.expect_write(unmapped_addresses[i], 32'hA5A5_5A5A, 1, "an unmapped address");
+    end
+    env.expect_write(REG_DESC + 12'd4 * 12'd63, 32'hFFFF_FFFF, 0, "DESC[63]");
+    env.expect_read(REG_DESC + 12'd4 * 12'd63, {24'h80_0000, env.tile_mask}, 1'b0, "DESC[63] (unused bits read zero)");
+    if (env.tiles < MAX_TILES)
+      env.expect_write(REG_RB_CMD, {17'b0, 3'(env.tiles), 12'd0}, 1, "RB_CMD to a tile beyond the last");
+    env.expect_write(REG_DESC + 12'd4 * 12'd62 + 12'd2, 32'h0000_0F5A, 0, "DESC[62] with paddr[1:0] set");
+    env.expect_read(REG_DESC + 12'd4 * 12'd62, {24'h0, 8'h5A & env.tile_mask}, 1'b0, "DESC[62]");
+    env.expect_write(REG_DESC + 12'd4 * 12'd62, 32'h0, 0, "DESC[62]");
+    env.expect_write(REG_DESC + 12'd4 * 12'd63, 32'h0, 0, "DESC[63]");
+
+    write_tile_mode(8'h02, 1'b1);
+    wait_ready();
+    set_descriptor(7, 1'b1, 8'h01);
+    set_descriptor(8, 1'b1, 8'h01);
+    set_descriptor(9, 1'b1, 8'h03);
+    set_descriptor(50, 1'b1, 8'h04);
+    for (int e = 3; e < 12; e++)
+      env.push_drawn_write(OP_SET_ENTRY, 0, 12'(e), 7 + (e % 3), 1'b0, 0);
+    key = env.random_key();
+    env.plan_row(1, 2, 9, key, env.random_data(), 0);
+    env.plan_drawn_row(1, 11, 9);
+    env.plan_drawn_row(1, 6, 9);
+    env.push_drawn_write(OP_CLEAR_ENTRY, 0, 12'd4, 0, 1'b0, 0);
+    env.push_write(OP_CLEAR_ROW, 1, {4'd6, probe_row(env.pool_key[9][env.pool_key[9].size() - 1], 9, 6)}, 0, '0, '0, '0, 0);
+    wait_plans_sent();
+    wait_writes_done();
+
+    check_readback(0, 12'd3, "set entry");
+    check_readback(0, 12'd4, "cleared entry");
+    check_readback(0, 12'd20, "entry never written");
+    check_readback(0, {5'h15, 7'd5}, "set entry with address bits 11:7 set");
+    check_readback(1, {4'd2, probe_row(key, 9, 2)}, "set hashed row");
+    check_readback(1, {4'd6, probe_row(env.pool_key[9][env.pool_key[9].size() - 1], 9, 6)}, "cleared hashed row");
+    check_readback(1, {4'd12, 8'd77}, "hashed row never written");
+
+    // entries still held in bypass slots
+    env.push_drawn_write(OP_SET_ENTRY, 0, 12'd6, 8, 1'b0, 0);
+    wait_plans_sent();
+    check_readback(0, 12'd6, "entry held in a slot");
+    wait_writes_done();
+    env.push_drawn_write(OP_SET_ENTRY, 0, 12'd7, 7, 1'b0, 0);
+    env.push_drawn_write(OP_SET_ENTRY, 0, 12'd7, 9, 1'b0, 0);
+    wait_plans_sent();
+    check_readback(0, 12'd7, "entry held twice, newest slot");
+    wait_writes_done();
+    env.push_drawn_write(OP_CLEAR_ENTRY, 0, 12'd8, 0, 1'b0, 0);
+    wait_plans_sent();
+    check_readback(0, 12'd8, "clear held in a slot");
+    wait_writes_done();
+    check_readback(0, 12'd7, "entry after its slots released");
+
+    // a tile searched in every cycle never answers, so the command stays busy
+    env.stream_tables[0] = '{50};
+    env.stream_rate[0] = 100;
+    wait_cycles(10);
+    env.expect_write(REG_RB_CMD, {17'b0, 3'd2, 12'd9}, 0, "RB_CMD to a tile searched in every cycle");
+    env.expect_read(REG_STATUS, 32'h3, 0, "STATUS with a read-back waiting");
+    env.expect_write(REG_RB_CMD, {17'b0, 3'd0, 12'd3}, 1, "RB_CMD while a read-back is busy");
+    env.expect_read(REG_STATUS, 32'h3, 0, "STATUS with a read-back waiting");
+    apb_sync();
+    env.stream_rate[0] = 0;
+    wait_quiet();
+    env.expect_poll(REG_STATUS, 32'h5, 32'h3, 10, "STATUS after the searched tile went idle");
+    env.expect_read(REG_RB_INFO, 32'h0, 0, "RB_INFO of an empty entry");
+    apb_sync();
+    check_readback(0, 12'd9, "set entry after a busy read-back");
+
+    env.set_streams(40, '{7, 8, 9});
+    env.write_tiles = '{0, 1};
+    env.write_rate = 2;
+    wait_cycles(400);
+    end_run();
+  endtask
+
+  // an APB write that crosses a core reset at several phases
+  task automatic run_apb_core_reset();
+    int written;
+    int refused;
+    start_bench();
+    written = 0;
+    refused = 0;
+    for (int phase = 0; phase < 36; phase++) begin
+      int write_ticket;
+      int read_ticket;
+      logic error;
+      logic [31:0] value;
+      logic [31:0] got;
+      int table_id;
+      table_id = 16 + phase;
+      value = {1'b1, 23'b0, 8'(env.next_random())};
+      write_ticket = env.apb_post(1'b1, REG_DESC + 12'(4 * table_id), value, -1, '0, '0, "DESC across a core reset");
+      wait_cycles(4 * phase);
+      pulse_core_reset(4 + phase % 5);
+      apb_sync();
+      wait_cycles(8);
+      read_ticket = env.apb_post(1'b0, REG_DESC + 12'(4 * table_id), '0, 0, '0, '0, "DESC after a core reset");
+      apb_sync();
+      error = env.apb_result_error[write_ticket];
+      got = env.apb_result_data[read_ticket];
+      if (error === 1'b1 && got[31] !== 1'b0)
+        env.fail($sformatf("DESC[%0d] holds 0x%08h although its write returned pslverr (reset at phase %0d)", table_id, got, phase));
+      value[7:0] &= env.tile_mask;
+      if (error === 1'b0 && got[31] === 1'b1 && got !== value)
+        env.fail($sformatf("DESC[%0d] holds 0x%08h, written 0x%08h (reset at phase %0d)", table_id, got, value, phase));
+      if (error === 1'b1)
+        refused++;
+      if (error === 1'b0 && got === value)
+        written++;
+    end
+
+    // reads across the reset, where an error reads zero
+    for (int phase = 0; phase < 12; phase++) begin
+      int ticket;
+      logic error;
+      logic [31:0] got;
+      ticket = env.apb_post(1'b0, REG_ID, '0, -1, '0, '0, "ID across a core reset");
+      wait_cycles(6 * phase);
+      pulse_core_reset(6);
+      apb_sync();
+      error = env.apb_result_error[ticket];
+      got = env.apb_result_data[ticket];
+      if (error === 1'b1 && got !== 32'h0)
+        env.fail($sformatf("ID read refused during a core reset returned prdata 0x%08h, expected 0", got));
+      if (error === 1'b0 && got !== ID_BASE + env.tiles)
+        env.fail($sformatf("ID read across a core reset returned 0x%08h", got));
+      if (error === 1'b1)
+        refused++;
+    end
+    env.require(refused > 0, "an APB access refused because the core was in reset");
+
+    // presetn at each phase of a transfer, the master holding it or dropping it as a reset master would
+    for (int phase = 0; phase < 20; phase++) begin
+      apb_abandon = phase % 2;
+      env.expect_read(REG_ID, ID_BASE + env.tiles, 0, "ID across an APB reset");
+      while (apb_state != APB_SETUP)
+        @(apb_observed);
+      repeat (phase / 2)
+        @(apb_observed);
+      pulse_apb_reset(4);
+      apb_sync();
+      wait_cycles(40);
+    end
+    apb_abandon = 1'b0;
+    env.require(written > 0, "an APB write landing after the core reset ended");
+    wait_ready();
+
+    // the core works after the last reset
+    set_descriptor(3, 1'b1, 8'h81);
+    env.plant_ternary_key(3, 2);
+    wait_plans_sent();
+    env.set_streams(50, '{3});
+    wait_cycles(200);
+    end_run();
+  endtask
+
+  // each reset alone in mid-traffic, valid held high
+  task automatic run_resets();
+    int tables [$];
+    logic [31:0] got;
+    logic error;
+    start_bench();
+    tables = '{1, 2, 3};
+    set_descriptor(1, 1'b1, 8'h03);
+    set_descriptor(2, 1'b1, 8'h3C);
+    set_descriptor(3, 1'b1, 8'(3 << (env.tiles - 2)));
+    env.plant_ternary_key(1, 2);
+    env.plant_ternary_key(2, 2);
+    env.plant_ternary_key(3, 2);
+    wait_plans_sent();
+    env.set_streams(100, tables);
+    env.write_tiles = '{0, 1, 2, 3, 4, 5, 6, 7};
+    env.write_rate = 30;
+    env.write_entry_span = 8;
+    write_stall_limit = 1000000;
+    wait_cycles(150 + env.random_below(40));
+
+    // core reset loses the searches in flight, and the ports reopen after the sweep
+    pulse_core_reset(6);
+    wait_ready();
+    wait_cycles(30);
+    void'(env.apb_post(1'b0, REG_DESC + 12'd4, '0, 0, '0, 32'h8000_0000, "DESC[1] after a core reset, invalid"));
+    env.expect_read(REG_TILE_MODE, 32'h0, 1'b0, "TILE_MODE after a core reset");
+
+    // keys written before the reset are searched in every tile, where nothing of them may remain
+    set_descriptor(1, 1'b1, 8'hFF);
+    set_descriptor(2, 1'b1, 8'hFF);
+    set_descriptor(3, 1'b1, 8'hFF);
+    env.hit_percent = 100;
+    wait_cycles(300);
+    env.hit_percent = 80;
+
+    // presetn alone with an APB read in its access phase, the core undisturbed
+    set_descriptor(1, 1'b1, 8'h03);
+    set_descriptor(2, 1'b1, 8'h3C);
+    env.plant_ternary_key(1, 1);
+    env.plant_ternary_key(2, 1);
+    apb_sync();
+    env.expect_read(REG_DESC + 12'd8, 32'h8000_003C, 0, "DESC[2] read across an APB reset");
+    while (apb_state != APB_ACCESS)
+      @(apb_observed);
+    @(apb_observed);
+    pulse_apb_reset(5);
+    apb_sync();
+    // an access in the first pclk cycle after presetn ends
+    apb_reset_request = 4;
+    while (presetn !== 1'b0)
+      @(apb_observed);
+    env.expect_read(REG_DESC + 12'd4, 32'h8000_0003, 0, "DESC[1] in the first cycle after presetn");
+    apb_sync();
+    env.expect_read(REG_DESC + 12'd8, 32'h8000_003C, 0, "DESC[2] after an APB reset");
+    apb_sync();
+    env.require(apb_held_transfers > 0, "an APB transfer held across presetn");
+
+    // the master drops its transfer at presetn, so a bridge left out of reset would answer a transfer that is gone
+    apb_abandon = 1'b1;
+    env.expect_read(REG_DESC + 12'd8, 32'h8000_003C, 0, "DESC[2] retried after an abandoned transfer");
+    while (apb_state != APB_ACCESS)
+      @(apb_observed);
+    @(apb_observed);
+    pulse_apb_reset(4);
+    apb_sync();
+    apb_abandon = 1'b0;
+    wait_cycles(300);
+
+    // an access taken while the core is in reset is refused
+    core_reset_request = 400;
+    wait_cycles(20);
+    env.expect_read(REG_ID, 32'h0, 1, "ID while the core is in reset");
+    env.expect_write(REG_TILE_MODE, 32'hFF, 1, "TILE_MODE while the core is in reset");
+    apb_sync();
+    pulse_core_reset(0);
+    wait_ready();
+    env.expect_read(REG_TILE_MODE, 32'h0, 1'b0, "TILE_MODE after a refused write");
+    set_descriptor(1, 1'b1, 8'h03);
+    set_descriptor(3, 1'b1, 8'(3 << (env.tiles - 2)));
+    env.plant_ternary_key(1, 1);
+    env.plant_ternary_key(3, 2);
+    wait_cycles(100);
+
+    // the shortest core reset, during a write burst
+    env.write_rate = 90;
+    wait_cycles(17);
+    pulse_core_reset(4);
+    wait_ready();
+    env.write_rate = 20;
+    wait_cycles(100);
+    env.require(env.count_lost_in_reset > 0, "searches lost in a core reset");
+    env.require(env.count_first_cycle_accept > 0, "a search accepted in the first cycle the port is ready after reset");
+    end_run();
+  endtask
+
+  // every entry of every tile, every table on every port, and hashed mode in every tile
+  logic [95:0] fill_key [MAX_TILES][ENTRIES];
+  int          fill_table [MAX_TILES][ENTRIES];
+  logic [95:0] fill_group_key [MAX_TILES][16];
+  logic [7:0]  fill_tiles [TABLES];
+  bit          fill_valid [TABLES];
+
+  task automatic program_fill_descriptors();
+    for (int t = 0; t < TABLES; t++)
+      set_descriptor(t, fill_valid[t], fill_tiles[t]);
+  endtask
+
+  task automatic run_fill();
+    logic [95:0] key;
+    logic [95:0] mask;
+    logic [63:0] data;
+    int group;
+    int upper;
+    int wild;
+    int place;
+    int extra;
+    start_bench();
+    env.measure_matches = 1'b1;
+
+    // table t lives in tiles t/16 and t/16 + 4, and some descriptors leave one of them out or are invalid
+    for (int t = 0; t < TABLES; t++) begin
+      extra = env.random_below(256);
+      place = env.random_below(4);
+      fill_tiles[t] = 8'(extra) | (8'h11 << (t / 16));
+      if (place == 0)
+        fill_tiles[t][t / 16] = 1'b0;
+      fill_valid[t] = (t % 8) != 5;
+    end
+
+    // Each entry belongs to one of 16 groups of its tile, which is also its table. Entries of a group share the
+    // key above the tile and entry bytes, so that an entry that ignores its entry byte hits beside another one.
+    for (int t = 0; t < env.tiles; t++)
+      for (int g = 0; g < 16; g++)
+        fill_group_key[t][g] = env.random_key();
+    for (int e = 0; e < ENTRIES; e++)
+      for (int t = 0; t < env.tiles; t++) begin
+        group = env.random_below(16);
+        upper = env.random_below(32);
+        wild = env.random_below(100);
+        data = env.random_data();
+        mask = '1;
+        for (int i = 0; i < 3; i++) begin
+          place = env.random_below(80);
+          mask[16 + place] = 1'b0;
+        end
+        if (wild < 12)
+          mask[7:0] = 8'h00;
+        key = {fill_group_key[t][group][95:16], 8'(t), 8'(e)};
+        fill_key[t][e] = key;
+        fill_table[t][e] = 16 * (t % 4) + group;
+        env.push_write(OP_SET_ENTRY, t, {5'(upper), 7'(e)}, fill_table[t][e], key, mask, data, 0);
+      end
+    fork
+      program_fill_descriptors();
+    join_none
+    wait_plans_sent();
+    wait_writes_done();
+    while (env.apb_commands.size() > 0 || apb_state != APB_IDLE || env.desc_valid[TABLES - 1] != fill_valid[TABLES - 1])
+      @(observed);
+
+    // each entry by its own key, on every port in turn
+    for (int e = 0; e < ENTRIES; e++)
+      for (int t = 0; t < env.tiles; t++)
+        env.push_search((t + e) % PORTS, fill_table[t][e], fill_key[t][e], 0);
+    wait_quiet();
+
+    // the key of one group under the table of another, and one group with any entry byte
+    for (int t = 0; t < env.tiles; t++)
+      for (int i = 0; i < 24; i++) begin
+        int e;
+        int other;
+        e = env.random_below(ENTRIES);
+        other = env.random_below(ENTRIES);
+        group = env.random_below(16);
+        key = fill_key[t][e];
+        env.push_search(i % PORTS, 16 * (t % 4) + group, key, 0);
+        key[7:0] = 8'(other);
+        env.push_search((i + 1) % PORTS, fill_table[t][e], key, 0);
+      end
+    wait_quiet();
+
+    // read-back while the tile is searched, and while it writes another entry
+    for (int t = 0; t < env.tiles; t++) begin
+      int e;
+      int other;
+      e = env.random_below(ENTRIES);
+      other = env.random_below(ENTRIES);
+      key = env.random_key();
+      mask = env.random_mask();
+      data = env.random_data();
+      env.stream_tables[t % PORTS] = '{fill_table[t][e]};
+      env.pool_key[fill_table[t][e]].delete();
+      env.pool_mask[fill_table[t][e]].delete();
+      env.remember_key(fill_table[t][e], fill_key[t][e], '1);
+      env.hit_percent = 100;
+      env.stream_rate[t % PORTS] = 100;
+      fork
+        check_readback(t, 12'(e), "filled tile under searches");
+        begin
+          wait_cycles(200);
+          env.stream_rate[t % PORTS] = 70;
+        end
+      join
+      env.stop_traffic();
+      wait_quiet();
+      env.push_write(OP_SET_ENTRY, t, 12'(other), fill_table[t][other], key, mask, data, 0);
+      wait_plans_sent();
+      check_readback(t, 12'(e), "filled tile while it writes another entry");
+      check_readback(t, 12'(other), "entry written while read back");
+    end
+
+    // rewrites under searches in every tile
+    for (int t = 0; t < TABLES; t++) begin
+      env.pool_key[t].delete();
+      env.pool_mask[t].delete();
+    end
+    for (int t = 0; t < env.tiles; t++)
+      for (int i = 0; i < 6; i++) begin
+        int e;
+        e = env.random_below(ENTRIES);
+        env.remember_key(fill_table[t][e], fill_key[t][e], '1);
+      end
+    for (int p = 0; p < PORTS; p++) begin
+      env.stream_tables[p].delete();
+      for (int t = 0; t < 16; t++)
+        env.stream_tables[p].push_back(16 * p + t);
+    end
+    env.hit_percent = 90;
+    for (int p = 0; p < PORTS; p++)
+      env.stream_rate[p] = 40;
+    env.write_tiles = '{0, 1, 2, 3, 4, 5, 6, 7};
+    env.write_entry_span = ENTRIES;
+    env.write_rate = 10;
+    wait_cycles(3000);
+    wait_quiet();
+    wait_writes_done();
+    for (int e = 0; e < ENTRIES; e++)
+      for (int t = 0; t < env.tiles; t++)
+        env.push_search((t + e + 1) % PORTS, fill_table[t][e], fill_key[t][e], 0);
+    wait_quiet();
+
+    // hashed rows in every bank of every tile, some written twice and searched as they are written
+    write_tile_mode(8'hFF, 1'b1);
+    wait_ready();
+    for (int t = 0; t < TABLES; t++) begin
+      env.pool_key[t].delete();
+      env.pool_mask[t].delete();
+    end
+    for (int b = 0; b < BANKS; b++)
+      for (int t = 0; t < env.tiles; t++)
+        for (int i = 0; i < 4; i++) begin
+          int table_id;
+          table_id = env.table_of_tile(t);
+          key = env.random_key();
+          data = env.random_data();
+          env.plan_row(t, b, table_id, key, data, 0);
+        end
+    wait_plans_sent();
+    for (int t = 0; t < TABLES; t++)
+      for (int i = 0; i < env.pool_key[t].size() && i < 48; i++)
+        env.push_search((t + i) % PORTS, t, env.pool_key[t][i], 0);
+    wait_quiet();
+    for (int t = 0; t < env.tiles; t++)
+      for (int b = 0; b < BANKS; b += 3) begin
+        int table_id;
+        logic [63:0] later;
+        longint base;
+        table_id = env.table_of_tile(t);
+        key = env.random_key();
+        data = env.random_data();
+        later = env.random_data();
+        base = cycle + 3;
+        env.plan_row(t, b, table_id, key, data, base);
+        env.push_search((t + b) % PORTS, table_id, key, base);
+        env.plan_row(t, b, table_id, key, later, base + 1);
+        env.push_search((t + b + 1) % PORTS, table_id, key, base + 1);
+        env.push_search((t + b + 2) % PORTS, table_id, key, base + 2);
+        env.push_search((t + b + 3) % PORTS, table_id, key, base + 5);
+        wait_cycles(12);
+      end
+    wait_quiet();
+
+    // rows rewritten while searches probe them
+    for (int p = 0; p < PORTS; p++)
+      env.stream_rate[p] = 70;
+    env.write_clear_percent = 20;
+    env.write_rate = 30;
+    wait_cycles(2000);
+    env.stop_traffic();
+    wait_quiet();
+
+    for (int t = 0; t < env.tiles; t++) begin
+      int table_id;
+      table_id = env.table_of_tile(t);
+      key = env.pool_key[table_id][0];
+      place = env.random_below(BANKS);
+      check_readback(t, {4'(place), probe_row(key, 6'(table_id), place)}, "hashed tile");
+    end
+    end_run();
+  endtask
+
+  // tile mode changes refused while busy and accepted when idle
+  task automatic run_mode();
+    int ticket;
+    bit sweeping;
+    start_bench();
+    set_descriptor(1, 1'b1, 8'h04);
+    set_descriptor(2, 1'b1, 8'h20);
+    set_descriptor(3, 1'b1, 8'h08);
+    set_descriptor(4, 1'b1, 8'h10);
+    set_descriptor(5, 1'b1, 8'h18);
+    env.plant_ternary_key(1, 1);
+    env.plant_ternary_key(2, 1);
+    env.plant_ternary_key(3, 1);
+    wait_plans_sent();
+    wait_writes_done();
+
+    // a held slot in tile 2 refuses its change, while tile 5 alone may change
+    env.plant_ternary_key(1, 1);
+    wait_plans_sent();
+    write_tile_mode(8'h04, 1'b0);
+    write_tile_mode(8'h20, 1'b1);
+    wait_ready();
+    env.require(env.model.hashed[5], "tile 5 switched to hashed");
+    env.plant_hashed_key(2, 2);
+    wait_plans_sent();
+    env.set_streams(50, '{1, 2});
+    wait_cycles(200);
+    wait_quiet();
+
+    // a search starved at port 3 and a write behind it keep tiles 3 and 4 busy
+    env.stream_tables[0] = '{3};
+    env.stream_tables[1] = '{4};
+    env.stream_rate[0] = 100;
+    env.stream_rate[1] = 100;
+    wait_cycles(6);
+    env.push_search(3, 5, env.random_key(), 0);
+    wait_cycles(4);
+    env.push_drawn_write(OP_SET_ENTRY, 3, 12'd9, 3, 1'b1, 0);
+    wait_cycles(20);
+    write_tile_mode(8'h28, 1'b0);
+    write_tile_mode(8'h30, 1'b0);
+    env.stream_rate[1] = 0;
+    wait_cycles(40);
+    env.stop_traffic();
+    wait_quiet();
+    wait_writes_done();
+
+    // tile 2 idle becomes hashed and loses its entries
+    write_tile_mode(8'h24, 1'b1);
+    ticket = env.apb_post(1'b0, REG_STATUS, '0, 0, '0, '0, "STATUS during the clearing sweep");
+    apb_sync();
+    sweeping = ready_phase == READY_HELD;
+    wait_cycles(30);
+    if (sweeping && ready_phase == READY_HELD && env.apb_result_data[ticket][0] !== 1'b0)
+      env.fail($sformatf("STATUS 0x%08h during the clearing sweep, expected bit 0 low", env.apb_result_data[ticket]));
+    wait_ready();
+    env.expect_read(REG_STATUS, 32'h1, 1'b0, "STATUS after the clearing sweep");
+    env.set_streams(60, '{1, 2, 3});
+    wait_cycles(100);
+    env.plant_hashed_key(1, 1);
+    env.plant_hashed_key(1, 1);
+    wait_cycles(200);
+    wait_quiet();
+    check_readback(2, {4'd0, 8'd0}, "hashed row after the mode change");
+
+    // and back to ternary, also clearing tile 5
+    wait_writes_done();
+    write_tile_mode(8'h00, 1'b1);
+    wait_ready();
+    check_readback(5, 12'd0, "ternary entry after the mode change");
+    env.plant_ternary_key(1, 1);
+    env.plant_ternary_key(2, 1);
+    env.set_streams(60, '{1, 2, 3});
+    wait_cycles(200);
+    refusal_matrix();
+    end_run();
+  endtask
+
+  // a queued search alone keeps a tile from changing mode, on every port and for every tile
+  task automatic refusal_matrix();
+    int last;
+    int spare;
+    last = env.tiles - 1;
+    spare = env.tiles - 2;
+    wait_quiet();
+    wait_writes_done();
+    write_tile_mode(8'(1 | (1 << spare)), 1'b1);
+    wait_ready();
+    for (int t = 0; t < last; t++) begin
+      set_descriptor(40 + t, 1'b1, 8'((1 << t) | (1 << last)));
+      set_descriptor(56 + t, 1'b1, 8'((1 << t) | (1 << spare)));
+    end
+    set_descriptor(47, 1'b1, 8'(1 | (1 << last)));
+    set_descriptor(48, 1'b1, 8'(1 << last));
+    set_descriptor(49, 1'b1, 8'h01);
+    set_descriptor(50, 1'b1, 8'((1 << spare) | (1 << last)));
+    set_descriptor(51, 1'b1, 8'h03);
+    set_descriptor(52, 1'b1, 8'h02);
+    set_descriptor(62, 1'b1, 8'(1 | (1 << spare)));
+
+    // ports 1 to 3 starved by a stream on port 0
+    for (int p = 1; p < PORTS; p++)
+      for (int t = 0; t < env.tiles; t++) begin
+        logic [95:0] key;
+        key = env.random_key();
+        env.stream_tables[0] = (t == last) ? '{49} : '{48};
+        env.stream_rate[0] = 100;
+        wait_cycles(4);
+        env.push_search(p, (t == last) ? 47 : 40 + t, key, 0);
+        wait_cycles(6);
+        write_tile_mode(env.tile_mode ^ 8'(1 << t), 1'b0);
+        wait_quiet();
+      end
+
+    // port 0 behind a write that waits for a search on port 3, which port 1 starves
+    for (int t = 0; t < env.tiles; t++) begin
+      logic [95:0] key;
+      logic [95:0] row_key;
+      logic [63:0] data;
+      bit near;
+      key = env.random_key();
+      row_key = env.random_key();
+      data = env.random_data();
+      near = t < spare;
+      env.stream_tables[1] = near ? '{48} : '{52};
+      env.stream_rate[1] = 100;
+      wait_cycles(4);
+      env.push_search(3, near ? 50 : 51, key, 0);
+      wait_cycles(4);
+      env.plan_row(near ? spare : 0, 0, 50, row_key, data, 0);
+      wait_cycles(4);
+      env.push_search(0, near ? 56 + t : (t == spare) ? 62 : 47, key, 0);
+      wait_cycles(6);
+      write_tile_mode(env.tile_mode ^ 8'(1 << t), 1'b0);
+      wait_quiet();
+    end
+  endtask
+
+  initial begin
+    env = new();
+    for (int p = 0; p < PORTS; p++) begin
+      search_valid[p] = 1'b0;
+      search_table[p] = '0;
+      search_key[p] = '0;
+      env.stream_rate[p] = 0;
+      env.stream_alternate[p] = 1'b0;
+      env.count_results[p] = 0;
+      ready_last[p] = 1'b0;
+      search_accept_now[p] = 1'b0;
+    end
+    for (int t = 0; t < TABLES; t++) begin
+      env.desc_valid[t] = 1'b0;
+      env.desc_tiles[t] = '0;
+      env.table_locked[t] = 1'b0;
+    end
+    for (int t = 0; t < env.tiles; t++) begin
+      env.entry_next[t] = 0;
+      last_write_to[t] = 0;
+    end
+    write_valid = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", env.trace_from));
+    void'($value$plusargs("trace_to=%d", env.trace_to));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("print_limit=%d", env.print_limit));
+    env.trace_apb = $test$plusargs("trace_apb");
+    env.trace_draws = $test$plusargs("trace_draws");
+    env.random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+    for (int i = 0; i < 8; i++)
+      void'(env.next_random());
+    $display("test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 20000;
+        run_workload();
+      end
+      "ternary": run_ternary();
+      "hashed": run_hashed();
+      "ordering": begin
+        watchdog_cycles = 150000;
+        run_ordering();
+      end
+      "contention": run_contention();
+      "alternate": run_alternate();
+      "readback": run_readback();
+      "apb_core_reset": run_apb_core_reset();
+      "resets": run_resets();
+      "mode": run_mode();
+      "fill": begin
+        watchdog_cycles = 150000;
+        run_fill();
+      end
+      default: begin
+        env.fail($sformatf("unknown test '%s'", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // clock generation
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      clk_high_ps = $rtoi(period_ns * 500.0 + 0.5);
+      clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
+    end
+    forever begin
+      #(clk_low_ps);
+      clk = 1'b1;
+      #(clk_high_ps);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("seed=%d", pclk_offset_ps))
+      pclk_offset_ps = 300 + (pclk_offset_ps * 7919) % 9000;
+    #(pclk_offset_ps);
+    forever begin
+      #5000;
+      pclk = 1'b1;
+      #5000;
+      pclk = 1'b0;
+    end
+  end
+
+endmodule
