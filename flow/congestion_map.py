@@ -7,8 +7,6 @@ import struct
 import sys
 import zlib
 
-SCALE = 4
-
 BACKGROUND = (16, 16, 24)
 MACRO = (48, 56, 88)
 OUTLINE = (150, 150, 170)
@@ -114,21 +112,23 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
     arguments = parser.parse_args()
 
     sizes = read_macro_sizes(arguments.lef)
     die, macros = read_die_and_macros(arguments.def_path, sizes)
     cells = read_overflow(arguments.report)
 
-    width = int((die[2] - die[0]) * SCALE) + 1
-    height = int((die[3] - die[1]) * SCALE) + 1
+    scale = arguments.width / (die[2] - die[0])
+    width = arguments.width + 1
+    height = int((die[3] - die[1]) * scale) + 1
     pixels = bytearray(BACKGROUND * (width * height))
 
     def fill(box, colour):
-        left = max(int((box[0] - die[0]) * SCALE), 0)
-        right = min(int((box[2] - die[0]) * SCALE), width - 1)
-        bottom = max(int((box[1] - die[1]) * SCALE), 0)
-        top = min(int((box[3] - die[1]) * SCALE), height - 1)
+        left = max(int((box[0] - die[0]) * scale), 0)
+        right = min(int((box[2] - die[0]) * scale), width - 1)
+        bottom = max(int((box[1] - die[1]) * scale), 0)
+        top = min(int((box[3] - die[1]) * scale), height - 1)
         for y in range(bottom, top + 1):
             row = (height - 1 - y) * width
             for x in range(left, right + 1):

@@ -18,12 +18,18 @@ set spine 50.0
 set macro_halo 0.27
 
 # ports: requests west, results east, APB north at the west end
+# scan_en and test_mode reach every tile's port edge and the flops along the spine, so they enter at its west end
 set pin_layers {west M4 east M4 north M5}
 set pin_sides {
-    west {clk rst_n scan_* test_mode search* write*}
+    west {clk rst_n scan_en test_mode search* write*}
     east {result*}
     north {pclk presetn apb_*}
 }
+
+# scan ports of chain k of the core clock on the die edge behind tile slot k, scan_in across from the tile's
+# scan_in[0] and scan_out across from its scan_out[3], the same for a slot without a tile
+# the chains of other clocks stand just east of the north ports
+set slot_scan_clock clk
 
 # taps
 set tap_distance 25
@@ -43,9 +49,10 @@ set routing_adjustment 0.25
 set place_density 0.60
 
 # scan chains, numbered by port bit on each clock
+# chains 2c and 2c+1 share the c-th slice of the flops from the west, the even one taking those nearer the north edge
 set scan_chains 9
 set scan_enable_port scan_en
-set scan_domains {clk {0 1 2 3 4 5 6 7} pclk {8}}
+set scan_domains {clk {{0 1} {2 3} {4 5} {6 7}} pclk {8}}
 set sync_first_stage *sync*first*
 
 # spares
@@ -65,4 +72,4 @@ set spare_cluster {
 }
 
 # pictures
-set picture_resolution 0.3
+set picture_resolution 0.76

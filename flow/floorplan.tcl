@@ -48,7 +48,7 @@ if {$height < $rows_height + $least_centre_channel} {
 }
 
 # too many cells for the aspect ratio, so the pin channels widen
-if {$height / $width > $max_aspect} {
+if {$height / $width > $max_aspect + 1e-6} {
     set width [expr {sqrt($core_area / $max_aspect)}]
     set channel [expr {($width - 7 * $macro_width) / 4}]
     set height [expr {$width * $max_aspect}]

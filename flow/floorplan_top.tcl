@@ -58,9 +58,28 @@ set spine_top $north_y
 # scan flops
 swap_scan_flops
 
-# ports: west and east at the spine, north at the west end
+# scan ports of the core clock's chains by tile slot, north for even slots and south for odd ones
+# a chain whose slot lies beyond the last column shares that column's ports
 set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+set pin_offsets {}
+foreach name {scan_in[0] scan_out[3]} {
+    set box [[$tile_master findMTerm $name] getBBox]
+    lappend pin_offsets [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+}
 set sided {}
+foreach chain [concat {*}[dict get $scan_domains $slot_scan_clock]] {
+    set x [expr {$left + min($chain / 2, $columns - 1) * $column_pitch}]
+    set edge [expr {$chain % 2 == 0 ? "top" : "bottom"}]
+    foreach name [list scan_in\[$chain\] scan_out\[$chain\]] offset $pin_offsets {
+        set at [expr {$x + $offset}]
+        set_io_pin_constraint -pin_names [list $name] -region $edge:[format %.3f [expr {$at - 1.0}]]-[format %.3f [expr {$at + 1.0}]]
+        lappend sided $name
+    }
+}
+puts "floorplan: [llength $sided] scan ports by tile slot"
+
+# ports: west and east at the spine, north at the west end, clear of the first slot's scan input
+set north_left [expr {$left + [lindex $pin_offsets 0] + 2.0}]
 foreach {side patterns} $pin_sides {
     set names {}
     foreach pattern $patterns {
@@ -73,7 +92,8 @@ foreach {side patterns} $pin_sides {
     set span [expr {[llength $names] * 4 * $pitch}]
     set edge [dict get {west left east right north top south bottom} $side]
     if {$side eq "north"} {
-        set region $edge:[format %.3f $left]-[format %.3f [expr {$left + max($span, $tile_width / 2)}]]
+        set north_right [expr {$north_left + max($span, $tile_width / 2)}]
+        set region $edge:[format %.3f $north_left]-[format %.3f $north_right]
     } else {
         set middle [expr {($spine_bottom + $spine_top) / 2}]
         set span [expr {max($span, $spine_top - $spine_bottom)}]
@@ -82,6 +102,22 @@ foreach {side patterns} $pin_sides {
     set_io_pin_constraint -pin_names $names -region $region
     puts "floorplan: [llength $names] ports on $region"
 }
+
+# scan ports of the other clocks' chains
+foreach {clock groups} $scan_domains {
+    if {$clock eq $slot_scan_clock} {
+        continue
+    }
+    set names {}
+    foreach chain [concat {*}$groups] {
+        lappend names scan_in\[$chain\] scan_out\[$chain\]
+    }
+    set region top:[format %.3f $north_right]-[format %.3f [expr {$north_right + 2.0 * [llength $names]}]]
+    set_io_pin_constraint -pin_names $names -region $region
+    set sided [concat $sided $names]
+    puts "floorplan: [llength $names] $clock scan ports on $region"
+}
+
 foreach port $ports {
     if {$port ni $sided} {
         error "floorplan: port $port is on no side"

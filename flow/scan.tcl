@@ -34,8 +34,8 @@ proc swap_scan_flops {} {
 }
 
 # scan chains by location, rebuilt whole on each call
-# the flops of a clock are cut into slices across the edge that holds the scan ports, one slice a chain,
-# and each chain runs out from the edge along one half of its slice and back along the other half
+# the flops of a clock are cut into slices across the edge that holds the first chain's scan output, one slice
+# a group of chains, and a group's slice is cut again by distance from that edge, one part a chain
 proc stitch_chains {} {
     global scan_domains scan_chains sync_first_stage
     set block [ord::get_db_block]
@@ -48,10 +48,12 @@ proc stitch_chains {} {
         }
     }
 
-    if {[llength [concat {*}[dict values $scan_domains]]] != $scan_chains} {
-        error "scan: the domains hold [llength [concat {*}[dict values $scan_domains]]] chains, not $scan_chains"
+    set all_chains [concat {*}[concat {*}[dict values $scan_domains]]]
+    if {[llength $all_chains] != $scan_chains} {
+        error "scan: the domains hold [llength $all_chains] chains, not $scan_chains"
     }
-    foreach {clock chains} $scan_domains {
+    foreach {clock groups} $scan_domains {
+        set chains [concat {*}$groups]
         set flops {}
         foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
             set inst [$block findInst [get_full_name $cell]]
@@ -75,15 +77,16 @@ proc stitch_chains {} {
             set head [nearest_flop $flops [lindex $source 1] {}]
             set head_flop [lindex $flops $head]
             set flops [lreplace $flops $head $head]
-            lappend ends [list $head_flop $tail_flop $source]
+            dict set ends $chain [list $head_flop $tail_flop $source]
         }
 
-        # distance from the scan port edge, and place along it
+        # place along the scan port edge, and distance from it
         set port [[$block findBTerm scan_out\[[lindex $chains 0]\]] getBBox]
+        set along_edge [expr {[$port yMin] <= [$die yMin] || [$port yMax] >= [$die yMax]}]
         set placed {}
         foreach inst $flops {
             lassign [$inst getLocation] x y
-            if {[$port yMin] <= [$die yMin] || [$port yMax] >= [$die yMax]} {
+            if {$along_edge} {
                 lappend placed [list $x [expr {abs($y - [$port yMin])}] $inst]
             } else {
                 lappend placed [list $y [expr {abs($x - [$port xMin])}] $inst]
@@ -93,39 +96,109 @@ proc stitch_chains {} {
 
         set count [llength $chains]
         set total [llength $placed]
-        for {set part 0} {$part < $count} {incr part} {
-            set chain [lindex $chains $part]
-            set slice [lrange $placed [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
-            set middle [expr {[llength $slice] / 2}]
-            set out [lsort -integer -index 1 [lrange $slice 0 [expr {$middle - 1}]]]
-            set back [lsort -integer -decreasing -index 1 [lrange $slice $middle end]]
-            lassign [lindex $ends $part] head_flop tail_flop source
-            set members [concat [list $head_flop] [lmap entry [concat $out $back] {lindex $entry 2}] [list $tail_flop]]
-            set out_port scan_out\[$chain\]
-            lassign $source net start
-            foreach inst $members {
-                [$inst findITerm SI] connect $net
-                set pin [$inst findITerm QN]
-                set net [$pin getNet]
-                if {$net eq "NULL"} {
-                    set net [odb::dbNet_create $block [$inst getName]_scan]
-                    $pin connect $net
+        set first 0
+        foreach group $groups {
+            set last [expr {$first + [llength $group]}]
+            set slice [lrange $placed [expr {$first * $total / $count}] [expr {$last * $total / $count - 1}]]
+            set slice [lsort -integer -index 1 $slice]
+            set size [llength $slice]
+            set parts [llength $group]
+            for {set part 0} {$part < $parts} {incr part} {
+                set chain [lindex $group $part]
+                lassign [dict get $ends $chain] head_flop tail_flop source
+                set members [lrange $slice [expr {$part * $size / $parts}] [expr {($part + 1) * $size / $parts - 1}]]
+                set members [concat [list $head_flop] [walk_order $members $head_flop $tail_flop] [list $tail_flop]]
+                lassign $source net start
+                foreach inst $members {
+                    [$inst findITerm SI] connect $net
+                    set pin [$inst findITerm QN]
+                    set net [$pin getNet]
+                    if {$net eq "NULL"} {
+                        set net [odb::dbNet_create $block [$inst getName]_scan]
+                        $pin connect $net
+                    }
                 }
-            }
 
-            # the netlist tied the scan output low, or joined it to a block's chain
-            set out_term [$block findBTerm $out_port]
-            set old [$out_term getNet]
-            if {$old ne $net} {
-                if {$old ne "NULL"} {
-                    $out_term disconnect
-                    drop_unread $old
+                # the netlist tied the scan output low, or joined it to a block's chain
+                set out_port scan_out\[$chain\]
+                set out_term [$block findBTerm $out_port]
+                set old [$out_term getNet]
+                if {$old ne $net} {
+                    if {$old ne "NULL"} {
+                        $out_term disconnect
+                        drop_unread $old
+                    }
+                    $out_term connect $net
                 }
-                $out_term connect $net
+                puts "scan: chain $chain on $clock, [llength $members] flops, [pin_name $start] to $out_port"
             }
-            puts "scan: chain $chain on $clock, [llength $members] flops, [pin_name $start] to $out_port"
+            set first $last
         }
     }
+}
+
+# a chain's part in walking order: along a Hilbert curve over the part, which keeps neighbours close
+# whatever the part's shape, taken as a loop and cut where joining the head and the tail costs least
+proc walk_order {entries head_flop tail_flop} {
+    if {![llength $entries]} {
+        return {}
+    }
+    set points [lmap entry $entries {concat [[lindex $entry 2] getLocation] [list [lindex $entry 2]]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set left [tcl::mathfunc::min {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set extent [expr {max(1, [tcl::mathfunc::max {*}$xs] - $left, [tcl::mathfunc::max {*}$ys] - $bottom)}]
+    set side 1024
+    set keyed {}
+    foreach point $points {
+        lassign $point x y inst
+        set column [expr {int(double($x - $left) / $extent * ($side - 1))}]
+        set row [expr {int(double($y - $bottom) / $extent * ($side - 1))}]
+        lappend keyed [list [hilbert_index $side $column $row] $x $y $inst]
+    }
+    set loop [lsort -integer -index 0 $keyed]
+
+    lassign [$head_flop getLocation] head_x head_y
+    lassign [$tail_flop getLocation] tail_x tail_y
+    set count [llength $loop]
+    set best {}
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $loop $index] - a_x a_y
+        lassign [lindex $loop [expr {($index + 1) % $count}]] - b_x b_y
+        set link [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
+        set forward [expr {abs($head_x - $b_x) + abs($head_y - $b_y) + abs($a_x - $tail_x) + abs($a_y - $tail_y) - $link}]
+        set backward [expr {abs($head_x - $a_x) + abs($head_y - $a_y) + abs($b_x - $tail_x) + abs($b_y - $tail_y) - $link}]
+        foreach cost [list $forward $backward] direction {forward backward} {
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $index $direction]
+            }
+        }
+    }
+    lassign $best - index direction
+    set order [concat [lrange $loop [expr {$index + 1}] end] [lrange $loop 0 $index]]
+    if {$direction eq "backward"} {
+        set order [lreverse $order]
+    }
+    return [lmap entry $order {lindex $entry 3}]
+}
+
+# position of a grid cell along the Hilbert curve that fills a square of side cells, side a power of two
+proc hilbert_index {side x y} {
+    set index 0
+    for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+        set right [expr {($x & $step) > 0}]
+        set up [expr {($y & $step) > 0}]
+        incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
 }
 
 # a chain starts at its scan input, or, where that input enters a block, at the end of the block's own chains
