@@ -1,5 +1,5 @@
 module fcam #(
-  parameter int TILES = 7
+  parameter int TILES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

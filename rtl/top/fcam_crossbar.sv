@@ -1,5 +1,5 @@
 module fcam_crossbar #(
-  parameter int TILES = 7
+  parameter int TILES = 6
 ) (
   input  logic [3:0][5:0]           port_table,
   input  logic [3:0][95:0]          port_key,

@@ -1,5 +1,5 @@
 module fcam_ingress #(
-  parameter int TILES = 7
+  parameter int TILES = 6
 ) (
   input  logic                     clk,
   input  logic                     early_reset_n,

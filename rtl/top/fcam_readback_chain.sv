@@ -1,5 +1,5 @@
 module fcam_readback_chain #(
-  parameter int TILES = 7
+  parameter int TILES = 6
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -1,0 +1,25 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
+trial-tile,2026-12-20,working tree before 2026-12-20 16:22,fcam_tile,placement,-35.6,not recorded,not run,not run,not run,not recorded,not recorded,"first tile RTL; utilization 58%, aspect 1.299; figures as reported, log overwritten"
+trial-tile-route,2026-12-20,working tree at 2026-12-20 16:22,fcam_tile,global route,-405.8,-48903.1,not run,105083,not run,not recorded,not recorded,"71.0% of the die over capacity, worst gcell 402%, M6 usage 102.16%"
+trial-top,2026-12-20,working tree before 2026-12-20 16:43,fcam,placement,-56,not recorded,not run,not run,not run,not recorded,not recorded,"first top RTL, 8 tiles; figure as reported, log overwritten"
+rowchain-before,2026-12-20,working tree at 2026-12-20 17:26,fcam_tile,placement,-21.6,-33.5,not run,not run,not run,3184.0,22528,"first tile RTL as baseline; utilization 58.1%, aspect 1.299"
+rowchain-before-route,2026-12-20,working tree at 2026-12-20 17:26,fcam_tile,global route,-414.0,-26646.1,not run,92779,not run,3184.0,22528,"68.6% of the die over capacity, worst gcell 191%, M6 usage 100.98%"
+rowchain-after,2026-12-20,working tree at 2026-12-20 17:45,fcam_tile,placement,20.8,0.0,not run,not run,not run,3686.3,26972,"row-chain tile RTL; utilization 56.3%, aspect 1.280"
+rowchain-after-route,2026-12-20,working tree at 2026-12-20 17:45,fcam_tile,global route,-343.1,-12998.1,not run,14229,not run,3686.3,26972,"33.5% of the die over capacity, worst gcell 131%, M6 usage 76.12%"
+pinorder-tile,2026-12-20,working tree at 2026-12-20 18:09,fcam_tile,placement,-14.6,-14.6,not run,not run,not run,3636.8,26262,"pin order by data flow, core sized for placement; utilization 50.3%, aspect 1.300; flow committed as 0769a9f"
+pinorder-tile-route,2026-12-20,working tree at 2026-12-20 18:10,fcam_tile,global route,-195.6,-6106.7,not run,7948,not run,3636.8,26262,"21.5% of the die over capacity, worst gcell 130%; worst path from the hashed mode flag"
+tiles8-top,2026-12-20,working tree at 2026-12-20 18:11,fcam,placement,-120.8,-7086.1,not run,not run,not run,6117.5,36644,"8 tiles, 246,740 placed cells in all; utilization 13.9%, aspect 0.718; scan_in[6] and scan_in[7] paths -56.2 and -45.1 ps"
+tiles8-top-route,2026-12-20,working tree at 2026-12-20 18:11,fcam,global route,-133.5,-11874.1,not run,155,not run,6117.5,36644,"8 tiles; worst gcell 108%"
+tiles6-top,2026-12-20,working tree at 2026-12-20 18:12,fcam,placement,-9.5,-52.5,not run,not run,not run,4908.6,28329,"6 tiles, 185,901 placed cells in all; utilization 14.7%, aspect 0.956"
+tiles7-top,2026-12-20,working tree at 2026-12-20 18:12,fcam,placement,-51.0,-332.4,not run,not run,not run,6100.4,36743,"7 tiles, 220,577 placed cells in all, chosen at the first count; utilization 8.5%, aspect 0.718"
+scanports-tile,2026-12-20,working tree at 2026-12-20 18:32,fcam_tile,placement,39.3,0.0,not run,not run,not run,3629.7,26132,"tile RTL of 0769a9f; chains walked along a Hilbert curve; utilization 50.2%, aspect 1.300"
+scanports-tile-route,2026-12-20,working tree at 2026-12-20 18:33,fcam_tile,global route,-228.2,-4262.9,not run,3946,not run,3629.7,26132,"17.4% of the die over capacity, worst gcell 126%"
+scanports-top,2026-12-20,working tree at 2026-12-20 18:33,fcam,placement,-16.1,-103.7,not run,not run,not run,6110.3,36898,"top RTL of 0769a9f with 7 tiles; scan ports by tile slot; worst scan_in path +203.4 ps"
+scanports-top-route,2026-12-20,working tree at 2026-12-20 18:33,fcam,global route,-38.7,-846.7,not run,107,not run,6110.3,36898,"0.0% of the die over capacity, worst gcell 105%"
+scanports-first-top-route,2026-12-20,working tree at 2026-12-20 18:31,fcam,global route,-181.1,-11990.2,not run,6306,not run,not recorded,not recorded,"top RTL of 0769a9f with 7 tiles; column slices walked out and back, replaced by the Hilbert walk"
+rerun3-tile,2026-12-20,working tree at 2026-12-20 18:55,fcam_tile,placement,9.4,0.0,not run,not run,not run,3973.9,28202,"tile RTL of d045aab; utilization 49.9%, aspect 1.299"
+rerun3-tile-route,2026-12-20,working tree at 2026-12-20 18:55,fcam_tile,global route,-79.5,-824.0,not run,1089,not run,3973.9,28202,"6.0% of the die over capacity, worst gcell 112%; overflow M2 125, M3 162, M4 252, M5 110, M6 440"
+rerun3-top,2026-12-20,working tree at 2026-12-20 18:56,fcam,placement,-36.2,-56.1,not run,not run,not run,6101.4,36587,"top RTL of 1994f28, 7 tiles, 234,001 placed cells in all; utilization 8.3%, aspect 0.716; worst scan_in path +184.3 ps; both levels proven equal to the RTL"
+rerun3-top-route,2026-12-20,working tree at 2026-12-20 18:56,fcam,global route,-68.4,-357.3,not run,96,not run,6101.4,36587,"worst gcell 106%; worst path from u_apb_bridge.access_address to response_data"
+rerun3-top6,2026-12-20,working tree at 2026-12-20 18:57,fcam,placement,23.1,0.0,not run,not run,not run,4895.9,28217,"6 tiles, 197,429 placed cells in all, nearest 210,000, chosen; utilization 14.4%, aspect 0.953"
+rerun3-top8,2026-12-20,working tree at 2026-12-20 18:57,fcam,placement,-62.5,-5721.5,not run,not run,not run,6092.1,36355,"8 tiles, 261,971 placed cells in all; utilization 13.5%, aspect 0.716"
