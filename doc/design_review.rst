@@ -99,18 +99,28 @@ First review
        small SRAMs stack to 86.4 um, so the outline is at least 149 x 192.4 um, where 3,800 um2
        of cells is 42%.
      - serious
-     - Tile sized from the trial cell area, centre channel chosen for 48%, pin channels narrowed
-       below the smallest area (specification, section Floorplan).
-     - the floorplan check in CI (utilization, aspect ratio), the first placement record in
-       ``runs/``
+     - Tile sized from the synthesis cell area for 1.15 times that area at 50%, two points above
+       the 48% floor, with the centre channel as tall as the aspect limit of 1.3 allows and the
+       pin channels narrowed to keep the area (specification, section Floorplan).
+     - the floorplan check in CI (utilization, aspect ratio). Tile runs ``trial-tile`` (58%, and
+       71.0% of the die over capacity at global route), ``rowchain-before`` and
+       ``rowchain-after`` (58.1% and 56.3%), ``pinorder-tile`` (first core sized for 50%: 50.3%,
+       aspect 1.300, centre channel 12.39 um), ``rerun3-tile`` (core 145.96 x 189.54 um, 49.9%,
+       aspect 1.299, centre channel 14.82 um) and ``rerun3-tile-route`` (6.0% of the die over
+       capacity, overflow 1,089, worst gcell 112%)
    * - R10
      - Spares (about 1,200), tree and repair cells (about 1,000) per tile and the spine repeaters
        give about 275,000 placed cells with eight tiles, and taps add about 5,000 per tile in
        narrow channels with end caps.
      - serious
      - Placed cells counted as sign-off counts them at the trial placement, ``TILES`` settled
-       before the top floorplan, taps without end caps in the pin channels.
-     - the trial placement record in ``runs/`` and the ``TILES`` decision in the specification
+       (at 6) before the top floorplan, taps without end caps in the pin channels.
+     - run record Tile count and the specification, section Sizes and the TILES decision.
+       Runs ``rerun3-tile`` (28,202 placed cells per tile), ``rerun3-top6``, ``rerun3-top`` and
+       ``rerun3-top8`` (197,429, 234,001 and 261,971 placed cells in all with six, seven and eight
+       tiles), so ``TILES`` is 6. The first count on ``pinorder-tile`` (runs ``tiles6-top``,
+       ``tiles7-top`` and ``tiles8-top``: 185,901, 220,577 and 246,740) had chosen seven.
+       ``rerun3-tile`` left 5,016 end caps out of the pin channels.
    * - R-B3
      - The 430 ps output budget was said to be used up by clock insertion delay.
      - none
@@ -270,15 +280,16 @@ ports and do not test the RTL. The protocol model runs report the outcomes liste
 models, section Results (no error in the six positive runs, the expected error in every negative
 run).
 
-The bench runs ``workload``, ``ternary``, ``hashed``, ``ordering``, ``contention``, ``alternate``,
-``readback``, ``apb_core_reset``, ``resets`` and ``mode`` were run in Verilator on this revision
-(``make -f tb/bench.mk bench-verilator``). Nine pass. The workload run reports 4.000 results per
-cycle and a latency of 11 cycles.
+The testbench is being revised. Its eleven runs ``workload``, ``ternary``, ``hashed``,
+``ordering``, ``contention``, ``alternate``, ``readback``, ``apb_core_reset``, ``resets``, ``mode``
+and ``fill`` (every entry of every tile set, searches over all 64 tables) were last run in
+Verilator on the RTL of this revision with the default of six tiles (``make -f tb/bench.mk
+bench-verilator``), on the testbench as it stood then, and all eleven pass. The workload run
+reports 4.000 results per cycle and a latency of 11 cycles. The ``mode`` run, which failed on the
+previous testbench, passes. The result must be taken again on the testbench as it is committed.
 
-``mode`` fails. The testbench does not expect the two cycles of low ready outputs that every
-``TILE_MODE`` write causes, also a refused one (interface specification, section Tile mode change),
-and reports each of those cycles as a mismatch. The RTL follows the specification there.
-
-Not run yet are the bench runs in the four-state simulator, the B1 variants, the scan shift
-simulation, the trial placement and sign-off. The B1 parts of R5, R7, S1 and S3 are covered by
-the protocol models only.
+The layout runs of the tile and of the top reach detailed placement and global routes, as the R9
+and R10 covers list, and the placed netlists of both levels were proven equal to their RTL (runs
+``rerun3-tile``, ``rerun3-top`` and, with six tiles, ``six-top``). Not run yet are the bench runs
+in the team's simulator, the B1 variants, the scan shift simulation, the clock tree, detailed
+routing and sign-off. The B1 parts of R5, R7, S1 and S3 are covered by the protocol models only.

@@ -1,10 +1,11 @@
 Freising-CAM integration notes
 ==============================
 
-``fcam`` is a hard block for the emulator compute chip, which carries two of them. With eight
-tiles it is about 650 x 440 um. Requests enter on the west edge, results leave on the east edge
-and the APB slave is on the north edge. The behaviour at its ports is given in the interface
-specification, and its implementation in the specification.
+``fcam`` is a hard block for the emulator compute chip, which carries two of them. It holds six
+tiles in three columns and measures 465.26 x 443.61 um (run ``rerun3-top6``). Requests enter on
+the west edge, results leave on the east edge and the APB slave is on the north edge. The
+behaviour at its ports is given in the interface specification, and its implementation in the
+specification.
 
 Clocks
 ------
@@ -41,15 +42,17 @@ hit. The interface specification, section Resets, gives the exact edges.
 Ports and budgets
 -----------------
 
-=========================================  ======  ===========================================
-ports                                      edge    timing
-=========================================  ======  ===========================================
-``search0_`` to ``search3_``, ``write_``   west    430 ps in and out
-``clk``, ``rst_n``                         west    clock and asynchronous reset
-``scan_en``, ``test_mode``, chains 0 to 7  west    4.5 ns in shift and capture
-``result0_`` to ``result3_``               east    430 ps out
-``apb_``, ``pclk``, ``presetn``, chain 8   north   4.5 ns in and out
-=========================================  ======  ===========================================
+=========================================  ==============  ===================================
+ports                                      edge            timing
+=========================================  ==============  ===================================
+``search0_`` to ``search3_``, ``write_``   west            430 ps in and out
+``clk``, ``rst_n``                         west            clock and asynchronous reset
+``scan_en``, ``test_mode``                 west            4.5 ns in shift and capture
+``result0_`` to ``result3_``               east            430 ps out
+``apb_``, ``pclk``, ``presetn``            north           4.5 ns in and out
+scan chains 0 to 7                         north, south    4.5 ns in shift and capture
+scan chain 8                               north           4.5 ns in shift and capture
+=========================================  ==============  ===================================
 
 The block has 754 input and 372 output pins. Outside delays count from the mean clock arrival at
 the block's port registers, so the chip must deliver each input within 430 ps of that arrival and
@@ -60,10 +63,16 @@ the ready outputs included, comes from a register. No path runs from an input to
 Scan
 ----
 
-The block has nine scan ports. Chain k, for k below ``TILES``, is in ``clk`` and runs through tile
-k's four chains and then through top registers. Chain 8 is in ``pclk`` and holds top registers
-only. With fewer than eight tiles, ``scan_out[k]`` is tied low for k from ``TILES`` to 7 and
-``scan_in[k]`` is unused. ``scan_en`` = 1 shifts and ``test_mode`` = 1 selects test mode, in which
+The block has nine scan chains. Chains 0 to 5 are in ``clk`` and run through the four chains of
+tile k and then through top registers. Chains 6 and 7 are in ``clk`` and hold top registers only,
+because no tile stands in their slots. Chain 8 is in ``pclk`` and holds top registers only. The
+interface specification, section Scan and test mode, gives the chains in full.
+
+The ports of chain k (k = 0 to 7) stand on the die edge behind tile slot k, on the north edge for
+even k and the south edge for odd k, with ``scan_in[k]`` at the west end of the slot and
+``scan_out[k]`` at its east end. The slots of chains 6 and 7 lie beyond the third column, so
+their ports stand beside those of chains 4 and 5. The ports of chain 8 are on the north edge just
+east of the APB ports. ``scan_en`` = 1 shifts and ``test_mode`` = 1 selects test mode, in which
 the synchronized resets follow the reset pins directly. Clock gates take their test enable from
 ``scan_en``. Leaving test mode needs a reset of both domains.
 
@@ -77,27 +86,39 @@ routing crosses it.
 
 The block's share of static IR drop is 3.0% of the supply on each rail, counted from the bumps
 (1.0% inside the tiles and 2.0% in the top grid). Sign-off analyses the drop with 3.0 mW per
-256x128 SRAM and 1.5 mW per 128x64 SRAM, which is 45 mW of macro power per tile (360 mW for eight
+256x128 SRAM and 1.5 mW per 128x64 SRAM, which is 45 mW of macro power per tile (270 mW for six
 tiles), and with the standard-cell power of the testbench's workload run.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+The hand-off views are built from a clean checkout into ``build/``. The flow ends at detailed
+placement, so the block's routing, clock tree and GDS are not built yet, and neither are the views
+that depend on them. The tile's own views, which the top uses in place of the tile, are built with
+``make fcam_tile-abstract``.
 
-==============  ==================================================================
-view            contents
-==============  ==================================================================
-GDS             the routed top with the tile's layout merged
-LEF             outline, pins and obstructions for chip placement and routing
-Liberty         timing views at the slow, typical and fast corners
-netlist         the routed Verilog netlist of the top, and of the tile
-SPEF            parasitics of the top and of the tile, per corner
-SDC             constraints of each mode (``func``, ``shift``, ``capture``)
-==============  ==================================================================
+==============  ===============================================  ==============================
+view            contents                                         state
+==============  ===============================================  ==============================
+GDS             the routed top with the tile's layout merged     not built, no routing yet
+LEF             outline, pins and obstructions for chip          block: not built. Tile: the
+                placement and routing                            placed tile's abstract, with
+                                                                 its used layers blocked
+Liberty         timing views at the slow, typical and fast       block: not built. Tile: one
+                corners                                          view per corner from the
+                                                                 placed tile
+netlist         the routed Verilog netlist of the top, and of    placed netlists of both levels
+                the tile                                         only
+SPEF            parasitics of the top and of the tile, per       not built, no routing yet
+                corner
+SDC             constraints of each mode (``func``, ``shift``,   written for both levels
+                ``capture``)
+==============  ===============================================  ==============================
 
-The SRAM macros have typical timing views only, so every figure of a path through a macro is an
-estimate at the slow and fast corners.
+The tile's Liberty views are taken with placement parasitics and no clock tree, so their clock
+insertion delay and their port timing will change once the tile is routed. The SRAM macros have
+typical timing views only, so every figure of a path through a macro is an estimate at the slow
+and fast corners.
 
 Stepping B1
 -----------

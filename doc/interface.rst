@@ -6,7 +6,9 @@ and a 96-bit key, and 11 cycles later the port returns the lowest-numbered match
 the tiles that the table's descriptor names, with its result data. Entries are set and cleared
 through one write port. Descriptors, tile modes and read-back are reached through APB. Each tile
 runs either in ternary mode (128 entries with a key mask) or in hashed mode (3,328 exact-match
-rows). This specification covers stepping A0. The differences of stepping B1 are listed at the end.
+rows). The number of tiles is the parameter ``TILES`` (6 to 8), and every figure below that
+depends on it is given for the default of six tiles. This specification covers stepping A0. The
+differences of stepping B1 are listed at the end.
 
 Ports of fcam
 -------------
@@ -28,7 +30,7 @@ port                  dir  width  description
 ``write_valid``       in   1      write request
 ``write_ready``       out  1      register, see `Writes`_
 ``write_op``          in   2      0 set entry, 1 clear entry, 2 set hashed row, 3 clear hashed row
-``write_tile``        in   3      target tile
+``write_tile``        in   3      target tile, 0 to 5
 ``write_addr``        in   12     ternary entry in [6:0] ([11:7] ignored), or hashed bank in
                                   [11:8] and row in [7:0]
 ``write_table``       in   6      table number of the entry
@@ -138,12 +140,12 @@ Writes
 3             clear hashed row        the row becomes invalid and all its fields 0
 ============  ======================  =============================================================
 
-A write is discarded when ``write_tile`` is ``TILES`` or more, when its operation belongs to the
-other mode than the tile's (0 and 1 are ternary, 2 and 3 hashed), or when a hashed bank is 13 to
-15. The decision is made at acceptance with ``TILE_MODE`` as it stands then. A discarded write is
-accepted like any other and is ordered like any other, but it has no effect, takes no bypass slot,
-never waits for a search and never holds one back. It leaves the write queue at the edge after it
-reaches the head.
+A write is discarded when ``write_tile`` is ``TILES`` or more (6 or 7), when its operation belongs
+to the other mode than the tile's (0 and 1 are ternary, 2 and 3 hashed), or when a hashed bank is
+13 to 15. The decision is made at acceptance with ``TILE_MODE`` as it stands then. A discarded
+write is accepted like any other and is ordered like any other, but it has no effect, takes no
+bypass slot, never waits for a search and never holds one back. It leaves the write queue at the
+edge after it reaches the head.
 
 At most two writes to one tile can be accepted and not yet complete. ``write_ready`` is 1 when
 the write queue will hold at most one entry after the current edge and no tile has two such
@@ -152,11 +154,12 @@ writes. Writes to a tile complete one at a time in acceptance order.
 A write completes in cycles in which its tile has no search at its input register (idle cycles).
 A ternary write reads and writes back each of 256 rows, each row in two idle cycles at least two
 cycles apart, and then writes the entry's key, mask and result. A hashed write needs one cycle in
-which no search enters the tile's SRAM read stage, followed by one idle cycle. With no search to
-its tile, a ternary write completes about 780 cycles after it issues and a hashed write about 12
-cycles after. A tile that is searched in every other cycle uses every idle cycle. A tile that is
-searched in every cycle never completes a write, and once it has two accepted writes
-``write_ready`` stays low for every tile.
+which no search enters the tile's SRAM read stage, which brings its row to the bank, followed by
+one idle cycle, in which the row is written once. With no search to its tile, a ternary write
+completes about 780 cycles after it issues and a hashed write about 12 cycles after. A tile that
+is searched in every other cycle uses every idle cycle. A tile that is searched in every cycle
+never completes a write, and once it has two accepted writes ``write_ready`` stays low for every
+tile.
 
 Ordering
 --------
@@ -233,8 +236,9 @@ Read-back
 A write to ``RB_CMD`` starts a read-back in tile ``[14:12]``, of the ternary entry in ``[6:0]``
 (``[11:7]`` ignored) or of the hashed row given by bank ``[11:8]`` and row ``[7:0]``. It is
 refused with ``apb_pslverr`` and has no effect while ``STATUS.busy`` is 1 and when the tile is
-``TILES`` or more. An accepted ``RB_CMD`` write clears ``STATUS.done`` and sets ``STATUS.busy``.
-When the answer is in the ``RB_*`` registers, ``STATUS.busy`` falls and ``STATUS.done`` rises.
+``TILES`` or more (6 or 7). An accepted ``RB_CMD`` write clears ``STATUS.done`` and sets
+``STATUS.busy``. When the answer is in the ``RB_*`` registers, ``STATUS.busy`` falls and
+``STATUS.done`` rises.
 
 The command is sent to the tile once the write queue is empty, every tile has finished clearing
 and no tile mode change is pending, so the answer reflects every write accepted before the
@@ -256,8 +260,8 @@ field                       ternary entry                   hashed row
 ==========================  ==============================  ==================================
 
 Every field of an invalid entry or row reads 0. A hashed read-back of bank 13 to 15 reads as an
-invalid row and sets ``STATUS.done`` like any other. The ``RB_*`` registers read 0 after a core
-reset.
+invalid row, all fields 0, and sets ``STATUS.done`` like any other. The ``RB_*`` registers read 0
+after a core reset.
 
 APB
 ---
@@ -271,7 +275,7 @@ values between transfers and are reset to 0 by ``presetn``.
 ====================  ===========  =======  =====================================================
 address               register     access   fields
 ====================  ===========  =======  =====================================================
-0x000                 ID           RO       0x4643_4100 + ``TILES``
+0x000                 ID           RO       0x4643_4100 + ``TILES`` (0x4643_4106)
 0x004                 STATUS       RO       [0] every tile is initialized, [1] read-back busy,
                                             [2] read-back done
 0x008                 CONTROL      RO       reads 0 in A0, writes are ignored
@@ -285,8 +289,8 @@ address               register     access   fields
 ====================  ===========  =======  =====================================================
 
 Bits not listed read 0. A ``DESC`` write stores bit 31 and bits ``[TILES-1:0]`` only, and a
-``TILE_MODE`` write ignores bits ``TILES`` and above. A descriptor reads back its stored mask also
-while it is invalid.
+``TILE_MODE`` write ignores bits ``TILES`` and above, so bits 7 and 6 of both read 0. A
+descriptor reads back its stored mask also while it is invalid.
 
 ==================================================  ==============================================
 access                                              response
@@ -373,10 +377,21 @@ Scan and test mode
 ------------------
 
 ``scan_en`` = 1 shifts and ``test_mode`` = 1 selects test mode, in which the synchronized resets
-follow the reset pins directly. Leaving test mode needs a reset of both domains. Chain k, for k
-below ``TILES``, runs from ``scan_in[k]`` through chains 0 to 3 of tile k and then through the top's
-own ``clk`` registers of chain k to ``scan_out[k]``. Chain 8 holds the ``pclk`` registers alone.
-For k from ``TILES`` to 7 ``scan_out[k]`` is tied low and ``scan_in[k]`` is unused.
+follow the reset pins directly. Leaving test mode needs a reset of both domains.
+
+=========  ========  ===================================================================
+chain      clock     registers from ``scan_in[k]`` to ``scan_out[k]``
+=========  ========  ===================================================================
+0 to 5     ``clk``   chains 0 to 3 of tile k, then a share of the top's ``clk`` registers
+6 and 7    ``clk``   a share of the top's ``clk`` registers only (no tile with six tiles)
+8          ``pclk``  the top's ``pclk`` registers only
+=========  ========  ===================================================================
+
+This is the netlist after layout, in which the top's registers are stitched by location, so the
+order and length of each chain are given with that netlist. In the RTL the top's registers are
+on no chain. There ``scan_out[k]`` is the end of tile k's chain 3 for k below ``TILES``, and
+``scan_out[6]`` to ``scan_out[8]`` are tied low. The ports of chain k stand on the die edge
+behind tile slot k (integration notes, section Scan).
 
 Ports of fcam_tile
 ------------------
@@ -435,6 +450,8 @@ ternary read-back from the memories    after the write in progress, one result S
                                        edge that ends the last idle cycle
 hashed read-back from the memories     after the write in progress, one idle cycle,
                                        ``readback_valid`` 3 edges after the edge that ends it
+hashed read-back of bank 13 to 15      as from the memories, no bank is read, and
+                                       ``readback_data`` is 0 with one ``readback_valid`` pulse
 ``write_release``                      once for each write, at the edge that loads the last search
                                        that compared against it into E7, which is 5 edges after
                                        the result SRAM write of a ternary write and 4 edges after

@@ -12,9 +12,10 @@ Levels and parameters
 ---------------------
 
 The engine top is ``fcam``. The tile ``fcam_tile`` is a hardened partition, placed ``TILES``
-times. ``TILES`` is a parameter of ``fcam`` from 6 to 8 (default 8), and it is settled from the
-trial placement as described in `Sizes and the TILES decision`_. The widths that depend on it
-(descriptor tile masks, merge, floorplan columns) follow the parameter.
+times. ``TILES`` is a parameter of ``fcam`` from 6 to 8. Its default is 6, which the trial
+placement settled as described in `Sizes and the TILES decision`_. The widths that depend on it
+(descriptor tile masks, merge, floorplan columns) follow the parameter. Six tiles hold 768
+ternary entries, or 19,968 rows when every tile is in hashed mode.
 
 Tile k is placed in column k/2 (counted from the west), in the north row when k is even and the
 south row when k is odd. With an odd ``TILES`` the south slot of the last column stays empty.
@@ -101,12 +102,15 @@ unit                       function
 ``fcam_tile_input``        tile input register T0 and the tile's reset registers
 ``fcam_hash``              h0 and h1
 ``fcam_bypass``            two held writes and the compare at T0
-``fcam_search_pipe``       E3 and E4 copies of a hashed search, and the row bus
-``fcam_bank``              one per 256x128 SRAM: address register, row capture register,
-                           hashed compare
-``fcam_match``             row AND, bypass override, group bits (E5)
+``fcam_search_pipe``       hash register (E3) and the row bus (E4), one key and table copy
+                           for each pin channel
+``fcam_bank``              one per 256x128 SRAM: address register, row capture register and
+                           its selects, hashed compare
+``fcam_match``             row AND, bypass override, lowest group flag, hashed pair results
+                           (E5)
 ``fcam_priority``          lowest-request encoder
-``fcam_result``            result SRAM read (E6) and tile result register E7
+``fcam_result``            lowest entry and lowest bank, result SRAM read (E6) and tile result
+                           register E7
 ``fcam_write_engine``      row updates, clearing sweep, key, mask and result writes, read-back
 =========================  =================================================================
 
@@ -122,10 +126,11 @@ E1      issue register (per port key and table, per tile select and    west end 
         valid, write or read-back command)
 E1b     copy of E1, one per column                                     at each column
 E2      tile input register T0, bypass compare                         tile port edge
-E3      per-bank SRAM address                                          beside each bank
+E3      per-bank SRAM address (hashed: the hash register)              beside each bank
 E4      SRAM read (macro output register)                              thirteen banks
-E5      match vector after the row AND and the override, eight group   tile centre channel
-        bits (hashed: 13 hits and their results)
+E5      match vector after the row AND and the override, one-hot       tile centre channel
+        flag of the lowest group of 16 entries with a match (hashed:   and pin channels
+        seven pair results)
 E6      result SRAM read at the encoded index (hashed: selected        result SRAM
         result)
 E7      tile result register                                           tile port edge
@@ -142,17 +147,32 @@ cycles from T0 (E2) to its result register (E7). The statement of work allows at
 and the first plan counted 9 without the spine stages. L is fixed at 11 and does not change after
 the trial placement, because the compiler schedules on it.
 
+Inside the tile, E3 is the address register of each bank. A ternary search registers its key
+slice there. A hashed probe takes its row from the hash register, which loads h0 and h1 at the
+same edge, so the hash logic stays off the path into the bank's address register. Each bank
+chooses between the two with its own copy of the mode flag, registered one cycle after the
+tile's. The flag changes only ahead of a clearing sweep, when no search is in the tile. At E4 the
+key and table of a hashed search are registered once more on the row bus, one copy for each of the
+seven pin channels (north 0-1, 2-3, 4-5 and 6, south 7-8, 9-10 and 11-12), beside the banks that
+compare against it. At E5 a ternary search holds the 128-bit match vector and a one-hot flag of
+the lowest group of 16 entries with a match, so the encoder at E6 only picks the lowest entry
+within that group. A hashed search holds at E5 one result for each pin channel instead: whether a
+bank of the pair hit, which one (the lower bank wins), and its 24-bit result. E6 then passes the
+lowest hit from west to east along each bank row, and the north row, which holds banks 0 to 6,
+wins over the south row.
+
 The descriptor lookup is split over E0 and E1, because the search port's table arrives late in
 the cycle. At acceptance ``table[2:0]`` selects the eight descriptors that the table can still
 name, and these are registered at the port. In the next cycle the registered ``table[5:3]``
 makes the final 8:1 choice, in time for the arbiter. The mask is therefore the descriptor as it
 stood before the acceptance edge.
 
-The two spine stages E1b and E9 follow from the spine length. Four tile columns of 149.04 um
-with gaps and margins of 10 um make a spine of about 650 um. E1b is placed at each column, so the
-long wire runs between two top registers and the tile's input budget covers only the column's
-own select. The figures below are estimates from the slow-corner library (BUFx4 and DFFHQNx1, RVT)
-and the flow's M5 resistance and capacitance, not from a run.
+The two spine stages E1b and E9 follow from the spine length. They were planned for the largest
+count, four tile columns of 149.04 um with gaps and margins of 10 um, which make a spine of about
+650 um. E1b is placed at each column, so the long wire runs between two top registers and the
+tile's input budget covers only the column's own select. The figures below are estimates from the
+slow-corner library (BUFx4 and DFFHQNx1, RVT) and the flow's M5 resistance and capacitance, not
+from a run.
 
 =================================================================  =====================
 item                                                               estimate
@@ -170,7 +190,7 @@ the same path in halves with E9                                    about 430 ps
 The request side cannot meet the tile's input budget without E1b. The merge side would leave
 about 150 ps at the slow corner without E9, before any detour around the crossbar wiring. The
 stage is taken as well, because the latency is fixed before the first placement and cannot move
-afterwards.
+afterwards. With six tiles in three columns the spine is 465 um long, and both stages stay.
 
 The merge registers each tile's result at E8 together with the port that issued to the tile, which
 travels from E1b beside the tile pipeline. At E9 each half of the spine (the west columns and the
@@ -194,12 +214,14 @@ forwarded. An idle tile therefore takes 768 cycles for the rows (256 reads and 2
 macro accesses). A tile searched in every other cycle uses every idle cycle, so its writes still
 make progress. The key and mask SRAMs are written in the cycle after the last row write is
 issued, and the result SRAM in the next cycle that has no ternary search at E5. Each bank keeps its
-own copy of the entry number and of its new bit, so only these cross the tile.
+own copy of the entry number and of its new bit, and registers its own pass and clear selects for
+the capture register from values that the engine gives a cycle ahead, so only these cross the tile.
 
 A hashed write sends its row to the banks on the row bus, which carries a search's key and table
-from E3 to E4. The bus is free in a cycle in which no search enters E4, and the row waits in the
-capture register of its bank until an idle cycle writes it. Slots are processed oldest first, one
-at a time.
+from E3 to E4. The bus is free in a cycle in which no search enters E4, and the row enters the
+capture register of its bank at the edge after the bus is loaded. The bank is then written exactly
+once, in the first idle cycle from the one in which the row enters the capture register. Slots
+are processed oldest first, one at a time.
 
 A slot stops being compared from the second edge after its final write (result SRAM or hashed row)
 is issued. It is freed 4 edges later, at the edge that loads the last search that compared against
@@ -222,9 +244,7 @@ The row AND follows the floorplan. North bank b stands in column b and south ban
 b - 7. Facing banks are ANDed first across their pin channel (0-1, 2-3 and 4-5 in the north row,
 7-8, 9-10 and 11-12 in the south row), then each row is ANDed from west to east towards the centre
 channel, where bank 6 joins the north row and the two rows meet. ``fcam_match`` spells out this
-order and keeps its nets, so a floorplan change that moves a bank must change ``fcam_match``. E5
-also holds one bit for each group of 16 entries, and the encoder at E6 starts from the lowest
-group with a match.
+order and keeps its nets, so a floorplan change that moves a bank must change ``fcam_match``.
 
 After reset, and two edges after every change of ``cfg_hashed``, ``init_done`` falls and the tile
 writes 0 into all 256 rows of the thirteen banks (256 steps). The four small SRAMs are cleared in
@@ -309,9 +329,13 @@ With ``test_mode`` = 1 each synchronized reset is replaced by its port value (a 
 after the chain), and leaving test mode needs a reset. Scan chains stay within one clock domain
 and never end on a synchronizer's first stage. The tile has four chains in ``clk``. The top has
 nine. Chain k, for k below ``TILES``, runs from ``scan_in[k]`` through chains 0 to 3 of tile k and
-then through the top's own ``clk`` flops of chain k to ``scan_out[k]``. Chain 8 holds the ``pclk``
-flops alone. For k from ``TILES`` to 7, ``scan_out[k]`` is tied low. The RTL joins the tile chains
-and ties the remaining outputs low, and the flow stitches the top's own flops. Spare flops are
+then through a share of the top's own ``clk`` flops to ``scan_out[k]``. Chains ``TILES`` to 7
+(chains 6 and 7 with six tiles) hold top ``clk`` flops only, and chain 8 holds the ``pclk`` flops
+alone. The RTL joins each tile's chains to ``scan_in[k]`` and ``scan_out[k]`` and ties
+``scan_out[8:TILES]`` low. After placement the flow stitches the top's flops into the nine chains.
+It cuts the ``clk`` flops into four slices of equal count from west to east, one for each pair of
+chains 2c and 2c + 1, gives the even chain the part nearer the north edge, and walks each part
+along a Hilbert curve. Each chain starts and ends at the flops nearest its ports. Spare flops are
 clocked from an ungated branch and sit on the chains in A0.
 
 Floorplan
@@ -321,72 +345,103 @@ Tile
 ~~~~
 
 Utilization is the standard-cell area (taps, spares, clock tree and repair cells included, fill
-and decap not) over the core area that the macros leave. The tile is sized for 48% from the cell
-area A of the trial placement.
+and decap not) over the core area that the macros leave. It must be at least 48% after placement.
+The core is sized from the cell area A of the synthesis netlist, with every flop counted as its
+scan twin. Placement adds taps, spares, port buffers and repair, which came to 15 to 20% of A in
+the runs so far, so the core is sized for 1.15 A at 50%, two points above the floor.
 
 The thirteen banks stand in two rows of seven columns. A bank takes the seventh column of the
 north row, and the four small SRAMs are stacked (4 x 21.6 = 86.4 um) in the seventh column of the
 south row with the result SRAM at the south end. All macro pins lie on one long edge. Columns 0 to
-5 form three pairs that face each other across 8 um pin channels (one macro of each pair placed
-MY), and column 6 faces a fourth 8 um channel on its west side. The backs of neighbouring pairs
-abut. The north row is unflipped and the south row is flipped (MX, and R180 for the mirrored
-member of each pair), so every read-data half (the lower 36.6 um of a bank's pin edge) faces the
-centre channel and entry e's read pins of a facing pair lie on one horizontal line. Entry e's
-partial AND runs along its own M6 track across the row, and the two row halves meet in the
-centre channel, where the match register, the bypass and the priority encoder are placed. The
-write-data and address pins lie farther out, next to each bank's address register and
-write-data logic in its channel. The result SRAM is next to the port edge, so that E6 to E7
-stays short.
+5 form three pairs that face each other across pin channels (one macro of each pair placed MY),
+and column 6 faces a fourth pin channel on its west side. The backs of neighbouring pairs abut.
+The north row is unflipped and the south row is flipped (MX, and R180 for the mirrored member of
+each pair), so every read-data half (the lower 36.6 um of a bank's pin edge) faces the centre
+channel and entry e's read pins of a facing pair lie on one horizontal line. Each macro is placed
+so that its first read-data pin lies on an M4 track. Entry e's partial AND runs along its own M6
+track across the row, and the two row halves meet in the centre channel, where the match
+register, the bypass, the priority encoder and the write engine are placed. The write-data and
+address pins lie farther out, next to each bank's address register and write-data logic in its
+channel. The result SRAM is next to the port edge, so that E6 to E7 stays short. A strip of 4.32
+um (16 rows) along the port edge holds the port buffers and registers, so that port wires stay
+out of the pin channels.
 
-=======================================================  ==================================
-quantity                                                 value
-=======================================================  ==================================
-macro area, 13 x 16.72 x 84.0 + 4 x 16.72 x 21.6         18,258.24 + 1,444.61 = 19,702.85 um2
-width, 7 x 16.72 + 4 channels x 8 (halos inside them)    117.04 + 32.00 = 149.04 um
-                                                         (2,760 sites of 0.054 um)
-rows, 84.0 + 86.4                                        170.4 um
-trial cell area A                                        see runs/, trial placement record
-height H                                                 (A / 0.48 + 19,702.85) / 149.04,
-                                                         rounded down to whole 0.27 um rows
-centre channel                                           H - 170.4 um
-smallest A with a centre channel                         0.48 x (149.04 x 170.4 - 19,702.85)
-                                                         = 2,733 um2
-smallest A with the 8.64 um centre channel               0.48 x (149.04 x 179.04 - 19,702.85)
-                                                         = 3,351 um2
-largest A at aspect 1.3 (H = 193.59 um)                  4,392 um2
-=======================================================  ==================================
+The centre channel is given 21.6 um (80 rows) when the area allows. With fewer cells the height
+is limited by the aspect ratio of 1.3 and the pin channels narrow to keep the area, to no less
+than 4 um. With more cells than the nominal 8 um channels hold at aspect 1.3, the pin channels
+widen instead until H / W is 1.3. The width is then rounded up to whole sites (0.054 um) and the
+height down to whole rows (0.27 um). The outline below is that of run ``rerun3-tile``.
 
-Below 2,733 um2 no centre channel reaches 48%. The centre channel is kept at least 8.64 um (32
-rows) wide for the match register, bypass and encoder, so below 3,351 um2 the pin channels are
-narrowed instead (to no less than 4 um). Above
-4,392 um2 the aspect ratio would pass 1.3, and the pin channels are widened until H / W is 1.3.
-Rounding H down keeps utilization at or above 48%. At the planning estimate of 3,800 um2 the tile
-would be 149.04 x 185.22 um with a 14.82 um centre channel and an aspect ratio of 1.24. That
-outline is an estimate, and the drawn outline uses A from the trial placement. The tile's die adds
-a margin of 1.08 um (four rows) around the core.
+=========================================================  ====================================
+quantity                                                   value
+=========================================================  ====================================
+macro area, 13 x 16.72 x 84.0 + 4 x 16.72 x 21.6           18,258.24 + 1,444.61
+                                                           = 19,702.85 um2
+rows, 84.0 + 86.4 + port strip 4.32                        174.72 um
+width W at 8 um pin channels, 7 x 16.72 + 4 x 8            149.04 um
+trial cell area A (synthesis netlist)                      3,466.5 um2
+core area, 1.15 A / 0.50 + macro area                      7,972.9 + 19,702.85 = 27,675.8 um2
+height at 8 um pin channels                                185.69 um, centre channel 10.97 um
+height at aspect 1.3, sqrt(27,675.8 x 1.3)                 189.68 um
+width, 27,675.8 / 189.68                                   145.91 um, pin channels 7.22 um
+core, whole sites and rows                                 145.96 x 189.54 um
+                                                           (2,703 sites, 702 rows)
+centre channel, 189.54 - 174.72                            14.82 um
+die, with a margin of 1.08 um (four rows)                  148.12 x 191.70 um
+utilization expected after placement                       50.1%
+=========================================================  ====================================
 
-The tile ports are on the south edge. The tile has 391 input and 348 output pins, one per 0.20 um
-of the 149 um edge, or about one in four M5 tracks. Taps in the narrow pin channels go without
-end caps where the rules allow, so that taps do not crowd the channels.
+Because the centre channel falls short of 21.6 um at the nominal channels, the height is set by
+the aspect limit and the pin channels narrow to 7.22 um. Placement of ``rerun3-tile`` came to
+28,202 placed cells and 3,973.9 um2 of cells (1.146 A), a utilization of 49.9% at an aspect ratio
+of 1.299.
+
+The tile ports are on the south edge. The tile has 391 input and 348 output pins on M5, spread
+over the edge less 1 um at each end, which is one pin per 0.19 um, or about one in four M5
+tracks. The pins are grouped from west to east in the order of the logic behind them, each group
+taking a share of the edge in proportion to its pins:
+
+#. scan inputs, ``scan_en``, ``test_mode``, ``cfg_hashed``, ``cfg_read_first`` and ``rst_n``
+#. ``write_data``
+#. ``write_release``, ``init_done`` and the read-back outputs
+#. ``clk``
+#. ``search_valid``, ``search_table``, ``write_valid``, ``write_op`` and ``write_table``
+#. ``search_key``, ``write_key`` and ``write_mask``, interleaved bit by bit, so that the bypass
+   compares each bit where it enters
+#. ``write_addr``
+#. the result outputs
+#. scan outputs
+
+Taps in the narrow pin channels go without end caps where the rules allow, so that taps do not
+crowd the channels.
 
 Top
 ~~~
 
 The tiles are placed in two rows, the south row mirrored (MX), so that both rows' port edges face
-a spine of about 50 um that holds the crossbar, arbitration, write dispatch and merge. Tiles in a
-row stand at most 10 um apart and at most 10 um from the die edge.
+a spine of about 50 um that holds the crossbar, arbitration, write dispatch and merge. The tile
+origins lie on a grid of 0.432 um, a common multiple of the M5 pitch and the site width, so that
+the tiles' pins meet the top's tracks. Tiles in a row stand about 5 um apart and about 5 um from
+the die edge. The sizes below are those of run ``rerun3-top6``.
 
-======================================================  =================================
-quantity                                                value at the planning estimate
-======================================================  =================================
-width, 4 x 149.04 + 3 gaps x 10 + 2 margins x 10        646.2 um
-height, 2 x 185.22 + spine 50 + 2 margins x 10          440.4 um
-======================================================  =================================
+========================================================  =================================
+quantity                                                  value with six tiles
+========================================================  =================================
+column pitch, 148.12 + 5 rounded up to 0.432 um           153.36 um
+width, 2 x 5 + 2 x 153.36 + 148.12, up to 0.432 um        465.26 um
+height, 2 x 5 + 2 x 191.70 + spine 50, up to whole rows   443.61 um
+utilization after placement                               14.4%, aspect 0.953
+========================================================  =================================
 
-Requests and ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and scan chains 0 to 7 enter at the
-west end of the spine. Results leave at its east end. The APB pins, ``pclk``, ``presetn`` and scan
-chain 8 are on the north edge at the west end, next to ``fcam_regs``. The top has 754 input and
-372 output pins.
+Requests, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` enter at the west end of the spine.
+``scan_en`` and ``test_mode`` stay there because they reach the port edge of every tile and the
+flops along the spine. Results leave at the east end. The APB pins, ``pclk`` and ``presetn`` are
+on the north edge at the west end, next to ``fcam_regs``, and the ports of scan chain 8 stand just
+east of them. The ports of ``clk`` chain k (k = 0 to 7) stand on the die edge behind tile slot k,
+on the north edge for even k and the south edge for odd k, ``scan_in[k]`` across from the tile's
+``scan_in[0]`` and ``scan_out[k]`` across from its ``scan_out[3]``. A chain whose slot lies
+beyond the last column takes the edge behind that column, so with six tiles the ports of chains 6
+and 7 stand beside those of chains 4 and 5. The top has 754 input and 372 output pins.
 
 Timing budgets
 --------------
@@ -413,14 +468,14 @@ Power grid and IR drop
 
 The tile's grid uses M1 rails with straps on M2, M5 and M6 over the banks' M4 supply pins, and its
 supply pins are on M6. The top adds M8 and M9 straps fed at micro-bumps on a 50 um grid for each
-rail (16 um pads, about 100 per rail over the engine), which are given to sign-off as power
+rail (16 um pads, about 80 per rail over the six-tile engine), which are given to sign-off as power
 sources, and lands on the tiles' M6 pins through M7. Signal routing uses M1 to M6 in the tile and
 M1 to M7 at the top.
 
 The static drop limit of 3.0% of the supply on each rail is split 1.0% to the tile and 2.0% to the
 top. The tile's analysis is fed only at the points where the top's grid lands on its pins, so the
 two shares add up along the whole path. The macros are taken at 3.0 mW per 256x128 and 1.5 mW per
-128x64, which is 45 mW of macro power per tile (360 mW for eight tiles).
+128x64, which is 45 mW of macro power per tile (270 mW for six tiles).
 
 Clock tree
 ----------
@@ -441,43 +496,63 @@ Spare cells
 
 Spare clusters of two flops and about twenty gates (NAND, NOR, AOI, OAI, XOR, inverters and
 buffers) are placed after global placement, with inputs tied, so that a cluster lies within 30 um
-of every placement site. Spares take at least 3% of the level's cell area. A cluster of two
-DFFHQNx1, four NAND2, four NOR2, three AOI21, three OAI21, two XOR2, two INVx2 and two BUFx2
-covers about 2.0 um2. At the planning estimate of 3,800 um2 that is at least 57 clusters
-(about 1,250 cells) in the tile, which is more than the 30 um reach needs along the tile's
-channels. At the top the reach along the gaps between tiles can set the count instead. The
-placement script takes the larger of the two counts.
+of every placement site. Spares take at least 3% of the level's cell area, and the flow gives
+them 4%, which leaves room for the clock tree and repair that come later. A cluster of two scan
+flops (SDFHx1), four NAND2, four NOR2, three AOI21, three OAI21, two XOR2, two INVx1 and two BUFx2
+covers about 2.7 um2. In run ``rerun3-tile`` that made 55 clusters (149.2 um2, 4.06% of the
+cells at that stage), 28 of which the 30 um reach called for. At the top the reach along the gaps
+between tiles can set the count instead. The placement script takes the larger of the two
+counts.
 
 Sizes and the TILES decision
 ----------------------------
 
-=========================================  ==============  ==============
-budget                                     tile            top
-=========================================  ==============  ==============
-planned cells                              24,000          16,000
-cell ceiling in the limits (twice)         48,000          32,000
-SRAM macros                                13 + 4          none of its own
-routing layers                             M1 to M6        M1 to M7, supply to M9
-static drop                                1.0%            2.0%
-=========================================  ==============  ==============
+The plan gave the tile 24,000 cells and the top 16,000, and the limits allow twice these. Cells
+are counted as sign-off counts placed cells (no tap, fill or decap, but spares, tree and repair
+cells included). The planned sizes are replaced by the placed counts of runs ``rerun3-tile`` and
+``rerun3-top6``. The tile is larger than planned because the changes that made it routable added
+cells. It placed 22,528 cells with the first RTL (``rowchain-before``), 26,972 with the row AND
+chained along the banks (``rowchain-after``) and 28,202 with the key copies at each pin channel,
+the hashed hits gathered pair by pair and the registered selects (``rerun3-tile``).
 
-Cells are counted at the first synthesis and again at the trial placement, as sign-off counts
-placed cells (no tap, fill or decap, but spares, tree and repair cells included). The planned
-sizes above are replaced by the trial placement's counts, and the tile outline is drawn from its
-cell area A.
+=========================================  ==================  ======================
+budget                                     tile                top
+=========================================  ==================  ======================
+planned cells                              24,000              16,000
+placed cells                               28,202              28,217 with six tiles
+cell ceiling in the limits (twice)         48,000              32,000
+cell area after placement                  3,973.9 um2         4,895.9 um2
+SRAM macros                                13 + 4              none of its own
+routing layers                             M1 to M6            M1 to M7, supply to M9
+static drop                                1.0%                2.0%
+=========================================  ==================  ======================
 
-``TILES`` is then set within 6 to 8 so that ``TILES`` x (tile cells) + (top cells) comes nearest
-to 210,000, before the top floorplan is drawn. With the planned sizes, eight tiles give 208,000.
-The spares, tree and repair cells (about 2,200 per tile) and the spine repeaters are expected to
-raise the placed count well above the synthesis count.
+``TILES`` is set within 6 to 8 so that ``TILES`` x (tile cells) + (top cells) comes nearest to
+210,000. The top was placed with each count from the same RTL and tile views. The top's own cells
+follow the column count, because the column copies of the issue register, the merge and the
+read-back chain are made once per column.
 
-================================  =======================================
-TILES decision                    value
-================================  =======================================
-placed cells per tile             see runs/, trial placement record
-placed cells at the top           see runs/, trial placement record
-``TILES``                         8 until the trial placement settles it
-================================  =======================================
+======  ==============  ===================  ==========  =========  ==============
+TILES   run (top)       tile cells x TILES   top cells   total      from 210,000
+======  ==============  ===================  ==========  =========  ==============
+6       rerun3-top6     169,212              28,217      197,429    -12,571
+7       rerun3-top      197,414              36,587      234,001    +24,001
+8       rerun3-top8     225,616              36,355      261,971    +51,971
+======  ==============  ===================  ==========  =========  ==============
+
+Six tiles come nearest, 6.0% below the plan, so ``TILES`` is 6. The engine then holds 768
+ternary entries (19,968 hashed rows) in three columns, and its die is 465.26 x 443.61 um. An
+earlier count on the smaller tile of run ``pinorder-tile`` (26,262 placed cells) had chosen seven
+tiles, and the growth of the tile moved the choice. The design was neither padded nor cut to
+reach the count.
+
+The worst setup slack at placement, with placement parasitics at the slow corner, is +9.4 ps in the
+tile (``rerun3-tile``) and +23.1 ps at the top with six tiles (``rerun3-top6``). With the global
+routes' parasitics it is -79.5 ps in the tile (``rerun3-tile-route``) and +8.1 ps at the top
+(``six-top-route``). All four are estimates, because the macro timing views are typical only, and
+the repair cells in the placed counts were sized against the same views. No clock tree, hold repair
+or detailed routing has been run, so the spares are in the counts but the tree and the hold cells
+are not.
 
 Stepping B1
 -----------

@@ -161,7 +161,7 @@ class Tile:
 class Engine:
     """Architectural state of fcam: descriptors, tile modes, tile contents, registers."""
 
-    def __init__(self, tiles: int = 8, read_first: bool = False) -> None:
+    def __init__(self, tiles: int = 6, read_first: bool = False) -> None:
         if not 6 <= tiles <= 8:
             raise ValueError("TILES must be 6 to 8")
         self.tile_count = tiles

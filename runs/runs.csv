@@ -23,3 +23,5 @@ rerun3-top,2026-12-20,working tree at 2026-12-20 18:56,fcam,placement,-36.2,-56.
 rerun3-top-route,2026-12-20,working tree at 2026-12-20 18:56,fcam,global route,-68.4,-357.3,not run,96,not run,6101.4,36587,"worst gcell 106%; worst path from u_apb_bridge.access_address to response_data"
 rerun3-top6,2026-12-20,working tree at 2026-12-20 18:57,fcam,placement,23.1,0.0,not run,not run,not run,4895.9,28217,"6 tiles, 197,429 placed cells in all, nearest 210,000, chosen; utilization 14.4%, aspect 0.953"
 rerun3-top8,2026-12-20,working tree at 2026-12-20 18:57,fcam,placement,-62.5,-5721.5,not run,not run,not run,6092.1,36355,"8 tiles, 261,971 placed cells in all; utilization 13.5%, aspect 0.716"
+six-top,2026-12-20,688d807,fcam,placement,23.1,0.0,not run,not run,not run,4895.9,28217,"6 tiles by the RTL default, the same result as rerun3-top6; utilization 14.4%, aspect 0.953; spares 106 clusters, 6.67% of cell area; SLVT 5.2% of cells; equivalent to the RTL"
+six-top-route,2026-12-20,688d807,fcam,global route,8.1,0.0,not run,52,not run,4895.9,28217,"46 gcells over capacity, no layer short of tracks at the end"

@@ -167,6 +167,6 @@ def test_latency_constants():
 
 
 def test_bad_case_fails():
-    engine = fm.Engine(8)
+    engine = fm.Engine()
     with pytest.raises(AssertionError):
         apply_step(engine, {"search": {"table": 0, "key": 0}, "expect": {"hit": 1}}, "bad case")
