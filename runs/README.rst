@@ -7,8 +7,9 @@ paragraphs explains each decision with the rows that it rests on.
 
 Every run used the slow corner (SS) with 5% early and late derates on cells and nets and a setup
 uncertainty of 30 ps, at a clock of 909 ps. Timing at placement uses placement parasitics, and
-timing at global route uses the global routes' parasitics. No run has a clock tree yet, so hold
-and design-rule results are not available.
+timing at global route uses the global routes' parasitics. Runs with a clock tree repair the slow
+(SS) and fast (FF) corners together, and their slack columns give the worse of the two. No run has
+reached detailed routing yet, so design-rule results are not available.
 
 ===============  ==========================================================================
 column           content
@@ -17,7 +18,7 @@ run              name of the run, used by the records
 date             day of the run
 commit           the commit that the run was made from, or the working tree and its time
 level            ``fcam_tile`` or ``fcam``
-stage            ``placement`` (after detailed placement) or ``global route``
+stage            ``placement`` (after detailed placement), ``clock tree`` or ``global route``
 wns_ps, tns_ps   worst and total negative setup slack
 hold_ps          worst hold slack
 overflow         sum of the router's overflow over all layers, in tracks
@@ -27,12 +28,13 @@ placed_cells     placed standard cells, taps, fill and decap cells left out
 note             what else the run showed
 ===============  ==========================================================================
 
-=========================================  =================================================
+=========================================  =====================================================
 record                                     decision
-=========================================  =================================================
+=========================================  =====================================================
 ``2026-12-20-trial-placement.rst``         the tile cannot be routed with the first RTL
 ``2026-12-20-tile-row-chain.rst``          row AND and hits chained along the bank columns
 ``2026-12-20-tile-pin-order.rst``          pin order by data flow, core sized for placement
 ``2026-12-20-tile-count.rst``              six tiles
 ``2026-12-20-scan-ports-rerun.rst``        scan ports by tile slot, reruns on the new RTL
-=========================================  =================================================
+``2026-12-20-tile-clock-tree.rst``         tile clock tree and global route, detailed route held
+=========================================  =====================================================

@@ -25,3 +25,8 @@ rerun3-top6,2026-12-20,working tree at 2026-12-20 18:57,fcam,placement,23.1,0.0,
 rerun3-top8,2026-12-20,working tree at 2026-12-20 18:57,fcam,placement,-62.5,-5721.5,not run,not run,not run,6092.1,36355,"8 tiles, 261,971 placed cells in all; utilization 13.5%, aspect 0.716"
 six-top,2026-12-20,688d807,fcam,placement,23.1,0.0,not run,not run,not run,4895.9,28217,"6 tiles by the RTL default, the same result as rerun3-top6; utilization 14.4%, aspect 0.953; spares 106 clusters, 6.67% of cell area; SLVT 5.2% of cells; equivalent to the RTL"
 six-top-route,2026-12-20,688d807,fcam,global route,8.1,0.0,not run,52,not run,4895.9,28217,"46 gcells over capacity, no layer short of tracks at the end"
+flow4-cts,2026-12-20,working tree on cd38ded,fcam_tile,clock tree,9.3,0.0,5.6,not run,not run,4254.0,not recorded,"setup and hold repaired at SS and FF together; fast-corner setup +153.0 ps; insertion 276.0 ps SS and 162.3 ps FF at the register mean, register arrivals spread 39.0 and 38.1 ps; 475 tree buffers, 17 macro buffers, 3,283 hold cells"
+flow4-grt-first,2026-12-20,working tree on cd38ded,fcam_tile,global route,25.3,0.0,8.1,1517,not run,4423.5,not recorded,"adjustment 0.25 on M2-M6, hold margin 5 ps after global route, which padded ends that met hold with 2,419 buffers"
+flow4-grt-layers,2026-12-20,working tree on cd38ded,fcam_tile,global route,26.0,0.0,7.4,114,not run,4415.0,not recorded,"adjustments M2 0.25, M3 0.20, M4 and M5 0.15, M6 0.10, hold margin 0; before repair 16.4% of the die above what detailed routing can fill, against 7.0% at 0.25"
+flow4-grt-layers-hold,2026-12-20,working tree on cd38ded,fcam_tile,global route,25.8,0.0,-0.1,94,not run,4288.7,not recorded,"as flow4-grt-layers with a hold margin of -0.5 ps after global route; not kept, for the reason in flow4-grt-layers"
+flow4-grt,2026-12-20,working tree on cd38ded,fcam_tile,global route,20.4,0.0,-0.2,1409,not run,4285.3,not recorded,"kept: adjustment 0.25 on M2-M6, hold margin -0.5 ps after global route; 1,398 gcell edges over the adjusted capacity, all with free tracks; 7.0% of the die above what detailed routing can fill; detailed route not started"

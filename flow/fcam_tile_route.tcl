@@ -1,0 +1,20 @@
+# clock tree
+# the platform prices clock wires at more than twice the resistance of M5, where the trunks are routed
+set clock_wire_layer M5
+set clock_bottom_layer M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set macro_clock_pin clk
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# repair after the tree and after global route
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# global route
+set congestion_iterations 100
+# a hold margin just under zero stops the padding of ends that already meet hold, which took 2,200 buffers at zero
+set route_hold_margin -0.5

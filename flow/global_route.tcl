@@ -1,0 +1,38 @@
+set ::clock_tree_built 1
+source flow/open_corners.tcl
+
+# global routes
+set report $build/$::env(STAGE_OUT)_congestion.rpt
+file delete $report
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $routing_adjustment
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners "grt before repair"
+
+# repair on the global routes, whose edits are routed again at the end
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report
+
+# timing and congestion on the final routes
+estimate_parasitics -global_routing
+report_corners "grt after repair"
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the router writes no report when no gcell is over capacity
+if {![file exists $report]} {
+    close [open $report w]
+}
+
+write_guides $build/$::env(STAGE_OUT).guide
+write_db $build/$::env(STAGE_OUT).odb
+write_def $build/$::env(STAGE_OUT).def
