@@ -150,6 +150,10 @@ module fcam_tb;
   bit           expect_write_ready_high = 1'b0;
   bit           search_accept_now [PORTS];
   bit           write_accept_now = 1'b0;
+  int           mode_step = 3;
+  longint       mode_fall = -1;
+  longint       mode_quiet_edge = -10;
+  bit           mode_sweep = 1'b0;
 
   // issue and acceptance at the rising edge just passed
   function automatic void core_step();
@@ -174,13 +178,21 @@ module fcam_tb;
     core_logic_reset = 1'b0;
 
     // head write
+    // a discarded write waits for no search
     write_issue = 1'b0;
     if (env.write_queue.size() > 0 && env.write_queue[0].accepted < k) begin
       write_issue = 1'b1;
       for (int p = 0; p < PORTS; p++)
         for (int i = 0; i < env.search_queue[p].size(); i++)
-          if (env.search_queue[p][i].accepted < env.write_queue[0].accepted && env.search_queue[p][i].tiles[env.write_queue[0].tile])
-            write_issue = 1'b0;
+          if (env.search_queue[p][i].accepted < env.write_queue[0].accepted && env.search_queue[p][i].tiles[env.write_queue[0].tile]) begin
+            if (env.write_queue[0].discarded) begin
+              env.count_discard_passed++;
+            end else begin
+              write_issue = 1'b0;
+              if (i > 0)
+                env.count_write_waited_second++;
+            end
+          end
       if (!write_issue)
         env.count_write_waited++;
     end
@@ -195,9 +207,14 @@ module fcam_tb;
         continue;
       head = env.search_queue[p][0];
       allowed = 1'b1;
-      for (int i = 0; i < head.earlier; i++)
-        if (head.tiles[env.write_queue[i].tile] && !(head.beside && head.earlier == 1 && write_issue))
+      for (int i = 0; i < head.earlier; i++) begin
+        if (!head.tiles[env.write_queue[i].tile])
+          continue;
+        if (env.write_queue[i].discarded)
+          env.count_discard_passed++;
+        else if (!(head.beside && head.earlier == 1 && write_issue))
           allowed = 1'b0;
+      end
       if (!allowed) begin
         env.count_search_waited++;
         continue;
@@ -254,10 +271,13 @@ module fcam_tb;
       entry.tile = write_tile;
       entry.addr = write_addr;
       entry.discarded = env.model.is_discarded(write_op, write_tile, write_addr);
-      if (entry.discarded)
+      if (entry.discarded) begin
         env.count_discarded++;
-      else
+      end else begin
         env.model.apply_write(write_op, write_tile, write_addr, write_table, write_key, write_mask, write_data);
+        env.note_write(write_tile, k);
+      end
+      env.write_accept_edges.push_back(k);
       if (k >= env.trace_from && k <= env.trace_to)
         $display("edge %0d: write accepted op %0d tile %0d addr 0x%03h table %0d key 0x%024h mask 0x%024h data 0x%016h%s", k, write_op,
                  write_tile, write_addr, write_table, write_key, write_mask, write_data, entry.discarded ? " (discarded)" : "");
@@ -330,6 +350,13 @@ module fcam_tb;
             env.count_write_after++;
   endfunction
 
+  function automatic bit credit_may_be_short();
+    for (int t = 0; t < env.tiles; t++)
+      if (env.unsettled_writes(t) >= 2)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void check_write_ready_run(longint k);
     if (write_ready === 1'b1) begin
       int holds [MAX_TILES];
@@ -353,8 +380,90 @@ module fcam_tb;
         env.fail($sformatf("write_ready has been low for %0d cycles", write_stall_limit));
       if (expect_write_ready_high)
         env.fail("write_ready is low although every tile should have a free bypass slot");
+      else if (env.write_queue.size() <= 1 && !credit_may_be_short())
+        env.fail($sformatf("write_ready is low although the write queue holds %0d after this edge and no tile can have two incomplete writes",
+                           env.write_queue.size()));
     end else begin
       env.fail($sformatf("write_ready is %b", write_ready));
+    end
+  endfunction
+
+  function automatic void check_ready_run(longint k);
+    for (int p = 0; p < PORTS; p++)
+      if (search_ready[p] !== env.search_ready_model(p))
+        env.fail($sformatf("port %0d: search_ready is %b, expected %b (queue holds %0d after this edge)",
+                       p, search_ready[p], env.search_ready_model(p), env.search_queue[p].size()));
+    check_write_ready_run(k);
+  endfunction
+
+  function automatic void check_ready_held(longint k, bit all_low);
+    if (all_low) begin
+      if (k == rise_latest)
+        env.fail($sformatf("ready outputs still low at edge %0d, the clearing sweep should have ended", k));
+    end else if (core_logic_reset || (core_rise < 0 && k >= core_fall + 3)) begin
+      env.fail("a ready output is not low while the core is in reset");
+    end else begin
+      if (k < rise_earliest)
+        env.fail($sformatf("ready outputs rose at edge %0d, before the clearing sweep could end (edge %0d at the earliest)", k, rise_earliest));
+      for (int p = 0; p < PORTS; p++)
+        if (search_ready[p] !== env.search_ready_model(p))
+          env.fail($sformatf("port %0d: search_ready is %b when the ports open, expected %b", p, search_ready[p], env.search_ready_model(p)));
+      if (rise_write_too && write_ready !== 1'b1)
+        env.fail("write_ready did not rise with the search ready outputs after reset");
+      ready_phase = READY_RUN;
+      last_rise = k;
+      write_low_run = 0;
+      check_write_ready_run(k);
+    end
+  endfunction
+
+  // Every TILE_MODE write holds the ready outputs low after the two edges that follow the cycle in which it is
+  // taken. That cycle is not seen at the ports, so the first edge with every ready low where the model has one
+  // high marks it. An edge that the model holds all low anyway may be the first of the two.
+  function automatic void check_ready_mode(longint k, bit all_low, bit any_wrong);
+    case (mode_step)
+      0: begin
+        if (all_low && any_wrong) begin
+          mode_step = 1;
+          mode_fall = k;
+        end else if (any_wrong) begin
+          env.fail("ready outputs did not fall together for the TILE_MODE write");
+        end else begin
+          if (all_low)
+            mode_quiet_edge = k;
+          check_write_ready_run(k);
+        end
+      end
+      1: begin
+        if (all_low) begin
+          mode_step = 2;
+        end else if (mode_quiet_edge == mode_fall - 1) begin
+          mode_fall = mode_fall - 1;
+          mode_step = 2;
+          leave_ready_mode(k, all_low);
+        end else begin
+          env.fail($sformatf("ready outputs low after edge %0d only, a TILE_MODE write holds them low after two edges", mode_fall));
+          mode_step = 2;
+          leave_ready_mode(k, all_low);
+        end
+      end
+      default: leave_ready_mode(k, all_low);
+    endcase
+  endfunction
+
+  // edge c + 3, where an accepted change keeps the ports closed until its sweep ends after edge c + 262
+  function automatic void leave_ready_mode(longint k, bit all_low);
+    mode_step = 3;
+    env.count_mode_windows++;
+    if (mode_sweep) begin
+      ready_phase = READY_HELD;
+      rise_earliest = mode_fall + 261;
+      rise_latest = mode_fall + 261;
+      rise_write_too = 1'b0;
+      check_ready_held(k, all_low);
+    end else begin
+      ready_phase = READY_RUN;
+      check_ready_run(k);
     end
   endfunction
 
@@ -399,76 +508,21 @@ module fcam_tb;
     end
 
     // ready outputs
-    case (ready_phase)
-      READY_RUN: begin
-        for (int p = 0; p < PORTS; p++)
-          if (search_ready[p] !== env.search_ready_model(p))
-            env.fail($sformatf("port %0d: search_ready is %b, expected %b (queue holds %0d after this edge)",
-                           p, search_ready[p], env.search_ready_model(p), env.search_queue[p].size()));
-        check_write_ready_run(k);
-      end
-      READY_MODE: begin
-        all_low = write_ready === 1'b0;
-        any_wrong = 1'b0;
-        for (int p = 0; p < PORTS; p++) begin
-          if (search_ready[p] !== 1'b0)
-            all_low = 1'b0;
-          if (search_ready[p] !== env.search_ready_model(p))
-            any_wrong = 1'b1;
-        end
-        if (!any_wrong) begin
-          check_write_ready_run(k);
-        end else if (all_low) begin
-          ready_phase = READY_HELD;
-          rise_earliest = k + 240;
-          rise_latest = k + 420;
-          rise_write_too = 1'b0;
-        end else begin
-          env.fail("ready outputs did not fall together for the clearing sweep");
-        end
-      end
-      default: begin
-        all_low = write_ready === 1'b0;
-        for (int p = 0; p < PORTS; p++)
-          if (search_ready[p] !== 1'b0)
-            all_low = 1'b0;
-        if (all_low) begin
-          if (k == rise_latest)
-            env.fail($sformatf("ready outputs still low at edge %0d, the clearing sweep should have ended", k));
-        end else if (core_logic_reset || (core_rise < 0 && k >= core_fall + 3)) begin
-          env.fail("a ready output is not low while the core is in reset");
-        end else begin
-          if (k < rise_earliest)
-            env.fail($sformatf("ready outputs rose at edge %0d, before a clearing sweep of 256 cycles could end (edge %0d at the earliest)", k, rise_earliest));
-          for (int p = 0; p < PORTS; p++)
-            if (search_ready[p] !== env.search_ready_model(p))
-              env.fail($sformatf("port %0d: search_ready is %b when the ports open, expected %b", p, search_ready[p], env.search_ready_model(p)));
-          if (rise_write_too && write_ready !== 1'b1)
-            env.fail("write_ready did not rise with the search ready outputs after reset");
-          ready_phase = READY_RUN;
-          last_rise = k;
-          write_low_run = 0;
-          check_write_ready_run(k);
-        end
-      end
-    endcase
-  endfunction
-
-  // a write that is presented beside a search while an earlier write to the search's tiles is still queued,
-  // but itself goes to another tile, leaves the search's issue cycle open in the ordering rules, so it waits
-  function automatic bit write_would_pair_open(logic [2:0] tile);
+    all_low = write_ready === 1'b0;
+    any_wrong = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
-      logic [7:0] tiles;
-      if (search_valid[p] !== 1'b1)
-        continue;
-      tiles = env.desc_valid[search_table[p]] ? env.desc_tiles[search_table[p]] : 8'h00;
-      if (tiles[tile])
-        continue;
-      for (int i = 0; i < env.write_queue.size(); i++)
-        if (tiles[env.write_queue[i].tile])
-          return 1'b1;
+      if (search_ready[p] !== 1'b0)
+        all_low = 1'b0;
+      if (search_ready[p] !== env.search_ready_model(p))
+        any_wrong = 1'b1;
     end
-    return 1'b0;
+    if (write_ready === 1'b0 && (expect_write_ready_high || (env.write_queue.size() <= 1 && !credit_may_be_short())))
+      any_wrong = 1'b1;
+    case (ready_phase)
+      READY_RUN: check_ready_run(k);
+      READY_MODE: check_ready_mode(k, all_low, any_wrong);
+      default: check_ready_held(k, all_low);
+    endcase
   endfunction
 
   function automatic void drive_core();
@@ -499,7 +553,7 @@ module fcam_tb;
     write_key = env.random_key();
     write_mask = env.random_key();
     write_data = env.random_data();
-    if (env.write_plan.size() > 0 && env.write_plan[0].not_before <= next_edge && !write_would_pair_open(env.write_plan[0].tile)) begin
+    if (env.write_plan.size() > 0 && env.write_plan[0].not_before <= next_edge) begin
       write_valid = 1'b1;
       write_op = env.write_plan[0].op;
       write_tile = env.write_plan[0].tile;
@@ -607,6 +661,7 @@ module fcam_tb;
           apb_paddr = apb_current.addr;
           apb_pwdata = apb_current.wdata;
           apb_state = APB_SETUP;
+          env.apb_setup_cycle[apb_current.ticket] = cycle;
         end else begin
           apb_psel = 1'b0;
           apb_penable = 1'b0;
@@ -663,6 +718,7 @@ module fcam_tb;
           apb_paddr = apb_current.addr;
           apb_pwdata = apb_current.wdata;
           apb_state = APB_SETUP;
+          env.apb_setup_cycle[apb_current.ticket] = cycle;
         end
       end
     endcase
@@ -706,9 +762,12 @@ module fcam_tb;
 
   // slots released in every tile
   task automatic wait_writes_done();
+    longint idle_from;
     while (env.write_plan.size() > 0 || env.write_queue.size() > 0)
       @(observed);
+    idle_from = cycle;
     wait_cycles(WRITES_SETTLE);
+    env.settle_writes(idle_from + 1);
   endtask
 
   task automatic pulse_core_reset(int low_cycles);
@@ -738,30 +797,34 @@ module fcam_tb;
     int ticket;
     logic error;
     logic [7:0] previous;
+    bit watched;
+    string what;
     previous = env.tile_mode;
     value &= env.tile_mask;
-    if (expect_accept && value == previous) begin
-      env.expect_write(REG_TILE_MODE, {24'h0, value}, 0, "TILE_MODE, unchanged");
-      apb_sync();
-      return;
-    end
-    if (expect_accept && ready_phase == READY_RUN)
+    what = !expect_accept ? "TILE_MODE, changing a busy tile" : (value == previous) ? "TILE_MODE, unchanged" : "TILE_MODE, changing idle tiles";
+    watched = ready_phase == READY_RUN;
+    if (watched) begin
       ready_phase = READY_MODE;
-    ticket = env.apb_post(1'b1, REG_TILE_MODE, {24'h0, value}, expect_accept ? 0 : 1, '0, '0,
-                      expect_accept ? "TILE_MODE, changing idle tiles" : "TILE_MODE, changing a busy tile");
+      mode_step = 0;
+      mode_quiet_edge = -10;
+      mode_sweep = expect_accept && value != previous;
+    end
+    ticket = env.apb_post(1'b1, REG_TILE_MODE, {24'h0, value}, expect_accept ? 0 : 1, '0, '0, what);
     apb_sync();
     error = env.apb_result_error[ticket];
-    if (expect_accept && error === 1'b0) begin
+    if (watched && mode_step < 3) begin
+      env.fail($sformatf("ready outputs did not stay low for two edges after the TILE_MODE write 0x%02h (%s)", value, what));
+      mode_step = 3;
       if (ready_phase == READY_MODE)
-        env.fail($sformatf("ready outputs did not fall after the TILE_MODE write 0x%02h was accepted", value));
+        ready_phase = READY_RUN;
+    end
+    if (expect_accept && error === 1'b0 && value != previous) begin
       for (int t = 0; t < env.tiles; t++)
         if (value[t] != previous[t]) begin
           env.model.clear_tile(t);
           env.model.hashed[t] = value[t];
         end
       env.tile_mode = value;
-    end else if (ready_phase == READY_MODE) begin
-      ready_phase = READY_RUN;
     end
     env.expect_read(REG_TILE_MODE, {24'h0, env.tile_mode}, 0, "TILE_MODE");
   endtask
@@ -1100,6 +1163,22 @@ module fcam_tb;
     end
     wait_quiet();
 
+    // one key in two banks of one hash, written back to back and searched in every cycle meanwhile
+    for (int i = 0; i < 6; i++) begin
+      int tile;
+      int low_bank;
+      longint base;
+      tile = 4 + i % 3;
+      low_bank = (i < 3) ? env.random_below(3) : 7 + env.random_below(3);
+      key = env.random_key();
+      base = cycle + 3;
+      env.plan_row(tile, low_bank, 10, key, env.random_data(), base);
+      env.plan_row(tile, low_bank + 3, 10, key, env.random_data(), base + 1);
+      for (int edge_offset = 1; edge_offset < 16; edge_offset++)
+        env.push_search(edge_offset % PORTS, 10, key, base + edge_offset);
+      wait_quiet();
+    end
+
     // clear planted rows and search them again
     for (int i = 0; i < 6; i++) begin
       int slot;
@@ -1132,6 +1211,7 @@ module fcam_tb;
     while (env.write_plan.size() > 0 || env.write_queue.size() > 0 || cycle < last_write_to[tile] + WRITES_SETTLE
            || ready_phase != READY_RUN || !write_ready_last)
       @(observed);
+    env.settle_tile(tile, last_write_to[tile] + 1);
   endtask
 
   task automatic ordering_case(int tile, int table_id, int port, int relation, logic [1:0] op, bit contend);
@@ -1156,6 +1236,270 @@ module fcam_tb;
       env.push_search((port + 1) % PORTS, table_id, key, (relation < 0) ? base + 1 : base);
     last_write_to[tile] = base + 2;
     wait_cycles(20);
+  endtask
+
+  // searches of one key on even edges from base + 2 to base + length
+  task automatic plan_even_searches(int table_id, logic [95:0] key, longint base, int length);
+    for (int edge_offset = 2; edge_offset <= length; edge_offset += 2)
+      env.push_search(0, table_id, key, base + edge_offset);
+  endtask
+
+  task automatic wait_write_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (write_ready !== 1'b1 && waited < limit) begin
+      @(observed);
+      waited++;
+    end
+    if (write_ready !== 1'b1)
+      env.fail($sformatf("%s: write_ready still low %0d cycles after the searches stopped", what, limit));
+  endtask
+
+  localparam int RELEASE_STREAM = 2800;
+
+  // protocol model scenario: two slots of tile 0 that could free at one edge after an every-other-cycle stream
+  task automatic release_pair();
+    logic [95:0] first_key;
+    logic [95:0] second_key;
+    longint base;
+    int accepted;
+    wait_quiet();
+    wait_writes_done();
+    set_descriptor(1, 1'b1, 8'h01);
+    set_descriptor(2, 1'b1, 8'h02);
+    first_key = env.random_key();
+    second_key = env.random_key();
+    base = cycle + 4;
+    env.push_write(OP_SET_ENTRY, 0, 12'd5, 1, first_key, '1, env.random_data(), base);
+    env.push_write(OP_SET_ENTRY, 0, 12'd6, 1, second_key, '1, env.random_data(), base + 1);
+    plan_even_searches(1, first_key, base, RELEASE_STREAM);
+    while (cycle < base + 1)
+      @(observed);
+    if (write_ready !== 1'b0)
+      env.fail("release_pair: write_ready is high with two writes to tile 0 accepted");
+    wait_quiet();
+    wait_write_ready(60, "release_pair");
+    env.settle_tile(0, cycle);
+
+    // both credits are back, so two writes to tile 0 go in on consecutive edges
+    accepted = env.write_accept_edges.size();
+    base = cycle + 3;
+    env.push_drawn_write(OP_SET_ENTRY, 0, 12'd7, 1, 1'b1, base);
+    env.push_drawn_write(OP_SET_ENTRY, 0, 12'd8, 1, 1'b1, base + 1);
+    wait_plans_sent();
+    if (env.write_accept_edges.size() != accepted + 2 || env.write_accept_edges[accepted] != base || env.write_accept_edges[accepted + 1] != base + 1)
+      env.fail($sformatf("release_pair: two writes to tile 0 presented at edges %0d and %0d were not accepted at once", base, base + 1));
+    wait_writes_done();
+  endtask
+
+  // protocol model scenario: a newer write to the same entry must keep its slot until the older one has freed
+  task automatic release_order();
+    logic [95:0] key;
+    longint base;
+    longint last_search;
+    longint release_offset;
+    key = env.random_key();
+    release_offset = -1;
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_quiet();
+      wait_writes_done();
+      base = cycle + 4;
+      env.push_write(OP_SET_ENTRY, 0, 12'd5, 1, key, '1, env.random_data(), base);
+      env.push_write(OP_SET_ENTRY, 0, 12'd5, 1, key, '1, env.random_data(), base + 1);
+      plan_even_searches(1, key, base, RELEASE_STREAM);
+      last_search = base + RELEASE_STREAM;
+
+      // The first pass finds the edge at which write_ready rises after the stream, two edges after the first
+      // write_release. The second pass sends searches that reach T0 in the cycles after that pulse.
+      if (pass == 1 && release_offset > 0)
+        for (int i = 0; i < 3; i++)
+          env.push_search(1 + i, 1, key, last_search + release_offset - 4 + i);
+      while (cycle < last_search)
+        @(observed);
+      wait_write_ready(2000, "release_order");
+      if (pass == 0)
+        release_offset = cycle - last_search;
+      else if (cycle - last_search != release_offset)
+        $display("release_order: write_ready rose %0d edges after the stream in the second pass, %0d in the first",
+                 cycle - last_search, release_offset);
+      wait_quiet();
+      env.settle_tile(0, cycle);
+      check_readback(0, 12'd5, "release_order, entry written twice");
+    end
+  endtask
+
+  // The core takes an RB_CMD write about 20 cycles after its APB setup phase, so the writes start a little before
+  // that and step one edge at a time past the read-back.
+  localparam int TEAR_FIRST = 14;
+  localparam int TEAR_STEPS = 30;
+
+  // protocol model scenario: a write to the entry that a read-back is reading from the memories
+  task automatic readback_tear();
+    logic [95:0] key;
+    logic [95:0] mask;
+    logic [63:0] data;
+    int old_answers;
+    int new_answers;
+    string pattern;
+    pattern = "";
+    old_answers = 0;
+    new_answers = 0;
+    wait_quiet();
+    wait_writes_done();
+    set_descriptor(1, 1'b1, 8'h01);
+    set_descriptor(2, 1'b1, 8'h02);
+    for (int d = 0; d < TEAR_STEPS; d++) begin
+      key = env.random_key();
+      mask = env.random_mask();
+      data = env.random_data();
+      env.push_write(OP_SET_ENTRY, 0, 12'(40 + d), 1, key, mask, data, 0);
+    end
+    wait_writes_done();
+
+    for (int d = 0; d < TEAR_STEPS; d++) begin
+      int ticket;
+      longint setup;
+      logic [95:0] new_key;
+      logic [95:0] new_mask;
+      logic [63:0] new_data;
+      bit valid;
+      logic [5:0] table_id;
+      logic [95:0] old_key;
+      logic [95:0] old_mask;
+      logic [63:0] old_data;
+      logic [31:0] want [9];
+      logic [31:0] fresh [9];
+      int reads [9];
+      bit is_old;
+      bit is_new;
+      new_key = env.random_key();
+      new_mask = env.random_mask();
+      new_data = env.random_data();
+      env.model.readback(3'd0, 12'(40 + d), valid, table_id, old_key, old_mask, old_data);
+      want = '{old_key[31:0], old_key[63:32], old_key[95:64], old_mask[31:0], old_mask[63:32], old_mask[95:64],
+               old_data[31:0], old_data[63:32], {23'b0, valid, 2'b0, table_id}};
+      fresh = '{new_key[31:0], new_key[63:32], new_key[95:64], new_mask[31:0], new_mask[63:32], new_mask[95:64],
+                new_data[31:0], new_data[63:32], {23'b0, 1'b1, 2'b0, 6'd2}};
+
+      // searches on even edges only, so that the read-back takes several idle cycles
+      env.pool_key[1].delete();
+      env.pool_mask[1].delete();
+      env.remember_key(1, old_key, old_mask);
+      env.stream_tables[0] = '{1};
+      env.stream_rate[0] = 100;
+      env.stream_alternate[0] = 1'b1;
+      wait_cycles(6);
+      ticket = env.apb_post(1'b1, REG_RB_CMD, {17'b0, 3'd0, 12'(40 + d)}, 0, '0, '0, "RB_CMD, readback_tear");
+      while (!env.apb_setup_cycle.exists(ticket))
+        @(observed);
+      setup = env.apb_setup_cycle[ticket];
+      env.push_write(OP_SET_ENTRY, 0, 12'(40 + d), 2, new_key, new_mask, new_data, setup + TEAR_FIRST + d);
+      apb_sync();
+      env.expect_poll(REG_STATUS, 32'h5, 32'h3, 30, "STATUS during read-back, readback_tear");
+      apb_sync();
+      env.stream_rate[0] = 0;
+      for (int i = 0; i < 9; i++)
+        reads[i] = env.apb_post(1'b0, (i < 8) ? REG_RB_KEY0 + 12'(4 * i) : REG_RB_INFO, '0, 0, '0, '0, "RB_*, readback_tear");
+      apb_sync();
+
+      // the answer holds the contents before the write or after it, never a mix
+      is_old = 1'b1;
+      is_new = 1'b1;
+      for (int i = 0; i < 9; i++) begin
+        if (env.apb_result_data[reads[i]] !== want[i])
+          is_old = 1'b0;
+        if (env.apb_result_data[reads[i]] !== fresh[i])
+          is_new = 1'b0;
+      end
+      if (is_old) begin
+        old_answers++;
+        pattern = {pattern, "o"};
+      end else if (is_new) begin
+        new_answers++;
+        pattern = {pattern, "n"};
+      end else begin
+        env.fail($sformatf("readback_tear: read-back of entry %0d with a write accepted %0d edges after the RB_CMD setup phase mixes two contents",
+                           40 + d, TEAR_FIRST + d));
+      end
+      wait_quiet();
+    end
+    $display("readback_tear: %0d answers before the write, %0d after it (%s by write edge from setup + %0d)", old_answers, new_answers,
+             pattern, TEAR_FIRST);
+    env.require(old_answers > 0 && new_answers > 0, "read-backs on both sides of a write");
+    env.stream_alternate[0] = 1'b0;
+    wait_writes_done();
+  endtask
+
+  // discarded writes neither wait for a search of their tile nor hold one back
+  task automatic discarded_beside_waits();
+    logic [95:0] key;
+    longint base;
+    wait_quiet();
+    wait_tile_free(2);
+    wait_tile_free(4);
+    key = env.pool_key[24][0];
+
+    // behind a starved search of its tile, with a write and a search of another tile after it
+    env.stream_tables[0] = '{22};
+    env.stream_rate[0] = 100;
+    wait_cycles(8);
+    base = cycle + 2;
+    env.push_search(1, 22, env.random_key(), base);
+    env.push_drawn_write(OP_SET_ROW, 2, 12'h123, 22, 1'b1, base + 1);
+    env.push_write(OP_SET_ENTRY, 4, 12'd3, 24, key, '1, env.random_data(), base + 2);
+    env.push_search(2, 24, key, base + 3);
+    env.push_search(3, 22, env.random_key(), base + 3);
+    last_write_to[4] = base + 2;
+    wait_cycles(24);
+    env.stop_traffic();
+    wait_quiet();
+    wait_tile_free(2);
+    wait_tile_free(4);
+
+    // queued behind a write that waits, while searches of its own tile pass it, one of them beside it
+    env.stream_tables[0] = '{22};
+    env.stream_rate[0] = 100;
+    wait_cycles(8);
+    base = cycle + 2;
+    env.push_search(1, 22, env.random_key(), base);
+    env.push_drawn_write(OP_SET_ENTRY, 2, 12'd5, 22, 1'b1, base + 1);
+    env.push_write(OP_SET_ROW, 4, {4'd3, 8'd9}, 24, key, '1, env.random_data(), base + 2);
+    env.push_search(2, 24, key, base + 2);
+    env.push_search(3, 24, key, base + 3);
+    env.push_write(OP_CLEAR_ROW, 7, 12'd0, 24, key, '1, env.random_data(), base + 3);
+    env.push_search(2, 24, key, base + 4);
+    last_write_to[2] = base + 1;
+    wait_cycles(24);
+    env.stop_traffic();
+    wait_quiet();
+  endtask
+
+  // protocol model scenario: a write must wait for a search in the second entry of a queue
+  task automatic write_behind_second_entry();
+    logic [95:0] key;
+    longint base;
+    longint waited;
+    wait_quiet();
+    wait_tile_free(0);
+    wait_tile_free(1);
+    set_descriptor(1, 1'b1, 8'h01);
+    set_descriptor(2, 1'b1, 8'h02);
+    key = env.random_key();
+    env.push_write(OP_SET_ENTRY, 0, 12'd5, 1, key, '1, env.random_data(), 0);
+    wait_plans_sent();
+    last_write_to[0] = cycle;
+    wait_tile_free(0);
+    waited = env.count_write_waited_second;
+    base = cycle + 3;
+    env.push_search(0, 2, env.random_key(), base);
+    env.push_search(1, 2, env.random_key(), base);
+    env.push_search(0, 2, env.random_key(), base + 1);
+    env.push_search(1, 1, key, base + 1);
+    env.push_search(0, 2, env.random_key(), base + 2);
+    env.push_write(OP_SET_ENTRY, 0, 12'd5, 1, key, '1, env.random_data(), base + 2);
+    last_write_to[0] = base + 2;
+    wait_quiet();
+    env.require(env.count_write_waited_second > waited, "a write held by a search in the second entry of a queue");
   endtask
 
   task automatic run_ordering();
@@ -1263,12 +1607,40 @@ module fcam_tb;
       wait_quiet();
     end
 
+    // a search beside a write to another tile, behind an earlier write to its own tile that waits for a starved search
+    for (int variant = 0; variant < 2; variant++) begin
+      wait_quiet();
+      wait_tile_free(3);
+      wait_tile_free(1);
+      key = env.pool_key[23][0];
+      env.stream_tables[0] = '{24};
+      env.stream_rate[0] = 100;
+      wait_cycles(8);
+      base = cycle + 2;
+      env.push_search(3, 28, key, base);
+      env.push_drawn_write(OP_SET_ENTRY, 3, 12'd2, 23, 1'b1, base + 1);
+      env.push_search(2, 23, key, base + 2);
+      if (variant == 0)
+        env.push_drawn_write(OP_SET_ENTRY, 1, 12'd2, 21, 1'b1, base + 2);
+      else
+        env.push_write(OP_SET_ENTRY, 3, 12'd0, 23, key, '1, env.random_data(), base + 2);
+      last_write_to[1] = base + 2;
+      last_write_to[3] = base + 2;
+      wait_cycles(20);
+      env.stop_traffic();
+      wait_quiet();
+    end
+
+    discarded_beside_waits();
+    write_behind_second_entry();
+
     env.require(env.count_beside_with > 0, "a search issued with the write accepted beside it");
     env.require(env.count_beside_after > 0, "a search accepted beside a write that lost arbitration");
     env.require(env.count_write_waited > 0, "a write held behind an earlier search of its tile");
     env.require(env.count_search_waited > 0, "a search held behind an earlier write to its tile");
     env.require(env.count_write_before > 0, "a search accepted after a write to its tile");
     env.require(env.count_write_after > 0, "a write accepted one cycle after a search of its tile");
+    env.require(env.count_discard_passed > 0, "a discarded write passing a search of its tile");
     end_run();
   endtask
 
@@ -1308,7 +1680,7 @@ module fcam_tb;
     env.set_streams(100, tables);
     env.hit_percent = 70;
     env.write_tiles = '{0, 1, 2, 3, 4, 5, 6, 7};
-    env.write_discard_percent = 0;
+    env.write_discard_percent = 40;
     env.write_entry_span = 24;
     env.write_rate = 6;
     wait_cycles(2000);
@@ -1332,6 +1704,7 @@ module fcam_tb;
     env.require(env.count_late_issue > 100, "searches issued later than the cycle after acceptance");
     env.require(env.count_empty_mask > 0, "searches of an invalid table or empty mask under contention");
     env.require(env.count_search_waited > 0, "searches held behind writes");
+    env.require(env.count_discard_passed > 0, "discarded writes passing searches of their tiles");
     end_run();
   endtask
 
@@ -1398,6 +1771,9 @@ module fcam_tb;
         if (env.model.row_valid[5][b][probe_row(key, 41, b)])
           check_readback(5, {4'(b), probe_row(key, 41, b)}, "hashed tile searched every other cycle");
     end
+    env.stop_traffic();
+    release_pair();
+    release_order();
     tables = '{40, 41, 42};
     env.set_streams(50, tables);
     wait_cycles(300);
@@ -1486,6 +1862,7 @@ module fcam_tb;
     env.expect_read(REG_RB_INFO, 32'h0, 0, "RB_INFO of an empty entry");
     apb_sync();
     check_readback(0, 12'd9, "set entry after a busy read-back");
+    readback_tear();
 
     env.set_streams(40, '{7, 8, 9});
     env.write_tiles = '{0, 1};
@@ -1564,6 +1941,26 @@ module fcam_tb;
     end
     apb_abandon = 1'b0;
     env.require(written > 0, "an APB write landing after the core reset ended");
+
+    // A write whose response comes more than 40 cycles after rst_n fell was performed after the reset began. With
+    // pslverr 0 it was performed after the reset ended, so it must have taken effect.
+    for (int phase = 0; phase < 24; phase++) begin
+      int ticket;
+      logic [31:0] value;
+      longint fall;
+      value = {1'b1, 23'b0, 8'(env.next_random())};
+      value[7:0] &= env.tile_mask;
+      core_reset_request = 60;
+      @(observed);
+      fall = cycle;
+      wait_cycles(25 + phase);
+      ticket = env.apb_post(1'b1, REG_DESC + 12'(4 * phase), value, -1, '0, '0, "DESC as a core reset ends");
+      apb_sync();
+      wait_ready();
+      env.expect_read(REG_DESC + 12'(4 * phase), (env.apb_result_error[ticket] === 1'b0 && env.apb_result_cycle[ticket] > fall + 40) ? value : 32'h0,
+                      0, "DESC written as a core reset ends");
+      apb_sync();
+    end
     wait_ready();
 
     // the core works after the last reset
@@ -1858,6 +2255,22 @@ module fcam_tb;
       end
     wait_quiet();
 
+    // one key in two banks of one hash in every tile, written back to back and searched in every cycle meanwhile
+    for (int t = 0; t < env.tiles; t++) begin
+      int table_id;
+      int low_bank;
+      longint base;
+      table_id = env.table_of_tile(t);
+      low_bank = (t % 2) ? 7 + env.random_below(3) : env.random_below(3);
+      key = env.random_key();
+      base = cycle + 3;
+      env.plan_row(t, low_bank, table_id, key, env.random_data(), base);
+      env.plan_row(t, low_bank + 3, table_id, key, env.random_data(), base + 1);
+      for (int edge_offset = 1; edge_offset < 16; edge_offset++)
+        env.push_search(edge_offset % PORTS, table_id, key, base + edge_offset);
+      wait_quiet();
+    end
+
     // rows rewritten while searches probe them
     for (int p = 0; p < PORTS; p++)
       env.stream_rate[p] = 70;
@@ -1951,7 +2364,11 @@ module fcam_tb;
     env.plant_ternary_key(2, 1);
     env.set_streams(60, '{1, 2, 3});
     wait_cycles(200);
+    // the current value under traffic closes the ports for two edges and changes nothing
+    write_tile_mode(env.tile_mode, 1'b1);
+    wait_cycles(50);
     refusal_matrix();
+    env.require(env.count_mode_windows >= 20, "ready outputs held low for TILE_MODE writes");
     end_run();
   endtask
 

@@ -306,6 +306,11 @@ package fcam_tb_pkg;
     longint free_after;
   } credit_hold_t;
 
+  typedef struct {
+    int     tile;
+    longint accepted;
+  } pending_write_t;
+
   // Edges after its issue during which a write surely still holds its bypass slot. A ternary write needs 512 idle
   // cycles and a hashed one its row write, so the bounds sit below both to fault no legal design.
   localparam int TERNARY_HOLD = 400;
@@ -361,6 +366,8 @@ package fcam_tb_pkg;
     result_entry_t expected [PORTS][$];
     write_entry_t  write_queue [$];
     credit_hold_t  credit_holds [$];
+    pending_write_t unsettled [$];
+    longint        write_accept_edges [$];
     bit            desc_valid [TABLES];
     logic [7:0]    desc_tiles [TABLES];
     bit            table_locked [TABLES];
@@ -391,6 +398,7 @@ package fcam_tb_pkg;
     logic [31:0]  apb_result_data [int];
     logic         apb_result_error [int];
     longint       apb_result_cycle [int];
+    longint       apb_setup_cycle [int];
     int           apb_next_ticket = 0;
     longint       apb_transfers = 0;
 
@@ -417,6 +425,9 @@ package fcam_tb_pkg;
     longint count_late_issue = 0;
     longint count_write_before = 0;
     longint count_write_after = 0;
+    longint count_discard_passed = 0;
+    longint count_write_waited_second = 0;
+    longint count_mode_windows = 0;
     longint min_latency = 1000;
     longint max_wait_latency = 0;
     longint window_start = -1;
@@ -522,12 +533,46 @@ package fcam_tb_pkg;
       end
       write_queue.delete();
       credit_holds.delete();
+      unsettled.delete();
       for (int t = 0; t < TABLES; t++) begin
         desc_valid[t] = 1'b0;
         desc_tiles[t] = '0;
       end
       tile_mode = '0;
       model.reset_all();
+    endfunction
+
+    function void note_write(int tile, longint accepted);
+      pending_write_t entry;
+      entry.tile = tile;
+      entry.accepted = accepted;
+      unsettled.push_back(entry);
+    endfunction
+
+    // writes accepted since the tile was last known to be idle, which may still hold a bypass slot
+    function int unsettled_writes(int tile);
+      int count;
+      count = 0;
+      for (int i = 0; i < unsettled.size(); i++)
+        if (unsettled[i].tile == tile)
+          count++;
+      return count;
+    endfunction
+
+    function void settle_tile(int tile, longint from_edge);
+      pending_write_t kept [$];
+      for (int i = 0; i < unsettled.size(); i++)
+        if (unsettled[i].tile != tile || unsettled[i].accepted >= from_edge)
+          kept.push_back(unsettled[i]);
+      unsettled = kept;
+    endfunction
+
+    function void settle_writes(longint from_edge);
+      pending_write_t kept [$];
+      for (int i = 0; i < unsettled.size(); i++)
+        if (unsettled[i].accepted >= from_edge)
+          kept.push_back(unsettled[i]);
+      unsettled = kept;
     endfunction
 
     function string describe_result(logic hit, logic [14:0] index, logic [63:0] data);
@@ -699,7 +744,7 @@ package fcam_tb_pkg;
       slot = random_below(1 << 20);
       if (readback_lock && readback_lock_tile == tile)
         return;
-      if (tile >= tiles)
+      if (tile >= tiles && !discard)
         return;
       if (discard) begin
         if (model.hashed[tile] && high_bank) begin
