@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
+include checks/checks.mk
 include ci.mk
 
 .PHONY: clean

@@ -1,0 +1,53 @@
+# the project's own checks beside the sign-off command
+#   make checks-scan-tile   scan shift through the placed tile's chains
+#   make checks-scan-top    scan shift through the placed top's chains, tiles included
+#   make checks-reset       four-state simulation of the RTL top, no control output unknown after reset
+#   make checks-targets     targets of the specification that the sign-off command does not measure
+#   make checks-tests       the checks on their bad inputs
+
+BUILD ?= build
+PYTHON ?= python3
+CHECKS_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
+
+ifndef SIM_CHECK_COMMAND
+include tools/checks.mk
+endif
+
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
+CHECKS_CELL_LEFS := $(foreach flavor,R L SL,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CHECKS_MACRO_LEFS := $(CHECKS_KIT)/lef/fakeram_256x128.lef $(CHECKS_KIT)/lef/fakeram7_128x64.lef
+CHECKS_MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
+CHECKS_TILE_DEF ?= $(BUILD)/fcam_tile/3_3_detail.def
+CHECKS_TOP_DEF ?= $(BUILD)/fcam/3_3_detail.def
+CHECKS_TILE_LEF := $(BUILD)/fcam_tile/fcam_tile.lef
+CHECKS_WORKLOAD_LOG ?= $(BUILD)/bench/logs/verilator_testworkload.log
+
+CHECKS_SCAN = $(CHECKS_PYTHON) checks/scan_shift.py --models $(CHECKS_KIT)/verilog/stdcell \
+	$(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)) $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
+	--set scan_en=1 --set test_mode=1 --set rst_n=1 --simulator '$(SIM_CHECK_COMMAND)'
+
+.PHONY: checks checks-scan-tile checks-scan-top checks-reset checks-targets checks-tests
+checks: checks-scan-tile checks-scan-top checks-reset checks-targets
+
+checks-scan-tile: $(BUILD)/fcam_tile/3_3_detail.odb
+	$(CHECKS_SCAN) --def $(CHECKS_TILE_DEF) --chains 4 --clock clk --work $(CHECKS_DIR)/scan_tile
+
+checks-scan-top: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/fcam/3_3_detail.odb
+	$(CHECKS_SCAN) --def $(CHECKS_TOP_DEF) --block fcam_tile=$(CHECKS_TILE_DEF) --lef $(CHECKS_TILE_LEF) \
+	    --chains 9 --clock clk --clock pclk --set presetn=1 --work $(CHECKS_DIR)/scan_top
+
+# the ICG and AO22 models stand in for the kit's cells that the RTL places by name
+checks-reset:
+	$(CHECKS_PYTHON) checks/reset_known.py --design designs/fcam.json $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
+	    --model tb/models/ICGx1_ASAP7_75t_R.sv --model tb/models/AO22x1_ASAP7_75t_R.sv \
+	    --simulator '$(SIM_CHECK_COMMAND)' --work $(CHECKS_DIR)/reset
+
+checks-targets: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/fcam/3_3_detail.odb
+	$(CHECKS_PYTHON) checks/targets.py --tile $(CHECKS_TILE_DEF) --top $(CHECKS_TOP_DEF) \
+	    $(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) $(CHECKS_TILE_LEF)) \
+	    --workload-log $(CHECKS_WORKLOAD_LOG)
+
+checks-tests:
+	SIM_CHECK_COMMAND='$(SIM_CHECK_COMMAND)' $(CHECKS_PYTHON) -m pytest -q -p no:cacheprovider tests/test_scan_shift.py tests/test_reset_known.py \
+	    tests/test_targets.py
