@@ -280,16 +280,17 @@ ports and do not test the RTL. The protocol model runs report the outcomes liste
 models, section Results (no error in the six positive runs, the expected error in every negative
 run).
 
-The testbench is being revised. Its eleven runs ``workload``, ``ternary``, ``hashed``,
-``ordering``, ``contention``, ``alternate``, ``readback``, ``apb_core_reset``, ``resets``, ``mode``
-and ``fill`` (every entry of every tile set, searches over all 64 tables) were last run in
-Verilator on the RTL of this revision with the default of six tiles (``make -f tb/bench.mk
-bench-verilator``), on the testbench as it stood then, and all eleven pass. The workload run
-reports 4.000 results per cycle and a latency of 11 cycles. The ``mode`` run, which failed on the
-previous testbench, passes. The result must be taken again on the testbench as it is committed.
+The testbench's eleven runs ``workload``, ``ternary``, ``hashed``, ``ordering``, ``contention``,
+``alternate``, ``readback``, ``apb_core_reset``, ``resets``, ``mode`` and ``fill`` were run on
+commit 87a550f in Verilator and in the team's simulator (``make bench``), and all 22 runs pass.
+The workload run reports 4.000 results per cycle and a latency of 11 cycles in both. The
+protocol models' bench scenarios ``release_pair``, ``release_order``, ``readback_tear`` and
+``write_behind_second_entry`` run inside ``alternate``, ``readback`` and ``ordering``. Sign-off's
+mutant check catches 26 of 30 mutants and 14 of 20 in control logic at the top, and passes both
+bars at the tile.
 
 The layout runs of the tile and of the top reach detailed placement and global routes, as the R9
 and R10 covers list, and the placed netlists of both levels were proven equal to their RTL (runs
-``rerun3-tile``, ``rerun3-top`` and, with six tiles, ``six-top``). Not run yet are the bench runs
-in the team's simulator, the B1 variants, the scan shift simulation, the clock tree, detailed
-routing and sign-off. The B1 parts of R5, R7, S1 and S3 are covered by the protocol models only.
+``rerun3-tile``, ``rerun3-top`` and, with six tiles, ``six-top``). Not run yet are the B1 variants,
+the top's clock tree, detailed routing and sign-off; the tile's clock tree and global route are
+recorded in the run table. The B1 parts of R5, R7, S1 and S3 are covered by the protocol models only.

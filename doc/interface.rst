@@ -221,9 +221,9 @@ two writes to one entry                      they take effect in acceptance orde
 write when some tile has two accepted        not accepted (``write_ready`` low) until that tile
 writes not yet complete                      completes one, whichever tile the write is for
 read-back of an entry with writes before     the answer reflects every write accepted before the
-it                                           ``RB_CMD`` write completed on APB
-write accepted after the ``RB_CMD`` write    order free, the answer reflects the write or not,
-completed                                    never part of it
+it                                           APB setup phase of the ``RB_CMD`` write
+write accepted from that setup phase on      order free, the answer reflects the write or not,
+                                             never part of it
 descriptor write and searches of its table   searches accepted before the APB setup phase use the
                                              old descriptor, searches accepted after ``pready``
                                              the new one, and searches in between either
@@ -241,8 +241,9 @@ refused with ``apb_pslverr`` and has no effect while ``STATUS.busy`` is 1 and wh
 ``STATUS.done`` rises.
 
 The command is sent to the tile once the write queue is empty, every tile has finished clearing
-and no tile mode change is pending, so the answer reflects every write accepted before the
-``RB_CMD`` write completed. An entry that still has a write in progress reads exactly as that write
+and no tile mode change is pending, so the answer reflects every write accepted before the APB
+setup phase of the ``RB_CMD`` write. The core takes the command about 22 clk cycles after that
+setup phase, well before ``apb_pready``, so a write accepted in between may or may not be seen. An entry that still has a write in progress reads exactly as that write
 will leave it, and such an answer is ready a few cycles after the command reaches the tile.
 Otherwise the tile first finishes the row pass of the write it is working on and then reads its
 memories in idle cycles. A ternary read-back needs one cycle without a ternary search at the

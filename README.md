@@ -1,0 +1,108 @@
+Freising-CAM
+============
+
+Freising-CAM is the content-addressable memory engine of an emulator compute chip, in ASAP7 at
+1.1 GHz. It holds up to 64 emulated binary, ternary or hashed tables in `TILES` hardened tiles of
+17 SRAMs each (thirteen 256x128 and four 128x64), returns the lowest-numbered hit of up to four
+searches a cycle at a fixed latency of 11 cycles, and is configured over APB. This repository is
+the block's implementation: RTL and testbench, constraints by mode, the synthesis and layout flow,
+the sign-off configuration, the documents and the run records.
+
+<img src="doc/images/fcam_tile_placed.png" alt="placed tile" width="260">
+
+The picture is the placed tile (run rerun3-tile): thirteen 256x128 banks in two rows of seven
+columns around a centre channel, the four 128x64 SRAMs stacked in the south-east column, ports on
+the south edge.
+
+Targets and results
+-------------------
+
+Figures come from the runs named beside them (run table in `runs/`); each run names its commit.
+Timing is at the slow corner (SS) with 5% derates and 30 ps of setup uncertainty, without a clock
+tree. Figures on paths into or out of the SRAMs rest on the macros' typical-only views and are
+estimates.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core clock | 1.1 GHz (909 ps) at SS with OCV | tile +9.4 ps at placement, -79.5 ps at global route; top +23.1 ps at placement, +8.1 ps at global route (estimates) | rerun3-tile, rerun3-tile-route, six-top, six-top-route |
+| hold at FF, clock tree, routing | met after routing | not run: the flow ends at detailed placement and global route | |
+| search latency | at most 12 cycles, fixed | 11 cycles | bench `+test=workload` |
+| throughput | four results a cycle (goal 3.9) | 4.000 results a cycle | bench `+test=workload` |
+| tile shape | rectangle up to 1.3:1 at 48% | 145.96 x 189.54 um core, aspect 1.299, 49.9% placed utilization | rerun3-tile |
+| cells | about 210,000 placed | 197,429 with six tiles (tile 28,202, top 28,217) | rerun3-tile, six-top |
+| spares | 3% of cell area, a cluster within 30 um of every site | tile 55 clusters, 4.06%; top 106 clusters, 6.67% | rerun3-tile, six-top |
+| SLVT share | at most 35% of cells | tile 4.5%, top 5.2% | rerun3-tile, six-top |
+| global-route overflow | none | tile 1,089 tracks (6.0% of the tile over capacity); top 52 | rerun3-tile-route, six-top-route |
+| equivalence | netlist equal to the RTL | both levels equivalent after detailed placement | six-top and the tile run of the same commit |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%) | not run | |
+| DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run; not signed off | |
+
+Status
+------
+
+The engine is **not signed off**. No level has been routed to GDS or run through a whole
+`signoff run` yet.
+
+Closed:
+
+- the specification, the interface specification, the design review table and the integration
+  notes (`doc/`), with the tile outline and the tile count settled from the trial placement:
+  `TILES` is 6 (runs `rerun3-*`, record "Tile count");
+- the protocol models (`make model`), which pass in A0 and with read-first;
+- the RTL of both levels at full size, and the Python reference model;
+- the testbench: eleven runs, all passing in Verilator and the four-state simulator, checked in
+  CI by sign-off's bench and mutant checks at both levels (top 26 of 30 and 14 of 20 in control
+  logic; the tile passes both bars);
+- the project's own checks: scan shift through every chain of both levels, the four-state reset
+  check, and the targets in the table above (`make checks`);
+- constraints for each level and mode, the sign-off configuration, and CI;
+- the flow through detailed placement and global route at both levels, proved equivalent to the
+  RTL, and the tile's clock tree stage with repair at SS and FF.
+
+Open (each miss is listed in `signoff/pending`):
+
+- coverage of the RTL, which joins CI at RTL freeze, and gate-level simulation, which needs the
+  final netlist;
+- the tile's global route keeps 1,409 tracks of overflow at the SRAM pin channels and the port
+  strip (run `flow4-grt`), so detailed routing, fill, GDS and DRC have not started; the top has
+  no clock tree yet;
+- timing with extracted parasitics, hold at FF after routing, power, static IR drop, DRC and LVS
+  at both levels, and flat timing across the hierarchy;
+- the B1 stepping.
+
+The figures in this file come from commit FIGURE_COMMIT and the runs named in the table.
+
+Building and testing
+--------------------
+
+| command | what it does |
+| --- | --- |
+| `make ci` | what CI runs on every landing (the test command): sign-off's lock, design and bench checks at both levels, the tile flow through detailed placement with its placed-design checks, the equivalence check of that netlist against the RTL, the early sign-off run of both levels, the reference model's tests and the floorplan check |
+| `make -f tb/bench.mk bench` | every testbench run in Verilator and in the team's simulator, with a summary |
+| `make model` | the protocol models (needs the Debian package `rumur`; not part of CI) |
+| `make fcam_tile-detail`, `make fcam-detail` | each level through detailed placement; `-report` targets add pictures and the congestion map |
+| `make fcam_tile-abstract` | the tile's LEF and Liberty at three corners for the top |
+
+Build results go to `build/`, which may be a link to a cache folder. Every stage writes a
+checkpoint and is redone only when the content of its inputs changes.
+
+The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is
+signed off. Synthesis, place and route, simulation and equivalence run through the tool layer in
+`tools/`, whose README gives the tools, their versions and which one runs each step. Verilator,
+OpenROAD, KLayout and Python 3 with pytest are used as well; `.ci/run` installs what is missing.
+
+Layout of the repository
+------------------------
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog: `lib/` wrappers, `tile/` the hardened partition, `top/` the engine |
+| `tb/` | the self-checking top-level testbench, its runner and the macro models |
+| `model/` | the Python reference model and the Murphi protocol models |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | layout scripts, one per stage, and their make fragment |
+| `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
+| `signoff/`, `designs/` | sign-off configuration, the specification's locked limits, open items |
+| `checks/`, `tests/` | the project's own checks and their tests |
+| `doc/` | specification, interface, design review, protocol models, integration notes |
+| `runs/` | the run table and a record of each run that decided something |
