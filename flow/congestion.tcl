@@ -3,7 +3,9 @@ source flow/open.tcl
 # global routes on the placed design, to judge congestion before the clock tree
 set report $build/$::env(STAGE_OUT)_congestion.rpt
 file delete $report
-set_global_routing_layer_adjustment $bottom_layer-$top_layer $routing_adjustment
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -allow_congestion -verbose -congestion_report_file $report
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -43,7 +43,7 @@ set bump_pitch 50.0
 # routing layers
 set bottom_layer M2
 set top_layer M7
-set routing_adjustment 0.25
+set routing_adjustments {M2-M7 0.25}
 
 # placement
 set place_density 0.60

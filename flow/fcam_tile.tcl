@@ -25,6 +25,8 @@ set die_margin 1.08
 # rows along the port edge hold the port buffers and registers, so port wires stay out of the pin channels
 set port_strip 4.32
 set macro_halo 0.27
+# stacked macros stand one row apart, since the router finds no legal wire to a pin beside an edge that two of them share
+set stack_gap 0.27
 
 # ports, west to east along the south edge, each group across from the logic that it feeds or comes from
 # the key and mask bits are interleaved, so the bypass compares bit by bit where they enter
@@ -52,7 +54,9 @@ set strap_pitch 5.4
 # routing layers
 set bottom_layer M2
 set top_layer M6
-set routing_adjustment 0.25
+# share of each layer's tracks that global routing leaves to detailed routing, by layer
+# the upper layers carry few pins and vias, and detailed routing closed with no violations on guides made with these shares
+set routing_adjustments {M2 0.25 M3 0.15 M4 0.15 M5 0.10 M6 0.10}
 
 # placement
 set place_density 0.60

@@ -18,3 +18,13 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set congestion_iterations 100
 # a hold margin just under zero stops the padding of ends that already meet hold, which took 2,200 buffers at zero
 set route_hold_margin -0.5
+
+# detailed route and fill
+set route_time_limit 1800
+# each threshold flavor has its own implant, so a gap takes fillers of its neighbours' flavor
+set fill_cells {}
+foreach flavor {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}

@@ -27,7 +27,7 @@ set small_master [$db findMaster fakeram7_128x64]
 set macro_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set small_height [expr {double([$small_master getHeight]) / $dbu}]
-set stack_height [expr {4 * $small_height}]
+set stack_height [expr {4 * $small_height + 3 * $stack_gap}]
 
 # core from the columns, channels and the centre channel
 # seven columns, three facing pairs and the stack column, each pair and the stack with one pin channel
@@ -130,7 +130,7 @@ foreach row {north south} {
             place_macro -macro_name [$inst getName] -location [list $x $y_snapped] -orientation $orient -exact
             $inst setPlacementStatus FIRM
             lappend placed [list [$inst getName] $orient $x $y_snapped]
-            set y [expr {$y_snapped + $tall}]
+            set y [expr {$y_snapped + $tall + $stack_gap}]
         }
     }
 }

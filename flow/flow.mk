@@ -6,7 +6,7 @@ FLOW_TOP_RTL  := $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv))
 FLOW_TOP_SDC  := constraints/fcam.sdc constraints/fcam_func.sdc
 
 .PHONY: flow FORCE
-flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam-detail
+flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam-detail
 
 # hash stamps: a stamp is rewritten, and its stage run again, only when the content of an input changes
 # $(call stamp,STAMP,INPUTS)
@@ -82,10 +82,11 @@ $(eval $(call synthesis_rules,fcam,$(FLOW_TOP_RTL) $(BUILD)/fcam_tile/fcam_tile_
 $(eval $(call placement_rules,fcam,flow/floorplan_top.tcl $(BUILD)/fcam_tile/fcam_tile.lef,flow/pdn_top.tcl))
 $(BUILD)/fcam/2_1_floorplan.sum: $(BUILD)/fcam_tile/fcam_tile.lef
 
-# clock tree and global route of the tile, with repair after each
+# clock tree and global route of the tile, with repair after each, then detailed route and fill
 FLOW_TILE_LATE := flow/open_corners.tcl flow/fcam_tile_route.tcl $(FLOW_TILE_SDC)
 $(eval $(call stage_rules,fcam_tile,4_1,cts,$(BUILD)/fcam_tile/3_3_detail.odb,flow/cts.tcl $(FLOW_TILE_LATE)))
 $(eval $(call stage_rules,fcam_tile,4_2,grt,$(BUILD)/fcam_tile/4_1_cts.odb,flow/global_route.tcl $(FLOW_TILE_LATE)))
+$(eval $(call stage_rules,fcam_tile,5_1,route,$(BUILD)/fcam_tile/4_2_grt.odb,flow/detail_route.tcl $(FLOW_TILE_LATE)))
 
 # clock arrivals and slack of the tree, one corner a session
 REPAIR_CORNERS := slow fast

@@ -4,7 +4,9 @@ source flow/open_corners.tcl
 # global routes
 set report $build/$::env(STAGE_OUT)_congestion.rpt
 file delete $report
-set_global_routing_layer_adjustment $bottom_layer-$top_layer $routing_adjustment
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners "grt before repair"

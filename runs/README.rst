@@ -8,8 +8,8 @@ paragraphs explains each decision with the rows that it rests on.
 Every run used the slow corner (SS) with 5% early and late derates on cells and nets and a setup
 uncertainty of 30 ps, at a clock of 909 ps. Timing at placement uses placement parasitics, and
 timing at global route uses the global routes' parasitics. Runs with a clock tree repair the slow
-(SS) and fast (FF) corners together, and their slack columns give the worse of the two. No run has
-reached detailed routing yet, so design-rule results are not available.
+(SS) and fast (FF) corners together, and their slack columns give the worse of the two. Timing
+after detailed routing uses extracted parasitics on the filled design.
 
 ===============  ==========================================================================
 column           content
@@ -18,11 +18,12 @@ run              name of the run, used by the records
 date             day of the run
 commit           the commit that the run was made from, or the working tree and its time
 level            ``fcam_tile`` or ``fcam``
-stage            ``placement`` (after detailed placement), ``clock tree`` or ``global route``
+stage            ``placement`` (after detailed placement), ``clock tree``, ``global route`` or
+                 ``detailed route``
 wns_ps, tns_ps   worst and total negative setup slack
 hold_ps          worst hold slack
 overflow         sum of the router's overflow over all layers, in tracks
-drc              design-rule violations after detailed routing
+drc              the router's design-rule violations after detailed routing and fill
 area_um2         standard-cell area after detailed placement, taps included
 placed_cells     placed standard cells, taps, fill and decap cells left out
 note             what else the run showed
@@ -37,4 +38,5 @@ record                                     decision
 ``2026-12-20-tile-count.rst``              six tiles
 ``2026-12-20-scan-ports-rerun.rst``        scan ports by tile slot, reruns on the new RTL
 ``2026-12-20-tile-clock-tree.rst``         tile clock tree and global route, detailed route held
+``2026-12-20-tile-detailed-route.rst``     stacked SRAMs apart, lower upper-layer reserves, tile routed
 =========================================  =====================================================

@@ -30,3 +30,15 @@ flow4-grt-first,2026-12-20,working tree on cd38ded,fcam_tile,global route,25.3,0
 flow4-grt-layers,2026-12-20,working tree on cd38ded,fcam_tile,global route,26.0,0.0,7.4,114,not run,4415.0,not recorded,"adjustments M2 0.25, M3 0.20, M4 and M5 0.15, M6 0.10, hold margin 0; before repair 16.4% of the die above what detailed routing can fill, against 7.0% at 0.25"
 flow4-grt-layers-hold,2026-12-20,working tree on cd38ded,fcam_tile,global route,25.8,0.0,-0.1,94,not run,4288.7,not recorded,"as flow4-grt-layers with a hold margin of -0.5 ps after global route; not kept, for the reason in flow4-grt-layers"
 flow4-grt,2026-12-20,working tree on cd38ded,fcam_tile,global route,20.4,0.0,-0.2,1409,not run,4285.3,not recorded,"kept: adjustment 0.25 on M2-M6, hold margin -0.5 ps after global route; 1,398 gcell edges over the adjusted capacity, all with free tracks; 7.0% of the die above what detailed routing can fill; detailed route not started"
+flow5-base-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,41.9,0.0,0.3,1409,3,3973.9,28202,"flow4-grt routed in detail and filled; 3 M4 spacing violations at the lowest read-data pin of the three upper stacked SRAMs; no wiring fault"
+flow5-gap-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,40.1,0.0,1.4,1167,0,3967.7,28157,"one row between stacked SRAMs; 9.8% of the die above what detailed routing can fill before repair"
+flow5-straps,2026-12-20,working tree on 35d565a,fcam_tile,global route,23.3,0.0,5.0,1134,not run,3978.8,28299,"M5 strap pitch 10.8 um on flow5-gap-route; overflow moved from the centre channel to the south pin channels; supply drop not judged; not kept"
+flow5-density,2026-12-20,working tree on 35d565a,fcam_tile,global route,21.5,0.0,0.3,1312,not run,3976.0,28352,"placement density 0.55 on flow5-gap-route; not kept"
+flow5-layers-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,41.0,0.0,3.7,118,0,3967.7,28157,"reserves M2 0.25, M3 0.20, M4 0.15, M5 0.15, M6 0.10; 15.6% of the die above what detailed routing can fill before repair"
+flow5-margin-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,35.2,0.0,5.3,69,0,3972.8,28154,"as flow5-layers-route with a utilization margin of 0.01; utilization 49.0%; setup +2.7 ps on the global routes; not kept"
+flow5-final-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,36.8,0.0,2.4,98,0,3967.7,28157,"kept: one row between stacked SRAMs, reserves M2 0.25, M3 0.15, M4 0.15, M5 0.10, M6 0.10; +31.5 ps setup and +0.2 ps hold on the global routes after repair; 34,826 fillers; no wiring fault"
+flow5-full-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,37.7,0.0,2.8,52,0,3967.7,28157,"as flow5-final-route with a full global route after repair; hold -1.6 ps on the global routes; not kept"
+flow5-mouths,2026-12-20,working tree on 35d565a,fcam_tile,global route,6.3,0.0,0.1,27,not run,3985.0,28566,"as flow5-final-route with 45% density in the last 15 um of each pin channel; other depths and densities left 59 to 100; not kept"
+flow5-low-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,44.8,0.0,4.6,68,0,3967.7,28157,"reserves M2 0.25, M3 to M6 0.10; not kept"
+flow5-tenth-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,37.5,0.0,0.3,37,0,3967.7,28157,"reserves 0.10 on M2 to M6; 11 tracks of overflow before repair; hold -0.1 ps on the global routes; not kept"
+flow5-thin-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,33.5,0.0,3.0,36,0,3967.7,28157,"reserves M2 0.20, M3 and M4 0.10, M5 and M6 0.05; 8 tracks of overflow before repair; not kept"
