@@ -1,6 +1,6 @@
 SIGNOFF ?= signoff
 PYTHON ?= python3
-CI_THREADS ?= 4
+CI_THREADS ?= 8
 CI_LOGS := $(BUILD)/ci
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -30,12 +30,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# sources, design description and testbench
+# sources, design description, testbench and mutants
 ci-function-tile:
-	$(SIGNOFF) run signoff/fcam_tile.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_LOGS)/function_tile
+	$(SIGNOFF) run signoff/fcam_tile.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_LOGS)/function_tile
 
 ci-function-top:
-	$(SIGNOFF) run signoff/fcam.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_LOGS)/function_top
+	$(SIGNOFF) run signoff/fcam.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_LOGS)/function_top
 
 # tile through placement
 ci-flow-tile:
