@@ -42,3 +42,7 @@ flow5-mouths,2026-12-20,working tree on 35d565a,fcam_tile,global route,6.3,0.0,0
 flow5-low-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,44.8,0.0,4.6,68,0,3967.7,28157,"reserves M2 0.25, M3 to M6 0.10; not kept"
 flow5-tenth-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,37.5,0.0,0.3,37,0,3967.7,28157,"reserves 0.10 on M2 to M6; 11 tracks of overflow before repair; hold -0.1 ps on the global routes; not kept"
 flow5-thin-route,2026-12-20,working tree on 35d565a,fcam_tile,detailed route,33.5,0.0,3.0,36,0,3967.7,28157,"reserves M2 0.20, M3 and M4 0.10, M5 and M6 0.05; 8 tracks of overflow before repair; not kept"
+final-tile,2026-12-20,5f39165,fcam_tile,placement,56.9,0.0,not run,not run,not run,3967.7,28157,"default build rebuilt from the commit; utilization 49.8%, aspect 1.299; spares 55 clusters, 3.93%, farthest site 27.8 um; SLVT 4.0%; equivalent to the RTL"
+final-tile-route,2026-12-20,5f39165,fcam_tile,detailed route,36.8,0.0,2.4,98,0,3967.7,28157,"same result as flow5-final-route: no router violation after fill; setup at SS, hold at FF on extracted parasitics (estimates); overflow is the global route's after repair"
+final-top,2026-12-20,5f39165,fcam,placement,-19.5,-361.1,not run,not run,not run,4894.5,28231,"six tiles, views of final-tile; 197,173 placed cells in all; spares 106 clusters, 6.26%; SLVT 4.6%; equivalent to the RTL"
+final-top-route,2026-12-20,5f39165,fcam,global route,-44.5,-1018.8,not run,64,not run,4894.5,28231,"worst u_apb_bridge.response_data and ingress fresh_candidates"

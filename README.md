@@ -10,30 +10,33 @@ the sign-off configuration, the documents and the run records.
 
 <img src="doc/images/fcam_tile_placed.png" alt="placed tile" width="260">
 
-The picture is the placed tile (run rerun3-tile): thirteen 256x128 banks in two rows of seven
+The picture is the placed tile of run rerun3-tile: thirteen 256x128 banks in two rows of seven
 columns around a centre channel, the four 128x64 SRAMs stacked in the south-east column, ports on
-the south edge.
+the south edge. The routed tile of run final-tile-route differs only by one row between the
+stacked SRAMs.
 
 Targets and results
 -------------------
 
 Figures come from the runs named beside them (run table in `runs/`); each run names its commit.
-Timing is at the slow corner (SS) with 5% derates and 30 ps of setup uncertainty, without a clock
-tree. Figures on paths into or out of the SRAMs rest on the macros' typical-only views and are
+Setup is timed at the slow corner (SS) and hold at the fast one (FF), with 5% derates and the
+specification's uncertainty. The top's figures have no clock tree yet; the tile's routed figures
+include its tree. Figures on paths into or out of the SRAMs rest on the macros' typical-only views and are
 estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 1.1 GHz (909 ps) at SS with OCV | tile +9.4 ps at placement, -79.5 ps at global route; top +23.1 ps at placement, +8.1 ps at global route (estimates) | rerun3-tile, rerun3-tile-route, six-top, six-top-route |
-| hold at FF, clock tree, routing | met after routing | not run: the flow ends at detailed placement and global route | |
-| search latency | at most 12 cycles, fixed | 11 cycles | bench `+test=workload` |
-| throughput | four results a cycle (goal 3.9) | 4.000 results a cycle | bench `+test=workload` |
-| tile shape | rectangle up to 1.3:1 at 48% | 145.96 x 189.54 um core, aspect 1.299, 49.9% placed utilization | rerun3-tile |
-| cells | about 210,000 placed | 197,429 with six tiles (tile 28,202, top 28,217) | rerun3-tile, six-top |
-| spares | 3% of cell area, a cluster within 30 um of every site | tile 55 clusters, 4.06%; top 106 clusters, 6.67% | rerun3-tile, six-top |
-| SLVT share | at most 35% of cells | tile 4.5%, top 5.2% | rerun3-tile, six-top |
-| global-route overflow | none | tile 1,089 tracks (6.0% of the tile over capacity); top 52 | rerun3-tile-route, six-top-route |
-| equivalence | netlist equal to the RTL | both levels equivalent after detailed placement | six-top and the tile run of the same commit |
+| core clock | 1.1 GHz (909 ps) at SS with OCV | tile routed: setup +36.8 ps at SS, hold +2.4 ps at FF on extracted parasitics (estimates); top placed: -19.5 ps, -44.5 ps at global route | final-tile-route, final-top, final-top-route |
+| hold at FF | met | tile +2.4 ps after detailed routing (estimate); top not run | final-tile-route |
+| search latency | at most 12 cycles, fixed | 11 cycles | bench `+test=workload`, 87a550f |
+| throughput | four results a cycle (goal 3.9) | 4.000 results a cycle | bench `+test=workload`, 87a550f |
+| tile shape | rectangle up to 1.3:1 at 48% | aspect 1.299, 49.8% placed utilization | final-tile |
+| cells | about 210,000 placed | 197,173 with six tiles (tile 28,157, top 28,231) | final-tile, final-top |
+| spares | 3% of cell area, a cluster within 30 um of every site | tile 3.93%, farthest site 27.8 um; top 6.26%, 28.2 um | final-tile, final-top (`make checks`) |
+| SLVT share | at most 35% of cells | tile 4.0%, top 4.6% | final-tile, final-top (`make checks`) |
+| routing | clean | tile: no router violation after fill; top not routed | final-tile-route |
+| top channels | at most 10 um | 5.13 to 5.24 um | final-top (`make checks`) |
+| equivalence | netlist equal to the RTL | both levels equivalent after detailed placement | final-tile, final-top |
 | static IR drop | 3% per rail (tile 1.0%, top 2.0%) | not run | |
 | DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run; not signed off | |
 
@@ -57,20 +60,21 @@ Closed:
   check, and the targets in the table above (`make checks`);
 - constraints for each level and mode, the sign-off configuration, and CI;
 - the flow through detailed placement and global route at both levels, proved equivalent to the
-  RTL, and the tile's clock tree stage with repair at SS and FF.
+  RTL, and the tile's clock tree, repair at SS and FF, detailed route and fill.
 
 Open (each miss is listed in `signoff/pending`):
 
 - coverage of the RTL, which joins CI at RTL freeze, and gate-level simulation, which needs the
   final netlist;
-- the tile's global route keeps 1,409 tracks of overflow at the SRAM pin channels and the port
-  strip (run `flow4-grt`), so detailed routing, fill, GDS and DRC have not started; the top has
-  no clock tree yet;
+- the tile's global route keeps 98 tracks of single-track overflow (run `final-tile-route`),
+  although detailed routing closes with no violation; the tile has no GDS yet, and the top has
+  no clock tree or routing yet, with -44.5 ps at global route (run `final-top-route`);
 - timing with extracted parasitics, hold at FF after routing, power, static IR drop, DRC and LVS
   at both levels, and flat timing across the hierarchy;
 - the B1 stepping.
 
-The figures in this file come from commit FIGURE_COMMIT and the runs named in the table.
+The figures in this file come from commit 7af7a89 (layout runs from 5f39165, whose flow and RTL it
+shares) and the runs named in the table.
 
 Building and testing
 --------------------
