@@ -286,8 +286,8 @@ commit 87a550f in Verilator and in the team's simulator (``make bench``), and al
 The workload run reports 4.000 results per cycle and a latency of 11 cycles in both. The
 protocol models' bench scenarios ``release_pair``, ``release_order``, ``readback_tear`` and
 ``write_behind_second_entry`` run inside ``alternate``, ``readback`` and ``ordering``. Sign-off's
-mutant check catches 26 of 30 mutants and 14 of 20 in control logic at the top, and passes both
-bars at the tile.
+mutant check, run in CI on commit 7af7a89, catches 26 of 30 mutants and 15 of 20 in control logic
+at the top, and 29 of 30 and 18 of 20 at the tile.
 
 The layout runs of the tile and of the top reach detailed placement and global routes, as the R9
 and R10 covers list, and the placed netlists of both levels were proven equal to their RTL (runs

@@ -36,6 +36,7 @@ estimates.
 | SLVT share | at most 35% of cells | tile 4.0%, top 4.6% | final-tile, final-top (`make checks`) |
 | routing | clean | tile: no router violation after fill; top not routed | final-tile-route |
 | top channels | at most 10 um | 5.13 to 5.24 um | final-top (`make checks`) |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 15, tile 29 and 18 | CI on 7af7a89 |
 | equivalence | netlist equal to the RTL | both levels equivalent after detailed placement | final-tile, final-top |
 | static IR drop | 3% per rail (tile 1.0%, top 2.0%) | not run | |
 | DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run; not signed off | |
@@ -54,8 +55,8 @@ Closed:
 - the protocol models (`make model`), which pass in A0 and with read-first;
 - the RTL of both levels at full size, and the Python reference model;
 - the testbench: eleven runs, all passing in Verilator and the four-state simulator, checked in
-  CI by sign-off's bench and mutant checks at both levels (top 26 of 30 and 14 of 20 in control
-  logic; the tile passes both bars);
+  CI by sign-off's bench and mutant checks at both levels (CI on 7af7a89: top 26 of 30 and 15 of
+  20 in control logic, tile 29 of 30 and 18 of 20);
 - the project's own checks: scan shift through every chain of both levels, the four-state reset
   check, and the targets in the table above (`make checks`);
 - constraints for each level and mode, the sign-off configuration, and CI;
