@@ -3,7 +3,6 @@
 #   make model      protocol models (outside CI)
 #   make flow       synthesis and layout of both levels, as far as the flow goes
 #   make ci         what CI runs on every landing
-#   make signoff    every level from a clean checkout, then the sign-off command
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:

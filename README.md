@@ -82,11 +82,13 @@ Building and testing
 
 | command | what it does |
 | --- | --- |
-| `make ci` | what CI runs on every landing (the test command): sign-off's lock, design and bench checks at both levels, the tile flow through detailed placement with its placed-design checks, the equivalence check of that netlist against the RTL, the early sign-off run of both levels, the reference model's tests and the floorplan check |
-| `make -f tb/bench.mk bench` | every testbench run in Verilator and in the team's simulator, with a summary |
+| `make ci` | what CI runs on every landing (the test command): sign-off's lock, design, bench and mutant checks at both levels, the tile flow through detailed placement with its placed-design checks, the equivalence check of that netlist against the RTL, the early sign-off run of both levels, the reference model's tests and the floorplan check |
+| `make bench` | every testbench run in Verilator and in the team's simulator, with a summary |
 | `make model` | the protocol models (needs the Debian package `rumur`; not part of CI) |
 | `make fcam_tile-detail`, `make fcam-detail` | each level through detailed placement; `-report` targets add pictures and the congestion map |
 | `make fcam_tile-abstract` | the tile's LEF and Liberty at three corners for the top |
+| `make fcam_tile-route` | the tile's clock tree, repair, global route, detailed route and fill |
+| `make checks` | the project's own checks: scan shift, four-state reset, targets |
 
 Build results go to `build/`, which may be a link to a cache folder. Every stage writes a
 checkpoint and is redone only when the content of its inputs changes.
