@@ -65,8 +65,8 @@ Closed:
 
 Open (each miss is listed in `signoff/pending`):
 
-- coverage of the RTL, which joins CI at RTL freeze, and gate-level simulation, which needs the
-  final netlist;
+- coverage in CI, which joins at RTL freeze (measured on 2553bcb: top 99.7% of lines and 99.0%
+  of branches, tile 99.5% and 98.1%), and gate-level simulation, which needs the final netlist;
 - the tile's global route keeps 98 tracks of single-track overflow (run `final-tile-route`),
   although detailed routing closes with no violation; the tile has no GDS yet, and the top has
   no clock tree or routing yet, with -44.5 ps at global route (run `final-top-route`);
