@@ -6,7 +6,7 @@ FLOW_TOP_RTL  := $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv))
 FLOW_TOP_SDC  := constraints/fcam.sdc constraints/fcam_func.sdc
 
 .PHONY: flow FORCE
-flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam-detail
+flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam_tile-gds fcam-detail fcam-clock fcam-grt fcam-grt-timing
 
 # hash stamps: a stamp is rewritten, and its stage run again, only when the content of an input changes
 # $(call stamp,STAMP,INPUTS)
@@ -91,7 +91,7 @@ $(eval $(call stage_rules,fcam_tile,5_1,route,$(BUILD)/fcam_tile/4_2_grt.odb,flo
 # clock arrivals and slack of the tree, one corner a session
 REPAIR_CORNERS := slow fast
 
-$(BUILD)/fcam_tile/4_1_cts_clock_%.rpt: $(BUILD)/fcam_tile/4_1_cts.odb flow/clock_report.tcl flow/fcam_tile.tcl flow/fcam_tile_route.tcl $(FLOW_COMMON) $(FLOW_TILE_SDC)
+$(BUILD)/fcam_tile/4_1_cts_clock_%.rpt: $(BUILD)/fcam_tile/4_1_cts.odb flow/clock_report.tcl flow/open_corners.tcl flow/fcam_tile.tcl flow/fcam_tile_route.tcl $(FLOW_COMMON) $(FLOW_TILE_SDC)
 	CORNER=$* DESIGN=fcam_tile BUILD_DIR=$(BUILD)/fcam_tile STAGE_IN=$< STAGE_OUT=4_1_cts \
 	$(call layout,flow/clock_report.tcl,$(BUILD)/fcam_tile/4_1_cts_clock_$*.log)
 
@@ -135,3 +135,57 @@ FLOW_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 $(eval $(call report_rules,fcam_tile,$(FLOW_KIT_LEF)/fakeram_256x128.lef $(FLOW_KIT_LEF)/fakeram7_128x64.lef))
 $(eval $(call report_rules,fcam,$(BUILD)/fcam_tile/fcam_tile.lef))
+
+# views of the routed tile, which carry the latency of its clock tree, for the top's clock tree and later stages
+# $(call routed_view_rules,CORNER)
+define routed_view_rules
+$(BUILD)/fcam_tile/5_2_timing_$(1).sum: $(BUILD)/fcam_tile/5_1_route.odb FORCE
+	@$$(call stamp,$$@,flow/timing_model_routed.tcl flow/fcam_tile.tcl $(FLOW_COMMON) $(FLOW_TILE_SDC) $$< $(BUILD)/fcam_tile/5_1_route.spef)
+
+$(BUILD)/fcam_tile/fcam_tile_routed_$(1).lib: $(BUILD)/fcam_tile/5_2_timing_$(1).sum
+	CORNER=$(1) DESIGN=fcam_tile BUILD_DIR=$(BUILD)/fcam_tile STAGE_IN=$(BUILD)/fcam_tile/5_1_route.odb \
+	$$(call layout,flow/timing_model_routed.tcl,$(BUILD)/fcam_tile/5_2_timing_$(1).log)
+endef
+
+$(foreach corner,$(TILE_CORNERS),$(eval $(call routed_view_rules,$(corner))))
+
+.PHONY: fcam_tile-views
+fcam_tile-views: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib)
+
+# clock trees and global route of the top, with repair after each
+FLOW_TOP_LATE := flow/open_corners.tcl flow/fcam_route.tcl $(FLOW_TOP_SDC) \
+	$(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib)
+$(eval $(call stage_rules,fcam,4_1,cts,$(BUILD)/fcam/3_3_detail.odb,flow/cts_top.tcl $(FLOW_TOP_LATE)))
+$(eval $(call stage_rules,fcam,4_2,grt,$(BUILD)/fcam/4_1_cts.odb,flow/global_route.tcl $(FLOW_TOP_LATE)))
+
+$(BUILD)/fcam/4_1_cts_clock_%.rpt: $(BUILD)/fcam/4_1_cts.odb flow/clock_report.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
+	CORNER=$* DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< STAGE_OUT=4_1_cts \
+	$(call layout,flow/clock_report.tcl,$(BUILD)/fcam/4_1_cts_clock_$*.log)
+
+.PHONY: fcam-clock
+fcam-clock: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/fcam/4_1_cts_clock_$(corner).rpt)
+
+# final views of the routed tile: its database and DEF as routed, and the GDS with the kit's cell layouts merged in
+# the SRAMs' kit has no layout, so they stay empty cells in the GDS
+FLOW_KIT_GDS = $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+FLOW_TILE_LEFS = $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(FLOW_KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(FLOW_KIT_LEF)/fakeram_256x128.lef $(FLOW_KIT_LEF)/fakeram7_128x64.lef
+
+$(BUILD)/fcam_tile/6_final.gds: $(BUILD)/fcam_tile/5_1_route.odb flow/stream.py
+	cp $(BUILD)/fcam_tile/5_1_route.odb $(BUILD)/fcam_tile/6_final.odb
+	cp $(BUILD)/fcam_tile/5_1_route.def $(BUILD)/fcam_tile/6_final.def
+	$(PYTHON) flow/stream.py --def $(BUILD)/fcam_tile/6_final.def --out $@ --design fcam_tile \
+		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_TILE_LEFS)) \
+		$(addprefix --gds ,$(FLOW_KIT_GDS)) > $(BUILD)/fcam_tile/6_1_gds.log 2>&1
+
+.PHONY: fcam_tile-gds
+fcam_tile-gds: $(BUILD)/fcam_tile/6_final.gds
+
+# slack of the top's global routes, one corner a session
+$(BUILD)/fcam/4_2_grt_timing_%.rpt: $(BUILD)/fcam/4_2_grt.odb flow/grt_timing.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
+	CORNER=$* DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< STAGE_OUT=4_2_grt \
+	$(call layout,flow/grt_timing.tcl,$(BUILD)/fcam/4_2_grt_timing_$*.log)
+
+.PHONY: fcam-grt-timing
+fcam-grt-timing: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/fcam/4_2_grt_timing_$(corner).rpt)

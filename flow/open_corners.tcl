@@ -4,8 +4,12 @@ source flow/kit.tcl
 source flow/$design.tcl
 source flow/${design}_route.tcl
 
-# repair sees the slow and the fast corner at once
-define_corners slow fast
+# repair sees the slow and the fast corner at once, a report one corner alone
+set ::session_corners {slow fast}
+if {[info exists ::env(CORNER)]} {
+    set ::session_corners [list $::env(CORNER)]
+}
+define_corners {*}$::session_corners
 
 # technology, cells and macros
 read_lef $tech_lef
@@ -16,9 +20,13 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 
-# the macros have a typical view only, so both corners take it
-foreach repair_corner {slow fast} {
-    foreach lib [concat [cell_libs_at $repair_corner] $macro_libs] {
+# the SRAMs have a typical view only, so both corners take it, while a hardened block has one for each
+foreach repair_corner $::session_corners {
+    set libs $macro_libs
+    if {[info exists macro_libs_at]} {
+        set libs [dict get $macro_libs_at $repair_corner]
+    }
+    foreach lib [concat [cell_libs_at $repair_corner] $libs] {
         read_liberty -corner $repair_corner $lib
     }
 }
@@ -40,7 +48,7 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$
 
 # worst and total slack of each corner, in ps
 proc report_corners {stage} {
-    foreach name {slow fast} {
+    foreach name $::session_corners {
         set corner [sta::find_corner $name]
         set figures {}
         foreach check {max min} {

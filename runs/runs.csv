@@ -46,3 +46,13 @@ final-tile,2026-12-20,5f39165,fcam_tile,placement,56.9,0.0,not run,not run,not r
 final-tile-route,2026-12-20,5f39165,fcam_tile,detailed route,36.8,0.0,2.4,98,0,3967.7,28157,"same result as flow5-final-route: no router violation after fill; setup at SS, hold at FF on extracted parasitics (estimates); overflow is the global route's after repair"
 final-top,2026-12-20,5f39165,fcam,placement,-19.5,-361.1,not run,not run,not run,4894.5,28231,"six tiles, views of final-tile; 197,173 placed cells in all; spares 106 clusters, 6.26%; SLVT 4.6%; equivalent to the RTL"
 final-top-route,2026-12-20,5f39165,fcam,global route,-44.5,-1018.8,not run,64,not run,4894.5,28231,"worst u_apb_bridge.response_data and ingress fresh_candidates"
+flow6-top-cts-first,2026-12-20,working tree on 49b6ac5,fcam,clock tree,6.7,0.0,6.2,not run,not run,5129.2,30462,"tile pins balanced on the routed tile's views; clk registers 539 to 600 ps late at SS (mean 551.5); 718 clock buffers, 17 levels; 2,125 hold cells; one corner a session: SS setup -39.0 ps; not kept"
+flow6-top-skew30,2026-12-20,working tree on 49b6ac5,fcam,clock tree,8.3,0.0,6.5,not run,not run,5221.2,31362,"as flow6-top-cts-first with -max_skew 30: latency 332 to 644 ps, 946 clock buffers, 2,815 hold cells; not kept"
+flow6-top-trunk,2026-12-20,working tree on 49b6ac5,fcam,clock tree,-1097.0,-183882.8,-678.7,not run,not run,not counted,not counted,"tile pins on a net of their own and trees by -clk_nets: tile pins at 215 ps (SS), but the gated branches got no tree (49 levels, 3.5 ns slew); not kept"
+flow6-top-grt-margin0,2026-12-20,working tree on 49b6ac5,fcam,global route,20.1,0.0,6.2,348,not run,5574.2,36807,"on flow6-top-cts-first, hold margin -0.5 ps as the tile; one corner a session: SS setup +15.5 ps, FF hold -4.4 ps (TNS -14.0) behind inputs; not kept"
+flow6-top-grt-first,2026-12-20,working tree on 49b6ac5,fcam,global route,28.5,0.0,12.0,395,not run,5717.9,39261,"on flow6-top-cts-first, hold margin 12 ps; one corner a session: SS +29.5 ps, FF hold +5.5 ps; three pclk buffer inputs at up to 380 ps of slew against 320; not kept"
+flow6-top-rcn,2026-12-20,working tree on 49b6ac5,fcam,global route,16.3,0.0,12.1,369,not run,5725.2,39319,"clock nets over 100 um buffered after the tree: clk registers spread over 208 ps at SS; one corner a session: SS -24.2 ps; not kept"
+flow6-top-dist60,2026-12-20,working tree on 49b6ac5,fcam,global route,11.9,0.0,12.0,588,not run,5896.2,41220,"tree buffers at most 60 um apart: clk registers at 710 ps mean at SS, 1,163 clock buffers; one corner a session: SS +6.8 ps; not kept"
+flow6-top-cts,2026-12-20,working tree on 49b6ac5,fcam,clock tree,1.2,0.0,6.1,not run,not run,5149.0,30916,"tree buffers at most 120 um apart; clk registers 534 to 608 ps late at SS (mean 547.7), tile insides 581 mean; 872 clock buffers, 18 levels; pclk 15 buffers, 260 ps; 2,343 hold cells; one corner a session: SS setup +4.5 ps"
+flow6-top-grt,2026-12-20,working tree on 49b6ac5,fcam,global route,41.4,0.0,12.0,592,not run,5720.9,39471,"hold margin 12 ps; one corner a session: SS +35.5 ps, FF hold +11.8 ps; no slew, load or fanout violation; every overflowing gcell edge keeps free tracks"
+flow6-tile-gds,2026-12-20,working tree on 49b6ac5,fcam_tile,detailed route,36.8,0.0,2.4,98,0,3967.7,28157,"final-tile-route streamed to GDS with the kit's cell layouts, SRAMs empty; sign-off's lvs alone passes opens, shorts, ports and wells; its drc alone finds no violation on 60 of 300 windows, 33,315 stock markers"

@@ -1,0 +1,29 @@
+# tile views of the routed tile
+# the views of the placed tile, which synthesis and placement read, have ideal clocks and so no latency inside the tile
+set macro_libs_at {}
+foreach view_corner {slow typical fast} {
+    dict set macro_libs_at $view_corner [file join $block_views fcam_tile_routed_$view_corner.lib]
+}
+
+# clock trees
+set clock_wire_layer M5
+set clock_bottom_layer M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+# the pclk tree reaches the APB registers through the channel beside tile 0, where branches of up to 150 um
+# broke the slew limit on the global routes
+set clock_buffer_distance 120
+set macro_clock_pin clk
+
+# repair after the tree and after global route
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# global route
+set congestion_iterations 100
+# a session with one corner, as sign-off times it, chooses other reference pins for the port budgets than one with both,
+# and saw the fast corner's hold at the ports up to 11 ps worse, so the top repairs hold with that margin
+set route_hold_margin 12

@@ -1,0 +1,12 @@
+# views of the routed tile, with its built clock tree, for the top's clock tree and later stages
+set ::timing_views 1
+set ::clock_tree_built 1
+source flow/open.tcl
+
+# extracted parasitics, then the port budgets again on them
+read_spef $build/5_1_route.spef
+read_sdc $sdc
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name ${design}_routed_$corner $build/${design}_routed_$corner.lib
