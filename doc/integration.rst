@@ -92,31 +92,36 @@ tiles), and with the standard-cell power of the testbench's workload run.
 Hand-off views
 --------------
 
-The hand-off views are built from a clean checkout into ``build/``. The flow ends at detailed
-placement, so the block's routing, clock tree and GDS are not built yet, and neither are the views
-that depend on them. The tile's own views, which the top uses in place of the tile, are built with
-``make fcam_tile-abstract``.
+The hand-off views are built from a clean checkout into ``build/``. The tile is routed, filled
+and streamed (``make fcam_tile-gds``), and the top reaches its clock tree and global route
+(``make fcam-grt``). The block's own routing, GDS and the views that depend on them are not built
+yet, and no ``make`` target gathers the views into one hand-off folder.
 
 ==============  ===============================================  ==============================
 view            contents                                         state
 ==============  ===============================================  ==============================
-GDS             the routed top with the tile's layout merged     not built, no routing yet
+GDS             the routed top with the tile's layout merged     block: not built. Tile:
+                                                                 ``build/fcam_tile/6_final.gds``
 LEF             outline, pins and obstructions for chip          block: not built. Tile: the
                 placement and routing                            placed tile's abstract, with
                                                                  its used layers blocked
 Liberty         timing views at the slow, typical and fast       block: not built. Tile: one
                 corners                                          view per corner from the
-                                                                 placed tile
-netlist         the routed Verilog netlist of the top, and of    placed netlists of both levels
-                the tile                                         only
-SPEF            parasitics of the top and of the tile, per       not built, no routing yet
+                                                                 placed tile (for the top's
+                                                                 synthesis and placement) and
+                                                                 from the routed tile (for the
+                                                                 top's clock tree and repair)
+netlist         the routed Verilog netlist of the top, and of    placed netlists of both levels,
+                the tile                                         the tile's routed database
+SPEF            parasitics of the top and of the tile, per       not written as files yet
                 corner
 SDC             constraints of each mode (``func``, ``shift``,   written for both levels
                 ``capture``)
 ==============  ===============================================  ==============================
 
-The tile's Liberty views are taken with placement parasitics and no clock tree, so their clock
-insertion delay and their port timing will change once the tile is routed. The SRAM macros have
+The views from the placed tile have no clock tree, so the top's synthesis and placement see no
+clock latency inside the tile. The views from the routed tile carry the tile's own tree (198 to
+298 ps at the slow corner), and the top's clock tree is balanced on them. The SRAM macros have
 typical timing views only, so every figure of a path through a macro is an estimate at the slow
 and fast corners.
 
