@@ -27,3 +27,13 @@ set congestion_iterations 100
 # a session with one corner, as sign-off times it, chooses other reference pins for the port budgets than one with both,
 # and saw the fast corner's hold at the ports up to 11 ps worse, so the top repairs hold with that margin
 set route_hold_margin 12
+
+# detailed route and fill
+set route_time_limit 1800
+# each threshold flavor has its own implant, so a gap takes fillers of its neighbours' flavor
+set fill_cells {}
+foreach flavor {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}

@@ -6,7 +6,7 @@ FLOW_TOP_RTL  := $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv))
 FLOW_TOP_SDC  := constraints/fcam.sdc constraints/fcam_func.sdc
 
 .PHONY: flow FORCE
-flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam_tile-gds fcam-detail fcam-clock fcam-grt fcam-grt-timing
+flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam_tile-gds fcam-detail fcam-clock fcam-grt fcam-grt-timing fcam-route fcam-route-timing
 
 # hash stamps: a stamp is rewritten, and its stage run again, only when the content of an input changes
 # $(call stamp,STAMP,INPUTS)
@@ -156,6 +156,7 @@ fcam_tile-views: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_r
 FLOW_TOP_LATE := flow/open_corners.tcl flow/fcam_route.tcl $(FLOW_TOP_SDC) \
 	$(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib)
 $(eval $(call stage_rules,fcam,4_1,cts,$(BUILD)/fcam/3_3_detail.odb,flow/cts_top.tcl $(FLOW_TOP_LATE)))
+$(BUILD)/fcam/4_1_cts.sum: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib)
 $(eval $(call stage_rules,fcam,4_2,grt,$(BUILD)/fcam/4_1_cts.odb,flow/global_route.tcl $(FLOW_TOP_LATE)))
 
 $(BUILD)/fcam/4_1_cts_clock_%.rpt: $(BUILD)/fcam/4_1_cts.odb flow/clock_report.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
@@ -189,3 +190,13 @@ $(BUILD)/fcam/4_2_grt_timing_%.rpt: $(BUILD)/fcam/4_2_grt.odb flow/grt_timing.tc
 
 .PHONY: fcam-grt-timing
 fcam-grt-timing: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/fcam/4_2_grt_timing_$(corner).rpt)
+
+# detailed route and fill of the top, and its slack on extracted parasitics, one corner a session
+$(eval $(call stage_rules,fcam,5_1,route,$(BUILD)/fcam/4_2_grt.odb,flow/detail_route.tcl $(FLOW_TOP_LATE)))
+
+$(BUILD)/fcam/5_1_route_timing_%.rpt: $(BUILD)/fcam/5_1_route.odb flow/route_timing.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
+	CORNER=$* DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< STAGE_OUT=5_1_route \
+	$(call layout,flow/route_timing.tcl,$(BUILD)/fcam/5_1_route_timing_$*.log)
+
+.PHONY: fcam-route-timing
+fcam-route-timing: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/fcam/5_1_route_timing_$(corner).rpt)

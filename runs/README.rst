@@ -40,4 +40,5 @@ record                                     decision
 ``2026-12-20-tile-clock-tree.rst``         tile clock tree and global route, detailed route held
 ``2026-12-20-tile-detailed-route.rst``     stacked SRAMs apart, lower upper-layer reserves, tile routed
 ``2026-12-20-top-clock-tree.rst``          top tree on routed tile views, hold margin 12 ps, tile GDS
+``2026-12-20-top-detailed-route.rst``      top routed with no violation, flat reserve kept
 =========================================  =====================================================

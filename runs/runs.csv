@@ -56,3 +56,5 @@ flow6-top-dist60,2026-12-20,working tree on 49b6ac5,fcam,global route,11.9,0.0,1
 flow6-top-cts,2026-12-20,working tree on 49b6ac5,fcam,clock tree,1.2,0.0,6.1,not run,not run,5149.0,30916,"tree buffers at most 120 um apart; clk registers 534 to 608 ps late at SS (mean 547.7), tile insides 581 mean; 872 clock buffers, 18 levels; pclk 15 buffers, 260 ps; 2,343 hold cells; one corner a session: SS setup +4.5 ps"
 flow6-top-grt,2026-12-20,working tree on 49b6ac5,fcam,global route,41.4,0.0,12.0,592,not run,5720.9,39471,"hold margin 12 ps; one corner a session: SS +35.5 ps, FF hold +11.8 ps; no slew, load or fanout violation; every overflowing gcell edge keeps free tracks"
 flow6-tile-gds,2026-12-20,working tree on 49b6ac5,fcam_tile,detailed route,36.8,0.0,2.4,98,0,3967.7,28157,"final-tile-route streamed to GDS with the kit's cell layouts, SRAMs empty; sign-off's lvs alone passes opens, shorts, ports and wells; its drc alone finds no violation on 60 of 300 windows, 33,315 stock markers"
+flow7-top-route,2026-12-20,working tree on ce5a9d9,fcam,detailed route,54.5,0.0,6.8,592,0,5720.9,39471,"on flow6-top-grt, flat reserve 0.25 on M2 to M7 kept; one corner a session on extracted parasitics: SS setup +54.5 ps, FF hold +6.8 ps; 3,296 router violations after the first pass and none from the sixth; 126,948 fillers; no wiring fault; no slew, load or fanout violation; 7 places where the clock rule's spacing was not kept"
+flow7-layers-route,2026-12-20,working tree on ce5a9d9,fcam,detailed route,20.3,0.0,4.0,50,0,5705.9,39477,"as flow7-top-route with reserves M2 0.25, M3 0.15, M4 0.15, M5 to M7 0.10; setup repair stopped at +11.4 ps SS on the global routes; not kept"
