@@ -26,15 +26,15 @@ estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 1.1 GHz (909 ps) at SS with OCV | tile routed: setup +36.8 ps at SS on extracted parasitics; top with its clock tree at global route: +35.5 ps (estimates) | final-tile-route, flow6-top-grt |
-| hold at FF | met | tile +2.4 ps routed; top +11.8 ps at global route (estimates) | final-tile-route, flow6-top-grt |
+| core clock | 1.1 GHz (909 ps) at SS with OCV | setup at SS on extracted parasitics of the routed levels: tile +36.8 ps, top +54.5 ps (estimates) | final-tile-route, flow7-top-route |
+| hold at FF | met | tile +2.4 ps, top +6.8 ps, routed (estimates) | final-tile-route, flow7-top-route |
 | search latency | at most 12 cycles, fixed | 11 cycles | bench `+test=workload`, 87a550f |
 | throughput | four results a cycle (goal 3.9) | 4.000 results a cycle | bench `+test=workload`, 87a550f |
 | tile shape | rectangle up to 1.3:1 at 48% | aspect 1.299, 49.8% placed utilization | final-tile |
 | cells | about 210,000 placed | 197,173 with six tiles (tile 28,157, top 28,231) | final-tile, final-top |
 | spares | 3% of cell area, a cluster within 30 um of every site | tile 3.93%, farthest site 27.8 um; top 6.26%, 28.2 um | final-tile, final-top (`make checks`) |
 | SLVT share | at most 35% of cells | tile 4.0%, top 4.6% | final-tile, final-top (`make checks`) |
-| routing | clean | tile: no router violation after fill; top: global route only, 592 tracks of overflow | final-tile-route, flow6-top-grt |
+| routing | clean | no router violation after fill at either level | final-tile-route, flow7-top-route |
 | tile DRC, LVS | clean | sign-off's `lvs` alone passes; its `drc` alone finds no marker beyond the stock blocks' rules on the 60 of 300 windows it checks | fcam_tile-gds on d8de743 |
 | top channels | at most 10 um | 5.13 to 5.24 um | final-top (`make checks`) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 15, tile 29 and 18 | CI on 7af7a89 |
@@ -45,8 +45,8 @@ estimates.
 Status
 ------
 
-The engine is **not signed off**. No level has been run through a whole `signoff run` yet. The
-tile is routed and streamed to GDS; the top reaches global route.
+The engine is **not signed off**. No level has been run through a whole `signoff run` yet. Both
+levels are routed with no router violation; the tile is streamed to GDS, the top is not.
 
 Closed:
 
@@ -63,15 +63,15 @@ Closed:
 - constraints for each level and mode, the sign-off configuration, and CI;
 - the flow through detailed placement and global route at both levels, proved equivalent to the
   RTL; the tile's clock tree, repair at SS and FF, detailed route, fill and GDS; the top's clock
-  tree, balanced on views written from the routed tile, with repair and global route.
+  tree, balanced on views written from the routed tile, with repair, global and detailed route.
 
 Open (each miss is listed in `signoff/pending`):
 
 - coverage in CI, which joins at RTL freeze (measured on 2553bcb: top 99.7% of lines and 99.0%
   of branches, tile 99.5% and 98.1%), and gate-level simulation, which needs the final netlist;
-- the tile's global route keeps 98 tracks of single-track overflow (run `final-tile-route`),
-  although detailed routing closes with no violation; the top has its clock tree and global route
-  (run `flow6-top-grt`: 592 tracks of overflow) but no detailed route or GDS yet;
+- global route keeps single-track overflow at both levels (tile 98, top 592 tracks against the
+  reserved capacity), although detailed routing clears it; no repair runs after detailed routing;
+  the top has no GDS yet;
 - timing with extracted parasitics, hold at FF after routing, power, static IR drop, DRC and LVS
   at both levels, and flat timing across the hierarchy;
 - the B1 stepping.
