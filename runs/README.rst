@@ -41,4 +41,5 @@ record                                     decision
 ``2026-12-20-tile-detailed-route.rst``     stacked SRAMs apart, lower upper-layer reserves, tile routed
 ``2026-12-20-top-clock-tree.rst``          top tree on routed tile views, hold margin 12 ps, tile GDS
 ``2026-12-20-top-detailed-route.rst``      top routed with no violation, flat reserve kept
+``2026-12-20-tile-signoff.rst``            first whole sign-off of the tile, four real misses
 =========================================  =====================================================

@@ -58,3 +58,4 @@ flow6-top-grt,2026-12-20,working tree on 49b6ac5,fcam,global route,41.4,0.0,12.0
 flow6-tile-gds,2026-12-20,working tree on 49b6ac5,fcam_tile,detailed route,36.8,0.0,2.4,98,0,3967.7,28157,"final-tile-route streamed to GDS with the kit's cell layouts, SRAMs empty; sign-off's lvs alone passes opens, shorts, ports and wells; its drc alone finds no violation on 60 of 300 windows, 33,315 stock markers"
 flow7-top-route,2026-12-20,working tree on ce5a9d9,fcam,detailed route,54.5,0.0,6.8,592,0,5720.9,39471,"on flow6-top-grt, flat reserve 0.25 on M2 to M7 kept; one corner a session on extracted parasitics: SS setup +54.5 ps, FF hold +6.8 ps; 3,296 router violations after the first pass and none from the sixth; 126,948 fillers; no wiring fault; no slew, load or fanout violation; 7 places where the clock rule's spacing was not kept"
 flow7-layers-route,2026-12-20,working tree on ce5a9d9,fcam,detailed route,20.3,0.0,4.0,50,0,5705.9,39477,"as flow7-top-route with reserves M2 0.25, M3 0.15, M4 0.15, M5 to M7 0.10; setup repair stopped at +11.4 ps SS on the global routes; not kept"
+signoff-tile-1,2026-12-20,df0f343,fcam_tile,sign-off,58.8,0.0,-2.6,not run,0,4292.7,31795,"whole sign-off run; FAIL: grid (34 SRAM clock buffer supply pins unconnected), ir not run, hold at FF on 3 endpoints, 268 slew misses on the scan_en tree; drc and lvs pass; power 105.3 mW"

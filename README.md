@@ -35,18 +35,20 @@ estimates.
 | spares | 3% of cell area, a cluster within 30 um of every site | tile 3.93%, farthest site 27.8 um; top 6.26%, 28.2 um | final-tile, final-top (`make checks`) |
 | SLVT share | at most 35% of cells | tile 4.0%, top 4.6% | final-tile, final-top (`make checks`) |
 | routing | clean | no router violation after fill at either level | final-tile-route, flow7-top-route |
-| tile DRC, LVS | clean | sign-off's `lvs` alone passes; its `drc` alone finds no marker beyond the stock blocks' rules on the 60 of 300 windows it checks | fcam_tile-gds on d8de743 |
+| tile DRC, LVS | clean | pass in the tile's first whole sign-off run | signoff-tile-1 on df0f343 |
 | top channels | at most 10 um | 5.13 to 5.24 um | final-top (`make checks`) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 15, tile 29 and 18 | CI on 7af7a89 |
 | equivalence | netlist equal to the RTL | both levels equivalent after detailed placement | final-tile, final-top |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%) | not run | |
-| DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run; not signed off | |
+| static IR drop | 3% per rail (tile 1.0%, top 2.0%) | not run: the tile's run stops on the unconnected supply pins | signoff-tile-1 |
+| power | (activity from the workload run) | tile 105.3 mW, 98.7 of it in the SRAMs | signoff-tile-1 |
+| sign-off | SIGNOFF PASS at both levels | tile: FAIL on four checks (supply pins of the SRAM clock buffers, so no IR drop; hold at FF -2.6 ps on 3 endpoints; slew on the scan_en tree); top: not run | signoff-tile-1 |
 
 Status
 ------
 
-The engine is **not signed off**. No level has been run through a whole `signoff run` yet. Both
-levels are routed with no router violation; the tile is streamed to GDS, the top is not.
+The engine is **not signed off**. Both levels are routed with no router violation; the tile is
+streamed to GDS and has had one whole `signoff run` (signoff-tile-1: FAIL on grid, IR drop, hold
+at FF and slew, each listed in `signoff/pending`), the top has not.
 
 Closed:
 
