@@ -1,5 +1,6 @@
 # one corner a session, as sign-off times it
 set ::clock_tree_built 1
+set ::scan_free 0
 source flow/open_corners.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement

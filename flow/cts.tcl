@@ -84,7 +84,7 @@ detailed_placement
 
 # port budgets from the built tree
 set ::clock_tree_built 1
-read_sdc $sdc
+read_flow_sdc
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
@@ -129,6 +129,11 @@ report_corners "cts after repair"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# supplies of the cells added here
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 write_db $build/$::env(STAGE_OUT).odb
 write_def $build/$::env(STAGE_OUT).def

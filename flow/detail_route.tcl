@@ -10,10 +10,17 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_
 # decaps and fillers in the gaps
 filler_placement $fill_cells
 check_placement -verbose
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 # violations left on the routed and filled design
 detailed_route -check_only -output_drc $drc_report
 check_wiring
+
+# database first, since extraction drops the router's patches
+write_db $build/$::env(STAGE_OUT).odb
+write_def $build/$::env(STAGE_OUT).def
 
 # timing on the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -26,6 +33,3 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $build/$::env(STAGE_OUT).odb
-write_def $build/$::env(STAGE_OUT).def

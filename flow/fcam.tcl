@@ -39,6 +39,9 @@ set narrow_row 14.0
 set supply_pin_layer M9
 set strap_pitch 5.4
 set bump_pitch 50.0
+set bump_pad 16.0
+# sign-off takes a bump as feed points along the strap under its pad
+set bump_point_step 2.0
 
 # routing layers
 set bottom_layer M2

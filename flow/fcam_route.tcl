@@ -28,6 +28,11 @@ set congestion_iterations 100
 # and saw the fast corner's hold at the ports up to 11 ps worse, so the top repairs hold with that margin
 set route_hold_margin 12
 
+# ECO on the routed database
+# the constraints' 10 ps of hold uncertainty and 5 ps of margin, since hold inside a tile reads a few ps worse
+# in flat timing than alone
+set eco_hold_uncertainty 15
+
 # detailed route and fill
 set route_time_limit 1800
 # each threshold flavor has its own implant, so a gap takes fillers of its neighbours' flavor

@@ -19,6 +19,11 @@ set congestion_iterations 100
 # a hold margin just under zero stops the padding of ends that already meet hold, which took 2,200 buffers at zero
 set route_hold_margin -0.5
 
+# ECO on the routed database
+# the constraints' 10 ps of hold uncertainty and 5 ps of margin, since hold inside a tile reads a few ps worse
+# in flat timing than alone
+set eco_hold_uncertainty 15
+
 # detailed route and fill
 set route_time_limit 1800
 # each threshold flavor has its own implant, so a gap takes fillers of its neighbours' flavor

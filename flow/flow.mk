@@ -6,7 +6,8 @@ FLOW_TOP_RTL  := $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv))
 FLOW_TOP_SDC  := constraints/fcam.sdc constraints/fcam_func.sdc
 
 .PHONY: flow FORCE
-flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam_tile-gds fcam-detail fcam-clock fcam-grt fcam-grt-timing fcam-route fcam-route-timing
+flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam_tile-eco fcam_tile-eco-timing fcam_tile-gds \
+	fcam-detail fcam-clock fcam-grt fcam-grt-timing fcam-route fcam-eco fcam-eco-timing fcam-gds
 
 # hash stamps: a stamp is rewritten, and its stage run again, only when the content of an input changes
 # $(call stamp,STAMP,INPUTS)
@@ -55,6 +56,7 @@ $(eval $(call placement_rules,fcam_tile,flow/floorplan.tcl,flow/pdn.tcl))
 # views of the placed tile for the top: the abstract, and a timing model for each corner
 # each corner has a session of its own, since a session with several gives every view the slow clock-to-output
 TILE_CORNERS := slow typical fast
+REPAIR_CORNERS := slow fast
 
 $(BUILD)/fcam_tile/3_4_abstract.sum: $(BUILD)/fcam_tile/3_3_detail.odb FORCE
 	@$(call stamp,$@,flow/abstract.tcl flow/fcam_tile.tcl $(FLOW_COMMON) $<)
@@ -88,8 +90,31 @@ $(eval $(call stage_rules,fcam_tile,4_1,cts,$(BUILD)/fcam_tile/3_3_detail.odb,fl
 $(eval $(call stage_rules,fcam_tile,4_2,grt,$(BUILD)/fcam_tile/4_1_cts.odb,flow/global_route.tcl $(FLOW_TILE_LATE)))
 $(eval $(call stage_rules,fcam_tile,5_1,route,$(BUILD)/fcam_tile/4_2_grt.odb,flow/detail_route.tcl $(FLOW_TILE_LATE)))
 
+# hold repair on the extracted wires of the routed database, with its edits routed again
+# $(call eco_rules,LEVEL,SCRIPTS)
+define eco_rules
+$(BUILD)/$(1)/5_2_eco.sum: $(BUILD)/$(1)/5_1_route.odb FORCE
+	@$$(call stamp,$$@,flow/eco.tcl $(2) flow/$(1).tcl $(FLOW_COMMON) $(BUILD)/$(1)/5_1_route.odb $(BUILD)/$(1)/5_1_route.spef)
+
+$(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_2_eco.sum
+	CORNER=fast DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$(BUILD)/$(1)/5_1_route.odb STAGE_IN_SPEF=5_1_route.spef \
+	STAGE_OUT=5_2_eco $$(call layout,flow/eco.tcl,$(BUILD)/$(1)/5_2_eco.log)
+
+.PHONY: $(1)-eco
+$(1)-eco: $(BUILD)/$(1)/5_2_eco.odb
+
+# slack on the extracted wires of the final database, one corner a session
+$(BUILD)/$(1)/5_2_eco_timing_%.rpt: $(BUILD)/$(1)/5_2_eco.odb flow/route_timing.tcl flow/$(1).tcl $(2) $(FLOW_COMMON)
+	CORNER=$$* DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$$< STAGE_OUT=5_2_eco \
+	$$(call layout,flow/route_timing.tcl,$(BUILD)/$(1)/5_2_eco_timing_$$*.log)
+
+.PHONY: $(1)-eco-timing
+$(1)-eco-timing: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/$(1)/5_2_eco_timing_$(corner).rpt)
+endef
+
+$(eval $(call eco_rules,fcam_tile,$(FLOW_TILE_LATE)))
+
 # clock arrivals and slack of the tree, one corner a session
-REPAIR_CORNERS := slow fast
 
 $(BUILD)/fcam_tile/4_1_cts_clock_%.rpt: $(BUILD)/fcam_tile/4_1_cts.odb flow/clock_report.tcl flow/open_corners.tcl flow/fcam_tile.tcl flow/fcam_tile_route.tcl $(FLOW_COMMON) $(FLOW_TILE_SDC)
 	CORNER=$* DESIGN=fcam_tile BUILD_DIR=$(BUILD)/fcam_tile STAGE_IN=$< STAGE_OUT=4_1_cts \
@@ -139,12 +164,12 @@ $(eval $(call report_rules,fcam,$(BUILD)/fcam_tile/fcam_tile.lef))
 # views of the routed tile, which carry the latency of its clock tree, for the top's clock tree and later stages
 # $(call routed_view_rules,CORNER)
 define routed_view_rules
-$(BUILD)/fcam_tile/5_2_timing_$(1).sum: $(BUILD)/fcam_tile/5_1_route.odb FORCE
-	@$$(call stamp,$$@,flow/timing_model_routed.tcl flow/fcam_tile.tcl $(FLOW_COMMON) $(FLOW_TILE_SDC) $$< $(BUILD)/fcam_tile/5_1_route.spef)
+$(BUILD)/fcam_tile/6_2_timing_$(1).sum: $(BUILD)/fcam_tile/5_2_eco.odb FORCE
+	@$$(call stamp,$$@,flow/timing_model_routed.tcl flow/fcam_tile.tcl $(FLOW_COMMON) $(FLOW_TILE_SDC) $$< $(BUILD)/fcam_tile/5_2_eco.spef)
 
-$(BUILD)/fcam_tile/fcam_tile_routed_$(1).lib: $(BUILD)/fcam_tile/5_2_timing_$(1).sum
-	CORNER=$(1) DESIGN=fcam_tile BUILD_DIR=$(BUILD)/fcam_tile STAGE_IN=$(BUILD)/fcam_tile/5_1_route.odb \
-	$$(call layout,flow/timing_model_routed.tcl,$(BUILD)/fcam_tile/5_2_timing_$(1).log)
+$(BUILD)/fcam_tile/fcam_tile_routed_$(1).lib: $(BUILD)/fcam_tile/6_2_timing_$(1).sum
+	CORNER=$(1) DESIGN=fcam_tile BUILD_DIR=$(BUILD)/fcam_tile STAGE_IN=$(BUILD)/fcam_tile/5_2_eco.odb \
+	$$(call layout,flow/timing_model_routed.tcl,$(BUILD)/fcam_tile/6_2_timing_$(1).log)
 endef
 
 $(foreach corner,$(TILE_CORNERS),$(eval $(call routed_view_rules,$(corner))))
@@ -166,22 +191,27 @@ $(BUILD)/fcam/4_1_cts_clock_%.rpt: $(BUILD)/fcam/4_1_cts.odb flow/clock_report.t
 .PHONY: fcam-clock
 fcam-clock: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/fcam/4_1_cts_clock_$(corner).rpt)
 
-# final views of the routed tile: its database and DEF as routed, and the GDS with the kit's cell layouts merged in
+# final views of each level: its database and DEF after the ECO, and the GDS with the cells' layouts merged in
 # the SRAMs' kit has no layout, so they stay empty cells in the GDS
 FLOW_KIT_GDS = $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
-FLOW_TILE_LEFS = $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef \
-	$(foreach flavor,R L SL,$(FLOW_KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-	$(FLOW_KIT_LEF)/fakeram_256x128.lef $(FLOW_KIT_LEF)/fakeram7_128x64.lef
+FLOW_CELL_LEFS = $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(FLOW_KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+FLOW_TILE_LEFS = $(FLOW_CELL_LEFS) $(FLOW_KIT_LEF)/fakeram_256x128.lef $(FLOW_KIT_LEF)/fakeram7_128x64.lef
 
-$(BUILD)/fcam_tile/6_final.gds: $(BUILD)/fcam_tile/5_1_route.odb flow/stream.py
-	cp $(BUILD)/fcam_tile/5_1_route.odb $(BUILD)/fcam_tile/6_final.odb
-	cp $(BUILD)/fcam_tile/5_1_route.def $(BUILD)/fcam_tile/6_final.def
-	$(PYTHON) flow/stream.py --def $(BUILD)/fcam_tile/6_final.def --out $@ --design fcam_tile \
-		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_TILE_LEFS)) \
-		$(addprefix --gds ,$(FLOW_KIT_GDS)) > $(BUILD)/fcam_tile/6_1_gds.log 2>&1
+# $(call final_rules,LEVEL,LEFS,LAYOUTS)
+define final_rules
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_2_eco.odb flow/stream.py $(3)
+	cp $(BUILD)/$(1)/5_2_eco.odb $(BUILD)/$(1)/6_final.odb
+	cp $(BUILD)/$(1)/5_2_eco.def $(BUILD)/$(1)/6_final.def
+	$(PYTHON) flow/stream.py --def $(BUILD)/$(1)/6_final.def --out $$@ --design $(1) \
+		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $$(addprefix --lef ,$(2)) \
+		$$(addprefix --gds ,$(FLOW_KIT_GDS) $(3)) > $(BUILD)/$(1)/6_1_gds.log 2>&1
 
-.PHONY: fcam_tile-gds
-fcam_tile-gds: $(BUILD)/fcam_tile/6_final.gds
+.PHONY: $(1)-gds
+$(1)-gds: $(BUILD)/$(1)/6_final.gds
+endef
+
+$(eval $(call final_rules,fcam_tile,$(FLOW_TILE_LEFS)))
 
 # slack of the top's global routes, one corner a session
 $(BUILD)/fcam/4_2_grt_timing_%.rpt: $(BUILD)/fcam/4_2_grt.odb flow/grt_timing.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
@@ -191,12 +221,13 @@ $(BUILD)/fcam/4_2_grt_timing_%.rpt: $(BUILD)/fcam/4_2_grt.odb flow/grt_timing.tc
 .PHONY: fcam-grt-timing
 fcam-grt-timing: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/fcam/4_2_grt_timing_$(corner).rpt)
 
-# detailed route and fill of the top, and its slack on extracted parasitics, one corner a session
+# detailed route and fill of the top, then its ECO and GDS
 $(eval $(call stage_rules,fcam,5_1,route,$(BUILD)/fcam/4_2_grt.odb,flow/detail_route.tcl $(FLOW_TOP_LATE)))
 
-$(BUILD)/fcam/5_1_route_timing_%.rpt: $(BUILD)/fcam/5_1_route.odb flow/route_timing.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
-	CORNER=$* DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< STAGE_OUT=5_1_route \
-	$(call layout,flow/route_timing.tcl,$(BUILD)/fcam/5_1_route_timing_$*.log)
+$(eval $(call eco_rules,fcam,$(FLOW_TOP_LATE)))
+$(eval $(call final_rules,fcam,$(FLOW_CELL_LEFS) $(BUILD)/fcam_tile/fcam_tile.lef,$(BUILD)/fcam_tile/6_final.gds))
 
-.PHONY: fcam-route-timing
-fcam-route-timing: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/fcam/5_1_route_timing_$(corner).rpt)
+# feed points of both levels' drop analysis, from the top's power grid, committed under signoff/
+.PHONY: power-sources
+power-sources: $(BUILD)/fcam/2_3_pdn.odb
+	DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< $(call layout,flow/power_sources.tcl,$(BUILD)/fcam/power_sources.log)

@@ -1,5 +1,6 @@
 # one corner a session, as sign-off times it, on the routes of the global route's guides
 set ::clock_tree_built 1
+set ::scan_free 0
 source flow/open_corners.tcl
 read_guides $build/$::env(STAGE_OUT).guide
 estimate_parasitics -global_routing

@@ -33,7 +33,12 @@ foreach repair_corner $::session_corners {
 
 # design and constraints
 read_db $::env(STAGE_IN)
-read_sdc $sdc
+# the scan enable stays free in the flow, so that its tree is repaired for slew and the shift paths for hold
+# it is static in every mode that sign-off times, so its own paths are false here
+if {![info exists ::scan_free]} {
+    set ::scan_free 1
+}
+read_flow_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_layout
 unset_dont_use $clock_gate_cells

@@ -1,5 +1,6 @@
 # one corner a session, as sign-off times it, on the extracted parasitics of the detailed routes
 set ::clock_tree_built 1
+set ::scan_free 0
 source flow/open_corners.tcl
 read_spef $build/$::env(STAGE_OUT).spef
 

@@ -4,8 +4,8 @@ set ::clock_tree_built 1
 source flow/open.tcl
 
 # extracted parasitics, then the port budgets again on them
-read_spef $build/5_1_route.spef
-read_sdc $sdc
+read_spef $build/5_2_eco.spef
+read_flow_sdc
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,4 +1,4 @@
-include = "signoff/fcam.limits.toml"
+include = ["signoff/fcam.limits.toml", "signoff/fcam.sources.toml"]
 design = "designs/fcam.json"
 
 [files]
@@ -10,7 +10,7 @@ gds = "build/fcam/6_final.gds"
 name = "fcam_tile"
 lef = "build/fcam_tile/fcam_tile.lef"
 gds = "build/fcam_tile/6_final.gds"
-lib = { slow = "build/fcam_tile/fcam_tile_slow.lib", typical = "build/fcam_tile/fcam_tile_typical.lib", fast = "build/fcam_tile/fcam_tile_fast.lib" }
+lib = { slow = "build/fcam_tile/fcam_tile_routed_slow.lib", typical = "build/fcam_tile/fcam_tile_routed_typical.lib", fast = "build/fcam_tile/fcam_tile_routed_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,4 +1,4 @@
-include = "signoff/fcam_tile.limits.toml"
+include = ["signoff/fcam_tile.limits.toml", "signoff/fcam_tile.sources.toml"]
 design = "designs/fcam_tile.json"
 
 [files]
