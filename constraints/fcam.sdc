@@ -71,7 +71,9 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
 
 # resets
 # rst_n and presetn are asynchronous at the pins and enter three-flop synchronizers, so only their wires are bounded
-set_max_delay $async_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# in test mode the bypass takes them straight to the logic, and the tester holds them through a pattern, so the
+# test clock's period bounds them instead
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the synchronizers resolve any arrival, so the reset pins have no hold requirement
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
