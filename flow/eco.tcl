@@ -30,10 +30,22 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 # the margin goes into the clocks' hold uncertainty, since a repair aiming above zero also pads ends that meet hold
+# present cells are held, since the slow corner is not loaded here, and a port buffer made a delay cell broke the
+# slew limit at SS on its long wire
 set_clock_uncertainty -hold $eco_hold_uncertainty [all_clocks]
+set freed {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend freed $inst
+    }
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin -0.5
 set_dont_use $hold_cells
+foreach inst $freed {
+    $inst setDoNotTouch 0
+}
 read_flow_sdc
 
 # only new and resized cells move

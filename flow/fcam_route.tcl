@@ -23,6 +23,8 @@ set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global route
+# a port buffer's net met the slew limit on the global routes and broke it at SS by 8 ps once extracted
+set slew_margin 10
 set congestion_iterations 100
 # a session with one corner, as sign-off times it, chooses other reference pins for the port budgets than one with both,
 # and saw the fast corner's hold at the ports up to 11 ps worse, so the top repairs hold with that margin

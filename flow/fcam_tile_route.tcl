@@ -15,6 +15,8 @@ set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global route
+# a port buffer's net met the slew limit on the global routes and broke it at SS by 8 ps once extracted
+set slew_margin 10
 set congestion_iterations 100
 # a hold margin just under zero stops the padding of ends that already meet hold, which took 2,200 buffers at zero
 set route_hold_margin -0.5

@@ -13,7 +13,7 @@ report_corners "grt before repair"
 
 # repair on the global routes, whose edits are routed again at the end
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin

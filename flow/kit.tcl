@@ -54,12 +54,3 @@ set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_low TIELOx1_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_R
-
-# the level's constraints, with the scan enable's paths false while it is free
-proc read_flow_sdc {} {
-    global sdc scan_enable_port
-    read_sdc $sdc
-    if {$::scan_free} {
-        set_false_path -from [get_ports $scan_enable_port]
-    }
-}

@@ -26,8 +26,7 @@ if {[info exists ::env(STAGE_IN)]} {
 }
 
 # constraints
-# the scan enable stays free in the flow, so that its tree is repaired for slew and the shift paths for hold
-# it is static in every mode that sign-off times, so its own paths are false here
+source flow/sdc.tcl
 if {![info exists ::scan_free]} {
     set ::scan_free 1
 }

@@ -33,8 +33,7 @@ foreach repair_corner $::session_corners {
 
 # design and constraints
 read_db $::env(STAGE_IN)
-# the scan enable stays free in the flow, so that its tree is repaired for slew and the shift paths for hold
-# it is static in every mode that sign-off times, so its own paths are false here
+source flow/sdc.tcl
 if {![info exists ::scan_free]} {
     set ::scan_free 1
 }

@@ -8,12 +8,14 @@ set_voltage_domain -power VDD -ground VSS
 
 # rails and straps in the spine and the gaps, M7 to M9 over everything
 # each rail's M9 straps repeat at the bump pitch, so every bump lands on one
+# the M7 straps stand at the tile's own M6 pitch, since the tile's drop, fed only where they land, broke its 1% share
+# with half as many
 define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch [expr {$strap_pitch * 2}] -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch $strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch [expr {$bump_pitch / 2}] -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch [expr {$bump_pitch / 2}] -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

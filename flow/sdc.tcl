@@ -1,0 +1,12 @@
+# the level's constraints as the flow reads them
+# the scan enable stays free, so that its tree is repaired for slew and the shift paths for hold, and its own
+# paths are false, since every mode that sign-off times holds it still
+# test_mode keeps its functional value, since its free paths through the reset bypass are not functional
+proc read_flow_sdc {} {
+    global sdc scan_enable_port
+    read_sdc $sdc
+    if {$::scan_free} {
+        set_false_path -from [get_ports $scan_enable_port]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+}
