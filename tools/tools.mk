@@ -12,6 +12,9 @@ synthesize = $(SYNTH) --run-record $(4).json tools/synth.tcl $(1) $(2) $(3) $(FL
 # $(call layout,SCRIPT,LOG)
 layout = $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
+# a flat timing session of the project's own check, which fills in {script}
+FLAT_TIMING_COMMAND := $(PNR) -exit -no_init -no_splash -threads 4 {script}
+
 # $(call picture,SCRIPT,LOG)
 picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash $(1) > $(2) 2>&1
 
