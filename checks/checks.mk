@@ -3,6 +3,7 @@
 #   make checks-scan-top    scan shift through the placed top's chains, tiles included
 #   make checks-reset       four-state simulation of the RTL top, no control output unknown after reset
 #   make checks-targets     targets of the specification that the sign-off command does not measure
+#   make checks-flat        flat timing of both levels' sign-off layouts, every mode and corner
 #   make checks-tests       the checks on their bad inputs
 
 BUILD ?= build
@@ -27,7 +28,7 @@ CHECKS_SCAN = $(CHECKS_PYTHON) checks/scan_shift.py --models $(CHECKS_KIT)/veril
 	$(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)) $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
 	--set scan_en=1 --set test_mode=1 --set rst_n=1 --simulator '$(SIM_CHECK_COMMAND)'
 
-.PHONY: checks checks-scan-tile checks-scan-top checks-reset checks-targets checks-tests
+.PHONY: checks checks-scan-tile checks-scan-top checks-reset checks-targets checks-flat checks-tests
 checks: checks-scan-tile checks-scan-top checks-reset checks-targets
 
 checks-scan-tile: $(BUILD)/fcam_tile/3_3_detail.odb
@@ -48,6 +49,13 @@ checks-targets: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/fcam/3_3_detail.odb
 	    $(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) $(CHECKS_TILE_LEF)) \
 	    --workload-log $(CHECKS_WORKLOAD_LOG)
 
+FLAT_TILE_OUT ?= $(BUILD)/signoff/fcam_tile
+FLAT_TOP_OUT ?= $(BUILD)/signoff/fcam
+
+checks-flat:
+	$(CHECKS_PYTHON) checks/flat_timing.py --tile $(FLAT_TILE_OUT) --top $(FLAT_TOP_OUT) \
+	    --command '$(FLAT_TIMING_COMMAND)' --work $(CHECKS_DIR)/flat
+
 checks-tests:
 	SIM_CHECK_COMMAND='$(SIM_CHECK_COMMAND)' $(CHECKS_PYTHON) -m pytest -q -p no:cacheprovider tests/test_scan_shift.py tests/test_reset_known.py \
-	    tests/test_targets.py
+	    tests/test_targets.py tests/test_flat_timing.py
