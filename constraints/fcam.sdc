@@ -16,6 +16,11 @@ if {!$scan_free} {
     # the mode fixes test_mode, which selects the synchronized or the bypassed resets
     set_case_analysis $test_mode [get_ports test_mode]
 }
+if {$test_mode} {
+    # the tester holds both resets deasserted through a pattern, and the bypass takes them straight to the logic,
+    # where a reset pin's path to thousands of registers would else be timed like data
+    set_case_analysis 1 [get_ports {rst_n presetn}]
+}
 
 # drivers and loads
 if {![info exists ::timing_views] || !$::timing_views} {
@@ -71,9 +76,7 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
 
 # resets
 # rst_n and presetn are asynchronous at the pins and enter three-flop synchronizers, so only their wires are bounded
-# in test mode the bypass takes them straight to the logic, and the tester holds them through a pattern, so the
-# test clock's period bounds them instead
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $async_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the synchronizers resolve any arrival, so the reset pins have no hold requirement
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -5,6 +5,5 @@ set test_mode 1
 set core_budget 4500
 set apb_budget 4500
 set async_bound 909
-set reset_bound $clk_period
 set scan_free 0
 source [file join [file dirname [info script]] fcam.sdc]

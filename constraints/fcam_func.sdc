@@ -5,6 +5,5 @@ set test_mode 0
 set core_budget 430
 set apb_budget 4500
 set async_bound 909
-set reset_bound $async_bound
 set scan_free [expr {[info exists ::scan_free] && $::scan_free}]
 source [file join [file dirname [info script]] fcam.sdc]
