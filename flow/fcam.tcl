@@ -40,8 +40,19 @@ set supply_pin_layer M9
 set strap_pitch 5.4
 set bump_pitch 50.0
 set bump_pad 16.0
-# sign-off takes a bump as feed points along the strap under its pad
-set bump_point_step 2.0
+# sign-off takes a bump as feed points spread over its pad
+set bump_point_step 4.0
+# M8 may be at most 2 um wide, so it is a dense set of narrow straps under wide M9 straps, one under each column of bumps
+set low_bump_strap {2.0 1.0 6.0}
+
+# centre of the first bump column or row along a die edge, with VDD and VSS alternating every half pitch, so that
+# the bumps stand evenly over the die and every pad lies inside it
+proc first_bump {length} {
+    global bump_pitch bump_pad
+    set step [expr {$bump_pitch / 2}]
+    set count [expr {int(floor(($length - $bump_pad) / $step)) + 1}]
+    return [expr {($length - ($count - 1) * $step) / 2}]
+}
 
 # routing layers
 set bottom_layer M2

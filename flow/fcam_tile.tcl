@@ -50,6 +50,9 @@ set narrow_row 14.0
 # power grid
 set supply_pin_layer M6
 set strap_pitch 5.4
+# M5 straps at half that pitch, so that the rails of each channel between banks are fed near both ends
+# at 5.4 um the clock buffers beside a bank's edge took the tile's drop to its 1% share
+set low_strap_pitch 2.7
 
 # routing layers
 set bottom_layer M2

@@ -50,6 +50,21 @@ foreach name $kept_nets {
 }
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 
+# each input port keeps its own buffer, since setup repair that rebuilt logic joined two inputs straight to gates
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getIoType] eq "INPUT"
+        && [$bterm getName] ni $clock_sources} {
+        $net setDoNotTouch 1
+    }
+}
+
 # worst and total slack of each corner, in ps
 proc report_corners {stage} {
     foreach name $::session_corners {

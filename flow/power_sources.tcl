@@ -1,5 +1,5 @@
 # feed points for sign-off's drop analysis of both levels, written from the top's power grid
-#   the top: each rail's micro-bumps on a grid of bump_pitch, a pad of bump_pad on the M9 strap under it
+#   the top: each rail's micro-bumps on a grid of bump_pitch, with a pad of bump_pad over an M9 strap
 #   the tile: the M6-M7 vias where the top's grid lands on the tile's supply pins, of the copy with the fewest
 source flow/kit.tcl
 source flow/fcam.tcl
@@ -23,60 +23,43 @@ proc write_sources {path generator lines} {
     puts "sources: wrote $path"
 }
 
-# straps of a net on a layer, as centre lines
-proc strap_centres {net layer} {
-    set centres {}
-    foreach swire [$net getSWires] {
+# bumps
+# each rail's bumps sit on a grid of bump_pitch, VSS half a pitch off VDD in both directions; the columns are the
+# M9 straps, and each bump is fed at points spread over its pad where the pad covers the strap
+set half_pad [expr {$bump_pad / 2}]
+set first_row [first_bump [expr {[$die dy] / double($units)}]]
+set lines {}
+foreach {name shift} {VDD 0 VSS 1} {
+    set columns {}
+    foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
-                continue
-            }
-            if {[[$box getTechLayer] getDirection] eq "VERTICAL"} {
-                lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
-            } else {
-                lappend centres [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend columns [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
             }
         }
     }
-    return [lsort -unique -integer -index 0 $centres]
-}
-
-# bumps
-# each rail's bumps sit on a grid of bump_pitch, VSS half a pitch off VDD in both directions, so that every
-# bump lands on a crossing of its rail's M8 and M9 straps
-set half_pad [expr {round($bump_pad * $units / 2)}]
-set step [expr {round($bump_point_step * $units)}]
-set pitch [expr {round($bump_pitch * $units)}]
-set lines {}
-set bumps {}
-foreach {name shift} {VDD 0 VSS 1} {
-    set net [$block findNet $name]
-    set columns [strap_centres $net M9]
-    set rows [strap_centres $net M8]
-    if {[llength $columns] == 0 || [llength $rows] == 0} {
-        error "sources: $name has no M8 or M9 strap"
-    }
-    set x0 [lindex $columns 0 0]
-    set y0 [lindex $rows 0 0]
-    if {$shift} {
-        set x0 [expr {$x0 + $pitch / 2}]
-        set y0 [expr {$y0 + $pitch / 2}]
+    set columns [lsort -unique -real -index 0 $columns]
+    if {[llength $columns] == 0} {
+        error "sources: $name has no M9 strap"
     }
     set points {}
     set count 0
     foreach column $columns {
-        set x [lindex $column 0]
-        if {($x - $x0) % $pitch != 0 || $x - $half_pad < [$die xMin] || $x + $half_pad > [$die xMax]} {
+        lassign $column left right
+        set x [expr {($left + $right) / 2}]
+        if {$x - $half_pad < 0 || $x + $half_pad > [$die dx] / double($units)} {
             continue
         }
-        foreach row $rows {
-            set y [lindex $row 0]
-            if {($y - $y0) % $pitch != 0 || $y - $half_pad < [$die yMin] || $y + $half_pad > [$die yMax]} {
-                continue
-            }
+        for {set y [expr {$first_row + $shift * $bump_pitch / 2}]} {$y + $half_pad <= [$die dy] / double($units)} \
+            {set y [expr {$y + $bump_pitch}]} {
             incr count
-            for {set offset [expr {-$half_pad + $step / 2}]} {$offset < $half_pad} {incr offset $step} {
-                lappend points "\[\"M9\", [um $x], [um [expr {$y + $offset}]]\]"
+            for {set dx [expr {$bump_point_step / 2 - $half_pad}]} {$dx < $half_pad} {set dx [expr {$dx + $bump_point_step}]} {
+                if {$x + $dx <= $left || $x + $dx >= $right} {
+                    continue
+                }
+                for {set dy [expr {$bump_point_step / 2 - $half_pad}]} {$dy < $half_pad} {set dy [expr {$dy + $bump_point_step}]} {
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+                }
             }
         }
     }
