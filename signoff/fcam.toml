@@ -46,6 +46,11 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the nine chains are stitched by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "APB addresses are word-aligned, so bits 1 and 0 are ignored, and no register holds write-data bits 30 to 15 (interface specification, section APB)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
