@@ -4,6 +4,7 @@
 #   make checks-reset       four-state simulation of the RTL top, no control output unknown after reset
 #   make checks-targets     targets of the specification that the sign-off command does not measure
 #   make checks-flat        flat timing of both levels' sign-off layouts, every mode and corner
+#   make checks-drop        static drop of both levels' sign-off runs against the total share
 #   make checks-tests       the checks on their bad inputs
 
 BUILD ?= build
@@ -28,7 +29,7 @@ CHECKS_SCAN = $(CHECKS_PYTHON) checks/scan_shift.py --models $(CHECKS_KIT)/veril
 	$(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)) $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
 	--set scan_en=1 --set test_mode=1 --set rst_n=1 --simulator '$(SIM_CHECK_COMMAND)'
 
-.PHONY: checks checks-scan-tile checks-scan-top checks-reset checks-targets checks-flat checks-tests
+.PHONY: checks checks-scan-tile checks-scan-top checks-reset checks-targets checks-flat checks-drop checks-tests
 checks: checks-scan-tile checks-scan-top checks-reset checks-targets
 
 checks-scan-tile: $(BUILD)/fcam_tile/3_3_detail.odb
@@ -56,6 +57,9 @@ checks-flat:
 	$(CHECKS_PYTHON) checks/flat_timing.py --tile $(FLAT_TILE_OUT) --top $(FLAT_TOP_OUT) \
 	    --command '$(FLAT_TIMING_COMMAND)' --work $(CHECKS_DIR)/flat
 
+checks-drop:
+	$(CHECKS_PYTHON) checks/drop_share.py --tile $(FLAT_TILE_OUT)/report.json --top $(FLAT_TOP_OUT)/report.json
+
 checks-tests:
 	SIM_CHECK_COMMAND='$(SIM_CHECK_COMMAND)' $(CHECKS_PYTHON) -m pytest -q -p no:cacheprovider tests/test_scan_shift.py tests/test_reset_known.py \
-	    tests/test_targets.py tests/test_flat_timing.py
+	    tests/test_targets.py tests/test_flat_timing.py tests/test_drop_share.py
