@@ -30,12 +30,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# sources, design description, testbench and mutants
+# sources, design description, testbench, coverage and mutants
 ci-function-tile:
-	$(SIGNOFF) run signoff/fcam_tile.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_LOGS)/function_tile
+	$(SIGNOFF) run signoff/fcam_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_LOGS)/function_tile
 
 ci-function-top:
-	$(SIGNOFF) run signoff/fcam.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_LOGS)/function_top
+	$(SIGNOFF) run signoff/fcam.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_LOGS)/function_top
 
 # tile through placement
 ci-flow-tile:

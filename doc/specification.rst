@@ -554,6 +554,14 @@ the repair cells in the placed counts were sized against the same views. No cloc
 or detailed routing has been run, so the spares are in the counts but the tree and the hold cells
 are not.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 688d807. The bench covers 99.7% of the top's lines and 99.0% of its
+branches, and 99.5% and 98.1% of the tile's, measured on the frozen RTL by sign-off's coverage
+check, which CI runs at both levels from the freeze on. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit and in the run record.
+
 Stepping B1
 -----------
 
