@@ -616,6 +616,10 @@ module fcam_tb;
   longint       apb_resume_at = 0;
   bit           apb_judging = 1'b0;
   longint       apb_held_transfers = 0;
+  bit           apb_hold_known = 1'b0;
+  logic [31:0]  apb_hold_data = '0;
+  logic         apb_hold_error = 1'b0;
+  bit           apb_hold_reset = 1'b1;
 
   function automatic void apb_step();
     longint k;
@@ -640,6 +644,25 @@ module fcam_tb;
       env.apb_commands.push_front(apb_current);
       apb_state = APB_IDLE;
       apb_resume_at = apb_release_at + 20;
+    end
+
+    // prdata and pslverr keep the last response until the next pready, and read 0 from edge 4 of presetn
+    if (k > apb_fall && (apb_rise < 0 || k <= apb_rise + 3)) begin
+      apb_hold_known = k >= apb_fall + 4;
+      apb_hold_data = '0;
+      apb_hold_error = 1'b0;
+      apb_hold_reset = 1'b1;
+    end else if (apb_pready === 1'b1) begin
+      apb_hold_known = 1'b1;
+      apb_hold_reset = 1'b0;
+      apb_hold_data = apb_prdata;
+      apb_hold_error = apb_pslverr;
+    end
+    if (apb_judging && apb_hold_known && (apb_prdata !== apb_hold_data || apb_pslverr !== apb_hold_error)) begin
+      env.fail($sformatf("apb_prdata 0x%08h and apb_pslverr %b between transfers (pclk edge %0d), expected 0x%08h and %b, %s", apb_prdata,
+                         apb_pslverr, k, apb_hold_data, apb_hold_error, apb_hold_reset ? "as reset by presetn" : "as last returned"));
+      apb_hold_data = apb_prdata;
+      apb_hold_error = apb_pslverr;
     end
 
     if (apb_judging) begin
@@ -1708,6 +1731,82 @@ module fcam_tb;
     end_run();
   endtask
 
+  // searches on two edges of every four while the flag is up, drawing nothing
+  bit paired_search = 1'b0;
+
+  task automatic search_two_of_four(int port, int table_id, logic [95:0] keys [$]);
+    longint next_edge;
+    int count;
+    next_edge = cycle + 8 - cycle % 4;
+    count = 0;
+    while (paired_search) begin
+      if (env.search_plan[port].size() < 2) begin
+        env.push_search(port, table_id, keys[count % keys.size()], next_edge);
+        next_edge += (count % 2 == 0) ? 1 : 3;
+        count++;
+      end
+      @(observed);
+    end
+  endtask
+
+  localparam int HASHED_UNDER_SEARCH = 100;
+
+  // Every tile hashed and searched on two edges of every four, so that each idle cycle comes two cycles after a search and
+  // the row bus is never free in the cycle before it. A hashed write must still complete, because its row waits in the
+  // capture register for the next idle cycle.
+  task automatic hashed_two_of_four();
+    logic [95:0] keys [$];
+    logic [95:0] written [$];
+    longint slowest;
+    wait_quiet();
+    wait_writes_done();
+    write_tile_mode(env.tile_mask, 1'b1);
+    wait_ready();
+    set_descriptor(43, 1'b1, env.tile_mask);
+    for (int t = 0; t < env.tiles; t++) begin
+      logic [95:0] key;
+      key = env.random_key();
+      keys.push_back(key);
+      env.plan_row(t, env.random_below(BANKS), 43, key, env.random_data(), 0);
+    end
+    keys.push_back(env.random_key());
+    wait_plans_sent();
+    paired_search = 1'b1;
+    fork
+      search_two_of_four(0, 43, keys);
+    join_none
+    wait_cycles(20);
+
+    // two writes hold every credit of the tile, and write_ready returns only when one of them completes
+    slowest = 0;
+    for (int t = 0; t < env.tiles; t++) begin
+      longint accepted;
+      for (int i = 0; i < 2; i++) begin
+        logic [95:0] key;
+        int bank;
+        key = env.random_key();
+        bank = env.random_below(BANKS);
+        written.push_back(key);
+        env.plan_row(t, bank, 43, key, env.random_data(), 0);
+      end
+      wait_plans_sent();
+      accepted = cycle;
+      while (write_ready !== 1'b1 && cycle < accepted + HASHED_UNDER_SEARCH)
+        @(observed);
+      if (write_ready !== 1'b1)
+        env.fail($sformatf("no hashed write to tile %0d completed within %0d cycles while the tile was searched on two edges of every four",
+                           t, HASHED_UNDER_SEARCH));
+      if (cycle - accepted > slowest)
+        slowest = cycle - accepted;
+    end
+    $display("hashed_two_of_four: write_ready back at most %0d edges after the second write to a tile", slowest);
+    paired_search = 1'b0;
+    wait_quiet();
+    for (int i = 0; i < written.size(); i++)
+      env.push_search(i % PORTS, 43, written[i], 0);
+    wait_quiet();
+  endtask
+
   // a tile searched every other cycle still completes its writes
   task automatic run_alternate();
     int tables [$];
@@ -1774,10 +1873,63 @@ module fcam_tb;
     env.stop_traffic();
     release_pair();
     release_order();
+    hashed_two_of_four();
     tables = '{40, 41, 42};
     env.set_streams(50, tables);
     wait_cycles(300);
     end_run();
+  endtask
+
+  // searches of one key on every edge while the flag is up, drawing nothing, so the stimulus stays the same in every simulator
+  bit steady_search = 1'b0;
+
+  task automatic search_every_edge(int port, int table_id, logic [95:0] key);
+    while (steady_search) begin
+      if (env.search_plan[port].size() < 2)
+        env.push_search(port, table_id, key, 0);
+      @(observed);
+    end
+  endtask
+
+  // Two sets of one entry that differ in the ignored address bits [11:7] are held in both slots of every tile, where the
+  // newer one must hide the older. The entry is then read back while the tile is searched on every edge, so that a search
+  // meets the read-back command at T0 and must still see the held write.
+  task automatic held_slot_readbacks();
+    for (int t = 0; t < env.tiles; t++)
+      set_descriptor(20 + t, 1'b1, 8'(1 << t));
+    for (int t = 0; t < env.tiles; t++) begin
+      logic [95:0] first_key;
+      logic [95:0] second_key;
+      logic [95:0] second_mask;
+      int upper;
+      int other_upper;
+      longint base;
+      first_key = env.random_key();
+      second_key = env.random_key();
+      second_mask = env.random_mask();
+      upper = env.random_below(32);
+      other_upper = (upper + 1 + env.random_below(31)) % 32;
+      second_key[7:0] = first_key[7:0] ^ 8'h5A;
+      second_mask[7:0] = 8'hFF;
+      env.push_write(OP_SET_ENTRY, t, {5'(upper), 7'd12}, 20 + t, first_key, env.random_mask(), env.random_data(), 0);
+      env.push_write(OP_SET_ENTRY, t, {5'(other_upper), 7'd12}, 20 + t, second_key, second_mask, env.random_data(), 0);
+      wait_plans_sent();
+      base = cycle;
+      env.push_search(1, 20 + t, first_key, base + 2);
+      env.push_search(2, 20 + t, second_key, base + 2);
+      env.push_search(3, 20 + t, first_key, base + 3);
+      wait_cycles(6);
+      steady_search = 1'b1;
+      fork
+        search_every_edge(0, 20 + t, second_key);
+      join_none
+      check_readback(t, 12'd12, "entry written twice, held in both slots and searched on every edge");
+      steady_search = 1'b0;
+      env.push_search(1, 20 + t, first_key, 0);
+      env.push_search(2, 20 + t, second_key, 0);
+      wait_quiet();
+    end
+    wait_writes_done();
   endtask
 
   // read-back of set, cleared and held entries, and the register map
@@ -1806,6 +1958,7 @@ module fcam_tb;
     env.expect_write(REG_DESC + 12'd4 * 12'd62, 32'h0, 0, "DESC[62]");
     env.expect_write(REG_DESC + 12'd4 * 12'd63, 32'h0, 0, "DESC[63]");
 
+    held_slot_readbacks();
     write_tile_mode(8'h02, 1'b1);
     wait_ready();
     set_descriptor(7, 1'b1, 8'h01);
@@ -2039,6 +2192,11 @@ module fcam_tb;
     pulse_apb_reset(4);
     apb_sync();
     apb_abandon = 1'b0;
+
+    // presetn between transfers clears the pslverr of the last response
+    env.expect_read(unmapped_addresses[0], 32'h0, 1, "an unmapped address before an APB reset");
+    apb_sync();
+    pulse_apb_reset(4);
     wait_cycles(300);
 
     // an access taken while the core is in reset is refused
