@@ -3,9 +3,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # port buffers and electrical repair
+# test_mode is freed for them, since its case analysis hides its net, which reaches every tile at the top
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # legal placement
 detailed_placement

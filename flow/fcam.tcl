@@ -42,8 +42,8 @@ set bump_pitch 50.0
 set bump_pad 16.0
 # sign-off takes a bump as feed points spread over its pad
 set bump_point_step 4.0
-# M8 may be at most 2 um wide, so it is a dense set of narrow straps under wide M9 straps, one under each column of bumps
-set low_bump_strap {2.0 1.0 6.0}
+# width, spacing and pitch of the M8 and M9 straps, which may be at most 2 um wide
+set bump_strap {2.0 1.0 6.0}
 
 # centre of the first bump column or row along a die edge, with VDD and VSS alternating every half pitch, so that
 # the bumps stand evenly over the die and every pad lies inside it

@@ -213,6 +213,20 @@ endef
 
 $(eval $(call final_rules,fcam_tile,$(FLOW_TILE_LEFS)))
 
+# pictures of the final layouts
+# $(call routed_picture_rules,LEVEL)
+define routed_picture_rules
+$(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/6_final.gds flow/picture_routed.tcl flow/$(1).tcl
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/6_final.def PICTURE_OUT=$(BUILD)/$(1)/routed \
+	$$(call picture,flow/picture_routed.tcl,$(BUILD)/$(1)/picture_routed.log)
+
+.PHONY: $(1)-picture
+$(1)-picture: $(BUILD)/$(1)/routed.png
+endef
+
+$(eval $(call routed_picture_rules,fcam_tile))
+$(eval $(call routed_picture_rules,fcam))
+
 # slack of the top's global routes, one corner a session
 $(BUILD)/fcam/4_2_grt_timing_%.rpt: $(BUILD)/fcam/4_2_grt.odb flow/grt_timing.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
 	CORNER=$* DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< STAGE_OUT=4_2_grt \

@@ -13,7 +13,10 @@ report_corners "grt before repair"
 
 # repair on the global routes, whose edits are routed again at the end
 global_route -start_incremental
+# test_mode is freed for electrical repair, since its case analysis hides its tree, whose slew sign-off judges
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin

@@ -1,5 +1,5 @@
 # feed points for sign-off's drop analysis of both levels, written from the top's power grid
-#   the top: each rail's micro-bumps on a grid of bump_pitch, with a pad of bump_pad over an M9 strap
+#   the top: each rail's micro-bumps on a grid of bump_pitch, with a pad of bump_pad over the M9 straps
 #   the tile: the M6-M7 vias where the top's grid lands on the tile's supply pins, of the copy with the fewest
 source flow/kit.tcl
 source flow/fcam.tcl
@@ -24,43 +24,45 @@ proc write_sources {path generator lines} {
 }
 
 # bumps
-# each rail's bumps sit on a grid of bump_pitch, VSS half a pitch off VDD in both directions; the columns are the
-# M9 straps, and each bump is fed at points spread over its pad where the pad covers the strap
+# each rail's bumps sit on a grid of bump_pitch, VSS half a pitch off VDD in both directions, and each bump is
+# fed at points along every M9 strap of its rail that its pad covers
 set half_pad [expr {$bump_pad / 2}]
-set first_row [first_bump [expr {[$die dy] / double($units)}]]
+set width [expr {[$die dx] / double($units)}]
+set height [expr {[$die dy] / double($units)}]
+set first_column [first_bump $width]
+set first_row [first_bump $height]
 set lines {}
 foreach {name shift} {VDD 0 VSS 1} {
-    set columns {}
+    set straps {}
     foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                lappend columns [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
+                lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
             }
         }
     }
-    set columns [lsort -unique -real -index 0 $columns]
-    if {[llength $columns] == 0} {
+    set straps [lsort -unique -real $straps]
+    if {[llength $straps] == 0} {
         error "sources: $name has no M9 strap"
     }
     set points {}
     set count 0
-    foreach column $columns {
-        lassign $column left right
-        set x [expr {($left + $right) / 2}]
-        if {$x - $half_pad < 0 || $x + $half_pad > [$die dx] / double($units)} {
-            continue
-        }
-        for {set y [expr {$first_row + $shift * $bump_pitch / 2}]} {$y + $half_pad <= [$die dy] / double($units)} \
-            {set y [expr {$y + $bump_pitch}]} {
-            incr count
-            for {set dx [expr {$bump_point_step / 2 - $half_pad}]} {$dx < $half_pad} {set dx [expr {$dx + $bump_point_step}]} {
-                if {$x + $dx <= $left || $x + $dx >= $right} {
+    for {set x [expr {$first_column + $shift * $bump_pitch / 2}]} {$x + $half_pad <= $width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [expr {$first_row + $shift * $bump_pitch / 2}]} {$y + $half_pad <= $height} {set y [expr {$y + $bump_pitch}]} {
+            set covered 0
+            foreach strap $straps {
+                if {abs($strap - $x) >= $half_pad} {
                     continue
                 }
+                incr covered
                 for {set dy [expr {$bump_point_step / 2 - $half_pad}]} {$dy < $half_pad} {set dy [expr {$dy + $bump_point_step}]} {
-                    lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
                 }
             }
+            if {$covered == 0} {
+                error "sources: the $name bump at $x $y covers no M9 strap of its rail"
+            }
+            incr count
         }
     }
     if {$count == 0} {
