@@ -58,12 +58,6 @@ modes = ["func"]
 reason = "both resets are asynchronous at the pins, and each enters a synchronizer in every domain that it resets"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady through a pattern"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
 reason = "four-phase request and acknowledge of the APB bridge, each through a two-flop synchronizer"
