@@ -3,6 +3,7 @@
 #   make checks-scan-top    scan shift through the placed top's chains, tiles included
 #   make checks-reset       four-state simulation of the RTL top, no control output unknown after reset
 #   make checks-targets     targets of the specification that the sign-off command does not measure
+#   make checks-floorplan   the tile's utilization, aspect ratio, pins, layers and chains
 #   make checks-flat        flat timing of both levels' sign-off layouts, every mode and corner
 #   make checks-drop        static drop of both levels' sign-off runs against the total share
 #   make checks-tests       the checks on their bad inputs
@@ -29,8 +30,8 @@ CHECKS_SCAN = $(CHECKS_PYTHON) checks/scan_shift.py --models $(CHECKS_KIT)/veril
 	$(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)) $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
 	--set scan_en=1 --set test_mode=1 --set rst_n=1 --simulator '$(SIM_CHECK_COMMAND)'
 
-.PHONY: checks checks-scan-tile checks-scan-top checks-reset checks-targets checks-flat checks-drop checks-tests
-checks: checks-scan-tile checks-scan-top checks-reset checks-targets
+.PHONY: checks checks-scan-tile checks-scan-top checks-reset checks-targets checks-floorplan checks-flat checks-drop checks-tests
+checks: checks-scan-tile checks-scan-top checks-reset checks-targets checks-floorplan
 
 checks-scan-tile: $(BUILD)/fcam_tile/3_3_detail.odb
 	$(CHECKS_SCAN) --def $(CHECKS_TILE_DEF) --chains 4 --clock clk --work $(CHECKS_DIR)/scan_tile
@@ -49,6 +50,10 @@ checks-targets: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/fcam/3_3_detail.odb
 	$(CHECKS_PYTHON) checks/targets.py --tile $(CHECKS_TILE_DEF) --top $(CHECKS_TOP_DEF) \
 	    $(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) $(CHECKS_TILE_LEF)) \
 	    --workload-log $(CHECKS_WORKLOAD_LOG)
+
+checks-floorplan: $(BUILD)/fcam_tile/3_3_detail.odb
+	$(CHECKS_PYTHON) checks/floorplan_check.py --def $(CHECKS_TILE_DEF) --settings flow/fcam_tile.tcl \
+	    $(addprefix --lef ,$(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS))
 
 FLAT_TILE_OUT ?= $(BUILD)/signoff/fcam_tile
 FLAT_TOP_OUT ?= $(BUILD)/signoff/fcam

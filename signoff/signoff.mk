@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # own checks on the final layouts
-SIGNOFF_CHECKS := checks-scan-tile checks-scan-top checks-reset checks-targets checks-flat checks-drop
+SIGNOFF_CHECKS := checks-scan-tile checks-scan-top checks-reset checks-targets checks-floorplan checks-flat checks-drop
 SIGNOFF_CHECK_VARS := CHECKS_TILE_DEF=$(BUILD)/fcam_tile/6_final.def CHECKS_TOP_DEF=$(BUILD)/fcam/6_final.def
 
 .PHONY: signoff
