@@ -245,3 +245,17 @@ $(eval $(call final_rules,fcam,$(FLOW_CELL_LEFS) $(BUILD)/fcam_tile/fcam_tile.le
 .PHONY: power-sources
 power-sources: $(BUILD)/fcam/2_3_pdn.odb
 	DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< $(call layout,flow/power_sources.tcl,$(BUILD)/fcam/power_sources.log)
+
+# hand-off views of the block: GDS, LEF, Liberty at each corner, netlist, parasitics and constraints by mode
+HANDOFF_DIR := $(BUILD)/handoff
+
+$(HANDOFF_DIR)/fcam_%.lib: $(BUILD)/fcam/6_final.gds flow/handoff.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF_DIR)
+	CORNER=$* DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$(BUILD)/fcam/5_2_eco.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log)
+
+.PHONY: handoff
+handoff: $(foreach corner,$(TILE_CORNERS),$(HANDOFF_DIR)/fcam_$(corner).lib)
+	cp $(BUILD)/fcam/6_final.gds $(HANDOFF_DIR)/fcam.gds
+	cp $(BUILD)/fcam/5_2_eco.spef $(HANDOFF_DIR)/fcam.spef
+	@ls $(HANDOFF_DIR)

@@ -1,0 +1,20 @@
+# hand-off views of the routed block at one corner: Liberty from its extracted wires, and at the slow corner also
+# its abstract, netlist and the constraints of each mode with every value written out
+set ::clock_tree_built 1
+set ::timing_views 1
+set ::scan_free 0
+source flow/open_corners.tcl
+set out $::env(HANDOFF_DIR)
+read_spef $build/5_2_eco.spef
+
+# views carry no driving cell on the ports, which the level above gives
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+    write_verilog $out/$design.v
+    foreach mode {func shift capture} {
+        read_sdc constraints/${design}_$mode.sdc
+        write_sdc -digits 3 $out/${design}_$mode.sdc
+    }
+}
