@@ -68,13 +68,15 @@ proc stitch_chains {} {
 
         # each chain ends at the flop nearest its scan output and starts at the one nearest its scan input,
         # because both ports are timed in the functional mode too. No chain ends on a synchronizer's first stage.
+        # Spare flops stand inside the chains, since a chain's ends are port registers, whose clock sign-off holds
+        # near the mean, and a spare's clock branch can be the farthest from it.
         set ends {}
         foreach chain $chains {
-            set tail [nearest_flop $flops [$block findBTerm scan_out\[$chain\]] $sync_first_stage]
+            set tail [nearest_flop $flops [$block findBTerm scan_out\[$chain\]] [list $sync_first_stage spare_*]]
             set tail_flop [lindex $flops $tail]
             set flops [lreplace $flops $tail $tail]
             set source [chain_source $chain]
-            set head [nearest_flop $flops [lindex $source 1] {}]
+            set head [nearest_flop $flops [lindex $source 1] {spare_*}]
             set head_flop [lindex $flops $head]
             set flops [lreplace $flops $head $head]
             dict set ends $chain [list $head_flop $tail_flop $source]
@@ -314,7 +316,13 @@ proc nearest_flop {flops port skip} {
     set best_distance 0
     set index 0
     foreach inst $flops {
-        if {$skip eq "" || ![string match $skip [$inst getName]]} {
+        set skipped 0
+        foreach pattern $skip {
+            if {[string match $pattern [$inst getName]]} {
+                set skipped 1
+            }
+        }
+        if {!$skipped} {
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
             if {$best < 0 || $distance < $best_distance} {
