@@ -79,51 +79,45 @@ the synchronized resets follow the reset pins directly. Clock gates take their t
 Power
 -----
 
-The block has one supply (``VDD``) and one ground (``VSS``). Its M8 and M9 straps are fed at
-micro-bumps on a 50 um grid for each rail, with 16 um pads, which the chip's bump plan must
-provide over the block. The block uses M1 to M7 for signals and M8 and M9 for its grid, so no chip
-routing crosses it.
+The block has one supply (``VDD``) and one ground (``VSS``). Its M8 and M9 straps are 2 um wide,
+with VDD and VSS alternating every 3 um. They are fed at micro-bumps on a 50 um grid for each rail,
+with 16 um pads, the VSS bumps half a pitch off the VDD bumps in both directions and the grid
+centred on the block, which the chip's bump plan must provide over the block. The block uses M1 to
+M7 for signals and M8 and M9 for its grid, so no chip routing crosses it.
 
 The block's share of static IR drop is 3.0% of the supply on each rail, counted from the bumps
-(1.0% inside the tiles and 2.0% in the top grid). Sign-off analyses the drop with 3.0 mW per
-256x128 SRAM and 1.5 mW per 128x64 SRAM, which is 45 mW of macro power per tile (270 mW for six
-tiles), and with the standard-cell power of the testbench's workload run.
+(1.0% inside the tiles and 2.0% in the top grid). Sign-off adds 3.0 mW per 256x128 SRAM and 1.5 mW
+per 128x64 SRAM to the macros' own Liberty power, and takes the standard cells' power from the
+testbench's workload run, which gives 105.4 mW per tile and 649 mW for the block (runs
+``signoff-tile-5`` and ``signoff-top-3``, estimates on typical-only SRAM views).
 
 Hand-off views
 --------------
 
-The hand-off views are built from a clean checkout into ``build/``. The tile is routed, filled
-and streamed (``make fcam_tile-gds``), and the top reaches its clock tree and global route
-(``make fcam-grt``). The block's own routing, GDS and the views that depend on them are not built
-yet, and no ``make`` target gathers the views into one hand-off folder.
+``make handoff`` builds the views from a clean checkout into ``build/handoff``, from the routed
+top after its ECO stage. Every figure of a path through an SRAM is an estimate, because the SRAM
+macros have typical timing views only.
 
-==============  ===============================================  ==============================
-view            contents                                         state
-==============  ===============================================  ==============================
-GDS             the routed top with the tile's layout merged     block: not built. Tile:
-                                                                 ``build/fcam_tile/6_final.gds``
-LEF             outline, pins and obstructions for chip          block: not built. Tile: the
-                placement and routing                            placed tile's abstract, with
-                                                                 its used layers blocked
-Liberty         timing views at the slow, typical and fast       block: not built. Tile: one
-                corners                                          view per corner from the
-                                                                 placed tile (for the top's
-                                                                 synthesis and placement) and
-                                                                 from the routed tile (for the
-                                                                 top's clock tree and repair)
-netlist         the routed Verilog netlist of the top, and of    placed netlists of both levels,
-                the tile                                         the tile's routed database
-SPEF            parasitics of the top and of the tile, per       not written as files yet
-                corner
-SDC             constraints of each mode (``func``, ``shift``,   written for both levels
-                ``capture``)
-==============  ===============================================  ==============================
+==============================  ==================================================================
+view                            contents
+==============================  ==================================================================
+``fcam.gds``                    the routed and filled top, with the tile's layout and the cells'
+                                layouts merged; the SRAMs are empty cells, since their kit has no
+                                layout
+``fcam.lef``                    outline, pins and obstructions, the used layers blocked
+``fcam_slow.lib``,              timing views at SS, TT and FF, one corner a session, from
+``fcam_typical.lib``,           constraints without driving cells, on the extracted wires
+``fcam_fast.lib``
+``fcam.v``                      the routed netlist of the top, the tiles as instances of
+                                ``fcam_tile``
+``fcam.spef``                   parasitics of the top, extracted after the ECO
+``fcam_func.sdc``,              the constraints of each mode, with every value written out
+``fcam_shift.sdc``,
+``fcam_capture.sdc``
+==============================  ==================================================================
 
-The views from the placed tile have no clock tree, so the top's synthesis and placement see no
-clock latency inside the tile. The views from the routed tile carry the tile's own tree (198 to
-298 ps at the slow corner), and the top's clock tree is balanced on them. The SRAM macros have
-typical timing views only, so every figure of a path through a macro is an estimate at the slow
-and fast corners.
+The tile's own views are built beside them (``build/fcam_tile``). The top's clock tree is balanced
+on the routed tile's views, which carry the tile's own tree.
 
 Stepping B1
 -----------

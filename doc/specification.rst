@@ -467,15 +467,19 @@ Power grid and IR drop
 ----------------------
 
 The tile's grid uses M1 rails with straps on M2, M5 and M6 over the banks' M4 supply pins, and its
-supply pins are on M6. The top adds M8 and M9 straps fed at micro-bumps on a 50 um grid for each
-rail (16 um pads, about 80 per rail over the six-tile engine), which are given to sign-off as power
-sources, and lands on the tiles' M6 pins through M7. Signal routing uses M1 to M6 in the tile and
-M1 to M7 at the top.
+supply pins are on M6. The M6 straps stand at 5.4 um and the M5 straps at 2.7 um, so that the rails
+of every channel between banks are fed near both ends. The top adds M8 and M9 straps fed at
+micro-bumps on a 50 um grid for each rail (16 um pads, 81 per rail over the six-tile engine), which
+are given to sign-off as power sources, and lands on the tiles' M6 pins through M7 straps at 2.7 um.
+M8 and M9 may be at most 2 um wide, so both are meshes of 2 um straps at a 6 um pitch, VDD and VSS
+alternating. The VSS bumps stand half a pitch off the VDD bumps in both directions, and the bump
+grid is centred on the die. Signal routing uses M1 to M6 in the tile and M1 to M7 at the top.
 
 The static drop limit of 3.0% of the supply on each rail is split 1.0% to the tile and 2.0% to the
 top. The tile's analysis is fed only at the points where the top's grid lands on its pins, so the
-two shares add up along the whole path. The macros are taken at 3.0 mW per 256x128 and 1.5 mW per
-128x64, which is 45 mW of macro power per tile (270 mW for six tiles).
+two shares add up along the whole path. Sign-off adds 3.0 mW per 256x128 and 1.5 mW per 128x64
+SRAM (45 mW per tile) to the macros' own Liberty power, which gives 98.7 mW of macro power per tile
+on the workload (run ``signoff-tile-5``, an estimate on typical-only views).
 
 Clock tree
 ----------
