@@ -88,8 +88,8 @@ M7 for signals and M8 and M9 for its grid, so no chip routing crosses it.
 The block's share of static IR drop is 3.0% of the supply on each rail, counted from the bumps
 (1.0% inside the tiles and 2.0% in the top grid). Sign-off adds 3.0 mW per 256x128 SRAM and 1.5 mW
 per 128x64 SRAM to the macros' own Liberty power, and takes the standard cells' power from the
-testbench's workload run, which gives 105.4 mW per tile and 649 mW for the block (runs
-``signoff-tile-5`` and ``signoff-top-3``, estimates on typical-only SRAM views).
+testbench's workload run, which gives 105.4 mW per tile and 650.2 mW for the block (runs
+``signoff-tile-5`` and ``signoff-top-4``, estimates on typical-only SRAM views).
 
 Hand-off views
 --------------

@@ -9,7 +9,10 @@ Every run used the slow corner (SS) with 5% early and late derates on cells and 
 uncertainty of 30 ps, at a clock of 909 ps. Timing at placement uses placement parasitics, and
 timing at global route uses the global routes' parasitics. Runs with a clock tree repair the slow
 (SS) and fast (FF) corners together, and their slack columns give the worse of the two. Timing
-after detailed routing uses extracted parasitics on the filled design.
+after detailed routing uses extracted parasitics on the filled design. From ``flow8-tile-eco`` on,
+detailed-route rows give setup at SS and hold at FF after the ECO stage, each corner timed in a
+session of its own, and ``sign-off`` rows give the sign-off command's worst setup and hold over
+every mode and corner.
 
 ===============  ==========================================================================
 column           content
@@ -17,9 +20,9 @@ column           content
 run              name of the run, used by the records
 date             day of the run
 commit           the commit that the run was made from, or the working tree and its time
-level            ``fcam_tile`` or ``fcam``
-stage            ``placement`` (after detailed placement), ``clock tree``, ``global route`` or
-                 ``detailed route``
+level            ``fcam_tile``, ``fcam`` or ``both``
+stage            ``placement`` (after detailed placement), ``clock tree``, ``global route``,
+                 ``detailed route``, ``sign-off`` or ``flat timing``
 wns_ps, tns_ps   worst and total negative setup slack
 hold_ps          worst hold slack
 overflow         sum of the router's overflow over all layers, in tracks
@@ -42,4 +45,5 @@ record                                     decision
 ``2026-12-20-top-clock-tree.rst``          top tree on routed tile views, hold margin 12 ps, tile GDS
 ``2026-12-20-top-detailed-route.rst``      top routed with no violation, flat reserve kept
 ``2026-12-20-tile-signoff.rst``            first whole sign-off of the tile, four real misses
+``2026-12-20-signoff-both-levels.rst``     ECO stage, grids for the drop shares, both levels signed
 =========================================  =====================================================

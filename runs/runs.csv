@@ -59,3 +59,20 @@ flow6-tile-gds,2026-12-20,working tree on 49b6ac5,fcam_tile,detailed route,36.8,
 flow7-top-route,2026-12-20,working tree on ce5a9d9,fcam,detailed route,54.5,0.0,6.8,592,0,5720.9,39471,"on flow6-top-grt, flat reserve 0.25 on M2 to M7 kept; one corner a session on extracted parasitics: SS setup +54.5 ps, FF hold +6.8 ps; 3,296 router violations after the first pass and none from the sixth; 126,948 fillers; no wiring fault; no slew, load or fanout violation; 7 places where the clock rule's spacing was not kept"
 flow7-layers-route,2026-12-20,working tree on ce5a9d9,fcam,detailed route,20.3,0.0,4.0,50,0,5705.9,39477,"as flow7-top-route with reserves M2 0.25, M3 0.15, M4 0.15, M5 to M7 0.10; setup repair stopped at +11.4 ps SS on the global routes; not kept"
 signoff-tile-1,2026-12-20,df0f343,fcam_tile,sign-off,58.8,0.0,-2.6,not run,0,4292.7,31795,"whole sign-off run; FAIL: grid (34 SRAM clock buffer supply pins unconnected), ir not run, hold at FF on 3 endpoints, 268 slew misses on the scan_en tree; drc and lvs pass; power 105.3 mW"
+flow8-tile-eco,2026-12-20,c414edd,fcam_tile,detailed route,9.3,0.0,6.7,not run,0,not counted,not counted,"ECO stage on the routed database (hold at FF alone, uncertainty 15 ps, margin under zero); scan enable free in the flow; one corner a session on extracted parasitics; 10 hold cells; a margin of 5 ps without the uncertainty padded 1,615 cells, 8 ps 2,301"
+signoff-tile-2,2026-12-20,c414edd,fcam_tile,sign-off,26.7,0.0,4.2,not run,0,4274.2,not counted,"whole sign-off run; FAIL: electrical (2 pins at 328 ps on a port buffer resized to a delay cell by the ECO), ir 1.037% against 1.0%; grid, hold, scan_en slew fixed"
+flow8-tile-hold,2026-12-20,2f81189,fcam_tile,detailed route,47.4,0.0,6.8,not run,0,not counted,not counted,"ECO holds every present cell and only inserts delay cells; repair on the global routes keeps 10% of the slew limit; no slew violation at SS"
+flow8-top,2026-12-20,2f81189,fcam,detailed route,64.7,0.0,6.8,not run,0,not counted,not counted,"top on the routed tile's views with its ECO; test_mode fixed in the flow (free, it cost 280 ps of setup at SS); M7 straps at 5.4 um; streamed to GDS with the tile's GDS merged"
+signoff-tile-3,2026-12-20,2f81189,fcam_tile,sign-off,58.7,0.0,4.6,not run,0,4271.7,not counted,"whole sign-off run, recorded; FAIL only ir: 1.003% against 1.0% at clkbuf_macro_7 beside bank 4"
+signoff-top-1,2026-12-20,a8334c3,fcam,sign-off,55.1,0.0,5.1,not run,0,5471.8,not counted,"first whole top run on the flow8-top layout; open: structure (18 unread APB inputs), electrical (2 input ports without buffer), sdc (10 ns reset bound in test modes), ir 6.70% VDD and 4.37% VSS against 2.0%, levels (tile FAIL), record; drc on 423 of 2,115 windows with no judged marker; power 650.6 mW"
+exp-grid,2026-12-20,working tree on a8334c3,both,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"drop check alone: top 0.46% with M9 straps 16 um wide under the bump columns over 2 um M8 straps at 6 um, tile 0.43% with M5 straps at 2.7 um"
+flow9,2026-12-20,7b49563,both,detailed route,21.2,0.0,6.7,not run,0,not counted,not counted,"final grids; input port nets held from the clock tree on; tile SS +49.7 ps, FF hold +6.7 ps; top SS +21.2 ps, FF hold +9.5 ps (slack columns: the worse level); both streamed to GDS"
+signoff-tile-4,2026-12-20,working tree on 7b49563,fcam_tile,sign-off,80.3,0.0,4.4,not run,0,4240.6,not counted,"whole sign-off run, recorded: SIGNOFF PASS; the testbench held the new directed cases (committed in 313a6de); drop 0.43%; 105.4 mW"
+signoff-top-2,2026-12-20,working tree on 5c8998c,fcam,sign-off,28.7,0.0,6.5,not run,0,5696.4,41528,"whole run on the flow9 layout; FAIL: crossings (the test-mode reset entry matched nothing once both resets are held), electrical (test_mode at 829 ps, no port buffer), ir 2.16% on VSS with the tiles' current at one point each, drc M9.W.5 on the 16 um M9 straps (18 markers); levels passed"
+signoff-tile-5,2026-12-20,b1449d8,fcam_tile,sign-off,80.3,0.0,4.4,not run,0,4240.6,not counted,"whole sign-off run, recorded: SIGNOFF PASS with twice the landing points (3,834); the tile's layout is that of signoff-tile-4"
+signoff-top-3,2026-12-20,35f75f9,fcam,sign-off,12.8,0.0,9.9,not run,0,5528.0,38635,"whole run: FAIL only clocks, port skew 51.9 ps against 45.5 at spare_12_SDFHx1_1, a spare flop at a chain's end; ir 1.98%; drc and lvs pass; 650.0 mW"
+flat-3,2026-12-20,35f75f9,both,flat timing,-13.5,not run,5.7,not run,not run,not counted,not counted,"make checks-flat on signoff-tile-5 and signoff-top-3, 9 sessions in 73 s: func SS setup -13.5 ps from write_key[2] into u_write_dispatch, since flat the port budgets follow a mean clock arrival 21 ps later; hold at least 5.7 ps (FF, scan paths inside the tiles)"
+exp-chain-ends,2026-12-20,working tree on 2183203,fcam,sign-off,51.1,0.0,8.8,not run,not run,not counted,not counted,"clocks, slack and electrical alone with no spare flop at a chain's end: port skew within its limit"
+flow10,2026-12-20,c5c9565,both,detailed route,49.7,0.0,6.7,not run,0,not counted,not counted,"final layouts: tile SS +49.7 ps, FF hold +6.7 ps (unchanged since flow9); top SS +52.4 ps, FF hold +9.2 ps; no router violation; utilization 53.8%, aspect 1.294; tile 31,161 and top 38,635 placed cells"
+flat-4,2026-12-21,c5c9565,both,flat timing,50.4,not run,5.7,not run,not run,not counted,not counted,"make checks-flat on signoff-tile-5 and signoff-top-4, 9 sessions in 65 s: func SS setup +50.4 ps (g_ingress[2] fresh_candidates), hold at least 5.7 ps (FF, scan paths inside the tiles); no miss"
+signoff-top-4,2026-12-21,c5c9565,fcam,sign-off,51.1,0.0,8.8,not run,0,5453.7,37539,"whole sign-off run, recorded: SIGNOFF PASS (29 checks); drop 1.98% against the top's 2.0%; clock skew 45.2 ps, port skew 16.8 ps; drc on 423 of 2,115 windows; 650.2 mW; levels passes on signoff-tile-5"

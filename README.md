@@ -8,91 +8,112 @@ searches a cycle at a fixed latency of 11 cycles, and is configured over APB. Th
 the block's implementation: RTL and testbench, constraints by mode, the synthesis and layout flow,
 the sign-off configuration, the documents and the run records.
 
-<img src="doc/images/fcam_tile_placed.png" alt="placed tile" width="260">
+<img src="doc/images/fcam_routed.png" alt="routed engine" width="300">
 
-The picture is the placed tile of run rerun3-tile: thirteen 256x128 banks in two rows of seven
-columns around a centre channel, the four 128x64 SRAMs stacked in the south-east column, ports on
-the south edge. The routed tile of run final-tile-route differs only by one row between the
-stacked SRAMs.
+The picture is the routed engine of run `flow10` (c5c9565): six tiles in two rows of three, the south row
+mirrored, around the spine that carries the request crossbar, arbitration, write dispatch and
+merge. The routed tile is `doc/images/fcam_tile_routed.png`.
 
 Targets and results
 -------------------
 
-Figures come from the runs named beside them (run table in `runs/`); each run names its commit.
-Setup is timed at the slow corner (SS) and hold at the fast one (FF), with 5% derates and the
-specification's uncertainty. The placement figures have no clock tree; the routed tile's and the
-top's global-route figures include their trees. Figures on paths into or out of the SRAMs rest on the macros' typical-only views and are
-estimates.
+Figures come from the runs named beside them (run table and records in `runs/`). Sign-off runs
+time every mode at SS, TT and FF with 5% derates and the specification's uncertainty. Every
+figure of a path through an SRAM, and every power and drop figure, rests on the macros'
+typical-only views and is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 1.1 GHz (909 ps) at SS with OCV | setup at SS on extracted parasitics of the routed levels: tile +36.8 ps, top +54.5 ps (estimates) | final-tile-route, flow7-top-route |
-| hold at FF | met | tile +2.4 ps, top +6.8 ps, routed (estimates) | final-tile-route, flow7-top-route |
-| search latency | at most 12 cycles, fixed | 11 cycles | bench `+test=workload`, 87a550f |
-| throughput | four results a cycle (goal 3.9) | 4.000 results a cycle | bench `+test=workload`, 87a550f |
-| tile shape | rectangle up to 1.3:1 at 48% | aspect 1.299, 49.8% placed utilization | final-tile |
-| cells | about 210,000 placed | 197,173 with six tiles (tile 28,157, top 28,231) | final-tile, final-top |
-| spares | 3% of cell area, a cluster within 30 um of every site | tile 3.93%, farthest site 27.8 um; top 6.26%, 28.2 um | final-tile, final-top (`make checks`) |
-| SLVT share | at most 35% of cells | tile 4.0%, top 4.6% | final-tile, final-top (`make checks`) |
-| routing | clean | no router violation after fill at either level | final-tile-route, flow7-top-route |
-| tile DRC, LVS | clean | pass in the tile's first whole sign-off run | signoff-tile-1 on df0f343 |
-| top channels | at most 10 um | 5.13 to 5.24 um | final-top (`make checks`) |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 15, tile 29 and 18 | CI on 7af7a89 |
-| equivalence | netlist equal to the RTL | both levels equivalent after detailed placement | final-tile, final-top |
-| static IR drop | 3% per rail (tile 1.0%, top 2.0%) | not run: the tile's run stops on the unconnected supply pins | signoff-tile-1 |
-| power | (activity from the workload run) | tile 105.3 mW, 98.7 of it in the SRAMs | signoff-tile-1 |
-| sign-off | SIGNOFF PASS at both levels | tile: FAIL on four checks (supply pins of the SRAM clock buffers, so no IR drop; hold at FF -2.6 ps on 3 endpoints; slew on the scan_en tree); top: not run | signoff-tile-1 |
+| sign-off | SIGNOFF PASS at both levels | tile: PASS (27 checks); top: PASS (29 checks, levels included) | signoff-tile-5 on b1449d8, signoff-top-4 on c5c9565 |
+| core clock | 1.1 GHz (909 ps) at SS with OCV | setup at SS: tile +80.3 ps, top +51.1 ps | signoff-tile-5, signoff-top-4 |
+| hold | met at every corner | FF: tile +4.4 ps, top +8.8 ps | signoff-tile-5, signoff-top-4 |
+| flat timing | both levels, every mode and corner | setup at SS +50.4 ps, hold at FF at least +5.7 ps, in every mode | flat-4 on both sign-off runs (`make checks-flat`) |
+| search latency | at most 12 cycles, fixed | 11 cycles | bench `+test=workload` in both sign-off runs |
+| throughput | four results a cycle (goal 3.9) | 4.000 results a cycle | bench `+test=workload` in both sign-off runs |
+| static IR drop | 3% per rail, tile 1.0%, top 2.0% | tile 0.42%, top 1.98%, 2.39% in all | signoff-tile-5, signoff-top-4 (`make checks-drop`) |
+| tile shape | rectangle up to 1.3:1 at 48% or more | aspect 1.294, utilization 53.8% (final layout) | flow10 (`make checks-floorplan`) |
+| cells | about 210,000 placed | tile 31,161 and top 37,539 placed, 224,505 with six tiles | signoff-tile-5, signoff-top-4 |
+| spares | 3% of cell area, a cluster within 30 um of every site | tile 3.63%, farthest site 28.6 um; top 5.45%, 28.5 um | flow10 (`make checks-targets`) |
+| SLVT share | at most 35% of cells | tile 1.8%, top 5.9% | flow10 (`make checks-targets`) |
+| top channels | at most 10 um | 5.13 to 5.24 um | flow10 (`make checks-targets`) |
+| routing | clean, tile M1 to M6, top M1 to M7 | no router violation at either level; layers and pin sides as specified | flow10, both sign-off runs |
+| DRC, LVS | clean | pass at both levels (sign-off's drc on a seeded share of the windows) | signoff-tile-5, signoff-top-4 |
+| coverage | 90% of lines and branches | top 99.7% and 99.0%, tile 99.5% and 98.1% | both sign-off runs, CI |
+| mutants | 26 of 30, and 14 of 20 in control logic | tile 29 and 19, top 30 and 16 | signoff-tile-5, signoff-top-4 |
+| scan | every chain flushes | tile 4 chains of 1,226 or 1,227 flops, top 9 chains | flow10 (`make checks-scan-tile`, `checks-scan-top`) |
+| power | from the workload run | tile 105.4 mW (98.7 in the SRAMs), engine 650.2 mW | signoff-tile-5, signoff-top-4 |
 
 Status
 ------
 
-The engine is **not signed off**. Both levels are routed with no router violation; the tile is
-streamed to GDS and has had one whole `signoff run` (signoff-tile-1: FAIL on grid, IR drop, hold
-at FF and slew, each listed in `signoff/pending`), the top has not.
+Both levels are signed off. The tile's whole sign-off run passes (signoff-tile-5 on b1449d8), and
+so does the top's (signoff-top-4 on c5c9565), with the tile's run as its `levels` check; both are
+recorded in `runs/signoff.csv`. The layouts are those of run flow10, and the tile's layout has not
+changed since signoff-tile-4. The RTL is unchanged since the freeze, and every figure in this file
+comes from c5c9565 or from the runs named beside it, which are listed with their commits in
+`runs/runs.csv`.
+
+RTL freeze is at 688d807. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 Closed:
 
 - the specification, the interface specification, the design review table and the integration
-  notes (`doc/`), with the tile outline and the tile count settled from the trial placement:
-  `TILES` is 6 (runs `rerun3-*`, record "Tile count");
-- the protocol models (`make model`), which pass in A0 and with read-first;
-- the RTL of both levels at full size, and the Python reference model;
-- the testbench: eleven runs, all passing in Verilator and the four-state simulator, checked in
-  CI by sign-off's bench and mutant checks at both levels (CI on 7af7a89: top 26 of 30 and 15 of
-  20 in control logic, tile 29 of 30 and 18 of 20);
-- the project's own checks: scan shift through every chain of both levels, the four-state reset
-  check, and the targets in the table above (`make checks`);
-- constraints for each level and mode, the sign-off configuration, and CI;
-- the flow through detailed placement and global route at both levels, proved equivalent to the
-  RTL; the tile's clock tree, repair at SS and FF, detailed route, fill and GDS; the top's clock
-  tree, balanced on views written from the routed tile, with repair, global and detailed route.
+  notes (`doc/`), with the tile count settled from the trial placement (`TILES` = 6);
+- the protocol models (`make model`), the Python reference model, the RTL of both levels and the
+  testbench, with coverage and mutants in CI at both levels;
+- scan at both levels, with chains flushed by the project's own check; clock trees with the SRAM
+  clock pins joined after the register tree; routing, an ECO stage for hold on the routed
+  database, fill and GDS at both levels; the top's M8 and M9 grid fed at the bumps, which the
+  tile's drop analysis takes at the top's landing points;
+- the project's own checks: scan shift, four-state reset, targets, floorplan, static drop total
+  and flat timing (`make checks`, `make checks-flat`, `make checks-drop`), each shown failing on
+  bad inputs in `tests/`;
+- `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and the own
+  checks, and `make handoff`, which writes the block's views.
 
-Open (each miss is listed in `signoff/pending`):
+Open:
 
-- coverage in CI, which joins at RTL freeze (measured on 2553bcb: top 99.7% of lines and 99.0%
-  of branches, tile 99.5% and 98.1%), and gate-level simulation, which needs the final netlist;
-- global route keeps single-track overflow at both levels (tile 98, top 592 tracks against the
-  reserved capacity), although detailed routing clears it; no repair runs after detailed routing;
-  the top has no GDS yet;
-- timing with extracted parasitics, hold at FF after routing, power, static IR drop, DRC and LVS
-  at both levels, and flat timing across the hierarchy;
-- the B1 stepping.
+- nothing is pending in `signoff/pending` at either level;
+- the B1 stepping: its RTL patches, the metal-only ECO on the routed A0 databases, its equivalence
+  proof, its sign-off with a frozen table and the GDS XOR;
+- decap cells are placed as fill after detailed routing, not before it; the routed and filled
+  layouts pass the router's check and sign-off's routing, drc and lvs checks;
+- global routing keeps overflow after repair (top 857 gcell edges by 964 tracks, tile 102 by 102,
+  all with free tracks against the reserved capacity), which detailed routing clears with no
+  violation;
+- the top's drop is 1.98% against its 2.0% share, with little margin.
 
-The figures in this file come from the runs named in the table, each with its commit in the run
-table (RTL unchanged since 688d807, bench since f8dfc45), and from CI on 7af7a89.
+Listed misses and weaknesses:
+
+- mutants that survive: tile 25 (`state[2]` in `hash_start`, reachable only by a tile mode change
+  during a ternary write, which the top refuses), tile 99 and top 91 (lost resets of registers that
+  reload from reset logic within the 4-cycle minimum pulse), top 92 (`active_entry` loaded one
+  cycle late, sampled again before use), top 99 (a second capture of the same held row) and top 109
+  (`access_wdata` loaded every cycle while its source is held by the handshake). None can be seen
+  at the ports under legal inputs; each stays listed;
+- sign-off takes a tile's whole current at one point of its supply pins in the top's drop analysis
+  (its voltage file has one node a tile, at the tile's centre), so the top's figure is set by the
+  vias around that point;
+- sign-off's drc runs the deck on a seeded share of the windows (60 of 300 at the tile, 423 of
+  2,115 at the top), and no other seed was drawn;
+- the placed total of 224,505 cells is 6.9% above the plan's 210,000, with the clock trees and the
+  hold cells of both levels in it (the tile count was set from the trial placement's 197,429);
+- the B1 stepping is not built.
 
 Building and testing
 --------------------
 
 | command | what it does |
 | --- | --- |
-| `make ci` | what CI runs on every landing (the test command): sign-off's lock, design, bench and mutant checks at both levels, the tile flow through detailed placement with its placed-design checks, the equivalence check of that netlist against the RTL, the early sign-off run of both levels, the reference model's tests and the floorplan check |
+| `make ci` | what CI runs on every landing (the test command): sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through detailed placement with its placed-design checks, the equivalence check of that netlist against the RTL, the early sign-off run of both levels, the project's tests and the floorplan check |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the own checks; prints the open and failed items |
+| `make flow` | synthesis and layout of both levels to GDS, with the timing reports of each stage |
+| `make handoff` | the block's GDS, LEF, Liberty at three corners, netlist, SPEF and SDC by mode in `build/handoff` |
 | `make bench` | every testbench run in Verilator and in the team's simulator, with a summary |
+| `make checks`, `checks-flat`, `checks-drop` | the project's own checks; the last two read both levels' sign-off runs |
 | `make model` | the protocol models (needs the Debian package `rumur`; not part of CI) |
-| `make fcam_tile-detail`, `make fcam-detail` | each level through detailed placement; `-report` targets add pictures and the congestion map |
-| `make fcam_tile-abstract` | the tile's LEF and Liberty at three corners for the top |
-| `make fcam_tile-route` | the tile's clock tree, repair, global route, detailed route and fill |
-| `make checks` | the project's own checks: scan shift, four-state reset, targets |
+| `make power-sources` | the feed points of both levels' drop analysis, written from the top's grid into `signoff/` |
 
 Build results go to `build/`, which may be a link to a cache folder. Every stage writes a
 checkpoint and is redone only when the content of its inputs changes.
