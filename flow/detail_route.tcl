@@ -1,18 +1,18 @@
 set ::clock_tree_built 1
 source flow/open_corners.tcl
 
-# detailed routes along the global route's guides
-set drc_report $build/$::env(STAGE_OUT)_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_time_limit $route_time_limit -verbose 1
-
-# decaps and fillers in the gaps
+# decaps and fillers in the gaps before routing, so the router sees every cell that the layout will hold
 filler_placement $fill_cells
 check_placement -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# detailed routes along the global route's guides
+set drc_report $build/$::env(STAGE_OUT)_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit -verbose 1
 
 # violations left on the routed and filled design
 detailed_route -check_only -output_drc $drc_report

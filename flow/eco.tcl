@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# fillers out, then hold repair on the extracted wires
+# decaps and fillers out, then hold repair on the extracted wires
 remove_fillers
 global_route -start_incremental
 # the margin goes into the clocks' hold uncertainty, since a repair aiming above zero also pads ends that meet hold
@@ -90,13 +90,15 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [llength $touched] nets routed again"
+
+# decaps and fillers back in the gaps before routing
+filler_placement $fill_cells
+check_placement -verbose
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_time_limit $route_time_limit -verbose 1
 
-# fill, supplies and the router's own check
-filler_placement $fill_cells
-check_placement -verbose
+# supplies and the router's own check
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
