@@ -140,5 +140,8 @@ drc windows           60 of 300             423 of 2,115
 
 Flat timing on both runs (``flat-4``) reads +50.4 ps of setup at SS and at least +5.7 ps of hold
 at FF in every mode, and the drop adds up to 2.39% against the 3.0% total (``make checks-drop``).
-The top's drop has 0.02% in hand. Not done: decap before detailed routing (decap cells go in as
-fill after it), and the B1 stepping.
+The top's drop has 0.02% in hand. Not done: the B1 stepping.
+
+Decaps and fillers were then placed before detailed routing, in the route stage and in the ECO
+(2171362). Built in a separate work tree, both levels' ``6_final.def`` came out with the same md5
+as those that the two sign-off runs read, so the runs stand for that commit.

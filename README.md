@@ -48,9 +48,10 @@ Status
 
 Both levels are signed off. The tile's whole sign-off run passes (signoff-tile-5 on b1449d8), and
 so does the top's (signoff-top-4 on c5c9565), with the tile's run as its `levels` check; both are
-recorded in `runs/signoff.csv`. The layouts are those of run flow10, and the tile's layout has not
+recorded in `runs/signoff.csv`. The layouts are those of run flow10; placing decaps and fill before
+detailed routing (2171362) left both final DEFs bit-identical, and the tile's layout has not
 changed since signoff-tile-4. The RTL is unchanged since the freeze, and every figure in this file
-comes from c5c9565 or from the runs named beside it, which are listed with their commits in
+comes from c5c9565 (layouts identical at 2171362) or from the runs named beside it, which are listed with their commits in
 `runs/runs.csv`.
 
 RTL freeze is at 688d807. Later RTL changes need a reason from a report, a review or a failing
@@ -63,9 +64,9 @@ Closed:
 - the protocol models (`make model`), the Python reference model, the RTL of both levels and the
   testbench, with coverage and mutants in CI at both levels;
 - scan at both levels, with chains flushed by the project's own check; clock trees with the SRAM
-  clock pins joined after the register tree; routing, an ECO stage for hold on the routed
-  database, fill and GDS at both levels; the top's M8 and M9 grid fed at the bumps, which the
-  tile's drop analysis takes at the top's landing points;
+  clock pins joined after the register tree; decaps and fill placed before detailed routing,
+  routing, an ECO stage for hold on the routed database, and GDS at both levels; the top's M8
+  and M9 grid fed at the bumps, which the tile's drop analysis takes at the top's landing points;
 - the project's own checks: scan shift, four-state reset, targets, floorplan, static drop total
   and flat timing (`make checks`, `make checks-flat`, `make checks-drop`), each shown failing on
   bad inputs in `tests/`;
@@ -77,8 +78,6 @@ Open:
 - nothing is pending in `signoff/pending` at either level;
 - the B1 stepping: its RTL patches, the metal-only ECO on the routed A0 databases, its equivalence
   proof, its sign-off with a frozen table and the GDS XOR;
-- decap cells are placed as fill after detailed routing, not before it; the routed and filled
-  layouts pass the router's check and sign-off's routing, drc and lvs checks;
 - global routing keeps overflow after repair (top 857 gcell edges by 964 tracks, tile 102 by 102,
   all with free tracks against the reserved capacity), which detailed routing clears with no
   violation;
