@@ -28,6 +28,7 @@ typical-only views and is an estimate.
 | core clock | 1.1 GHz (909 ps) at SS with OCV | setup at SS: tile +80.3 ps, top +51.1 ps | signoff-tile-5, signoff-top-4 |
 | hold | met at every corner | FF: tile +4.4 ps, top +8.8 ps | signoff-tile-5, signoff-top-4 |
 | flat timing | both levels, every mode and corner | setup at SS +50.4 ps, hold at FF at least +5.7 ps, in every mode | flat-4 on both sign-off runs (`make checks-flat`) |
+| clock trees | insertion delay and skew of each level | tile clk registers 263 to 295 ps at SS (spread 31.3 ps), SRAM pins 276 to 304 ps; top clk registers 567 to 614 ps (47.1 ps), the tiles' registers 584 to 596 ps, pclk 227 ps; sign-off's skew: tile 32.9 ps, top 45.2 ps | flow10 after the tree (`make fcam_tile-clock fcam-clock`), both sign-off runs |
 | search latency | at most 12 cycles, fixed | 11 cycles | bench `+test=workload` in both sign-off runs |
 | throughput | four results a cycle (goal 3.9) | 4.000 results a cycle | bench `+test=workload` in both sign-off runs |
 | static IR drop | 3% per rail, tile 1.0%, top 2.0% | tile 0.42%, top 1.98%, 2.39% in all | signoff-tile-5, signoff-top-4 (`make checks-drop`) |
