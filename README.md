@@ -10,9 +10,9 @@ the sign-off configuration, the documents and the run records.
 
 <img src="doc/images/fcam_routed.png" alt="routed engine" width="300">
 
-The picture is the routed engine of run `flow10` (c5c9565): six tiles in two rows of three, the south row
-mirrored, around the spine that carries the request crossbar, arbitration, write dispatch and
-merge. The routed tile is `doc/images/fcam_tile_routed.png`.
+The picture is the routed engine of run `flow10` (c5c9565): six tiles in two rows of three, the
+south row mirrored, around the spine that carries the request crossbar, arbitration, write
+dispatch and merge. The routed tile is `doc/images/fcam_tile_routed.png`.
 
 Targets and results
 -------------------
@@ -52,8 +52,8 @@ so does the top's (signoff-top-4 on c5c9565), with the tile's run as its `levels
 recorded in `runs/signoff.csv`. The layouts are those of run flow10; placing decaps and fill before
 detailed routing (2171362) left both final DEFs bit-identical, and the tile's layout has not
 changed since signoff-tile-4. The RTL is unchanged since the freeze, and every figure in this file
-comes from c5c9565 (layouts identical at 2171362) or from the runs named beside it, which are listed with their commits in
-`runs/runs.csv`.
+comes from c5c9565 (layouts identical at 2171362) or from the runs named beside it, which are
+listed with their commits in `runs/runs.csv`.
 
 RTL freeze is at 688d807. Later RTL changes need a reason from a report, a review or a failing
 test.
