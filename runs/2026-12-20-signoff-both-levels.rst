@@ -123,20 +123,20 @@ Verdict lines::
    SIGNOFF PASS fcam_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS fcam: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-====================  ====================  ====================
-figure                tile (signoff-tile-5)  top (signoff-top-4)
-====================  ====================  ====================
-setup, worst mode     +80.3 ps              +51.1 ps
-hold, worst mode      +4.4 ps               +8.8 ps
-clock skew            32.9 ps               45.2 ps
-static drop           0.42%                 1.98%
-power                 105.4 mW              650.2 mW
-placed cells          31,161                37,539
-mutants, all          29 of 30              30 of 30
-mutants, control      19 of 20              16 of 20
-lines, branches       99.5%, 98.1%          99.7%, 99.0%
-drc windows           60 of 300             423 of 2,115
-====================  ====================  ====================
+====================  ======================  ======================
+figure                tile (signoff-tile-5)   top (signoff-top-4)
+====================  ======================  ======================
+setup, worst mode     +80.3 ps                +51.1 ps
+hold, worst mode      +4.4 ps                 +8.8 ps
+clock skew            32.9 ps                 45.2 ps
+static drop           0.42%                   1.98%
+power                 105.4 mW                650.2 mW
+placed cells          31,161                  37,539
+mutants, all          29 of 30                30 of 30
+mutants, control      19 of 20                16 of 20
+lines, branches       99.5%, 98.1%            99.7%, 99.0%
+drc windows           60 of 300               423 of 2,115
+====================  ======================  ======================
 
 Flat timing on both runs (``flat-4``) reads +50.4 ps of setup at SS and at least +5.7 ps of hold
 at FF in every mode, and the drop adds up to 2.39% against the 3.0% total (``make checks-drop``).
