@@ -72,7 +72,8 @@ Closed:
   and flat timing (`make checks`, `make checks-flat`, `make checks-drop`), each shown failing on
   bad inputs in `tests/`;
 - `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and the own
-  checks, and `make handoff`, which writes the block's views.
+  checks (its steps were run one by one for the figures here; the target itself has not been run
+  end to end from a clean checkout), and `make handoff`, which writes the block's views.
 
 Open:
 
