@@ -76,3 +76,4 @@ exp-chain-ends,2026-12-20,working tree on 2183203,fcam,sign-off,51.1,0.0,8.8,not
 flow10,2026-12-20,c5c9565,both,detailed route,49.7,0.0,6.7,not run,0,not counted,not counted,"final layouts: tile SS +49.7 ps, FF hold +6.7 ps (unchanged since flow9); top SS +52.4 ps, FF hold +9.2 ps; no router violation; utilization 53.8%, aspect 1.294; tile 31,161 and top 38,635 placed cells"
 flat-4,2026-12-21,c5c9565,both,flat timing,50.4,not run,5.7,not run,not run,not counted,not counted,"make checks-flat on signoff-tile-5 and signoff-top-4, 9 sessions in 65 s: func SS setup +50.4 ps (g_ingress[2] fresh_candidates), hold at least 5.7 ps (FF, scan paths inside the tiles); no miss"
 signoff-top-4,2026-12-21,c5c9565,fcam,sign-off,51.1,0.0,8.8,not run,0,5453.7,37539,"whole sign-off run, recorded: SIGNOFF PASS (29 checks); drop 1.98% against the top's 2.0%; clock skew 45.2 ps, port skew 16.8 ps; drc on 423 of 2,115 windows; 650.2 mW; levels passes on signoff-tile-5"
+signoff-e2e,2026-12-21,b10efd3,both,sign-off,51.1,0.0,4.4,not run,0,not counted,not counted,"make signoff on a clean clone with an empty build, 58 min: SIGNOFF PASS fcam_tile (28 checks, record within 2%) and fcam (30 checks, levels and record); own checks scan-tile, scan-top, reset, targets, floorplan, flat and drop all pass"

@@ -72,8 +72,9 @@ Closed:
   and flat timing (`make checks`, `make checks-flat`, `make checks-drop`), each shown failing on
   bad inputs in `tests/`;
 - `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and the own
-  checks (its steps were run one by one for the figures here; the target itself has not been run
-  end to end from a clean checkout), and `make handoff`, which writes the block's views.
+  checks: run end to end on a clean clone of b10efd3 (run `signoff-e2e`, 58 minutes), both levels
+  SIGNOFF PASS with their figures within 2% of `runs/signoff.csv`, and every own check passed;
+  and `make handoff`, which writes the block's views.
 
 Open:
 
