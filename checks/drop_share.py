@@ -4,6 +4,8 @@ import sys
 
 # the total is counted from the bumps to the cells, the top's share on its grid and the tile's from its landing points
 TOTAL_PCT = 3.0
+TILE_SHARE_PCT = 0.8
+TOP_SHARE_PCT = 2.2
 
 
 def drop_of(path):
@@ -30,10 +32,16 @@ def main():
     tile_name, tile = drop_of(arguments.tile)
     top_name, top = drop_of(arguments.top)
     total = tile + top
+    verdicts = []
+    for label, figure, share in (("tile", tile, TILE_SHARE_PCT), ("top", top, TOP_SHARE_PCT)):
+        verdict = "PASS" if figure <= share else "FAIL"
+        verdicts.append(verdict)
+        print(f"{verdict} drop/{label}: {figure:.3f}% (at most {share}%)")
     verdict = "PASS" if total <= TOTAL_PCT else "FAIL"
+    verdicts.append(verdict)
     print(f"{verdict} drop/total: {tile:.3f}% in {tile_name} and {top:.3f}% in {top_name}, "
           f"{total:.3f}% in all (at most {TOTAL_PCT}%)")
-    return 0 if verdict == "PASS" else 1
+    return 0 if all(verdict == "PASS" for verdict in verdicts) else 1
 
 
 if __name__ == "__main__":

@@ -396,6 +396,10 @@ the aspect limit and the pin channels narrow to 7.22 um. Placement of ``rerun3-t
 28,202 placed cells and 3,973.9 um2 of cells (1.146 A), a utilization of 49.9% at an aspect ratio
 of 1.299.
 
+The specification's die area goal for the tile, at most 29,400 um2, is the outline at 48%
+utilization by the definition above, from the frozen tile's cells (about 4,284 um2 with taps), a
+core of aspect 1.3 and the 1.08 um margin. The die of 148.12 x 191.70 um (28,394.99 um2) meets it.
+
 The tile ports are on the south edge. The tile has 391 input and 348 output pins on M5, spread
 over the edge less 1 um at each end, which is one pin per 0.19 um, or about one in four M5
 tracks. The pins are grouped from west to east in the order of the logic behind them, each group
@@ -432,6 +436,10 @@ width, 2 x 5 + 2 x 153.36 + 148.12, up to 0.432 um        465.26 um
 height, 2 x 5 + 2 x 191.70 + spine 50, up to whole rows   443.61 um
 utilization after placement                               14.4%, aspect 0.953
 ========================================================  =================================
+
+The specification's die area goal for the top, at most 213,000 um2, is six tiles of that outline
+arranged as above with 5 um edges and gaps and a 50 um spine. The die of 465.26 x 443.61 um
+(206,395.76 um2) meets it.
 
 Requests, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` enter at the west end of the spine.
 ``scan_en`` and ``test_mode`` stay there because they reach the port edge of every tile and the
@@ -475,8 +483,9 @@ M8 and M9 may be at most 2 um wide, so both are meshes of 2 um straps at a 6 um 
 alternating. The VSS bumps stand half a pitch off the VDD bumps in both directions, and the bump
 grid is centred on the die. Signal routing uses M1 to M6 in the tile and M1 to M7 at the top.
 
-The static drop limit of 3.0% of the supply on each rail is split 1.0% to the tile and 2.0% to the
-top. The tile's analysis is fed only at the points where the top's grid lands on its pins, so the
+The static drop limit of 3.0% of the supply on each rail is split 0.8% to the tile and 2.2% to the
+top, the specification's limits of each level. The split follows the first whole sign-off runs, in
+which the tile dropped 0.42% and the top 1.98% against an earlier split of 1.0% and 2.0%. The tile's analysis is fed only at the points where the top's grid lands on its pins, so the
 two shares add up along the whole path. Sign-off adds 3.0 mW per 256x128 and 1.5 mW per 128x64
 SRAM (45 mW per tile) to the macros' own Liberty power, which gives 98.7 mW of macro power per tile
 on the workload (run ``signoff-tile-5``, an estimate on typical-only views).
@@ -528,7 +537,7 @@ cell ceiling in the limits (twice)         48,000              32,000
 cell area after placement                  3,973.9 um2         4,895.9 um2
 SRAM macros                                13 + 4              none of its own
 routing layers                             M1 to M6            M1 to M7, supply to M9
-static drop                                1.0%                2.0%
+static drop                                0.8%                2.2%
 =========================================  ==================  ======================
 
 ``TILES`` is set within 6 to 8 so that ``TILES`` x (tile cells) + (top cells) comes nearest to

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 32000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -77,3 +77,7 @@ min = 3.9
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 213000

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 48000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.8
 
 [timing]
 max_delay_ns = 0.909
@@ -27,3 +27,7 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 29400

@@ -11,15 +11,32 @@ def run(tile, top):
                            "--top", str(CASES / top)], capture_output=True, text=True)
 
 
-def test_within_total():
+def test_within_shares():
     result = run("tile_good.json", "top_good.json")
     assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS drop/tile" in result.stdout
+    assert "PASS drop/top" in result.stdout
+    assert "PASS drop/total" in result.stdout
+
+
+def test_tile_over_share():
+    result = run("tile_high.json", "top_low.json")
+    assert result.returncode == 1
+    assert "FAIL drop/tile" in result.stdout
+    assert "PASS drop/total" in result.stdout
+
+
+def test_top_over_share():
+    result = run("tile_good.json", "top_high.json")
+    assert result.returncode == 1
+    assert "FAIL drop/top" in result.stdout
     assert "PASS drop/total" in result.stdout
 
 
 def test_over_total():
-    result = run("tile_good.json", "top_high.json")
+    result = run("tile_high.json", "top_at_share.json")
     assert result.returncode == 1
+    assert "PASS drop/top" in result.stdout
     assert "FAIL drop/total" in result.stdout
 
 
