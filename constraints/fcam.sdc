@@ -89,3 +89,9 @@ set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # the same holds for the acknowledge and the response going back to pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# read-first wires to the tiles
+# the tiles leave cfg_read_first unread in A0, so nothing else times these wires. Stepping B1 registers the pin in
+# each tile, where an input may arrive 60% into the 909 ps cycle, and can add no buffer, so A0 is held to that
+set read_first_bound 545
+set_max_delay $read_first_bound -ignore_clock_latency -to [get_pins */cfg_read_first]

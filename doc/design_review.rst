@@ -272,6 +272,37 @@ section Findings). All three are adopted.
      - protocol models ``commands_one_tile`` and ``negative_readback_torn``, ``+test=workload``
        (read-backs under traffic)
 
+Stepping B1 against the A0 netlist
+----------------------------------
+
+The spare budget of B1 was counted on the routed A0 netlists before the final A0 runs. It found one
+fault in A0, which is fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - E1
+     - ``read_first`` and ``port_order`` were constants in A0, so synthesis removed everything
+       behind them: the eight ``entry_beside_next`` flops, the pairing of a search with the write
+       ordered after it, the port-order selects of ``fcam_arbiter`` and the read of
+       ``CONTROL[0]``. The arbiter's grants are unnamed gates, and rebuilding them for both
+       outcomes of the head write, with the toggle and the ``CONTROL`` decode, takes more than the
+       30 spare gates and two spare flops that a change may use.
+     - serious
+     - Both are registers in A0, reset to 0 and held at 0 (``read_first`` in ``fcam_regs`` loads
+       0 on a ``CONTROL`` write), so synthesis keeps the logic behind them and A0 behaves as
+       before. The ``CONTROL`` write strobe is a kept net. B1 then loads ``read_first`` from
+       the write data, toggles ``port_order``, and registers and applies ``cfg_read_first`` in
+       the tile, with spare cells.
+     - the spare count of B1 (runs, B1 spare budget), ``+test=control`` and ``+test=alternate`` of
+       the B1 bench, equivalence of each B1 netlist with its patched RTL
+
 Status of the covers
 --------------------
 

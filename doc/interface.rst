@@ -466,11 +466,37 @@ Stepping B1
 
 B1 differs from A0 in two points. Everything not listed here is the same.
 
-* ``CONTROL[0]`` is the read-first bit (RW, reset 0). When it is 1, a write accepted at the same
-  edge as a search is ordered after the search, so the search returns the old contents. That search
-  does not wait for the write. The write waits for it as rule 4 says, except that both may issue at
-  the same edge, and rule 3's exception no longer applies. A search accepted at a later edge than a
-  write still issues at least one edge after it. Every tile then has ``cfg_read_first`` = 1, and a
-  search in the tile no longer sees the write sampled at the same edge.
-* The search port order alternates in every cycle between 0, 1, 2, 3 and 1, 0, 2, 3, so that ports
-  0 and 1 share a contended tile. The phase of the alternation after reset is not specified.
+* ``CONTROL[0]`` is the read-first bit (RW, 0 after a core reset). When it is 1, a write accepted at
+  the same edge as a search is ordered after the search, so the search returns the old contents.
+  That search does not wait for the write. The write waits for it as rule 4 says, except that both
+  may issue at the same edge, and rule 3's exception no longer applies. A search accepted at a later
+  edge than a write still issues at least one edge after it. Every tile then has
+  ``cfg_read_first`` = 1, and a search in the tile no longer sees the write that enters the tile
+  input register at the same edge.
+* The search port order alternates at every edge between 0, 1, 2, 3 and 1, 0, 2, 3, so that ports 0
+  and 1 share a contended tile. Ports 2 and 3 stay last, and a steady stream on ports 0 and 1 can
+  still hold them back without bound. The alternation is reset with the core, so its phase is the
+  same after every reset, but the ports do not show it. When the heads of ports 0 and 1 need one tile
+  at consecutive edges, they issue at alternate edges.
+
+A write to ``CONTROL`` takes effect at the ``clk`` edge at which the access is performed. The top
+orders searches and writes accepted after that edge with the new bit, and a tile applies the new
+bit to searches that enter its input register after that edge. A search accepted at the same edge
+as a write to its entry, at or before the edge at which ``CONTROL[0]`` changes, and entering the
+tile after it, therefore returns either the old or the new contents (order free). Every other case
+keeps the outcome that the tables give, and no accepted search or write is lost, duplicated or
+held up without bound by the change. Software that needs a defined outcome changes ``CONTROL[0]``
+while no search is accepted together with a write.
+
+======================================  =====================================================
+case in B1, ``CONTROL[0]`` = 1          outcome
+======================================  =====================================================
+search and write of one entry accepted  the search returns the old contents, whether both
+at the same edge                        issue at one edge or the search issues first
+write accepted one or more edges        the search returns the new contents
+before a search of its entry
+write accepted at the same edge as a    the search returns what the earlier write left in
+search, held behind an earlier write    the entry, not the same-edge write's contents
+search accepted with a write, held at   the write waits for it and the search returns the
+its queue head by arbitration           old contents
+======================================  =====================================================

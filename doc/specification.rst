@@ -570,23 +570,34 @@ are not.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 688d807. The bench covers 99.7% of the top's lines and 99.0% of its
-branches, and 99.5% and 98.1% of the tile's, measured on the frozen RTL by sign-off's coverage
-check, which CI runs at both levels from the freeze on. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit and in the run record.
+The RTL was frozen at commit 688d807. The top's RTL changed once after that, for finding E1 of the
+design review: ``read_first`` and ``port_order`` became registers held at 0, so that the logic
+behind them stays in the A0 netlist for stepping B1. The tile's RTL is unchanged since the freeze.
+Coverage is measured on the RTL by sign-off's coverage check, which CI runs at both levels. A
+later RTL change needs a reason from a report, a review or a failing test, given in its commit and
+in the run record.
 
 Stepping B1
 -----------
 
 Two changes form stepping B1. Both are made in metal on the routed A0 databases with spare cells,
-each within 30 spare gates and two spare flops, and no cell is added, moved or resized. Every
-layer through V0 matches A0 by GDS XOR.
+each within 30 spare gates and two spare flops counted over both levels (the tile's cells once),
+and no cell is added, moved or resized, fill and decaps included. Every layer through V0 matches A0
+by GDS XOR. The RTL changes are patches in ``eco/``, which the build applies to a copy of the RTL.
 
-* Tile: ``cfg_read_first`` is driven from the read-first bit in ``CONTROL``, and it gates the
-  same-cycle term of the bypass. The top orders a same-cycle write after the search
-  (``same_cycle_write_first`` = ``!read_first``).
-* Top: ``port_order`` is driven by a toggle flop, so ports 0 and 1 swap priority on alternate
-  cycles while ports 2 and 3 stay last.
+* Read-first (``eco/b1_read_first.patch``). The top loads the A0 register ``read_first`` of
+  ``fcam_regs`` from bit 0 of the write data on a ``CONTROL`` write, where A0 loads 0. Its output
+  already drives ``same_cycle_write_first`` and the tiles' ``cfg_read_first`` pins in A0. The tile
+  registers ``cfg_read_first`` in ``fcam_tile_input`` and gates the same-cycle term with it
+  (``same_cycle_enabled`` = ``same_cycle_valid & !read_first`` in ``fcam_bypass``), so the older
+  held write still applies.
+* Alternating port order (``eco/b1_port_order.patch``). The A0 register ``port_order`` of
+  ``fcam_arbiter``, held at 0, toggles at every edge out of reset, so ports 0 and 1 swap priority
+  on alternate cycles while ports 2 and 3 stay last.
 
-Each B1 level is proved equivalent to its patched RTL and signed off as a variant of the A0
-configuration with a frozen table.
+A0 bounds the wires from ``read_first`` to the tiles' ``cfg_read_first`` pins to 545 ps, the
+tile's input budget, because the A0 tiles leave the pin unread and B1 can add no buffer.
+
+Each ECO script finds its spares and connection points by query on the routed database, rewires
+them and routes only the nets whose pins change. Each B1 level is proved equal to its patched RTL
+and signed off as a variant of the A0 configuration with a frozen table.

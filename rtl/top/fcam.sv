@@ -71,7 +71,6 @@ module fcam #(
   logic read_first;
   logic same_cycle_write_first;
 
-  assign read_first = 1'b0;
   assign same_cycle_write_first = !read_first;
 
   // resets
@@ -173,6 +172,7 @@ module fcam #(
     .access_error          (access_error),
     .descriptor_tiles      (descriptor_tiles),
     .tile_hashed           (tile_hashed),
+    .read_first            (read_first),
     .init_done             (tile_init_done),
     .queued_search_tiles   (queued_search_tiles),
     .queued_write_tiles    (queued_write_tiles),

@@ -46,7 +46,12 @@ module fcam_arbiter #(
   logic [1:0][3:0]       case_issue;
 
   // port priority: 0 gives 0,1,2,3 and 1 gives 1,0,2,3
-  assign port_order = 1'b0;
+  // a register held at 0 in A0, so that synthesis keeps the selects and stepping B1 can make it toggle in metal
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_order <= 1'b0;
+    end
+  end
 
   // head write against searches ordered before it
   for (genvar p = 0; p < 4; p++) begin : g_write_check

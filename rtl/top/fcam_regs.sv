@@ -17,6 +17,7 @@ module fcam_regs #(
 
   output logic [63:0][TILES-1:0]        descriptor_tiles,
   output logic [TILES-1:0]              tile_hashed,
+  output logic                          read_first,
 
   input  logic [TILES-1:0]              init_done,
   input  logic [TILES-1:0]              queued_search_tiles,
@@ -58,6 +59,8 @@ module fcam_regs #(
   logic [63:0][TILES-1:0] descriptor_mask;
   logic                  descriptor_select;
   logic                  descriptor_write;
+  logic                  control_select;
+  logic                  control_write;
   logic                  mode_write;
   logic                  mode_pending;
   logic [TILES-1:0]      mode_changing;
@@ -84,6 +87,20 @@ module fcam_regs #(
   assign descriptor_write = access_valid & access_write & descriptor_select;
   assign mode_write = access_valid & access_write & (access_address == ADDRESS_TILE_MODE);
   assign readback_write = access_valid & access_write & (access_address == ADDRESS_RB_CMD);
+  assign control_select = access_address == ADDRESS_CONTROL;
+  assign control_write = access_valid & access_write & control_select;
+
+  // read-first bit of CONTROL
+  // A0 loads it with 0, so it reads 0 and a write has no effect. It is a register, and control_write a kept
+  // net, so that the ordering logic behind it survives synthesis and stepping B1 can load it from the
+  // write data in metal
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_first <= 1'b0;
+    end else if (control_write) begin
+      read_first <= 1'b0;
+    end
+  end
 
   // descriptors
   logic             descriptor_valid_wdata;
@@ -240,7 +257,7 @@ module fcam_regs #(
       case (access_address)
         ADDRESS_ID:        read_data = IDENTITY;
         ADDRESS_STATUS:    read_data[2:0] = {readback_done, readback_busy, all_init_done};
-        ADDRESS_CONTROL:   read_data = 32'd0;
+        ADDRESS_CONTROL:   read_data[0] = read_first;
         ADDRESS_TILE_MODE: read_data[TILES-1:0] = tile_hashed;
         ADDRESS_RB_KEY0:   read_data = readback_result[191:160];
         ADDRESS_RB_KEY1:   read_data = readback_result[223:192];
@@ -258,7 +275,7 @@ module fcam_regs #(
 
   // register write
   assign known_write = descriptor_select
-                     | (access_address == ADDRESS_CONTROL)
+                     | control_select
                      | (access_address == ADDRESS_TILE_MODE)
                      | (access_address == ADDRESS_RB_CMD);
   assign write_refused = !known_write | (readback_write & readback_refused);
