@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
+include eco/eco.mk
 include checks/checks.mk
 include signoff/signoff.mk
 include ci.mk

@@ -6,6 +6,8 @@
 #   make checks-floorplan   the tile's utilization, aspect ratio, pins, layers and chains
 #   make checks-flat        flat timing of both levels' sign-off layouts, every mode and corner
 #   make checks-drop        static drop of both levels' sign-off runs against the total share
+#   make checks-spares      cells and spares that stepping B1 changes at both levels, against the spare limits
+#   make checks-xor         XOR of stepping A0 and B1 GDS at both levels, every layer through V0
 #   make checks-tests       the checks on their bad inputs
 
 BUILD ?= build
@@ -30,7 +32,8 @@ CHECKS_SCAN = $(CHECKS_PYTHON) checks/scan_shift.py --models $(CHECKS_KIT)/veril
 	$(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)) $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
 	--set scan_en=1 --set test_mode=1 --set rst_n=1 --simulator '$(SIM_CHECK_COMMAND)'
 
-.PHONY: checks checks-scan-tile checks-scan-top checks-reset checks-targets checks-floorplan checks-flat checks-drop checks-tests
+.PHONY: checks checks-scan-tile checks-scan-top checks-reset checks-targets checks-floorplan checks-flat checks-drop \
+	checks-spares checks-xor checks-tests
 checks: checks-scan-tile checks-scan-top checks-reset checks-targets checks-floorplan
 
 checks-scan-tile: $(BUILD)/fcam_tile/3_3_detail.odb
@@ -41,10 +44,15 @@ checks-scan-top: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/fcam/3_3_detail.odb
 	    --chains 9 --clock clk --clock pclk --set presetn=1 --work $(CHECKS_DIR)/scan_top
 
 # the ICG and AO22 models stand in for the kit's cells that the RTL places by name
-checks-reset:
-	$(CHECKS_PYTHON) checks/reset_known.py --design designs/fcam.json $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
+# stepping B1 checks its patched RTL and its own layouts with CHECKS_STEP=b1 and the DEFs named
+CHECKS_STEP ?= a0
+CHECKS_DESIGN_a0 := designs/fcam.json
+CHECKS_DESIGN_b1 := designs/fcam_b1.json
+
+checks-reset: $(if $(filter b1,$(CHECKS_STEP)),$(BUILD)/b1/rtl.stamp)
+	$(CHECKS_PYTHON) checks/reset_known.py --design $(CHECKS_DESIGN_$(CHECKS_STEP)) $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
 	    --model tb/models/ICGx1_ASAP7_75t_R.sv --model tb/models/AO22x1_ASAP7_75t_R.sv \
-	    --simulator '$(SIM_CHECK_COMMAND)' --work $(CHECKS_DIR)/reset
+	    --simulator '$(SIM_CHECK_COMMAND)' --work $(CHECKS_DIR)/reset_$(CHECKS_STEP)
 
 checks-targets: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/fcam/3_3_detail.odb
 	$(CHECKS_PYTHON) checks/targets.py --tile $(CHECKS_TILE_DEF) --top $(CHECKS_TOP_DEF) \
@@ -55,16 +63,35 @@ checks-floorplan: $(BUILD)/fcam_tile/3_3_detail.odb
 	$(CHECKS_PYTHON) checks/floorplan_check.py --def $(CHECKS_TILE_DEF) --settings flow/fcam_tile.tcl \
 	    $(addprefix --lef ,$(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS))
 
-FLAT_TILE_OUT ?= $(BUILD)/signoff/fcam_tile
-FLAT_TOP_OUT ?= $(BUILD)/signoff/fcam
+FLAT_TILE_OUT ?= $(BUILD)/signoff/fcam_tile-$(CHECKS_STEP)
+FLAT_TOP_OUT ?= $(BUILD)/signoff/fcam-$(CHECKS_STEP)
 
 checks-flat:
 	$(CHECKS_PYTHON) checks/flat_timing.py --tile $(FLAT_TILE_OUT) --top $(FLAT_TOP_OUT) \
-	    --command '$(FLAT_TIMING_COMMAND)' --work $(CHECKS_DIR)/flat
+	    --command '$(FLAT_TIMING_COMMAND)' --work $(CHECKS_DIR)/flat_$(CHECKS_STEP)
 
 checks-drop:
 	$(CHECKS_PYTHON) checks/drop_share.py --tile $(FLAT_TILE_OUT)/report.json --top $(FLAT_TOP_OUT)/report.json
 
+# final views of both steppings, without suffix
+STEPPING_TILE_A0 ?= $(BUILD)/fcam_tile/6_final
+STEPPING_TILE_B1 ?= $(BUILD)/fcam_tile_b1/6_final
+STEPPING_TOP_A0 ?= $(BUILD)/fcam/6_final
+STEPPING_TOP_B1 ?= $(BUILD)/fcam_b1/6_final
+
+checks-spares:
+	$(CHECKS_PYTHON) checks/spare_use.py --level fcam_tile $(STEPPING_TILE_A0).def $(STEPPING_TILE_B1).def \
+	    --level fcam $(STEPPING_TOP_A0).def $(STEPPING_TOP_B1).def
+
+# the cells draw nothing on Dummy and TEXT, and the SRAMs have no layout, so these drawing layers stay empty
+XOR_LAYER_MAP ?= $(CHECKS_KIT)/KLayout/asap7.lyp
+XOR_UNUSED ?= Dummy TEXT SRAMDRC SRAMVT
+CHECKS_XOR = $(CHECKS_PYTHON) checks/gds_xor.py --layer-map $(XOR_LAYER_MAP) $(addprefix --unused ,$(XOR_UNUSED)) --threads 4
+
+checks-xor:
+	$(CHECKS_XOR) --a0 $(STEPPING_TILE_A0).gds --b1 $(STEPPING_TILE_B1).gds
+	$(CHECKS_XOR) --a0 $(STEPPING_TOP_A0).gds --b1 $(STEPPING_TOP_B1).gds
+
 checks-tests:
 	SIM_CHECK_COMMAND='$(SIM_CHECK_COMMAND)' $(CHECKS_PYTHON) -m pytest -q -p no:cacheprovider tests/test_scan_shift.py tests/test_reset_known.py \
-	    tests/test_targets.py tests/test_flat_timing.py tests/test_drop_share.py
+	    tests/test_targets.py tests/test_flat_timing.py tests/test_drop_share.py tests/test_spare_use.py tests/test_gds_xor.py

@@ -1,13 +1,17 @@
 set design fcam
+# stepping B1 of the top reads the views of the B1 tile
 set block_views [file join [file dirname $::env(BUILD_DIR)] fcam_tile]
+if {[info exists ::env(TILE_VIEWS)]} {
+    set block_views $::env(TILE_VIEWS)
+}
 
 # synthesis
-set rtl_dirs {rtl/lib rtl/top}
+set rtl_dirs [list $rtl_root/lib $rtl_root/top]
 set sdc constraints/fcam_func.sdc
 set macros {fcam_tile}
 set macro_lefs [list $block_views/fcam_tile.lef]
 set macro_libs [list $block_views/fcam_tile_$corner.lib]
-set kept_nets {}
+set kept_nets {u_regs.control_write}
 
 # floorplan
 # tile k stands in column k/2, in the north row when k is even

@@ -1,7 +1,7 @@
 set design fcam_tile
 
 # synthesis
-set rtl_dirs {rtl/lib rtl/tile}
+set rtl_dirs [list $rtl_root/lib $rtl_root/tile]
 set sdc constraints/fcam_tile_func.sdc
 set macros {fakeram_256x128 fakeram7_128x64}
 set macro_lefs [lmap macro $macros {file join $platform lef $macro.lef}]

@@ -246,16 +246,24 @@ $(eval $(call final_rules,fcam,$(FLOW_CELL_LEFS) $(BUILD)/fcam_tile/fcam_tile.le
 power-sources: $(BUILD)/fcam/2_3_pdn.odb
 	DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< $(call layout,flow/power_sources.tcl,$(BUILD)/fcam/power_sources.log)
 
-# hand-off views of the block: GDS, LEF, Liberty at each corner, netlist, parasitics and constraints by mode
+# hand-off views of each level and stepping: GDS, LEF, Liberty at each corner, netlist, parasitics and constraints by mode
+#   make handoff    A0 and B1 of the tile and the top, in build/handoff/a0 and build/handoff/b1
 HANDOFF_DIR := $(BUILD)/handoff
 
-$(HANDOFF_DIR)/fcam_%.lib: $(BUILD)/fcam/6_final.gds flow/handoff.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
-	@mkdir -p $(HANDOFF_DIR)
-	CORNER=$* DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$(BUILD)/fcam/5_2_eco.odb HANDOFF_DIR=$(HANDOFF_DIR) \
-	$(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log)
+# $(call handoff_rules,STEP,LEVEL,FOLDER,DATABASE,SPEF,SETTINGS)
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/$(2)_%.lib: $(3)/6_final.gds flow/handoff.tcl $(FLOW_COMMON)
+	@mkdir -p $$(@D)
+	CORNER=$$* DESIGN=$(2) BUILD_DIR=$(3) STAGE_IN=$(4) STAGE_IN_SPEF=$(5) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(6) \
+	$$(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/$(2)_handoff_$$*.log)
+
+$(HANDOFF_DIR)/$(1)/$(2).gds: $(foreach corner,$(TILE_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).lib)
+	cp $(3)/6_final.gds $$@
+	cp $(3)/$(5) $(HANDOFF_DIR)/$(1)/$(2).spef
 
 .PHONY: handoff
-handoff: $(foreach corner,$(TILE_CORNERS),$(HANDOFF_DIR)/fcam_$(corner).lib)
-	cp $(BUILD)/fcam/6_final.gds $(HANDOFF_DIR)/fcam.gds
-	cp $(BUILD)/fcam/5_2_eco.spef $(HANDOFF_DIR)/fcam.spef
-	@ls $(HANDOFF_DIR)
+handoff: $(HANDOFF_DIR)/$(1)/$(2).gds
+endef
+
+$(eval $(call handoff_rules,a0,fcam_tile,$(BUILD)/fcam_tile,$(BUILD)/fcam_tile/5_2_eco.odb,5_2_eco.spef))
+$(eval $(call handoff_rules,a0,fcam,$(BUILD)/fcam,$(BUILD)/fcam/5_2_eco.odb,5_2_eco.spef))

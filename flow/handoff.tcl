@@ -5,7 +5,7 @@ set ::timing_views 1
 set ::scan_free 0
 source flow/open_corners.tcl
 set out $::env(HANDOFF_DIR)
-read_spef $build/5_2_eco.spef
+read_spef $build/$::env(STAGE_IN_SPEF)
 
 # views carry no driving cell on the ports, which the level above gives
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

@@ -1,4 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# stepping B1 synthesizes a patched copy of the RTL
+set rtl_root rtl
+if {[info exists ::env(RTL_ROOT)]} {
+    set rtl_root $::env(RTL_ROOT)
+}
 set cell_libs $platform/lib/NLDM
 
 # technology and cells

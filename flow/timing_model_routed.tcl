@@ -4,7 +4,11 @@ set ::clock_tree_built 1
 source flow/open.tcl
 
 # extracted parasitics, then the port budgets again on them
-read_spef $build/5_2_eco.spef
+set spef 5_2_eco.spef
+if {[info exists ::env(STAGE_IN_SPEF)]} {
+    set spef $::env(STAGE_IN_SPEF)
+}
+read_spef $build/$spef
 read_flow_sdc
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1

@@ -1,16 +1,9 @@
-include = ["signoff/fcam.limits.toml", "signoff/fcam.sources.toml"]
-design = "designs/fcam.json"
+include = ["signoff/fcam.limits.toml", "signoff/fcam.sources.toml", "signoff/fcam_$step.toml"]
+name = "fcam-$step"
 
-[files]
-synth = "build/fcam/1_synth.v"
-def = "build/fcam/6_final.def"
-gds = "build/fcam/6_final.gds"
-
-[[macro]]
-name = "fcam_tile"
-lef = "build/fcam_tile/fcam_tile.lef"
-gds = "build/fcam_tile/6_final.gds"
-lib = { slow = "build/fcam_tile/fcam_tile_routed_slow.lib", typical = "build/fcam_tile/fcam_tile_routed_typical.lib", fast = "build/fcam_tile/fcam_tile_routed_fast.lib" }
+# stepping: a0, or b1 (signoff run signoff/fcam.toml -D step=b1)
+[vars]
+step = "a0"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,10 +1,9 @@
-include = ["signoff/fcam_tile.limits.toml", "signoff/fcam_tile.sources.toml"]
-design = "designs/fcam_tile.json"
+include = ["signoff/fcam_tile.limits.toml", "signoff/fcam_tile.sources.toml", "signoff/fcam_tile_$step.toml"]
+name = "fcam_tile-$step"
 
-[files]
-synth = "build/fcam_tile/1_synth.v"
-def = "build/fcam_tile/6_final.def"
-gds = "build/fcam_tile/6_final.gds"
+# stepping: a0, or b1 (signoff run signoff/fcam_tile.toml -D step=b1)
+[vars]
+step = "a0"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -38,8 +37,3 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the four chains are stitched by location after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_read_first", "test_mode"]
-reason = "cfg_read_first is reserved for the read-first stepping, and the tile has no reset synchronizer for test_mode to bypass"

@@ -274,11 +274,16 @@ package fcam_tb_pkg;
     logic [7:0]  tiles;
     int          earlier;
     bit          beside;
+    bit          beside_next;
     logic [5:0]  table_id;
     logic [95:0] key;
     bit          hit;
     logic [14:0] index;
     logic [63:0] data;
+    bit          either;
+    bit          other_hit;
+    logic [14:0] other_index;
+    logic [63:0] other_data;
   } search_entry_t;
 
   typedef struct {
@@ -291,6 +296,10 @@ package fcam_tb_pkg;
     bit          hit;
     logic [14:0] index;
     logic [63:0] data;
+    bit          either;
+    bit          other_hit;
+    logic [14:0] other_index;
+    logic [63:0] other_data;
   } result_entry_t;
 
   typedef struct {

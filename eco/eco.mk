@@ -1,0 +1,109 @@
+# stepping B1: the RTL with the two changes applied in order, and the metal-only ECOs on the routed A0 databases
+#   make b1-rtl     the patched copy of the RTL in build/b1/rtl
+
+B1_PATCHES := eco/b1_read_first.patch eco/b1_port_order.patch
+B1_DIR := $(BUILD)/b1
+
+.PHONY: b1-rtl
+b1-rtl: $(B1_DIR)/rtl.stamp
+
+$(B1_DIR)/rtl.stamp: $(wildcard rtl/*/*.sv) $(B1_PATCHES)
+	rm -rf $(B1_DIR)/rtl
+	mkdir -p $(B1_DIR)
+	cp -r rtl $(B1_DIR)/rtl
+	for patch in $(B1_PATCHES); do patch -d $(B1_DIR) -p1 --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; done
+	touch $@
+
+# tile: read-first on the routed A0 tile, its GDS and the views that the B1 top reads
+#   make fcam_tile-b1        the B1 tile database, DEF and GDS in build/fcam_tile_b1
+#   make fcam-b1             the B1 top from the A0 top and the B1 tile, in build/fcam_b1
+B1_TILE := $(BUILD)/fcam_tile_b1
+B1_TOP := $(BUILD)/fcam_b1
+B1_SCRIPTS := flow/b1_eco.tcl flow/open_corners.tcl $(FLOW_COMMON)
+
+$(B1_TILE)/7_1_read_first.odb: $(BUILD)/fcam_tile/6_final.gds flow/b1_read_first.tcl $(B1_SCRIPTS) flow/fcam_tile.tcl flow/fcam_tile_route.tcl
+	@mkdir -p $(@D)
+	CORNER=slow B1_CHANGE=read_first DESIGN=fcam_tile BUILD_DIR=$(B1_TILE) STAGE_IN=$(BUILD)/fcam_tile/6_final.odb \
+	STAGE_OUT=7_1_read_first $(call layout,flow/b1_read_first.tcl,$(B1_TILE)/7_1_read_first.log)
+
+$(B1_TILE)/6_final.gds: $(B1_TILE)/7_1_read_first.odb flow/stream.py
+	cp $(B1_TILE)/7_1_read_first.odb $(B1_TILE)/6_final.odb
+	cp $(B1_TILE)/7_1_read_first.def $(B1_TILE)/6_final.def
+	$(PYTHON) flow/stream.py --def $(B1_TILE)/6_final.def --out $@ --design fcam_tile \
+		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_TILE_LEFS)) \
+		$(addprefix --gds ,$(FLOW_KIT_GDS)) > $(B1_TILE)/6_1_gds.log 2>&1
+
+$(B1_TILE)/fcam_tile.lef: $(B1_TILE)/7_1_read_first.odb flow/abstract.tcl
+	DESIGN=fcam_tile BUILD_DIR=$(B1_TILE) STAGE_IN=$< STAGE_OUT=6_3_abstract \
+	$(call layout,flow/abstract.tcl,$(B1_TILE)/6_3_abstract.log)
+
+# one corner a session, as for A0
+$(B1_TILE)/fcam_tile_routed_%.lib: $(B1_TILE)/7_1_read_first.odb flow/timing_model_routed.tcl $(FLOW_TILE_SDC)
+	CORNER=$* DESIGN=fcam_tile BUILD_DIR=$(B1_TILE) STAGE_IN=$< STAGE_IN_SPEF=7_1_read_first.spef \
+	$(call layout,flow/timing_model_routed.tcl,$(B1_TILE)/6_2_timing_$*.log)
+
+.PHONY: fcam_tile-b1 fcam_tile-b1-views
+fcam_tile-b1: $(B1_TILE)/6_final.gds
+fcam_tile-b1-views: $(B1_TILE)/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(B1_TILE)/fcam_tile_routed_$(corner).lib)
+
+# top: read-first, then the alternating port order, on the routed A0 top with the B1 tile's views
+B1_TOP_VIEWS := $(B1_TILE)/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(B1_TILE)/fcam_tile_routed_$(corner).lib)
+
+$(B1_TOP)/7_1_read_first.odb: $(BUILD)/fcam/6_final.gds $(B1_TOP_VIEWS) flow/b1_read_first.tcl $(B1_SCRIPTS) flow/fcam.tcl flow/fcam_route.tcl
+	@mkdir -p $(@D)
+	CORNER=slow B1_CHANGE=read_first DESIGN=fcam BUILD_DIR=$(B1_TOP) TILE_VIEWS=$(B1_TILE) STAGE_IN=$(BUILD)/fcam/6_final.odb \
+	STAGE_OUT=7_1_read_first $(call layout,flow/b1_read_first.tcl,$(B1_TOP)/7_1_read_first.log)
+
+$(B1_TOP)/7_2_port_order.odb: $(B1_TOP)/7_1_read_first.odb flow/b1_port_order.tcl
+	CORNER=slow B1_CHANGE=port_order DESIGN=fcam BUILD_DIR=$(B1_TOP) TILE_VIEWS=$(B1_TILE) STAGE_IN=$< \
+	STAGE_OUT=7_2_port_order $(call layout,flow/b1_port_order.tcl,$(B1_TOP)/7_2_port_order.log)
+
+$(B1_TOP)/6_final.gds: $(B1_TOP)/7_2_port_order.odb $(B1_TILE)/6_final.gds flow/stream.py
+	cp $(B1_TOP)/7_2_port_order.odb $(B1_TOP)/6_final.odb
+	cp $(B1_TOP)/7_2_port_order.def $(B1_TOP)/6_final.def
+	$(PYTHON) flow/stream.py --def $(B1_TOP)/6_final.def --out $@ --design fcam \
+		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_CELL_LEFS) $(B1_TILE)/fcam_tile.lef) \
+		$(addprefix --gds ,$(FLOW_KIT_GDS) $(B1_TILE)/6_final.gds) > $(B1_TOP)/6_1_gds.log 2>&1
+
+.PHONY: fcam-b1
+fcam-b1: $(B1_TOP)/6_final.gds
+
+# the patched RTL synthesized at each level, for the equivalence checks of the B1 layouts
+#   make b1-lec     each B1 layout's netlist proven equal to the patched RTL
+$(B1_TILE)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/fcam_tile.tcl $(FLOW_TILE_SDC)
+	@mkdir -p $(@D)
+	rm -rf $(B1_TILE)/1_synth_stages
+	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(B1_TILE) $(call synthesize,fcam_tile,$@,$(B1_TILE)/1_synth_stages,$(B1_TILE)/1_synth.log)
+
+$(B1_TOP)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/fcam.tcl $(FLOW_TOP_SDC) $(BUILD)/fcam_tile/fcam_tile_slow.lib
+	@mkdir -p $(@D)
+	rm -rf $(B1_TOP)/1_synth_stages
+	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(B1_TOP) $(call synthesize,fcam,$@,$(B1_TOP)/1_synth_stages,$(B1_TOP)/1_synth.log)
+
+$(B1_TILE)/lec.json: $(B1_TILE)/6_final.gds $(B1_TILE)/1_synth.v tools/lec.tcl tools/lec_netlist.tcl
+	export RTL_ROOT=$(B1_DIR)/rtl && $(call prove,fcam_tile,$(B1_TILE)/6_final.odb,$(B1_TILE)/1_synth_stages,$(B1_TILE)/lec)
+	cp $(B1_TILE)/lec/report.json $@
+
+$(B1_TOP)/lec.json: $(B1_TOP)/6_final.gds $(B1_TOP)/1_synth.v tools/lec.tcl tools/lec_netlist.tcl
+	export RTL_ROOT=$(B1_DIR)/rtl && $(call prove,fcam,$(B1_TOP)/6_final.odb,$(B1_TOP)/1_synth_stages,$(B1_TOP)/lec)
+	cp $(B1_TOP)/lec/report.json $@
+
+.PHONY: b1-synth b1-lec
+b1-synth: $(B1_TILE)/1_synth.v $(B1_TOP)/1_synth.v
+b1-lec: $(B1_TILE)/lec.json $(B1_TOP)/lec.json
+
+# hand-off views of both B1 levels
+$(eval $(call handoff_rules,b1,fcam_tile,$(B1_TILE),$(B1_TILE)/6_final.odb,7_1_read_first.spef))
+$(eval $(call handoff_rules,b1,fcam,$(B1_TOP),$(B1_TOP)/6_final.odb,7_2_port_order.spef,TILE_VIEWS=$(B1_TILE)))
+
+# slack of each B1 database on its extracted wires, one corner a session
+$(B1_TILE)/7_1_read_first_timing_%.rpt: $(B1_TILE)/7_1_read_first.odb flow/route_timing.tcl
+	CORNER=$* DESIGN=fcam_tile BUILD_DIR=$(B1_TILE) STAGE_IN=$< STAGE_OUT=7_1_read_first \
+	$(call layout,flow/route_timing.tcl,$(B1_TILE)/7_1_read_first_timing_$*.log)
+
+$(B1_TOP)/7_2_port_order_timing_%.rpt: $(B1_TOP)/7_2_port_order.odb flow/route_timing.tcl
+	CORNER=$* DESIGN=fcam BUILD_DIR=$(B1_TOP) TILE_VIEWS=$(B1_TILE) STAGE_IN=$< STAGE_OUT=7_2_port_order \
+	$(call layout,flow/route_timing.tcl,$(B1_TOP)/7_2_port_order_timing_$*.log)
+
+.PHONY: b1-timing
+b1-timing: $(foreach corner,$(REPAIR_CORNERS),$(B1_TILE)/7_1_read_first_timing_$(corner).rpt $(B1_TOP)/7_2_port_order_timing_$(corner).rpt)
