@@ -37,6 +37,11 @@ if {[dict size $scan_domains] > 1} {
     puts $job "control_rule: off"
 }
 puts $job "constants: {$scan_enable_port: 0}"
+# stepping B1 is proved from a reset of the shortest pulse, since its spare register has no reset of its own
+if {[info exists ::env(LEC_RESETS)] && $::env(LEC_RESETS) ne ""} {
+    puts $job "reset: {[join [lmap port $::env(LEC_RESETS) {format {%s: 0} $port}] {, }]}"
+    puts $job "reset_cycles: 4"
+}
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $threads"
 puts $job "budget_wall_s: 3600"
