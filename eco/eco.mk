@@ -81,11 +81,11 @@ $(B1_TOP)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/fcam.
 	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(B1_TOP) $(call synthesize,fcam,$@,$(B1_TOP)/1_synth_stages,$(B1_TOP)/1_synth.log)
 
 $(B1_TILE)/lec.json: $(B1_TILE)/6_final.gds $(B1_TILE)/1_synth.v tools/lec.tcl tools/lec_netlist.tcl
-	export RTL_ROOT=$(B1_DIR)/rtl && $(call prove,fcam_tile,$(B1_TILE)/6_final.odb,$(B1_TILE)/1_synth_stages,$(B1_TILE)/lec)
+	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS=rst_n && $(call prove,fcam_tile,$(B1_TILE)/6_final.odb,$(B1_TILE)/1_synth_stages,$(B1_TILE)/lec)
 	cp $(B1_TILE)/lec/report.json $@
 
 $(B1_TOP)/lec.json: $(B1_TOP)/6_final.gds $(B1_TOP)/1_synth.v tools/lec.tcl tools/lec_netlist.tcl
-	export RTL_ROOT=$(B1_DIR)/rtl && $(call prove,fcam,$(B1_TOP)/6_final.odb,$(B1_TOP)/1_synth_stages,$(B1_TOP)/lec)
+	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS='rst_n presetn' && $(call prove,fcam,$(B1_TOP)/6_final.odb,$(B1_TOP)/1_synth_stages,$(B1_TOP)/lec)
 	cp $(B1_TOP)/lec/report.json $@
 
 .PHONY: b1-synth b1-lec

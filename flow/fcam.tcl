@@ -61,10 +61,14 @@ proc first_bump {length} {
 # routing layers
 set bottom_layer M2
 set top_layer M7
-set routing_adjustments {M2-M7 0.25}
+# the spine's traffic runs along it on M2, M4 and M6, which overflowed while the vertical layers stayed under a
+# fifth full, so M4 and M6 take the tile's reserves, with which its detailed routes closed clean
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
 
 # placement
-set place_density 0.60
+# at 0.60 the spine's logic gathered at that density over the west tile column, most of the spine east of it stayed
+# under a fifth full, and the routes overflowed across the cluster, so the target is lowered to spread it
+set place_density 0.35
 
 # scan chains, numbered by port bit on each clock
 # chains 2c and 2c+1 share the c-th slice of the flops from the west, the even one taking those nearer the north edge
