@@ -60,7 +60,9 @@
       "tb/fcam_tb_pkg.sv",
       "tb/fcam_b1_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -48,7 +48,9 @@
       "tb/fcam_tb_pkg.sv",
       "tb/fcam_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",

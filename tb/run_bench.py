@@ -47,7 +47,8 @@ def kit_cell_models(files):
 
 def file_list(design):
     bench = design["bench"]
-    return MACRO_MODELS + kit_cell_models(design["files"]) + design["files"] + bench["files"]
+    include_dirs = [f"+incdir+{path}" for path in design["inc"] + bench["inc"]]
+    return include_dirs + MACRO_MODELS + kit_cell_models(design["files"]) + design["files"] + bench["files"]
 
 
 def run_name(plusargs):
