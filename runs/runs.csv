@@ -77,3 +77,13 @@ flow10,2026-12-20,c5c9565,both,detailed route,49.7,0.0,6.7,not run,0,not counted
 flat-4,2026-12-21,c5c9565,both,flat timing,50.4,not run,5.7,not run,not run,not counted,not counted,"make checks-flat on signoff-tile-5 and signoff-top-4, 9 sessions in 65 s: func SS setup +50.4 ps (g_ingress[2] fresh_candidates), hold at least 5.7 ps (FF, scan paths inside the tiles); no miss"
 signoff-top-4,2026-12-21,c5c9565,fcam,sign-off,51.1,0.0,8.8,not run,0,5453.7,37539,"whole sign-off run, recorded: SIGNOFF PASS (29 checks); drop 1.98% against the top's 2.0%; clock skew 45.2 ps, port skew 16.8 ps; drc on 423 of 2,115 windows; 650.2 mW; levels passes on signoff-tile-5"
 signoff-e2e,2026-12-21,b10efd3,both,sign-off,51.1,0.0,4.4,not run,0,not counted,not counted,"make signoff on a clean clone with an empty build, 58 min: SIGNOFF PASS fcam_tile (28 checks, record within 2%) and fcam (30 checks, levels and record); own checks scan-tile, scan-top, reset, targets, floorplan, flat and drop all pass"
+route-top-base,2026-12-21,c01ba97,fcam,global route,39.7,0.0,12.0,964,not run,not counted,not counted,"rerun of c01ba97 for the congestion map: 857 gcell edges over after repair, all horizontal in the spine, 905 tracks over the west tile column"
+route-top-layers,2026-12-21,working tree on c01ba97,fcam,global route,27.8,0.0,12.0,66,not run,not counted,not counted,"M4 and M6 keep the tile's reserves (0.15, 0.10); first route 69 tracks"
+route-top-spread-40,2026-12-21,working tree on c01ba97,fcam,global route,30.8,0.0,12.0,321,not run,not counted,not counted,"placement density 0.40 alone"
+route-top-both-40,2026-12-21,working tree on c01ba97,fcam,global route,31.7,0.0,12.1,25,not run,not counted,not counted,"reserves and density 0.40"
+route-top-kept,2026-12-21,working tree on c01ba97,fcam,detailed route,52.9,0.0,8.2,17,0,not counted,not counted,"reserves and density 0.35: global route +26.2 ps at SS, 17 tracks after repair; detailed route clean"
+route-tile-base,2026-12-21,c01ba97,fcam_tile,global route,33.4,0.0,0.0,102,not run,not counted,not counted,"102 tracks on 102 edges after repair, at the top of the south pin channels and the mouth of the channel between banks 9 and 10"
+route-tile-mouth,2026-12-21,working tree on c01ba97,fcam_tile,global route,26.7,0.0,0.0,299,not run,not counted,not counted,"40% density at the 9/10 mouth: overflow moved to the 11/12 channel; not kept"
+route-tile-channels,2026-12-21,working tree on c01ba97,fcam_tile,global route,34.3,0.0,6.1,142,not run,not counted,not counted,"pin channels 8.0 um: 46.6% utilization, under 48%; not kept"
+route-tile-few,2026-12-21,working tree on c01ba97,fcam_tile,global route,18.9,0.0,0.0,113,not run,not counted,not counted,"setup repair on failing paths only; not kept"
+flow11,2026-12-21,58e29d8,both,detailed route,49.7,0.0,6.7,14,0,not counted,not counted,"top with the B1 registers, density 0.35 and the spine reserves: top SS +56.2 ps, FF hold +10.8 ps, 14 tracks after repair; tile unchanged (SS +49.7, FF +6.7, 102 tracks)"
