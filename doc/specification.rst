@@ -335,8 +335,11 @@ alone. The RTL joins each tile's chains to ``scan_in[k]`` and ``scan_out[k]`` an
 ``scan_out[8:TILES]`` low. After placement the flow stitches the top's flops into the nine chains.
 It cuts the ``clk`` flops into four slices of equal count from west to east, one for each pair of
 chains 2c and 2c + 1, gives the even chain the part nearer the north edge, and walks each part
-along a Hilbert curve. Each chain starts and ends at the flops nearest its ports. Spare flops are
-clocked from an ungated branch and sit on the chains in A0.
+along a Hilbert curve. Each chain starts and ends at the flops nearest its ports. Once the clock
+tree is built, the flow orders the top's flops between a chain's ends by the leaf of the tree that
+clocks them, stepping each time to the nearest flop on the same leaf, so that few shifts cross
+from one leaf to another and need hold cells. A chain keeps its flops and its ends. Spare flops
+are clocked from an ungated branch and sit on the chains in A0.
 
 Floorplan
 ---------

@@ -1,4 +1,6 @@
 source flow/open_corners.tcl
+source flow/scan.tcl
+source flow/scan_order.tcl
 set block [ord::get_db_block]
 
 # every tile's clock pin on the core clock
@@ -26,6 +28,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -distance_between_buffers $clock_buffer_distance
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# scan chains in clock order
+order_chains_by_clock
 
 # port budgets from the built tree
 set ::clock_tree_built 1

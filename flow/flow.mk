@@ -6,8 +6,8 @@ FLOW_TOP_RTL  := $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv))
 FLOW_TOP_SDC  := constraints/fcam.sdc constraints/fcam_func.sdc
 
 .PHONY: flow FORCE
-flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam_tile-eco fcam_tile-eco-timing fcam_tile-gds \
-	fcam-detail fcam-clock fcam-grt fcam-grt-timing fcam-route fcam-eco fcam-eco-timing fcam-gds
+flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam_tile-eco fcam_tile-eco-timing fcam_tile-cells \
+	fcam_tile-gds fcam-detail fcam-clock fcam-grt fcam-grt-timing fcam-route fcam-eco fcam-eco-timing fcam-cells fcam-gds
 
 # hash stamps: a stamp is rewritten, and its stage run again, only when the content of an input changes
 # $(call stamp,STAMP,INPUTS)
@@ -110,6 +110,15 @@ $(BUILD)/$(1)/5_2_eco_timing_%.rpt: $(BUILD)/$(1)/5_2_eco.odb flow/route_timing.
 
 .PHONY: $(1)-eco-timing
 $(1)-eco-timing: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/$(1)/5_2_eco_timing_$(corner).rpt)
+
+# placed cells of the final database by class, hold and repair cells by the pins that they serve
+$(BUILD)/$(1)/5_2_eco_cell_classes.rpt: $(BUILD)/$(1)/5_2_eco.odb $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/3_3_detail.odb \
+		flow/cell_classes.tcl flow/$(1).tcl $(2) $(FLOW_COMMON)
+	CORNER=fast DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$$< STAGE_IN_SPEF=5_2_eco.spef STAGE_OUT=5_2_eco \
+	$$(call layout,flow/cell_classes.tcl,$(BUILD)/$(1)/5_2_eco_cell_classes.log)
+
+.PHONY: $(1)-cells
+$(1)-cells: $(BUILD)/$(1)/5_2_eco_cell_classes.rpt
 endef
 
 $(eval $(call eco_rules,fcam_tile,$(FLOW_TILE_LATE)))
@@ -180,7 +189,7 @@ fcam_tile-views: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_r
 # clock trees and global route of the top, with repair after each
 FLOW_TOP_LATE := flow/open_corners.tcl flow/fcam_route.tcl $(FLOW_TOP_SDC) \
 	$(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib)
-$(eval $(call stage_rules,fcam,4_1,cts,$(BUILD)/fcam/3_3_detail.odb,flow/cts_top.tcl $(FLOW_TOP_LATE)))
+$(eval $(call stage_rules,fcam,4_1,cts,$(BUILD)/fcam/3_3_detail.odb,flow/cts_top.tcl flow/scan.tcl flow/scan_order.tcl $(FLOW_TOP_LATE)))
 $(BUILD)/fcam/4_1_cts.sum: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib)
 $(eval $(call stage_rules,fcam,4_2,grt,$(BUILD)/fcam/4_1_cts.odb,flow/global_route.tcl $(FLOW_TOP_LATE)))
 

@@ -87,3 +87,8 @@ route-tile-mouth,2026-12-21,working tree on c01ba97,fcam_tile,global route,26.7,
 route-tile-channels,2026-12-21,working tree on c01ba97,fcam_tile,global route,34.3,0.0,6.1,142,not run,not counted,not counted,"pin channels 8.0 um: 46.6% utilization, under 48%; not kept"
 route-tile-few,2026-12-21,working tree on c01ba97,fcam_tile,global route,18.9,0.0,0.0,113,not run,not counted,not counted,"setup repair on failing paths only; not kept"
 flow11,2026-12-21,58e29d8,both,detailed route,49.7,0.0,6.7,14,0,not counted,not counted,"top with the B1 registers, density 0.35 and the spine reserves: top SS +56.2 ps, FF hold +10.8 ps, 14 tracks after repair; tile unchanged (SS +49.7, FF +6.7, 102 tracks)"
+cells-top-order,2026-12-21,working tree on c01ba97,fcam,detailed route,33.1,0.0,11.6,not run,0,not counted,35522,"scan chains in clock order after the top's tree: scan hold cells 2,331 to 443, placed 37,539 to 35,522"
+cells-tile-order,2026-12-21,working tree on c01ba97,fcam_tile,detailed route,35.9,0.0,5.8,not run,0,not counted,30987,"the same in the tile: scan hold 435 to 69, 174 cells net, top's tree spread 47.1 to 64.5 ps; not kept"
+cells-top-margin,2026-12-21,working tree on c01ba97,fcam,detailed route,51.0,0.0,7.0,not run,0,not counted,33862,"top hold margin -0.5 ps on the global routes: sign-off hold +0.2 ps at FF on write_mask[83]; not kept"
+cells-sram-lead,2026-12-21,working tree on c01ba97,fcam_tile,detailed route,37.6,0.0,not recorded,not run,0,not counted,30435,"SRAM clock pins 20 ps before the mean: SRAM hold cells 2,212 to 1,662, registers spread 25.1 ps, SRAM pins over 35 to 100 ps; not kept"
+flow12,2026-12-21,working tree on 8298985,both,detailed route,45.9,0.0,6.7,10,0,not counted,36967,"top with scan chains in clock order: SS +45.9 ps, FF hold +11.6 ps, 10 tracks after repair; tile unchanged (31,161 cells, SS +49.7, FF +6.7)"
