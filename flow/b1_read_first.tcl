@@ -9,10 +9,21 @@ if {$design eq "fcam_tile"} {
     lassign [b1_centre $loads] x y
     set port [[$block findBTerm cfg_read_first] getNet]
 
+    # the pin stands at the tile's west end, over 200 um from the term's loads, and the top's drivers were sized
+    # in A0 for an unread pin, so a spare buffer at the pin drives the wire
+    set pin_box [[lindex [[$block findBTerm cfg_read_first] getBPins] 0] getBBox]
+    set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
+    set pin_y [expr {[$pin_box yCenter] / double($dbu)}]
+    set buffer [b1_spare BUFx2* $pin_x $pin_y]
+    set port_copy [b1_net port_copy]
+    b1_connect $buffer A $port
+    b1_connect $buffer Y $port_copy
+
     # register from a spare flop on the ungated clock, which stays on its scan chain
-    # it stands by the term's loads, not by the pin, because the wire from the pin is then long enough for hold
-    set register [b1_spare SDFH* $x $y]
-    b1_connect $register D $port
+    # it stands 60% of the way to the loads: nearer the pin its input path is too short for hold, and at the loads
+    # too long for the tile's input budget
+    set register [b1_spare SDFH* [expr {$pin_x + 0.6 * ($x - $pin_x)}] [expr {$pin_y + 0.6 * ($y - $pin_y)}]]
+    b1_connect $register D $port_copy
     set register_out [[$register findITerm QN] getNet]
     if {$register_out eq "NULL"} {
         set register_out [b1_net register_n]
