@@ -1,8 +1,10 @@
 # whole sign-off: A0 and B1 of both levels built to GDS, the sign-off command on each, then the project's own checks
 #   make signoff    from a clean checkout too; prints each run's open and failed items and each own check's verdict
+#   SIGNOFF_FLAGS=--record   records each run's figures in runs/signoff.csv
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # the tile before the top, since the top's levels check reads the tile's run
@@ -22,7 +24,7 @@ signoff:
 	@status=0; \
 	for run in $(SIGNOFF_RUNS); do \
 	    level=$${run%%:*}; step=$${run##*:}; \
-	    $(SIGNOFF) run signoff/$$level.toml -D step=$$step -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level-$$step.log 2>&1 || status=1; \
+	    $(SIGNOFF) run signoff/$$level.toml -D step=$$step -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level-$$step.log 2>&1 || status=1; \
 	    grep -E '^(FAIL|OPEN) |^        (fail|error) |^SIGNOFF ' $(SIGNOFF_LOGS)/$$level-$$step.log || { echo "FAIL $$level-$$step: no verdict"; status=1; }; \
 	done; \
 	for entry in $(SIGNOFF_CHECKS); do \
