@@ -33,6 +33,14 @@ if {$design eq "fcam_tile"} {
         b1_touch $register_out
     }
 
+    # the flop's own output stage breaks the slew limit on the wire to the term, so a spare buffer beside it drives
+    # that wire, and the flop keeps only its scan neighbour
+    lassign [b1_point [$register findITerm QN]] register_x register_y
+    set out_buffer [b1_spare BUFx2* $register_x $register_y]
+    set register_copy [b1_net register_copy_n]
+    b1_connect $out_buffer A $register_out
+    b1_connect $out_buffer Y $register_copy
+
     # same_cycle_valid & !read_first
     set nand [b1_spare NAND2* $x $y]
     set inverter [b1_spare INVx* $x $y]
@@ -42,7 +50,7 @@ if {$design eq "fcam_tile"} {
         b1_connect [$iterm getInst] [[$iterm getMTerm] getName] $gated
     }
     b1_connect $nand A $same_cycle
-    b1_connect $nand B $register_out
+    b1_connect $nand B $register_copy
     b1_connect $nand Y $gated_n
     b1_connect $inverter A $gated_n
     b1_connect $inverter Y $gated
