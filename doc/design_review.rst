@@ -320,8 +320,9 @@ protocol models' bench scenarios ``release_pair``, ``release_order``, ``readback
 mutant check, run in CI on commit 7af7a89, catches 26 of 30 mutants and 15 of 20 in control logic
 at the top, and 29 of 30 and 18 of 20 at the tile.
 
-The layout runs of the tile and of the top reach detailed placement and global routes, as the R9
-and R10 covers list, and the placed netlists of both levels were proven equal to their RTL (runs
-``rerun3-tile``, ``rerun3-top`` and, with six tiles, ``six-top``). Not run yet are the B1 variants,
-the top's clock tree, detailed routing and sign-off; the tile's clock tree and global route are
-recorded in the run table. The B1 parts of R5, R7, S1 and S3 are covered by the protocol models only.
+The B1 bench's six runs ``control``, ``read_first``, ``alternate``, ``resets``,
+``control_change`` and ``workload`` pass in Verilator and the simulator on the patched RTL
+(``make bench-b1``), and each of six faults planted in a copy of the patched RTL fails at least two
+of them. Both levels of both steppings are routed and signed off, as the README and the run records
+give. The B1 parts of R5, R7, S1 and S3 are covered by the protocol models and by the B1 bench's
+``read_first`` and ``control_change`` runs.

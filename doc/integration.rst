@@ -2,7 +2,8 @@ Freising-CAM integration notes
 ==============================
 
 ``fcam`` is a hard block for the emulator compute chip, which carries two of them. It holds six
-tiles in three columns and measures 465.26 x 443.61 um (run ``rerun3-top6``). Requests enter on
+tiles in three columns and measures 465.26 x 443.61 um (run ``rerun3-top6``). It is delivered in
+two steppings, A0 and B1, which share their outline, pins and every layer through V0. Requests enter on
 the west edge, results leave on the east edge and the APB slave is on the north edge. The
 behaviour at its ports is given in the interface specification, and its implementation in the
 specification.
@@ -21,6 +22,18 @@ The block has no generated or divided clock, and it makes no assumption about th
 ``clk`` and ``pclk``. Every crossing is inside the APB bridge and the reset synchronizers. The
 timing views carry the clock insertion delay of each clock pin, and the chip's tree balances
 ``clk`` at the block's pin against its own registers.
+
+===============================  =====================  ======================  ===================
+clock arrival at SS (run         top registers          tiles' registers        spread of the
+``flow12``)                                                                     top's registers
+===============================  =====================  ======================  ===================
+``clk``                          576 to 633 ps          606 to 613 ps           57.0 ps
+``pclk``                         228 to 232 ps          none                    4.2 ps
+===============================  =====================  ======================  ===================
+
+Inside each tile the ``clk`` registers see 263 to 295 ps and the SRAM clock pins 276 to 304 ps
+from the tile's pin. These figures come from the flow's clock report on the routed layouts and are
+the same in B1, whose trees are those of A0.
 
 Resets
 ------
@@ -86,38 +99,40 @@ centred on the block, which the chip's bump plan must provide over the block. Th
 M7 for signals and M8 and M9 for its grid, so no chip routing crosses it.
 
 The block's share of static IR drop is 3.0% of the supply on each rail, counted from the bumps
-(1.0% inside the tiles and 2.0% in the top grid). Sign-off adds 3.0 mW per 256x128 SRAM and 1.5 mW
+(0.8% inside the tiles and 2.2% in the top grid). Sign-off adds 3.0 mW per 256x128 SRAM and 1.5 mW
 per 128x64 SRAM to the macros' own Liberty power, and takes the standard cells' power from the
-testbench's workload run, which gives 105.4 mW per tile and 650.2 mW for the block (runs
-``signoff-tile-5`` and ``signoff-top-4``, estimates on typical-only SRAM views).
+testbench's workload run. The figures of the final sign-off runs are in the README's table; they
+are estimates, because the SRAMs have typical-only views.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout into ``build/handoff``, from the routed
-top after its ECO stage. Every figure of a path through an SRAM is an estimate, because the SRAM
-macros have typical timing views only.
+``make handoff`` builds the views of both steppings and both levels from a clean checkout, into
+``build/handoff/a0`` and ``build/handoff/b1``, from the routed databases after their last stage
+(the hold ECO for A0, the B1 ECO scripts for B1). Every figure of a path through an SRAM is an
+estimate, because the SRAM macros have typical timing views only.
 
-==============================  ==================================================================
-view                            contents
-==============================  ==================================================================
-``fcam.gds``                    the routed and filled top, with the tile's layout and the cells'
-                                layouts merged; the SRAMs are empty cells, since their kit has no
-                                layout
-``fcam.lef``                    outline, pins and obstructions, the used layers blocked
-``fcam_slow.lib``,              timing views at SS, TT and FF, one corner a session, from
-``fcam_typical.lib``,           constraints without driving cells, on the extracted wires
-``fcam_fast.lib``
-``fcam.v``                      the routed netlist of the top, the tiles as instances of
-                                ``fcam_tile``
-``fcam.spef``                   parasitics of the top, extracted after the ECO
-``fcam_func.sdc``,              the constraints of each mode, with every value written out
-``fcam_shift.sdc``,
-``fcam_capture.sdc``
-==============================  ==================================================================
+==================================  ===============================================================
+view (``LEVEL`` is ``fcam`` or      contents
+``fcam_tile``)
+==================================  ===============================================================
+``LEVEL.gds``                       the routed and filled layout with the cells' layouts merged,
+                                    the top's with the tile's; the SRAMs are empty cells, since
+                                    their kit has no layout
+``LEVEL.lef``                       outline, pins and obstructions, the used layers blocked
+``LEVEL_slow.lib``,                 timing views at the kit's SS, TT and FF corners, one corner a
+``LEVEL_typical.lib``,              session, from constraints without driving cells, on the
+``LEVEL_fast.lib``                  extracted wires
+``LEVEL.v``                         the routed netlist; the top holds the tiles as instances of
+                                    ``fcam_tile``
+``LEVEL.spef``                      parasitics extracted from the final routes
+``LEVEL_func.sdc``,                 the constraints of each mode, with every value written out
+``LEVEL_shift.sdc``,
+``LEVEL_capture.sdc``
+==================================  ===============================================================
 
-The tile's own views are built beside them (``build/fcam_tile``). The top's clock tree is balanced
-on the routed tile's views, which carry the tile's own tree.
+The top's clock tree is balanced on the routed tile's views, which carry the tile's own tree.
+The LEF files of A0 and B1 are identical at both levels.
 
 Stepping B1
 -----------
@@ -125,5 +140,18 @@ Stepping B1
 B1 changes metal only. Its LEF, pins and every layer through V0 are those of A0, so the chip's
 placement and routing stay as they are, and only the GDS, netlist, Liberty and SPEF are taken
 again. Two behaviours change, both described in the interface specification, section Stepping B1.
-``CONTROL[0]`` becomes the read-first bit (reset 0, so B1 behaves as A0 until software sets it),
-and ports 0 and 1 take turns at priority when they contend for a tile.
+``CONTROL[0]`` becomes the read-first bit (0 after a core reset, so B1 behaves as A0 until
+software sets it), and ports 0 and 1 take turns at priority when they contend for a tile. The
+tile's ``cfg_read_first`` pin is read in B1 and registered at the tile's input budget, which the
+A0 top already meets. B1 uses eight spare gates and one spare flop for read-first and two spare
+gates for the port order, across both levels.
+
+Building and checking
+---------------------
+
+``make flow`` builds A0 of both levels to GDS, ``make fcam_tile-b1 fcam-b1`` builds B1 from the
+routed A0 databases, and ``make signoff`` rebuilds all of it from a clean checkout and runs the
+sign-off command on the four layouts, then the project's own checks: scan shift through every
+chain, the four-state reset check, flat timing and drop of both levels, the floorplan and target
+checks, the count of spare cells that B1 uses and the GDS XOR of A0 and B1. The README gives the
+figures of the last such run and the commands in full.

@@ -92,3 +92,9 @@ cells-tile-order,2026-12-21,working tree on c01ba97,fcam_tile,detailed route,35.
 cells-top-margin,2026-12-21,working tree on c01ba97,fcam,detailed route,51.0,0.0,7.0,not run,0,not counted,33862,"top hold margin -0.5 ps on the global routes: sign-off hold +0.2 ps at FF on write_mask[83]; not kept"
 cells-sram-lead,2026-12-21,working tree on c01ba97,fcam_tile,detailed route,37.6,0.0,not recorded,not run,0,not counted,30435,"SRAM clock pins 20 ps before the mean: SRAM hold cells 2,212 to 1,662, registers spread 25.1 ps, SRAM pins over 35 to 100 ps; not kept"
 flow12,2026-12-21,working tree on 8298985,both,detailed route,45.9,0.0,6.7,10,0,not counted,36967,"top with scan chains in clock order: SS +45.9 ps, FF hold +11.6 ps, 10 tracks after repair; tile unchanged (31,161 cells, SS +49.7, FF +6.7)"
+b1-eco-trial,2026-12-21,working tree on 50bc7f0,fcam,detailed route,15.2,0.0,5.8,not run,0,not counted,not counted,"first B1 top on a layout without the read-first bound: -486.5 ps at SS on g_tile[5] cfg_read_first (640 ps of slew); with the 545 ps bound in A0 it met; the register at the tile's loads then made the top -67.7 ps on those wires"
+signoff-tile-a0,2026-12-21,1448add,fcam_tile,sign-off,80.3,0.0,4.4,not run,0,4240.6,31161,"whole run, recorded: SIGNOFF PASS (28 checks); drop 0.42% of the tile's 0.8%; die 28,394.99 um2 (goal 29,400); mutants 29/30 and 19/20; coverage 99.5/98.1"
+signoff-top-a0,2026-12-21,1448add,fcam,sign-off,54.5,0.0,8.1,not run,0,5439.8,36967,"whole run, recorded: SIGNOFF PASS (29 checks, levels on signoff-tile-a0); drop 1.98% of the top's 2.2%; die 206,395.76 um2 (goal 213,000); clock skew 48.9 ps, port skew 18.2 ps; mutants 30/30 and 16/20; 651.0 mW"
+flat-a0,2026-12-21,1448add,both,flat timing,37.8,not run,5.7,not run,not run,not counted,not counted,"make checks-flat on signoff-tile-a0 and signoff-top-a0: func SS setup +37.8 ps (g_ingress[3] fresh_candidates), hold at FF +5.7 ps (scan paths inside the tiles); drop 0.42 + 1.98 = 2.40% of 3.0%"
+b1-tile-slew,2026-12-21,1448add,fcam_tile,sign-off,49.7,0.0,6.7,not run,0,not counted,not counted,"B1 tile with the register 60% of the way: electrical fails, 484 ps of slew at SS on spare_54_NAND2x1_0/B from the register's QN; a spare buffer beside the register fixes it (electrical, slack, equiv, size pass)"
+b1-eco,2026-12-21,9518b11,both,detailed route,45.9,0.0,6.7,not run,0,not counted,not counted,"B1 of both levels on flow12: read-first 8 gates and 1 flop, port order 2 gates; tile SS +49.7 FF +6.7, top SS +45.9 FF +11.6; XOR through V0 clean at both levels"
