@@ -71,7 +71,13 @@
       "+test=alternate",
       "+test=resets",
       "+test=control_change",
-      "+test=workload"
+      "+test=workload",
+      "+test=a0_ternary+a0_hashed",
+      "+test=a0_ordering+a0_contention",
+      "+test=a0_alternate+a0_resets",
+      "+test=a0_readback",
+      "+test=a0_apb_core_reset+a0_mode",
+      "+test=a0_fill"
     ]
   },
   "spec": "doc/specification.rst",

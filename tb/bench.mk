@@ -64,7 +64,7 @@ $(BENCH_B1_FILES): $(BENCH_B1_DESIGN) tb/run_bench.py $(BUILD)/b1/rtl.stamp
 	@mkdir -p $(@D)
 	$(BENCH_B1_RUNNER) files > $@
 
-$(BENCH_B1_BINARY): $(BENCH_B1_FILES) tb/fcam_tb_pkg.sv tb/fcam_tb_common.svh tb/fcam_b1_tb.sv $(wildcard tb/models/*.sv)
+$(BENCH_B1_BINARY): $(BENCH_B1_FILES) tb/fcam_tb_pkg.sv tb/fcam_tb_common.svh tb/fcam_tb_tests.svh tb/fcam_b1_tb.sv $(wildcard tb/models/*.sv)
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	    --top-module fcam_b1_tb -Mdir $(@D) -j $(BENCH_THREADS) -o fcam_b1_tb -f $(BENCH_B1_FILES) > $(@D)/build.log 2>&1

@@ -7,8 +7,10 @@ module fcam_b1_tb;
   import fcam_tb_pkg::*;
 
   localparam bit PORT_ORDER_ALTERNATES = 1'b1;
+  localparam bit READ_FIRST_WRITABLE = 1'b1;
 
   `include "fcam_tb_common.svh"
+  `include "fcam_tb_tests.svh"
 
   // CONTROL[0] written while no search is accepted beside a write, so the edge it lands on does not matter
   task automatic set_read_first(bit value);
@@ -17,30 +19,6 @@ module fcam_b1_tb;
     read_first = value;
     env.expect_read(REG_CONTROL, {31'b0, value}, 0, "CONTROL after a write");
     apb_sync();
-  endtask
-
-  // ports 0 and 1 on one tile at one edge, whose results show which of them went first
-  task automatic learn_port_order();
-    logic [95:0] key;
-    longint base;
-    if (order_phase >= 0)
-      return;
-    set_descriptor(63, 1'b1, 8'h01);
-    key = env.random_key();
-    base = cycle + 3;
-    env.push_search(0, 63, key, base);
-    env.push_search(1, 63, key, base);
-    wait_quiet();
-    if (order_phase < 0)
-      env.fail("ports 0 and 1 did not contend, so the phase of the port order is unknown");
-    else
-      $display("port order 1, 0, 2, 3 at the %s edges after rst_n rises", ports_swapped(core_rise + 1) ? string'("odd") : string'("even"));
-    set_descriptor(63, 1'b0, 8'h00);
-  endtask
-
-  task automatic start_b1();
-    start_bench();
-    learn_port_order();
   endtask
 
   // a write of the entry one edge before a write and search of it accepted together, on tile 0
@@ -67,7 +45,7 @@ module fcam_b1_tb;
 
   // CONTROL over APB and through both resets
   task automatic run_control();
-    start_b1();
+    start_bench();
     set_descriptor(62, 1'b1, 8'h01);
     env.expect_read(REG_CONTROL, 32'h0, 0, "CONTROL after both resets");
     env.expect_read(REG_CONTROL | 12'h3, 32'h0, 0, "CONTROL with paddr[1:0] set");
@@ -185,7 +163,7 @@ module fcam_b1_tb;
   task automatic run_read_first();
     logic [95:0] key;
     longint base;
-    start_b1();
+    start_bench();
     ordering_tables();
 
     // before, beside and after, alone and with ports 0 and 1 both on the tile, in both settings
@@ -269,10 +247,10 @@ module fcam_b1_tb;
   endtask
 
   // ports 0 and 1 contending for one tile, with ports 2 and 3 behind them
-  task automatic run_alternate();
+  task automatic run_port_alternation();
     longint wins [PORTS];
     longint contests;
-    start_b1();
+    start_bench();
     set_descriptor(40, 1'b1, 8'h04);
     set_descriptor(41, 1'b1, 8'h0C);
     set_descriptor(42, 1'b1, 8'h08);
@@ -378,11 +356,11 @@ module fcam_b1_tb;
   endtask
 
   // each reset alone in mid-traffic with read-first set
-  task automatic run_resets();
+  task automatic run_read_first_resets();
     int tables [$];
     longint old_before;
     longint new_before;
-    start_b1();
+    start_bench();
     write_tile_mode(8'h08, 1'b1);
     wait_ready();
     tables = '{1, 2, 3};
@@ -487,7 +465,7 @@ module fcam_b1_tb;
   endtask
 
   task automatic run_control_change();
-    start_b1();
+    start_bench();
     write_tile_mode(8'h30, 1'b1);
     wait_ready();
     for (int t = 0; t < 6; t++)
@@ -538,12 +516,44 @@ module fcam_b1_tb;
 
   // every port on its own pair of tiles, searching every cycle, with read-first set
   task automatic run_workload();
-    start_b1();
+    start_bench();
     workload_tables();
     set_read_first(1'b1);
     workload_measure();
     env.require(count_pair_accepted > 0, "searches accepted beside a write to their tiles during the workload");
     end_run();
+  endtask
+
+  // the tests of the A0 bench with CONTROL[0] left at 0, one or more to a run with + between their names
+  task automatic run_a0_tests();
+    string names [$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (i > 0)
+        next_test();
+      more_tests = i < names.size() - 1;
+      watchdog_cycles = cycle + ((test_name == "a0_ordering" || test_name == "a0_fill") ? 150000 : 100000);
+      case (test_name)
+        "a0_ternary": run_ternary();
+        "a0_hashed": run_hashed();
+        "a0_ordering": run_ordering();
+        "a0_contention": run_contention();
+        "a0_alternate": run_alternate();
+        "a0_readback": run_readback();
+        "a0_apb_core_reset": run_apb_core_reset();
+        "a0_resets": run_resets();
+        "a0_mode": run_mode();
+        "a0_fill": run_fill();
+        default: unknown_test();
+      endcase
+    end
   endtask
 
   initial begin
@@ -556,14 +566,14 @@ module fcam_b1_tb;
         watchdog_cycles = 150000;
         run_read_first();
       end
-      "alternate": run_alternate();
-      "resets": run_resets();
+      "alternate": run_port_alternation();
+      "resets": run_read_first_resets();
       "control_change": run_control_change();
       "workload": begin
         watchdog_cycles = 20000;
         run_workload();
       end
-      default: unknown_test();
+      default: run_a0_tests();
     endcase
   end
 

@@ -108,6 +108,7 @@
   longint      watchdog_cycles = 100000;
   int          error_limit = 60;
   bit          finished = 1'b0;
+  bit          more_tests = 1'b0;
 
   // at a falling edge the counters hold the number of the rising edge just passed
   longint cycle = 0;
@@ -149,7 +150,7 @@
   bit           apb_after_core_reset = 1'b0;
 
   // read-first as the top takes it, and the phase of an alternating port order once it has been seen
-  // (PORT_ORDER_ALTERNATES is declared by the bench ahead of this file)
+  // (PORT_ORDER_ALTERNATES and READ_FIRST_WRITABLE are declared by the bench ahead of this file)
   bit     read_first = 1'b0;
   bit     read_first_either = 1'b0;
   int     order_phase = -1;
@@ -1061,6 +1062,25 @@
     env.count_readbacks++;
   endtask
 
+  // ports 0 and 1 on one tile at one edge, whose results show which of them went first
+  task automatic learn_port_order();
+    logic [95:0] key;
+    longint base;
+    if (order_phase >= 0)
+      return;
+    set_descriptor(63, 1'b1, 8'h01);
+    key = env.random_key();
+    base = cycle + 3;
+    env.push_search(0, 63, key, base);
+    env.push_search(1, 63, key, base);
+    wait_quiet();
+    if (order_phase < 0)
+      env.fail("ports 0 and 1 did not contend, so the phase of the port order is unknown");
+    else
+      $display("port order 1, 0, 2, 3 at the %s edges after rst_n rises", ports_swapped(core_rise + 1) ? string'("odd") : string'("even"));
+    set_descriptor(63, 1'b0, 8'h00);
+  endtask
+
   task automatic start_bench();
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -1072,6 +1092,8 @@
       @(apb_observed);
     @(observed);
     read_tile_count();
+    if (PORT_ORDER_ALTERNATES)
+      learn_port_order();
   endtask
 
   task automatic read_tile_count();
@@ -1130,7 +1152,8 @@
       expect_write_ready_high = 1'b0;
     end
     wait_cycles(20);
-    finish_run();
+    if (!more_tests)
+      finish_run();
   endtask
 
   task automatic wait_plans_sent();
@@ -1241,16 +1264,33 @@
 
   // state at time 0 and the plusargs, ahead of the test that the bench names
   function automatic void prepare_run();
-    env = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    new_reference();
     for (int p = 0; p < PORTS; p++) begin
       search_valid[p] = 1'b0;
       search_table[p] = '0;
       search_key[p] = '0;
+      ready_last[p] = 1'b0;
+      search_accept_now[p] = 1'b0;
+    end
+    write_valid = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    $display("test %s seed %0d", test_name, seed);
+  endfunction
+
+  // reference model, stimulus and coverage counts of one test, drawn from the seed
+  function automatic void new_reference();
+    env = new();
+    for (int p = 0; p < PORTS; p++) begin
       env.stream_rate[p] = 0;
       env.stream_alternate[p] = 1'b0;
       env.count_results[p] = 0;
-      ready_last[p] = 1'b0;
-      search_accept_now[p] = 1'b0;
       port_wins[p] = 0;
       port_lost[p] = 0;
     end
@@ -1263,25 +1303,56 @@
       env.entry_next[t] = 0;
       last_write_to[t] = 0;
     end
-    write_valid = 1'b0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace_from=%d", env.trace_from));
     void'($value$plusargs("trace_to=%d", env.trace_to));
-    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("print_limit=%d", env.print_limit));
     env.trace_apb = $test$plusargs("trace_apb");
     env.trace_draws = $test$plusargs("trace_draws");
     env.random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     for (int i = 0; i < 8; i++)
       void'(env.next_random());
-    $display("test %s seed %0d", test_name, seed);
   endfunction
+
+  // The next test of a run that chains several starts as a run of its own would, from both resets with a new
+  // reference. Both resets fall here, where the checks take them as the fall at time 0, and start_bench releases them.
+  // A failure so far ends the run.
+  task automatic next_test();
+    if (env.error_count > 0)
+      finish_run();
+    env.print_figures();
+    wait_ready();
+    wait_writes_done();
+    new_reference();
+    write_stall_limit = 3000;
+    write_low_run = 0;
+    expect_write_ready_high = 1'b0;
+    apb_after_core_reset = 1'b0;
+    apb_abandon = 1'b0;
+    apb_resume_at = 0;
+    apb_held_transfers = 0;
+    read_first_either = 1'b0;
+    count_pair_together = 0;
+    count_pair_held = 0;
+    count_pair_search_first = 0;
+    count_pair_distinct = 0;
+    count_pair_accepted = 0;
+    count_pair_old = 0;
+    count_pair_new = 0;
+    count_either_kept = 0;
+    count_either_swapped = 0;
+    count_contend01 = 0;
+    trailing_starved = 0;
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_rise = -1;
+    core_release_at = -1;
+    rise_latest = 64'h7FFF_FFFF_FFFF;
+    presetn = 1'b0;
+    apb_fall = pcycle;
+    apb_rise = -1;
+    apb_release_at = -1;
+    $display("test %s seed %0d", test_name, seed);
+  endtask
 
   task automatic unknown_test();
     env.fail($sformatf("unknown test '%s'", test_name));
