@@ -88,9 +88,11 @@ $(B1_TOP)/lec.json: $(B1_TOP)/6_final.gds $(B1_TOP)/1_synth.v tools/lec.tcl tool
 	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS='rst_n presetn' && $(call prove,fcam,$(B1_TOP)/6_final.odb,$(B1_TOP)/1_synth_stages,$(B1_TOP)/lec)
 	cp $(B1_TOP)/lec/report.json $@
 
-.PHONY: b1-synth b1-lec
+.PHONY: b1-synth b1-lec b1-lec-tile b1-lec-top
 b1-synth: $(B1_TILE)/1_synth.v $(B1_TOP)/1_synth.v
-b1-lec: $(B1_TILE)/lec.json $(B1_TOP)/lec.json
+b1-lec-tile: $(B1_TILE)/lec.json
+b1-lec-top: $(B1_TOP)/lec.json
+b1-lec: b1-lec-tile b1-lec-top
 
 # hand-off views of both B1 levels
 $(eval $(call handoff_rules,b1,fcam_tile,$(B1_TILE),$(B1_TILE)/6_final.odb,7_1_read_first.spef))
