@@ -14,6 +14,21 @@ fcam-a0,setup_slack_ns,0.054497
 fcam-a0,synth_cells,17997
 fcam-a0,timed_endpoints,54105
 fcam-a0,wire_length_um,705712
+fcam-b1,bench_latency_cycles,11
+fcam-b1,bench_results_per_cycle,4
+fcam-b1,cell_area_um2,5439.78
+fcam-b1,core_area_um2,204437
+fcam-b1,die_area_um2,206396
+fcam-b1,excepted_endpoints,408
+fcam-b1,exceptions,10
+fcam-b1,hold_slack_ns,0.008135
+fcam-b1,max_delays_ns,1.454
+fcam-b1,period_ns,0.909
+fcam-b1,power_mw,651.78
+fcam-b1,setup_slack_ns,0.053347
+fcam-b1,synth_cells,17998
+fcam-b1,timed_endpoints,54105
+fcam-b1,wire_length_um,705789
 fcam_tile-a0,bench_latency_cycles,11
 fcam_tile-a0,bench_results_per_cycle,4
 fcam_tile-a0,cell_area_um2,4240.58
@@ -28,3 +43,17 @@ fcam_tile-a0,setup_slack_ns,0.080267
 fcam_tile-a0,synth_cells,22693
 fcam_tile-a0,timed_endpoints,36507
 fcam_tile-a0,wire_length_um,525482
+fcam_tile-b1,bench_latency_cycles,11
+fcam_tile-b1,bench_results_per_cycle,4
+fcam_tile-b1,cell_area_um2,4240.58
+fcam_tile-b1,core_area_um2,27665.6
+fcam_tile-b1,die_area_um2,28395
+fcam_tile-b1,excepted_endpoints,0
+fcam_tile-b1,exceptions,1
+fcam_tile-b1,hold_slack_ns,0.004408
+fcam_tile-b1,period_ns,0.909
+fcam_tile-b1,power_mw,105.44
+fcam_tile-b1,setup_slack_ns,0.080209
+fcam_tile-b1,synth_cells,22660
+fcam_tile-b1,timed_endpoints,36510
+fcam_tile-b1,wire_length_um,525727
