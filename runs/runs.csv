@@ -98,3 +98,7 @@ signoff-top-a0,2026-12-21,1448add,fcam,sign-off,54.5,0.0,8.1,not run,0,5439.8,36
 flat-a0,2026-12-21,1448add,both,flat timing,37.8,not run,5.7,not run,not run,not counted,not counted,"make checks-flat on signoff-tile-a0 and signoff-top-a0: func SS setup +37.8 ps (g_ingress[3] fresh_candidates), hold at FF +5.7 ps (scan paths inside the tiles); drop 0.42 + 1.98 = 2.40% of 3.0%"
 b1-tile-slew,2026-12-21,1448add,fcam_tile,sign-off,49.7,0.0,6.7,not run,0,not counted,not counted,"B1 tile with the register 60% of the way: electrical fails, 484 ps of slew at SS on spare_54_NAND2x1_0/B from the register's QN; a spare buffer beside the register fixes it (electrical, slack, equiv, size pass)"
 b1-eco,2026-12-21,9518b11,both,detailed route,45.9,0.0,6.7,not run,0,not counted,not counted,"B1 of both levels on flow12: read-first 8 gates and 1 flop, port order 2 gates; tile SS +49.7 FF +6.7, top SS +45.9 FF +11.6; XOR through V0 clean at both levels"
+signoff-tile-b1,2026-12-21,9518b11,fcam_tile,sign-off,80.2,0.0,4.4,not run,0,4240.6,31161,"whole run, recorded: 28 checks pass (frozen: 0 cells added, removed, resized or moved, 17 nets rerouted; equiv and rtl against the patched RTL); mutants fail, 23 of 30, with the six-run B1 bench of that commit; drop 0.42%"
+signoff-top-b1,2026-12-21,9518b11,fcam,sign-off,53.3,0.0,8.1,not run,0,5439.8,36967,"whole run, recorded: 28 checks pass (frozen: 0 cells added, removed, resized or moved, 16 nets rerouted); mutants fail, 14 of 30, with the six-run B1 bench; levels fails on the tile's run; drop 1.98%, 651.8 mW"
+flat-b1,2026-12-21,9518b11,both,flat timing,40.1,not run,5.7,not run,not run,not counted,not counted,"make checks-flat CHECKS_STEP=b1: func SS setup +40.1 ps, hold at FF +5.7 ps; drop 0.42 + 1.98 = 2.40% of 3.0%"
+lec-b1-top,2026-12-21,9518b11,fcam,equivalence,not run,not run,not run,not run,not run,not counted,not counted,"B1 top against its patched RTL: no answer from any state (no relation between registers), nor from a 4-cycle reset (budget 3,600 and 6,000 s, rst_n with or without presetn, unset registers chosen after reset); the tile proves from the reset in 75 s"
