@@ -102,3 +102,4 @@ signoff-tile-b1,2026-12-21,9518b11,fcam_tile,sign-off,80.2,0.0,4.4,not run,0,424
 signoff-top-b1,2026-12-21,9518b11,fcam,sign-off,53.3,0.0,8.1,not run,0,5439.8,36967,"whole run, recorded: 28 checks pass (frozen: 0 cells added, removed, resized or moved, 16 nets rerouted); mutants fail, 14 of 30, with the six-run B1 bench; levels fails on the tile's run; drop 1.98%, 651.8 mW"
 flat-b1,2026-12-21,9518b11,both,flat timing,40.1,not run,5.7,not run,not run,not counted,not counted,"make checks-flat CHECKS_STEP=b1: func SS setup +40.1 ps, hold at FF +5.7 ps; drop 0.42 + 1.98 = 2.40% of 3.0%"
 lec-b1-top,2026-12-21,9518b11,fcam,equivalence,not run,not run,not run,not run,not run,not counted,not counted,"B1 top against its patched RTL: no answer from any state (no relation between registers), nor from a 4-cycle reset (budget 3,600 and 6,000 s, rst_n with or without presetn, unset registers chosen after reset); the tile proves from the reset in 75 s"
+e2e-release,2026-12-21,35ca47e,both,sign-off,53.3,0.0,4.4,not run,0,not counted,not counted,"make signoff SIGNOFF_FLAGS=--release on a clean clone, about 2 h: SIGNOFF PASS fcam_tile-a0 (29), fcam-a0 (30), fcam_tile-b1 (30; mutants 28/30, 19/20), fcam-b1 (31; mutants 28/30, 17/20); A0 scan, reset, targets and floorplan checks passed before landing"
