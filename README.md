@@ -99,8 +99,8 @@ Open:
   its patched RTL (from any state it finds no relation between the registers, and from a reset its
   search ran out of budgets of up to 6,000 s); sign-off's equiv and rtl checks pass on it, and the
   checker proves the B1 tile from a 4-cycle reset (`make b1-lec-tile`, part of `make signoff`);
-- B1 tile mutant 17 (`u_match.reset` stuck at 1 in `bank_override`) survives the B1 bench, which
-  A0's `hashed` run catches; its better test is not written yet.
+- B1 mutants 17 (tile, caught by A0's `hashed` run), 2 and 13 (top) survive the B1 bench; their
+  better tests are not written yet.
 
 Listed misses and weaknesses:
 
@@ -111,6 +111,10 @@ Listed misses and weaknesses:
   second capture of the same held row) and 110 (`access_wdata` loaded every cycle while its
   source is held by the handshake). None can be seen at the ports under legal inputs; each stays
   listed;
+- B1 mutants that survive the B1 bench (run e2e-release): tile 17, 25 and 99, top 92, 93 and 101
+  (the counterparts of the A0 survivors above, and 17 in the tile), and top 2 (`port_queued_tiles`
+  of port 3 stuck at 0 in the mode-change busy term) and 13 (a priority tree's `valid` stuck at 1);
+  17, 2 and 13 have no better test yet;
 - global routing of the tile keeps 102 tracks of overflow after repair at the top of its south pin
   channels, and the top 10, each on an edge with free tracks, which detailed routing clears with no
   violation; fewer wires through the tile's south channels would need a change of its pin order
