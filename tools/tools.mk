@@ -18,9 +18,11 @@ FLAT_TIMING_COMMAND := $(PNR) -exit -no_init -no_splash -threads 4 {script}
 # $(call picture,SCRIPT,LOG)
 picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash $(1) > $(2) 2>&1
 
-# $(call prove,LEVEL,DATABASE,STAGES,FOLDER)
+# $(call prove,LEVEL,DATABASE,STAGES,FOLDER[,A0_STAGES])
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs in in/
+# a B1 proof gives the A0 stages too, whose register names the ECO kept (tools/lec_hints.py)
 prove = rm -rf $(4) && mkdir -p $(4)/in && cp -r $(3) $(4)/in/stages \
 	&& STAGE_IN=$(2) NETLIST=$(4)/in/netlist.v $(PNR) -exit -no_init -no_splash tools/lec_netlist.tcl > $(4)/netlist.log 2>&1 \
+	$(if $(5),&& python3 tools/lec_hints.py --ladder $(4)/in/stages/ladder.txt --base $(5)/ladder.txt --netlist $(4)/in/netlist.v > $(4)/hints.log 2>&1) \
 	&& BUILD_DIR=$(BUILD)/$(1) $(SYNTH) tools/lec.tcl $(1) $(4) $(FLOW_THREADS) > $(4)/reference.log 2>&1 \
 	&& cd $$(realpath $(4)) && $(LEC) --config job.yaml > run.log 2>&1
