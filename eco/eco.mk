@@ -80,12 +80,14 @@ $(B1_TOP)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/fcam.
 	rm -rf $(B1_TOP)/1_synth_stages
 	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(B1_TOP) $(call synthesize,fcam,$@,$(B1_TOP)/1_synth_stages,$(B1_TOP)/1_synth.log)
 
-$(B1_TILE)/lec.json: $(B1_TILE)/6_final.gds $(B1_TILE)/1_synth.v tools/lec.tcl tools/lec_netlist.tcl
-	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS=rst_n && $(call prove,fcam_tile,$(B1_TILE)/6_final.odb,$(B1_TILE)/1_synth_stages,$(B1_TILE)/lec)
+# the ECO keeps A0's register instances, so the A0 stages name them for the B1 stages' register map
+$(B1_TILE)/lec.json: $(B1_TILE)/6_final.gds $(B1_TILE)/1_synth.v $(BUILD)/fcam_tile/1_synth.v tools/lec.tcl tools/lec_netlist.tcl tools/lec_hints.py
+	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS=rst_n && $(call prove,fcam_tile,$(B1_TILE)/6_final.odb,$(B1_TILE)/1_synth_stages,$(B1_TILE)/lec,$(BUILD)/fcam_tile/1_synth_stages)
 	cp $(B1_TILE)/lec/report.json $@
 
-$(B1_TOP)/lec.json: $(B1_TOP)/6_final.gds $(B1_TOP)/1_synth.v tools/lec.tcl tools/lec_netlist.tcl
-	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS='rst_n presetn' && $(call prove,fcam,$(B1_TOP)/6_final.odb,$(B1_TOP)/1_synth_stages,$(B1_TOP)/lec)
+# the top's changed registers both have a reset, so it is proved from any power-up state, as A0 is
+$(B1_TOP)/lec.json: $(B1_TOP)/6_final.gds $(B1_TOP)/1_synth.v $(BUILD)/fcam/1_synth.v tools/lec.tcl tools/lec_netlist.tcl tools/lec_hints.py
+	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS= && $(call prove,fcam,$(B1_TOP)/6_final.odb,$(B1_TOP)/1_synth_stages,$(B1_TOP)/lec,$(BUILD)/fcam/1_synth_stages)
 	cp $(B1_TOP)/lec/report.json $@
 
 .PHONY: b1-synth b1-lec b1-lec-tile b1-lec-top

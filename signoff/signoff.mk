@@ -11,12 +11,11 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_RUNS := fcam_tile:a0 fcam:a0 fcam_tile:b1 fcam:b1
 
 # own checks on the final layouts, each with the variables of its stepping
-# the top's B1 proof (make b1-lec-top) is left out: the checker gave no answer within its budget, see signoff/pending
 SIGNOFF_A0_VARS := CHECKS_STEP=a0 CHECKS_TILE_DEF=$(BUILD)/fcam_tile/6_final.def CHECKS_TOP_DEF=$(BUILD)/fcam/6_final.def
 SIGNOFF_B1_VARS := CHECKS_STEP=b1 CHECKS_TILE_DEF=$(BUILD)/fcam_tile_b1/6_final.def CHECKS_TOP_DEF=$(BUILD)/fcam_b1/6_final.def
 SIGNOFF_CHECKS := a0:checks-scan-tile a0:checks-scan-top a0:checks-reset a0:checks-targets a0:checks-floorplan \
 	a0:checks-flat a0:checks-drop b1:checks-scan-tile b1:checks-scan-top b1:checks-reset b1:checks-flat b1:checks-drop \
-	b1:checks-spares b1:checks-xor b1:b1-lec-tile
+	b1:checks-spares b1:checks-xor b1:b1-lec-tile b1:b1-lec-top
 
 .PHONY: signoff
 signoff:
