@@ -1,7 +1,7 @@
 B1 top proved equal to its RTL
 ==============================
 
-Run ``lec-b1-hints`` on commit 842796b, with the B1 layouts of the release build.
+Run ``lec-b1-hints`` on the content of commit 472b9db, with the B1 layouts of the release build.
 
 Cause
 -----

@@ -103,4 +103,4 @@ signoff-top-b1,2026-12-21,9518b11,fcam,sign-off,53.3,0.0,8.1,not run,0,5439.8,36
 flat-b1,2026-12-21,9518b11,both,flat timing,40.1,not run,5.7,not run,not run,not counted,not counted,"make checks-flat CHECKS_STEP=b1: func SS setup +40.1 ps, hold at FF +5.7 ps; drop 0.42 + 1.98 = 2.40% of 3.0%"
 lec-b1-top,2026-12-21,9518b11,fcam,equivalence,not run,not run,not run,not run,not run,not counted,not counted,"B1 top against its patched RTL: no answer from any state (no relation between registers), nor from a 4-cycle reset (budget 3,600 and 6,000 s, rst_n with or without presetn, unset registers chosen after reset); the tile proves from the reset in 75 s"
 e2e-release,2026-12-21,35ca47e,both,sign-off,53.3,0.0,4.4,not run,0,not counted,not counted,"make signoff SIGNOFF_FLAGS=--release on a clean clone, about 2 h: SIGNOFF PASS fcam_tile-a0 (29), fcam-a0 (30), fcam_tile-b1 (30; mutants 28/30, 19/20), fcam-b1 (31; mutants 28/30, 17/20); A0 scan, reset, targets and floorplan checks passed before landing"
-lec-b1-hints,2026-12-21,842796b,both,equivalence,not run,not run,not run,not run,not run,not counted,not counted,"make b1-lec with the B1 register map pointed at the instances the ECO kept: top equivalent from any power-up state in 5 s, tile equivalent from a 4-cycle reset in 123 s"
+lec-b1-hints,2026-12-21,472b9db,both,equivalence,not run,not run,not run,not run,not run,not counted,not counted,"make b1-lec with the B1 register map pointed at the instances the ECO kept: top equivalent from any power-up state in 5 s, tile equivalent from a 4-cycle reset in 123 s"
