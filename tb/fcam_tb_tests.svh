@@ -1173,6 +1173,32 @@
   logic [95:0] fill_group_key [MAX_TILES][16];
   logic [7:0]  fill_tiles [TABLES];
   bit          fill_valid [TABLES];
+  logic [95:0] fill_row_key [MAX_TILES][BANKS];
+  int          fill_row_table [MAX_TILES][BANKS];
+
+  int          lowest_entries;
+
+  // a wild entry below an entry of its group hides it from the entry's own key, so one bit that only the entry
+  // ignores is flipped in the key, if there is one.
+  function automatic logic [95:0] lowest_key(int tile, int entry);
+    logic [95:0] key;
+    bit hit;
+    logic [14:0] index;
+    logic [63:0] data;
+    for (int i = -1; i < 96; i++) begin
+      if (i >= 0 && env.model.entry_mask[tile][entry][i])
+        continue;
+      key = fill_key[tile][entry];
+      if (i >= 0)
+        key[i] = ~key[i];
+      env.model.search(8'(1 << tile), 6'(fill_table[tile][entry]), key, hit, index, data);
+      if (hit && index[6:0] == 7'(entry)) begin
+        lowest_entries++;
+        return key;
+      end
+    end
+    return fill_key[tile][entry];
+  endfunction
 
   task automatic program_fill_descriptors();
     for (int t = 0; t < TABLES; t++)
@@ -1237,6 +1263,24 @@
       for (int t = 0; t < env.tiles; t++)
         env.push_search((t + e) % PORTS, fill_table[t][e], fill_key[t][e], 0);
     wait_quiet();
+
+    // each entry as the lowest match of its tile, with every table valid in both of its tiles
+    for (int t = 0; t < TABLES; t++) begin
+      logic [7:0] home;
+      home = (8'h11 << (t / 16)) & env.tile_mask;
+      if (!fill_valid[t] || (fill_tiles[t] & home) != home)
+        set_descriptor(t, 1'b1, fill_tiles[t] | home);
+    end
+    lowest_entries = 0;
+    for (int e = 0; e < ENTRIES; e++)
+      for (int t = 0; t < env.tiles; t++)
+        env.push_search((t + e + 2) % PORTS, fill_table[t][e], lowest_key(t, e), 0);
+    wait_quiet();
+    $display("%0d of %0d entries searched as the lowest match of their tile", lowest_entries, ENTRIES * env.tiles);
+    env.require(lowest_entries >= ENTRIES * env.tiles - 4, "entries searched as the lowest match of their tile");
+    for (int t = 0; t < TABLES; t++)
+      if (env.desc_valid[t] != fill_valid[t] || env.desc_tiles[t] != (fill_tiles[t] & env.tile_mask))
+        set_descriptor(t, fill_valid[t], fill_tiles[t]);
 
     // the key of one group under the table of another, and one group with any entry byte
     for (int t = 0; t < env.tiles; t++)
@@ -1351,6 +1395,39 @@
         env.push_search((t + b + 2) % PORTS, table_id, key, base + 2);
         env.push_search((t + b + 3) % PORTS, table_id, key, base + 5);
         wait_cycles(12);
+      end
+    wait_quiet();
+
+    // a row in every bank of every tile cleared, or given another key of the same hashes, as its old key is searched
+    for (int t = 0; t < env.tiles; t++)
+      for (int b = 0; b < BANKS; b++) begin
+        fill_row_table[t][b] = env.table_of_tile(t);
+        fill_row_key[t][b] = env.random_key();
+        env.plan_row(t, b, fill_row_table[t][b], fill_row_key[t][b], env.random_data(), 0);
+      end
+    wait_writes_done();
+    for (int t = 0; t < env.tiles; t++)
+      for (int b = 0; b < BANKS; b++) begin
+        logic [11:0] addr;
+        logic [7:0] twist;
+        longint base;
+        key = fill_row_key[t][b];
+        addr = {4'(b), probe_row(key, 6'(fill_row_table[t][b]), b)};
+        base = cycle + 3;
+        if ((t + b) % 2 == 0) begin
+          env.push_drawn_write(OP_CLEAR_ROW, t, addr, fill_row_table[t][b], 1'b0, base);
+        end else begin
+          // bytes 0 and 8 enter both hashes unrotated, so the same change to both keeps the row
+          twist = 8'(1 + env.random_below(255));
+          key[7:0] ^= twist;
+          key[71:64] ^= twist;
+          env.push_write(OP_SET_ROW, t, addr, fill_row_table[t][b], key, '1, env.random_data(), base);
+          env.push_search((t + b + 3) % PORTS, fill_row_table[t][b], key, base + 3);
+        end
+        env.push_search((t + b) % PORTS, fill_row_table[t][b], fill_row_key[t][b], base);
+        env.push_search((t + b + 1) % PORTS, fill_row_table[t][b], fill_row_key[t][b], base + 1);
+        env.push_search((t + b + 2) % PORTS, fill_row_table[t][b], fill_row_key[t][b], base + 2);
+        wait_cycles(14);
       end
     wait_quiet();
 
@@ -1524,26 +1601,27 @@
         end
       end
 
-    // port 0 behind a write that waits for a search on port 3, which port 1 starves
-    for (int t = 0; t < env.tiles; t++) begin
-      logic [95:0] key;
-      logic [95:0] row_key;
-      logic [63:0] data;
-      bit near;
-      key = env.random_key();
-      row_key = env.random_key();
-      data = env.random_data();
-      near = t < spare;
-      env.stream_tables[1] = near ? '{48} : '{52};
-      env.stream_rate[1] = 100;
-      wait_cycles(4);
-      env.push_search(3, near ? 50 : 51, key, 0);
-      wait_cycles(4);
-      env.plan_row(near ? spare : 0, 0, 50, row_key, data, 0);
-      wait_cycles(4);
-      env.push_search(0, near ? 56 + t : (t == spare) ? 62 : 47, key, 0);
-      wait_cycles(6);
-      write_tile_mode(env.tile_mode ^ 8'(1 << t), 1'b0);
-      wait_quiet();
-    end
+    // port 0, then port 1, behind a write that waits for a search on port 3, which the other of the two starves
+    for (int held = 0; held < 2; held++)
+      for (int t = 0; t < env.tiles; t++) begin
+        logic [95:0] key;
+        logic [95:0] row_key;
+        logic [63:0] data;
+        bit near;
+        key = env.random_key();
+        row_key = env.random_key();
+        data = env.random_data();
+        near = t < spare;
+        env.stream_tables[1 - held] = near ? '{48} : '{52};
+        env.stream_rate[1 - held] = 100;
+        wait_cycles(4);
+        env.push_search(3, near ? 50 : 51, key, 0);
+        wait_cycles(4);
+        env.plan_row(near ? spare : 0, 0, 50, row_key, data, 0);
+        wait_cycles(4);
+        env.push_search(held, near ? 56 + t : (t == spare) ? 62 : 47, key, 0);
+        wait_cycles(6);
+        write_tile_mode(env.tile_mode ^ 8'(1 << t), 1'b0);
+        wait_quiet();
+      end
   endtask
