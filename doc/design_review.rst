@@ -324,5 +324,6 @@ The B1 bench's six runs ``control``, ``read_first``, ``alternate``, ``resets``,
 ``control_change`` and ``workload`` pass in Verilator and the simulator on the patched RTL
 (``make bench-b1``), and each of six faults planted in a copy of the patched RTL fails at least two
 of them. Both levels of both steppings are routed and signed off, as the README and the run records
-give. The B1 parts of R5, R7, S1 and S3 are covered by the protocol models and by the B1 bench's
+give. The equivalence checker proves both B1 netlists equal to the patched RTL, the top from any
+power-up state and the tile from a reset of 4 cycles (run lec-b1-hints). The B1 parts of R5, R7, S1 and S3 are covered by the protocol models and by the B1 bench's
 ``read_first`` and ``control_change`` runs.

@@ -20,10 +20,11 @@ tile is `doc/images/fcam_tile_routed.png`.
 Release 1.0
 -----------
 
-Release 1.0 is commit 35ca47e. Its layouts are those of run `flow12`, and B1 is made from
-them by the ECO scripts. `make signoff` on a clean clone of that commit rebuilt all four layouts
-and ran the sign-off command with `--release` on each, then every own check (run `e2e-release`).
-Later commits change documents only.
+Release 1.0 is commit 040d1ff. Its layouts are those of run `flow12`, and B1 is made from
+them by the ECO scripts. `make signoff` on a clean clone of that commit rebuilt all four layouts,
+byte-identical to those of `flow12` and `b1-eco`, ran the sign-off command with `--release` on
+each, then every own check and both B1 equivalence proofs, all passing, in 114 minutes (run
+`e2e-release-2`). Later commits change documents and records only.
 
 Targets and results
 -------------------
@@ -35,10 +36,10 @@ typical-only views and is an estimate.
 
 | target | specification | A0 | B1 | runs |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks; 29 with the record under `--release`), top PASS (29; 30) | tile PASS (30 checks), top PASS (31, frozen and levels included), both under `--release` | signoff-tile-a0, signoff-top-a0 on 1448add; e2e-release on 35ca47e |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks; 29 with the record under `--release`), top PASS (29; 30) | tile PASS (30 checks), top PASS (31, frozen and levels included), both under `--release` | signoff-tile-a0, signoff-top-a0 on 1448add; e2e-release-2 on 040d1ff |
 | core clock | 1.1 GHz (909 ps) at SS with OCV | setup at SS: tile +80.3 ps, top +54.5 ps | tile +80.2 ps, top +53.3 ps | signoff-*-a0, signoff-*-b1 |
 | hold | met at every corner | FF: tile +4.4 ps, top +8.1 ps | tile +4.4 ps, top +8.1 ps | signoff-*-a0, signoff-*-b1 |
-| flat timing | both levels, every mode and corner | setup at SS +37.8 ps, hold at FF +5.7 ps | setup at SS +40.1 ps, hold at FF +5.7 ps | flat-a0, flat-b1 (`make checks-flat`) |
+| flat timing | both levels, every mode and corner | setup at SS +37.8 ps, hold at FF +5.7 ps | setup at SS +40.1 ps, hold at FF +5.7 ps | flat-a0, flat-b1, e2e-release-2 (`make checks-flat`) |
 | clock trees | insertion delay and skew | top clk registers 576 to 633 ps at SS, tiles' registers 606 to 613 ps, pclk 228 to 232 ps; tile 263 to 295 ps; sign-off's skew tile 32.9 ps, top 48.9 ps | the same trees | flow12 (`make fcam-clock fcam_tile-clock`), signoff-*-a0 |
 | search latency | at most 12 cycles, fixed | 11 cycles | 11 cycles | bench `workload` in the sign-off runs |
 | throughput | four results a cycle (goal 3.9) | 4.000 results a cycle | 4.000 | bench `workload` in the sign-off runs |
@@ -49,13 +50,13 @@ typical-only views and is an estimate.
 | spares | 3% of cell area, a cluster within 30 um of every site | tile 3.63%, farthest site 28.6 um; top 5.47%, 29.5 um | | flow12 (`make checks-targets` on the final DEFs) |
 | B1 spare use | each change at most 30 spare gates and two spare flops | | read-first 8 gates and 1 flop, port order 2 gates; no cell added, removed, moved or resized | b1-eco (`make checks-spares`) |
 | GDS XOR | every layer through V0 equal | | clean at both levels, 17 layers each | b1-eco (`make checks-xor`) |
-| equivalence | each netlist equal to its RTL | sign-off's equiv and rtl pass | sign-off's equiv and rtl pass at both levels; the equivalence checker proves the tile from a 4-cycle reset and gives no answer on the top | signoff-*-b1, lec-b1-top (`make b1-lec`) |
+| equivalence | each netlist equal to its RTL | sign-off's equiv and rtl pass | sign-off's equiv and rtl pass at both levels; the equivalence checker proves the tile from a 4-cycle reset and the top from any power-up state | signoff-*-b1, lec-b1-hints (`make b1-lec`) |
 | SLVT share | at most 35% of cells | tile 1.8%, top 5.0% | the same cells | flow12 (`make checks-targets` on the final DEFs) |
 | top channels | at most 10 um | 5.13 to 5.24 um | the same | flow12 (`make checks-targets`) |
 | routing | clean, tile M1 to M6, top M1 to M7 | no router violation; layers and pin sides as specified | no router violation | flow12, b1-eco, sign-off runs |
 | DRC, LVS | clean | pass at both levels (sign-off's drc on a share of the windows) | pass at both levels | signoff-*-a0, signoff-*-b1 |
-| coverage | 90% of lines and branches | top 99.7% and 98.1%, tile 99.5% and 98.1% | tile 99.5% and 98.7%, top 99.7% and 99.4% | signoff-*-a0, e2e-release |
-| mutants | 26 of 30, and 14 of 20 in control logic | tile 29 and 19, top 30 and 16 | tile 28 and 19, top 28 and 17 | signoff-*-a0, e2e-release |
+| coverage | 90% of lines and branches | top 99.7% and 98.1%, tile 99.5% and 98.1% | tile 99.5% and 98.7%, top 99.7% and 99.4% | e2e-release-2 |
+| mutants | 26 of 30, and 14 of 20 in control logic | tile 29 and 19, top 30 and 16 | tile 29 and 19, top 30 and 17 | e2e-release-2 |
 | scan | every chain flushes | tile 4 chains, top 9 chains | the same chains | `make checks-scan-tile`, `checks-scan-top` in both steppings |
 | power | from the workload run | tile 105.4 mW (98.7 in the SRAMs), engine 651.0 mW | tile 105.4 mW, engine 651.8 mW | signoff-*-a0, signoff-*-b1 |
 
@@ -65,13 +66,11 @@ Status
 A0 and B1 are signed off at both levels. The whole runs signoff-tile-a0 and signoff-top-a0
 (1448add) give SIGNOFF PASS against the specification's limits and are recorded in
 `runs/signoff.csv`, as are the B1 runs signoff-tile-b1 and signoff-top-b1. `make signoff` on a
-clean clone of 35ca47e (run e2e-release) rebuilt all four layouts and gave SIGNOFF PASS with
-`--release` on all four (tile A0 29 checks, top A0 30, tile B1 30, top B1 31). Of the own
-checks, that run had passed A0's scan shift, four-state reset, targets and floorplan checks when
-this commit landed; flat timing, drop shares, the B1 checks, the spare count, the XOR and the B1
-tile's proof were run on the build of the main working tree, whose four DEFs are identical to the
-clone's (same md5), and passed there. The RTL of
-the top changed once after the freeze at 688d807 (50bc7f0, design review E1); the tile's RTL is
+clean clone of 040d1ff (run e2e-release-2) rebuilt all four layouts and gave SIGNOFF PASS with
+`--release` on all four (tile A0 29 checks, top A0 30, tile B1 30, top B1 31), then passed every
+own check of both steppings: scan shift, four-state reset, targets, floorplan, flat timing, drop
+shares, spare use, GDS XOR and the equivalence proofs of both B1 netlists. The RTL of the top
+changed once after the freeze at 688d807 (50bc7f0, design review E1); the tile's RTL is
 unchanged since the freeze. Every figure in this file comes from the runs named beside it, which
 are listed with their commits in `runs/runs.csv`.
 
@@ -91,16 +90,14 @@ Closed:
   `2026-12-21-b1-spare-budget`);
 - the project's own checks: scan shift, four-state reset, targets, floorplan, drop shares and flat
   timing, spare use and GDS XOR, each shown failing on bad inputs in `tests/`;
-- `make signoff` and `make handoff`, for A0 and B1 of both levels.
+- `make signoff` and `make handoff`, for A0 and B1 of both levels;
+- both B1 netlists proved equal to their patched RTL by the equivalence checker, the top from any
+  power-up state (run record `2026-12-21-b1-top-proof`), and better tests for the B1 bench's
+  surviving mutants 17 (tile), 2 and 13 (top), which the sign-off's mutant check now catches.
 
 Open:
 
-- `signoff/pending` holds one row: the equivalence checker gives no answer on the B1 top against
-  its patched RTL (from any state it finds no relation between the registers, and from a reset its
-  search ran out of budgets of up to 6,000 s); sign-off's equiv and rtl checks pass on it, and the
-  checker proves the B1 tile from a 4-cycle reset (`make b1-lec-tile`, part of `make signoff`);
-- B1 mutants 17 (tile, caught by A0's `hashed` run), 2 and 13 (top) survive the B1 bench; their
-  better tests are not written yet.
+- nothing; `signoff/pending` is empty.
 
 Listed misses and weaknesses:
 
@@ -111,10 +108,8 @@ Listed misses and weaknesses:
   second capture of the same held row) and 110 (`access_wdata` loaded every cycle while its
   source is held by the handshake). None can be seen at the ports under legal inputs; each stays
   listed;
-- B1 mutants that survive the B1 bench (run e2e-release): tile 17, 25 and 99, top 92, 93 and 101
-  (the counterparts of the A0 survivors above, and 17 in the tile), and top 2 (`port_queued_tiles`
-  of port 3 stuck at 0 in the mode-change busy term) and 13 (a priority tree's `valid` stuck at 1);
-  17, 2 and 13 have no better test yet;
+- B1 mutants that survive the B1 bench: tile 25 and 99, top 92, 93 and 101, the counterparts
+  of the A0 survivors above;
 - global routing of the tile keeps 102 tracks of overflow after repair at the top of its south pin
   channels, and the top 10, each on an edge with free tracks, which detailed routing clears with no
   violation; fewer wires through the tile's south channels would need a change of its pin order
