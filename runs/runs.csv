@@ -105,3 +105,4 @@ lec-b1-top,2026-12-21,9518b11,fcam,equivalence,not run,not run,not run,not run,n
 e2e-release,2026-12-21,35ca47e,both,sign-off,53.3,0.0,4.4,not run,0,not counted,not counted,"make signoff SIGNOFF_FLAGS=--release on a clean clone, about 2 h: SIGNOFF PASS fcam_tile-a0 (29), fcam-a0 (30), fcam_tile-b1 (30; mutants 28/30, 19/20), fcam-b1 (31; mutants 28/30, 17/20); A0 scan, reset, targets and floorplan checks passed before landing"
 lec-b1-hints,2026-12-21,472b9db,both,equivalence,not run,not run,not run,not run,not run,not counted,not counted,"make b1-lec with the B1 register map pointed at the instances the ECO kept: top equivalent from any power-up state in 5 s, tile equivalent from a 4-cycle reset in 123 s"
 e2e-release-2,2026-12-21,040d1ff,both,sign-off,53.3,0.0,4.4,not run,0,not counted,not counted,"make signoff SIGNOFF_FLAGS=--release on a clean clone, 114 min, four DEFs byte-identical to flow12 and b1-eco: SIGNOFF PASS fcam_tile-a0 (29; mutants 29/30, 19/20), fcam-a0 (30; 30/30, 16/20), fcam_tile-b1 (30; 29/30, 19/20), fcam-b1 (31; 30/30, 17/20); every own check of both steppings passes, flat +37.8/+40.1 ps setup at SS and +5.7 ps hold at FF, drop 2.40% in all, B1 proofs tile 87 s and top 4 s"
+handoff-release-2,2026-12-21,040d1ff,both,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"make handoff on the clean clone of e2e-release-2, 70 s at 4 threads: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of three modes for A0 and B1 of both levels; the tile's A0 and B1 LEFs are identical"
