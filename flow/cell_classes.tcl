@@ -123,11 +123,57 @@ proc hold_start {inst} {
     return register
 }
 
+# registers on the branches that the clock tree delays behind a gate (flow/cts.tcl), found down from each chain's end
+set delayed {}
+foreach inst [$block getInsts] {
+    if {![string match capture_delay_* [$inst getName]]} {
+        continue
+    }
+    set nets [list [output_net $inst]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            if {[is_repeater $sink]} {
+                lappend nets [output_net $sink]
+            } elseif {[[$sink getMaster] isSequential]} {
+                dict set delayed [$sink getName] 1
+            }
+        }
+    }
+}
+
+# whether a repeater chain ends at the data input of a delayed register
+proc feeds_delayed {inst} {
+    set nets [list [output_net $inst]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            if {[is_repeater $sink]} {
+                lappend nets [output_net $sink]
+            } elseif {[[$iterm getMTerm] getName] eq "D" && [dict exists $::delayed [$sink getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # hold cells by the pins their chain serves
 proc hold_class {inst} {
     set ends [chain_ends $inst]
     if {[lsearch -glob $ends macro:*] >= 0} {
         return $::macro_label
+    }
+    if {[feeds_delayed $inst]} {
+        return "hold, inputs of delayed registers"
     }
     if {[lsearch -exact $ends SI] >= 0} {
         return "hold, scan paths (SI)"
@@ -185,6 +231,7 @@ foreach inst [$block getInsts] {
         spare_*_tie_* { count "spares, tie cells" }
         spare_* { count "spares" }
         clkbuf_* { count "clock tree" }
+        capture_delay_* { count "clock tree, branch delays" }
         input* - output* { count "port buffers" }
         hold* {
             set class [hold_class $inst]
