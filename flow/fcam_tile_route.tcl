@@ -8,6 +8,14 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set macro_clock_pin clk
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_write_data wd_in*
+# capture branches wait behind their clock gates until the SRAM write data have this hold slack at FF on estimated
+# wires, which leaves room for the routes and for the ECO's 5 ps over the constraints' uncertainty
+set capture_delay_cell BUFx2_ASAP7_75t_SL
+set capture_hold_target 25
+set capture_chain_limit 16
+# branches that feed the capture registers wait until those registers' data inputs have this hold slack from them
+set capture_feed_target 5
 
 # repair after the tree and after global route
 set setup_margin 10

@@ -86,7 +86,7 @@ $(BUILD)/fcam/2_1_floorplan.sum: $(BUILD)/fcam_tile/fcam_tile.lef
 
 # clock tree and global route of the tile, with repair after each, then detailed route and fill
 FLOW_TILE_LATE := flow/open_corners.tcl flow/fcam_tile_route.tcl $(FLOW_TILE_SDC)
-$(eval $(call stage_rules,fcam_tile,4_1,cts,$(BUILD)/fcam_tile/3_3_detail.odb,flow/cts.tcl $(FLOW_TILE_LATE)))
+$(eval $(call stage_rules,fcam_tile,4_1,cts,$(BUILD)/fcam_tile/3_3_detail.odb,flow/cts.tcl flow/scan.tcl flow/scan_order.tcl $(FLOW_TILE_LATE)))
 $(eval $(call stage_rules,fcam_tile,4_2,grt,$(BUILD)/fcam_tile/4_1_cts.odb,flow/global_route.tcl $(FLOW_TILE_LATE)))
 $(eval $(call stage_rules,fcam_tile,5_1,route,$(BUILD)/fcam_tile/4_2_grt.odb,flow/detail_route.tcl $(FLOW_TILE_LATE)))
 

@@ -9,6 +9,11 @@ foreach {layers adjustment} $routing_adjustments {
 }
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
 estimate_parasitics -global_routing
+
+# port budgets from the routes
+# the constraints take the register nearest the mean arrival as they are read, which the session opened on no wires
+read_flow_sdc
+estimate_parasitics -global_routing
 report_corners "grt before repair"
 
 # repair on the global routes, whose edits are routed again at the end
