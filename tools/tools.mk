@@ -9,8 +9,11 @@ FLOW_THREADS ?= 8
 # $(call synthesize,LEVEL,NETLIST,STAGES,LOG)
 synthesize = $(SYNTH) --run-record $(4).json tools/synth.tcl $(1) $(2) $(3) $(FLOW_THREADS) > $(4) 2>&1
 
+# settings of the tool's own that every layout session sources
+LAYOUT_SETTINGS := tools/layout_settings.tcl
+
 # $(call layout,SCRIPT,LOG)
-layout = $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
+layout = LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
 # a flat timing session of the project's own check, which fills in {script}
 FLAT_TIMING_COMMAND := $(PNR) -exit -no_init -no_splash -threads 4 {script}
