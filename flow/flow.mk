@@ -1,4 +1,4 @@
-FLOW_COMMON := flow/open.tcl flow/kit.tcl flow/sdc.tcl
+FLOW_COMMON := flow/open.tcl flow/kit.tcl flow/sdc.tcl $(LAYOUT_SETTINGS)
 
 FLOW_TILE_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/tile/*.sv))
 FLOW_TILE_SDC := constraints/fcam_tile.sdc constraints/fcam_tile_func.sdc

@@ -25,6 +25,12 @@ if {[info exists ::env(STAGE_IN)]} {
     link_design $design
 }
 
+# the tool's own settings
+if {![info exists ::env(LAYOUT_SETTINGS)] || ![file exists $::env(LAYOUT_SETTINGS)]} {
+    error "open: the settings file named by LAYOUT_SETTINGS is missing"
+}
+source $::env(LAYOUT_SETTINGS)
+
 # constraints
 source flow/sdc.tcl
 if {![info exists ::scan_free]} {

@@ -33,6 +33,10 @@ foreach repair_corner $::session_corners {
 
 # design and constraints
 read_db $::env(STAGE_IN)
+if {![info exists ::env(LAYOUT_SETTINGS)] || ![file exists $::env(LAYOUT_SETTINGS)]} {
+    error "open: the settings file named by LAYOUT_SETTINGS is missing"
+}
+source $::env(LAYOUT_SETTINGS)
 source flow/sdc.tcl
 if {![info exists ::scan_free]} {
     set ::scan_free 1
