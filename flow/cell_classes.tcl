@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
+set ::stage_spef $::env(BUILD_DIR)/$::env(STAGE_IN_SPEF)
 source flow/open_corners.tcl
 set block [ord::get_db_block]
-read_spef $build/$::env(STAGE_IN_SPEF)
 
 # names in the synthesized netlist and in the placed database, which tell the stage that added a repair cell
 proc instance_names {path pattern} {

@@ -1,9 +1,10 @@
-# hold is repaired in a session with the fast corner alone, since the port budgets then take the reference
-# pins that sign-off takes, and a session with both corners saw the fast corner's hold at the ports 5 ps better
+# hold is repaired in a session with the fast corner alone and the extracted wires read before the constraints,
+# since the port budgets then take the reference pins that sign-off takes. A session with both corners saw the fast
+# corner's hold at the ports 5 ps better, and one that read the wires after the constraints misread it by 4 to 9 ps
 set ::clock_tree_built 1
+set ::stage_spef $::env(BUILD_DIR)/$::env(STAGE_IN_SPEF)
 source flow/open_corners.tcl
 set block [ord::get_db_block]
-read_spef $build/$::env(STAGE_IN_SPEF)
 report_corners "eco before repair"
 
 # pins of every net before the edit
@@ -113,6 +114,8 @@ write_def $build/$::env(STAGE_OUT).def
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$::env(STAGE_OUT).spef
 read_spef $build/$::env(STAGE_OUT).spef
+# constraints again, so that the port budgets take their reference on the new wires
+read_flow_sdc
 report_corners "eco after repair"
 report_checks -path_delay min -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -26,9 +26,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # a port buffer's net met the slew limit on the global routes and broke it at SS by 8 ps once extracted
 set slew_margin 10
 set congestion_iterations 100
-# a session with one corner, as sign-off times it, chooses other reference pins for the port budgets than one with both,
-# and saw the fast corner's hold at the ports up to 11 ps worse, so the top repairs hold with that margin
-set route_hold_margin 12
+# a hold margin just under zero stops the padding of ends that already meet hold, and the ECO, which times the port
+# budgets as sign-off does, repairs what the global routes leave
+set route_hold_margin -0.5
 
 # ECO on the routed database
 # the constraints' 10 ps of hold uncertainty and 5 ps of margin, since hold inside a tile reads a few ps worse

@@ -26,6 +26,11 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
+# hold repair may make a buffer on a long wire a delay cell, which broke the slew limit once extracted, so electrical
+# repair runs again
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report

@@ -31,12 +31,17 @@ foreach repair_corner $::session_corners {
     }
 }
 
-# design and constraints
+# design, the extracted wires where a stage gives them, and constraints
+# the wires are read first, because the port budgets take the register nearest the mean clock arrival as their
+# reference when the constraints are read, and sign-off chooses it on its extracted wires
 read_db $::env(STAGE_IN)
 if {![info exists ::env(LAYOUT_SETTINGS)] || ![file exists $::env(LAYOUT_SETTINGS)]} {
     error "open: the settings file named by LAYOUT_SETTINGS is missing"
 }
 source $::env(LAYOUT_SETTINGS)
+if {[info exists ::stage_spef]} {
+    read_spef $::stage_spef
+}
 source flow/sdc.tcl
 if {![info exists ::scan_free]} {
     set ::scan_free 1

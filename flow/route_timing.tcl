@@ -1,8 +1,8 @@
 # one corner a session, as sign-off times it, on the extracted parasitics of the detailed routes
 set ::clock_tree_built 1
 set ::scan_free 0
+set ::stage_spef $::env(BUILD_DIR)/$::env(STAGE_OUT).spef
 source flow/open_corners.tcl
-read_spef $build/$::env(STAGE_OUT).spef
 
 set report [open $build/$::env(STAGE_OUT)_timing_$corner.rpt w]
 puts $report [format "%s corner, extracted: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
