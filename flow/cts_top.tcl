@@ -25,7 +25,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance
+    -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 detailed_placement
 

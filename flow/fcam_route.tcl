@@ -16,6 +16,9 @@ set clock_cluster_diameter 30
 # broke the slew limit on the global routes
 set clock_buffer_distance 120
 set macro_clock_pin clk
+# the tree builder spends skew on timing unless it is bounded. The registers' arrivals at SS lay within 36 to 40 ps
+# of each other but for a tail of 1%, so that is the bound, and the tree then stays balanced
+set clock_max_skew 40
 
 # repair after the tree and after global route
 set setup_margin 10
