@@ -106,3 +106,8 @@ e2e-release,2026-12-21,35ca47e,both,sign-off,53.3,0.0,4.4,not run,0,not counted,
 lec-b1-hints,2026-12-21,472b9db,both,equivalence,not run,not run,not run,not run,not run,not counted,not counted,"make b1-lec with the B1 register map pointed at the instances the ECO kept: top equivalent from any power-up state in 5 s, tile equivalent from a 4-cycle reset in 123 s"
 e2e-release-2,2026-12-21,040d1ff,both,sign-off,53.3,0.0,4.4,not run,0,not counted,not counted,"make signoff SIGNOFF_FLAGS=--release on a clean clone, 114 min, four DEFs byte-identical to flow12 and b1-eco: SIGNOFF PASS fcam_tile-a0 (29; mutants 29/30, 19/20), fcam-a0 (30; 30/30, 16/20), fcam_tile-b1 (30; 29/30, 19/20), fcam-b1 (31; 30/30, 17/20); every own check of both steppings passes, flat +37.8/+40.1 ps setup at SS and +5.7 ps hold at FF, drop 2.40% in all, B1 proofs tile 87 s and top 4 s"
 handoff-release-2,2026-12-21,040d1ff,both,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"make handoff on the clean clone of e2e-release-2, 70 s at 4 threads: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of three modes for A0 and B1 of both levels; the tile's A0 and B1 LEFs are identical"
+capture-lag-4,2026-12-21,working tree before 7daea97,fcam_tile,ECO,49.4,0.0,5.3,not run,0,not counted,29708,"capture and row-bus branches delayed behind their gates by SLVT/RVT chains, scan chains in clock order: SRAM input hold cells 212; sign-off clocks failed, port registers 64 ps from the mean at SS; dropped"
+capture-gate-clock,2026-12-21,7daea97,fcam_tile,ECO,37.1,0.0,6.8,not run,0,not counted,28957,"each bank's SRAM clock from its capture gate's clock net, 28 delay buffers, scan chains in clock order: SRAM input hold cells 2,212 to 193; sign-off slack, clocks, electrical pass (setup +30.6 ps SS, hold +4.5 ps FF)"
+top-c2,2026-12-21,77f9fcb (side branch; same content as 8e67729),fcam,ECO,28.5,0.0,7.3,not run,0,not counted,31201,"release 1.0 tile views; crosstalk buffering off, ECO reads wires before constraints, route hold margin -0.5 ps, tree skew bound 40 ps: sign-off slack, electrical, clocks pass (setup +27.0 ps SS, hold +6.7 ps FF)"
+flow-r11,2026-12-21,8e67729,both,ECO,27.0,0.0,6.8,not run,0,not counted,205560,"release 1.1 candidate: tile 28,919 and top 32,046 placed cells, 205,560 with six tiles; flow setup at SS tile +36.2 ps, top +27.0 ps; B1 spares read-first 8 gates 2 flops, port order 2 gates, XOR clean; checks-scan-top fails on chains 0 to 5"
+signoff-tile-a0-r11,2026-12-21,8e67729,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,28395,28919,"whole sign-off with --record: SIGNOFF PASS, 28 checks; power 105.4 mW (SRAMs 98.7); drop VDD 0.40%"

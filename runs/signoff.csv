@@ -31,18 +31,18 @@ fcam-b1,timed_endpoints,54105
 fcam-b1,wire_length_um,705789
 fcam_tile-a0,bench_latency_cycles,11
 fcam_tile-a0,bench_results_per_cycle,4
-fcam_tile-a0,cell_area_um2,4240.58
+fcam_tile-a0,cell_area_um2,4041.71
 fcam_tile-a0,core_area_um2,27665.6
 fcam_tile-a0,die_area_um2,28395
 fcam_tile-a0,excepted_endpoints,0
 fcam_tile-a0,exceptions,1
-fcam_tile-a0,hold_slack_ns,0.004411
+fcam_tile-a0,hold_slack_ns,0.006714
 fcam_tile-a0,period_ns,0.909
-fcam_tile-a0,power_mw,105.361
-fcam_tile-a0,setup_slack_ns,0.080267
+fcam_tile-a0,power_mw,105.394
+fcam_tile-a0,setup_slack_ns,0.043424
 fcam_tile-a0,synth_cells,22693
 fcam_tile-a0,timed_endpoints,36507
-fcam_tile-a0,wire_length_um,525482
+fcam_tile-a0,wire_length_um,526492
 fcam_tile-b1,bench_latency_cycles,11
 fcam_tile-b1,bench_results_per_cycle,4
 fcam_tile-b1,cell_area_um2,4240.58
