@@ -146,18 +146,29 @@ class Level:
                 raise Unreadable(f"{design.name}: port {port} has no direction")
             stream.write(f"  {direction} {escaped(port)};\n")
 
+        # a net keeps its name unless a port that it does not reach has that name, as a repair can leave behind
+        names = {}
+        for net, connections in design.nets.items():
+            if net in design.pins and ("PIN", net) not in connections:
+                renamed = f"inner_{net}"
+                while renamed in design.nets or renamed in design.pins:
+                    renamed = f"inner_{renamed}"
+                names[net] = renamed
+            else:
+                names[net] = net
+
         for net, connections in design.nets.items():
             if net in design.supply_nets:
                 continue
-            if net not in design.pins:
-                stream.write(f"  wire {escaped(net)};\n")
+            if names[net] not in design.pins:
+                stream.write(f"  wire {escaped(names[net])};\n")
             for instance, port in connections:
-                if instance != "PIN" or port == net:
+                if instance != "PIN" or port == names[net]:
                     continue
                 if design.pins[port]["direction"] == "INPUT":
-                    stream.write(f"  assign {escaped(net)} = {escaped(port)};\n")
+                    stream.write(f"  assign {escaped(names[net])} = {escaped(port)};\n")
                 else:
-                    stream.write(f"  assign {escaped(port)} = {escaped(net)};\n")
+                    stream.write(f"  assign {escaped(port)} = {escaped(names[net])};\n")
 
         pins_of = {}
         for net, connections in design.nets.items():
@@ -165,7 +176,7 @@ class Level:
                 continue
             for instance, pin in connections:
                 if instance != "PIN":
-                    pins_of.setdefault(instance, []).append((pin, net))
+                    pins_of.setdefault(instance, []).append((pin, names[net]))
 
         unused = 0
         for instance, entry in design.components.items():

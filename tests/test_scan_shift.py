@@ -73,3 +73,10 @@ def test_simulator_time_out_fails(tmp_path):
     code, failed, output = run("good.def", tmp_path, command, timeout=2)
     assert code == 2, output
     assert "time-out" in output, output
+
+
+def test_net_named_like_another_port_shifts(tmp_path):
+    # a repair can leave an inner net with the name of a port that has moved to another net
+    code, failed, output = run("port_named_net.def", tmp_path)
+    assert code == 0, output
+    assert "PASS chain1/shift: 3 cycles, inverted" in output
