@@ -127,8 +127,15 @@ proc stitch_chains {} {
                 set old [$out_term getNet]
                 if {$old ne $net} {
                     if {$old ne "NULL"} {
+                        set old_name [$old getName]
                         $out_term disconnect
                         drop_unread $old
+                        # a block's chain output that keeps the port's name would be joined to the port again in
+                        # a netlist written from the layout
+                        set left [$block findNet $old_name]
+                        if {$left ne "NULL" && $old_name eq $out_port} {
+                            $left rename "[regsub -all {\W} $out_port _]_inner"
+                        }
                     }
                     $out_term connect $net
                 }
