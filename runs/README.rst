@@ -46,4 +46,10 @@ record                                     decision
 ``2026-12-20-top-detailed-route.rst``      top routed with no violation, flat reserve kept
 ``2026-12-20-tile-signoff.rst``            first whole sign-off of the tile, four real misses
 ``2026-12-20-signoff-both-levels.rst``     ECO stage, grids for the drop shares, both levels signed
+``2026-12-21-global-route-overflow.rst``   spine logic spread, top overflow 964 to 10 tracks
+``2026-12-21-b1-spare-budget.rst``         B1 changes on spare cells within their budget
+``2026-12-21-b1-top-proof.rst``            B1 register map pointed at the kept instances
+``2026-12-21-cell-growth.rst``             cells by class, scan chains in clock order at the top
+``2026-12-21-tile-capture-clocks.rst``     SRAM clocks from the capture gates, not delayed branches
+``2026-12-21-top-repair-cells.rst``        crosstalk cures off, port hold, tree skew bound
 =========================================  =====================================================

@@ -106,8 +106,10 @@ e2e-release,2026-12-21,35ca47e,both,sign-off,53.3,0.0,4.4,not run,0,not counted,
 lec-b1-hints,2026-12-21,472b9db,both,equivalence,not run,not run,not run,not run,not run,not counted,not counted,"make b1-lec with the B1 register map pointed at the instances the ECO kept: top equivalent from any power-up state in 5 s, tile equivalent from a 4-cycle reset in 123 s"
 e2e-release-2,2026-12-21,040d1ff,both,sign-off,53.3,0.0,4.4,not run,0,not counted,not counted,"make signoff SIGNOFF_FLAGS=--release on a clean clone, 114 min, four DEFs byte-identical to flow12 and b1-eco: SIGNOFF PASS fcam_tile-a0 (29; mutants 29/30, 19/20), fcam-a0 (30; 30/30, 16/20), fcam_tile-b1 (30; 29/30, 19/20), fcam-b1 (31; 30/30, 17/20); every own check of both steppings passes, flat +37.8/+40.1 ps setup at SS and +5.7 ps hold at FF, drop 2.40% in all, B1 proofs tile 87 s and top 4 s"
 handoff-release-2,2026-12-21,040d1ff,both,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"make handoff on the clean clone of e2e-release-2, 70 s at 4 threads: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of three modes for A0 and B1 of both levels; the tile's A0 and B1 LEFs are identical"
-capture-lag-4,2026-12-21,working tree before 7daea97,fcam_tile,ECO,49.4,0.0,5.3,not run,0,not counted,29708,"capture and row-bus branches delayed behind their gates by SLVT/RVT chains, scan chains in clock order: SRAM input hold cells 212; sign-off clocks failed, port registers 64 ps from the mean at SS; dropped"
-capture-gate-clock,2026-12-21,7daea97,fcam_tile,ECO,37.1,0.0,6.8,not run,0,not counted,28957,"each bank's SRAM clock from its capture gate's clock net, 28 delay buffers, scan chains in clock order: SRAM input hold cells 2,212 to 193; sign-off slack, clocks, electrical pass (setup +30.6 ps SS, hold +4.5 ps FF)"
-top-c2,2026-12-21,77f9fcb (side branch; same content as 8e67729),fcam,ECO,28.5,0.0,7.3,not run,0,not counted,31201,"release 1.0 tile views; crosstalk buffering off, ECO reads wires before constraints, route hold margin -0.5 ps, tree skew bound 40 ps: sign-off slack, electrical, clocks pass (setup +27.0 ps SS, hold +6.7 ps FF)"
-flow-r11,2026-12-21,8e67729,both,ECO,27.0,0.0,6.8,not run,0,not counted,205560,"release 1.1 candidate: tile 28,919 and top 32,046 placed cells, 205,560 with six tiles; flow setup at SS tile +36.2 ps, top +27.0 ps; B1 spares read-first 8 gates 2 flops, port order 2 gates, XOR clean; checks-scan-top fails on chains 0 to 5"
-signoff-tile-a0-r11,2026-12-21,8e67729,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,28395,28919,"whole sign-off with --record: SIGNOFF PASS, 28 checks; power 105.4 mW (SRAMs 98.7); drop VDD 0.40%"
+capture-lag-4,2026-12-21,working tree before 7daea97,fcam_tile,detailed route,49.4,0.0,5.3,not run,0,not counted,29708,"capture and row-bus branches delayed behind their gates by SLVT/RVT chains, scan chains in clock order: SRAM input hold cells 212; sign-off clocks failed, port registers 64 ps from the mean at SS; dropped"
+capture-gate-clock,2026-12-21,7daea97,fcam_tile,detailed route,37.1,0.0,6.8,not run,0,not counted,28957,"each bank's SRAM clock from its capture gate's clock net, 28 delay buffers, scan chains in clock order: SRAM input hold cells 2,212 to 193; sign-off slack, clocks, electrical pass (setup +30.6 ps SS, hold +4.5 ps FF)"
+top-c2,2026-12-21,77f9fcb (side branch; same content as 8e67729),fcam,detailed route,28.5,0.0,7.3,not run,0,not counted,31201,"release 1.0 tile views; crosstalk buffering off, ECO reads wires before constraints, route hold margin -0.5 ps, tree skew bound 40 ps: sign-off slack, electrical, clocks pass (setup +27.0 ps SS, hold +6.7 ps FF)"
+flow-r11,2026-12-21,8e67729 and 24774a7,both,detailed route,27.0,0.0,6.8,not run,0,not counted,205560,"release 1.1 candidate: tile 28,919 and top 32,046 placed cells, 205,560 with six tiles; flow setup at SS tile +36.2 ps, top +27.0 ps; B1 spares read-first 8 gates 2 flops, port order 2 gates, XOR clean. At 8e67729 checks-scan-top failed on chains 0 to 5 and sign-off structure on six scan outputs (a net kept the name scan_out[k]); 24774a7 renames it, tile byte-identical, top same cells and timing"
+signoff-tile-a0-r11,2026-12-21,8e67729,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,4041.7,28919,"whole sign-off with --record: SIGNOFF PASS, 28 checks; power 105.4 mW (SRAMs 98.7); drop VDD 0.40%"
+signoff-top-a0-r11,2026-12-21,1459d24,fcam,sign-off,29.2,0.0,8.1,not run,0,5064.1,32046,"whole sign-off with --record: SIGNOFF PASS, 29 checks; power 650.9 mW (tiles 632.4); drop VSS 1.98%; own checks of A0 pass (scan, reset, targets, floorplan, flat +26.1/+6.7 ps, drop 2.38% in all)"
+handoff-r11,2026-12-21,1459d24,both,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"make handoff on the release 1.1 candidate, 43 s at 4 threads; the tile's A0 and B1 LEFs identical"

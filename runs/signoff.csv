@@ -1,19 +1,19 @@
 name,figure,value
 fcam-a0,bench_latency_cycles,11
 fcam-a0,bench_results_per_cycle,4
-fcam-a0,cell_area_um2,5439.78
+fcam-a0,cell_area_um2,5064.13
 fcam-a0,core_area_um2,204437
 fcam-a0,die_area_um2,206396
 fcam-a0,excepted_endpoints,408
 fcam-a0,exceptions,10
-fcam-a0,hold_slack_ns,0.008135
+fcam-a0,hold_slack_ns,0.008139
 fcam-a0,max_delays_ns,1.454
 fcam-a0,period_ns,0.909
-fcam-a0,power_mw,651.024
-fcam-a0,setup_slack_ns,0.054497
+fcam-a0,power_mw,650.91
+fcam-a0,setup_slack_ns,0.029184
 fcam-a0,synth_cells,17997
 fcam-a0,timed_endpoints,54105
-fcam-a0,wire_length_um,705712
+fcam-a0,wire_length_um,710392
 fcam-b1,bench_latency_cycles,11
 fcam-b1,bench_results_per_cycle,4
 fcam-b1,cell_area_um2,5439.78
@@ -45,15 +45,15 @@ fcam_tile-a0,timed_endpoints,36507
 fcam_tile-a0,wire_length_um,526492
 fcam_tile-b1,bench_latency_cycles,11
 fcam_tile-b1,bench_results_per_cycle,4
-fcam_tile-b1,cell_area_um2,4240.58
+fcam_tile-b1,cell_area_um2,4041.71
 fcam_tile-b1,core_area_um2,27665.6
 fcam_tile-b1,die_area_um2,28395
 fcam_tile-b1,excepted_endpoints,0
 fcam_tile-b1,exceptions,1
-fcam_tile-b1,hold_slack_ns,0.004408
+fcam_tile-b1,hold_slack_ns,0.006714
 fcam_tile-b1,period_ns,0.909
-fcam_tile-b1,power_mw,105.44
-fcam_tile-b1,setup_slack_ns,0.080209
+fcam_tile-b1,power_mw,105.48
+fcam_tile-b1,setup_slack_ns,0.043433
 fcam_tile-b1,synth_cells,22660
 fcam_tile-b1,timed_endpoints,36510
-fcam_tile-b1,wire_length_um,525727
+fcam_tile-b1,wire_length_um,526740

@@ -12,19 +12,55 @@ documents and the run records.
 
 <img src="doc/images/fcam_routed.png" alt="routed engine" width="300">
 
-The picture is the routed engine of run `flow12` (the layout of release 1.0): six tiles in two
+The picture is the routed engine of run `flow-r11` (the release 1.1 candidate): six tiles in two
 rows of three, the south row mirrored, around the spine that carries the request crossbar,
 arbitration, write dispatch and merge. The picture is written by `make fcam-picture`; the routed
 tile is `doc/images/fcam_tile_routed.png`.
 
-Release 1.0
------------
+Releases
+--------
 
 Release 1.0 is commit 040d1ff. Its layouts are those of run `flow12`, and B1 is made from
 them by the ECO scripts. `make signoff` on a clean clone of that commit rebuilt all four layouts,
 byte-identical to those of `flow12` and `b1-eco`, ran the sign-off command with `--release` on
 each, then every own check and both B1 equivalence proofs, all passing, in 114 minutes (run
-`e2e-release-2`). Later commits change documents and records only.
+`e2e-release-2`). That commit still rebuilds release 1.0 with `make signoff`. The table below
+gives release 1.0's figures.
+
+Release 1.1 is in progress on the current commits and is not released. It takes out the cells
+that answer no limit of the specification, on the same RTL and testbench: each bank's SRAM is
+clocked from its capture gate's clock net, the tile's scan chains are in clock order, the router's
+crosstalk buffering is off, the ECO takes the port budgets' reference as sign-off does, and the
+top's tree has a 40 ps skew bound (run records `2026-12-21-tile-capture-clocks`,
+`2026-12-21-top-repair-cells`, `2026-12-21-cell-growth`). Figures of run `flow-r11` and of the
+whole sign-off runs on it, with typical-only SRAM views, so estimates where they pass an SRAM:
+
+| target | specification | release 1.0 | release 1.1 candidate |
+| --- | --- | --- | --- |
+| cells | about 210,000 placed | tile 31,161, top 36,967, 223,933 with six tiles | tile 28,919, top 32,046, 205,560 with six tiles |
+| hold cells at SRAM inputs (tile) | none asked | 2,212 | 193 (146 at the small SRAMs) |
+| repair on the top's global routes | none asked | 3,793 | none |
+| sign-off, A0 | SIGNOFF PASS | tile PASS, top PASS | tile PASS (28 checks), top PASS (29 checks), both with `--record` |
+| setup at SS | 909 ps met | tile +80.3 ps, top +54.5 ps | tile +43.4 ps, top +29.2 ps |
+| hold at FF | met | tile +4.4 ps, top +8.1 ps | tile +6.7 ps, top +8.1 ps |
+| flat timing, A0 | met | setup +37.8 ps at SS, hold +5.7 ps at FF | setup +26.1 ps at SS, hold +6.7 ps at FF (`make checks-flat`) |
+| power, workload | from the workload run | tile 105.4 mW (SRAMs 98.7, logic 6.7), engine 651.0 mW (tiles 632.2, top logic 18.9) | tile 105.4 mW (SRAMs 98.7, logic 6.7), engine 650.9 mW (tiles 632.4, top logic 18.5) |
+| B1 spare use | 30 gates and two flops a change | read-first 8 and 1, port order 2 and 0 | read-first 8 and 2, port order 2 and 0; none added, moved or resized (`make checks-spares`) |
+| GDS XOR through V0 | clean | clean | clean at both levels, 17 layers (`make checks-xor`) |
+| B1 equivalence | each B1 netlist equal to its RTL | tile from a 4-cycle reset, top from any state | the same, tile 93 s, top 9 s (`make b1-lec`) |
+| own checks | pass | all pass | scan shift, four-state reset, targets, floorplan, flat timing and drop shares pass for A0; scan, reset, flat, spares and XOR for B1 |
+| static IR drop | 3% per rail | 0.42% + 1.98% = 2.40% | 0.40% + 1.98% = 2.38% (`make checks-drop`) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | A0 and B1 | A0 and B1 (`make handoff`, 43 s), the tile's A0 and B1 LEFs identical |
+
+The setup lost at SS sits on input port paths, whose budgets count from the mean clock arrival.
+The tile's worst path is `scan_in[1]` into `u_input.t0_write_data[11]`, which sign-off times in
+the functional mode too: its two hold cells (200 ps at SS) come from the flow's hold repair, which
+pads input paths in sessions of both corners. The top's worst is the search port's table lookup
+into its queue (`search1_table[1]` to `g_ingress[1].u_ingress.fresh_candidates[8]`); the tree's
+skew bound no longer lets the tree builder clock those registers late (run record
+`2026-12-21-top-repair-cells`). Flat timing loses 11.7 ps on the same kind of path.
+Power is unchanged to 0.1 mW, since the cells taken out are hold and repair buffers that switch
+little in the workload run.
 
 Targets and results
 -------------------
@@ -34,7 +70,7 @@ time every mode at SS, TT and FF with 5% derates and the specification's uncerta
 figure of a path through an SRAM, and every power and drop figure, rests on the macros'
 typical-only views and is an estimate.
 
-| target | specification | A0 | B1 | runs |
+| target | specification | release 1.0, A0 | release 1.0, B1 | runs |
 | --- | --- | --- | --- | --- |
 | sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks; 29 with the record under `--release`), top PASS (29; 30) | tile PASS (30 checks), top PASS (31, frozen and levels included), both under `--release` | signoff-tile-a0, signoff-top-a0 on 1448add; e2e-release-2 on 040d1ff |
 | core clock | 1.1 GHz (909 ps) at SS with OCV | setup at SS: tile +80.3 ps, top +54.5 ps | tile +80.2 ps, top +53.3 ps | signoff-*-a0, signoff-*-b1 |
@@ -63,7 +99,7 @@ typical-only views and is an estimate.
 Status
 ------
 
-A0 and B1 are signed off at both levels. The whole runs signoff-tile-a0 and signoff-top-a0
+Release 1.0 is signed off, A0 and B1 at both levels. The whole runs signoff-tile-a0 and signoff-top-a0
 (1448add) give SIGNOFF PASS against the specification's limits and are recorded in
 `runs/signoff.csv`, as are the B1 runs signoff-tile-b1 and signoff-top-b1. `make signoff` on a
 clean clone of 040d1ff (run e2e-release-2) rebuilt all four layouts and gave SIGNOFF PASS with
@@ -95,9 +131,12 @@ Closed:
   power-up state (run record `2026-12-21-b1-top-proof`), and better tests for the B1 bench's
   surviving mutants 17 (tile), 2 and 13 (top), which the sign-off's mutant check now catches.
 
-Open:
+Open (release 1.1):
 
-- nothing; `signoff/pending` is empty.
+- the whole sign-off of B1 of both levels with `--record` on the new layouts, and
+  `make signoff SIGNOFF_FLAGS=--release` on a clean clone;
+- setup at SS is 37 ps (tile) and 25 ps (top) below release 1.0's, on input port paths (see
+  Releases).
 
 Listed misses and weaknesses:
 
@@ -114,9 +153,10 @@ Listed misses and weaknesses:
   channels, and the top 10, each on an edge with free tracks, which detailed routing clears with no
   violation; fewer wires through the tile's south channels would need a change of its pin order
   or RTL, which was not tried;
-- the tile pads its SRAMs' write data with 2,212 hold cells against the SRAM view's 50 ps hold
-  time, and the top's repair on the global routes buffers 3,793 nets into or over the tiles, which
-  no limit asks for; the placed total of 223,933 is 6.6% above the plan's 210,000;
+- release 1.0 pads its SRAMs' write data with 2,212 hold cells and buffers 3,793 nets into or
+  over the tiles, which no limit asks for, and places 223,933 cells; the release 1.1 candidate
+  removes both (see Releases), and keeps 146 hold cells at the small SRAMs' write data, which come
+  from the bypass slots without a clock gate of their own;
 - sign-off takes a tile's whole current at one point of its supply pins in the top's drop analysis
   (its voltage file has one node a tile, at the tile's centre), so the top's figure is set by the
   vias around that point;
