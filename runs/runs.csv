@@ -113,3 +113,5 @@ flow-r11,2026-12-21,8e67729 and 24774a7,both,detailed route,27.0,0.0,6.8,not run
 signoff-tile-a0-r11,2026-12-21,8e67729,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,4041.7,28919,"whole sign-off with --record: SIGNOFF PASS, 28 checks; power 105.4 mW (SRAMs 98.7); drop VDD 0.40%"
 signoff-top-a0-r11,2026-12-21,1459d24,fcam,sign-off,29.2,0.0,8.1,not run,0,5064.1,32046,"whole sign-off with --record: SIGNOFF PASS, 29 checks; power 650.9 mW (tiles 632.4); drop VSS 1.98%; own checks of A0 pass (scan, reset, targets, floorplan, flat +26.1/+6.7 ps, drop 2.38% in all)"
 handoff-r11,2026-12-21,1459d24,both,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"make handoff on the release 1.1 candidate, 43 s at 4 threads; the tile's A0 and B1 LEFs identical"
+signoff-tile-b1-r11,2026-12-21,1459d24,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,4041.7,28919,"whole sign-off of B1 with --record: SIGNOFF PASS, 29 checks; power 105.5 mW; B1 rebuilt from the new A0 by the ECO scripts, the same DEFs at 4 and 8 threads"
+signoff-top-b1-r11,2026-12-21,710da83,fcam,sign-off,27.9,0.0,8.1,not run,0,5064.1,32046,"whole sign-off of B1 with --record: SIGNOFF PASS, 30 checks (frozen and levels included); power 651.7 mW; own checks of B1 pass (scan, reset, flat, drop 2.38%, spares, XOR, both proofs)"

@@ -16,19 +16,19 @@ fcam-a0,timed_endpoints,54105
 fcam-a0,wire_length_um,710392
 fcam-b1,bench_latency_cycles,11
 fcam-b1,bench_results_per_cycle,4
-fcam-b1,cell_area_um2,5439.78
+fcam-b1,cell_area_um2,5064.13
 fcam-b1,core_area_um2,204437
 fcam-b1,die_area_um2,206396
 fcam-b1,excepted_endpoints,408
 fcam-b1,exceptions,10
-fcam-b1,hold_slack_ns,0.008135
+fcam-b1,hold_slack_ns,0.008139
 fcam-b1,max_delays_ns,1.454
 fcam-b1,period_ns,0.909
-fcam-b1,power_mw,651.78
-fcam-b1,setup_slack_ns,0.053347
+fcam-b1,power_mw,651.703
+fcam-b1,setup_slack_ns,0.027904
 fcam-b1,synth_cells,17998
 fcam-b1,timed_endpoints,54105
-fcam-b1,wire_length_um,705789
+fcam-b1,wire_length_um,710495
 fcam_tile-a0,bench_latency_cycles,11
 fcam_tile-a0,bench_results_per_cycle,4
 fcam_tile-a0,cell_area_um2,4041.71

@@ -41,6 +41,7 @@ whole sign-off runs on it, with typical-only SRAM views, so estimates where they
 | hold cells at SRAM inputs (tile) | none asked | 2,212 | 193 (146 at the small SRAMs) |
 | repair on the top's global routes | none asked | 3,793 | none |
 | sign-off, A0 | SIGNOFF PASS | tile PASS, top PASS | tile PASS (28 checks), top PASS (29 checks), both with `--record` |
+| sign-off, B1 | SIGNOFF PASS | tile PASS, top PASS | tile PASS (29 checks), top PASS (30 checks, frozen and levels included), both with `--record`; setup at SS tile +43.4 ps, top +27.9 ps, hold at FF +6.7 and +8.1 ps |
 | setup at SS | 909 ps met | tile +80.3 ps, top +54.5 ps | tile +43.4 ps, top +29.2 ps |
 | hold at FF | met | tile +4.4 ps, top +8.1 ps | tile +6.7 ps, top +8.1 ps |
 | flat timing, A0 | met | setup +37.8 ps at SS, hold +5.7 ps at FF | setup +26.1 ps at SS, hold +6.7 ps at FF (`make checks-flat`) |
@@ -133,8 +134,7 @@ Closed:
 
 Open (release 1.1):
 
-- the whole sign-off of B1 of both levels with `--record` on the new layouts, and
-  `make signoff SIGNOFF_FLAGS=--release` on a clean clone;
+- `make signoff SIGNOFF_FLAGS=--release` on a clean clone, which names release 1.1;
 - setup at SS is 37 ps (tile) and 25 ps (top) below release 1.0's, on input port paths (see
   Releases).
 
