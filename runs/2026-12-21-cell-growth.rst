@@ -143,8 +143,8 @@ The repair on the global routes reports nets into or over the tiles that need sh
 on the same routes. No limit of the constraints asks for those edges, and the flow's commands
 were not found to have a setting that leaves them out, so the 3,793 cells stay.
 
-Open
-----
+Open in release 1.0
+-------------------
 
 The SRAM padding stays until the SRAMs have a view with a measured hold time, or a branch of the
 tree of their own that is balanced to a set lead. The top's port paths keep their margin until

@@ -1,5 +1,5 @@
 Tile: SRAM clocks from the capture gates, and hold at the write data
-===================================================================
+====================================================================
 
 Runs ``capture-lag-1`` to ``capture-lag-4`` and ``capture-gate-clock``, on the tile's placement of
 release 1.0, each through the ECO and ``make fcam_tile-cells``. Arrivals and hold are from the
@@ -93,13 +93,22 @@ hold at FF, extracted, flow              +6.7 ps       +6.8 ps
 
 Sign-off's slack, clock and electrical checks on that tile passed (``--only
 slack,clocks,electrical``): setup +30.6 ps at SS, hold +4.5 ps at FF, port registers within
-14.6 ps of the mean at SS. The worst setup path is the ``rst_n`` input into ``u_input.reset``,
-which carries three hold cells from the global route's repair and a delay cell as its port buffer;
+14.6 ps of the mean at SS. The worst setup path was the ``rst_n`` input into ``u_input.reset``,
+which carried three hold cells from the global route's repair and a delay cell as its port buffer;
 release 1.0's worst, ``cfg_hashed`` into ``u_input.hashed``, had +80.3 ps.
+
+With the ECO and the flow's reports reading the extracted wires before the constraints (run
+``flow-r11``), the tile placed 28,919 cells, 379 of them hold cells on port paths, and its whole
+sign-off passed (``signoff-tile-a0-r11``): setup +43.4 ps at SS, hold +6.7 ps at FF. Its worst
+setup path is ``scan_in[1]`` into ``u_input.t0_write_data[11]``, timed in the functional mode too,
+behind two hold cells (200 ps at SS)::
+
+   setup/func/SS 0.043424 ns (at least 0), scan_in[1] to u_input.t0_write_data[11]$_DFF_P_/SI
+   port_skew/func/SS/clk 0.015634 ns (at most 0.04545)
 
 Open
 ----
 
-The port paths' hold cells (417) and the setup lost on them are not yet understood: the input
-registers sit up to 5 ps after the mean at FF, and the global route's repair pads them in a
-session of both corners. No run has yet tried the tile with its port registers held to the mean.
+Hold on input paths is repaired in sessions of both corners at the clock tree and the global
+routes, and pads paths whose setup budget counts from the mean arrival, as above. No run has yet
+held that padding back to what the ECO at FF alone would add.
