@@ -132,6 +132,18 @@ Closed:
   power-up state (run record `2026-12-21-b1-top-proof`), and better tests for the B1 bench's
   surviving mutants 17 (tile), 2 and 13 (top), which the sign-off's mutant check now catches.
 
+Closed for release 1.1, on the current commits:
+
+- the cells that no limit asks for: SRAM clocks from the capture gates, the tile's chains in clock
+  order, the router's crosstalk buffering off, the ECO's port budgets as sign-off takes them, the
+  top's route hold margin dropped and its tree's skew bounded; 205,560 placed cells with six tiles;
+- whole sign-off of A0 and B1 at both levels with `--record` (SIGNOFF PASS on all four), every own
+  check of both steppings, B1 rebuilt from the new A0 by the same ECO scripts with its spare count,
+  XOR and both proofs, and `make handoff`;
+- the top's scan stitching no longer leaves a net named after a scan port that it left, which had
+  joined the two in netlists written from the layout (sign-off's structure check and the own scan
+  check failed on the first candidate).
+
 Open (release 1.1):
 
 - `make signoff SIGNOFF_FLAGS=--release` on a clean clone, which names release 1.1;
