@@ -68,7 +68,7 @@ FLAT_TOP_OUT ?= $(BUILD)/signoff/fcam-$(CHECKS_STEP)
 
 checks-flat:
 	$(CHECKS_PYTHON) checks/flat_timing.py --tile $(FLAT_TILE_OUT) --top $(FLAT_TOP_OUT) \
-	    --command '$(FLAT_TIMING_COMMAND)' --work $(CHECKS_DIR)/flat_$(CHECKS_STEP)
+	    --command '$(FLAT_TIMING_COMMAND)' --work $(CHECKS_DIR)/flat_$(CHECKS_STEP) --min-setup 0 --min-hold 0
 
 checks-drop:
 	$(CHECKS_PYTHON) checks/drop_share.py --tile $(FLAT_TILE_OUT)/report.json --top $(FLAT_TOP_OUT)/report.json
