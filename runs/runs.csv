@@ -115,3 +115,5 @@ signoff-top-a0-r11,2026-12-21,1459d24,fcam,sign-off,29.2,0.0,8.1,not run,0,5064.
 handoff-r11,2026-12-21,1459d24,both,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"make handoff on the release 1.1 candidate, 43 s at 4 threads; the tile's A0 and B1 LEFs identical"
 signoff-tile-b1-r11,2026-12-21,1459d24,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,4041.7,28919,"whole sign-off of B1 with --record: SIGNOFF PASS, 29 checks; power 105.5 mW; B1 rebuilt from the new A0 by the ECO scripts, the same DEFs at 4 and 8 threads"
 signoff-top-b1-r11,2026-12-21,710da83,fcam,sign-off,27.9,0.0,8.1,not run,0,5064.1,32046,"whole sign-off of B1 with --record: SIGNOFF PASS, 30 checks (frozen and levels included); power 651.7 mW; own checks of B1 pass (scan, reset, flat, drop 2.38%, spares, XOR, both proofs)"
+e2e-release-3,2026-12-21,8e5b15b,both,sign-off,27.9,0.0,6.7,not run,0,not counted,205560,"make signoff SIGNOFF_FLAGS=--release on a clean clone, 104 min, four DEFs byte-identical to flow-r11 and its B1: SIGNOFF PASS fcam_tile-a0 (29), fcam-a0 (30), fcam_tile-b1 (30), fcam-b1 (31); every own check passed as the make file then stood, but the flat timing check did not judge slack: flat hold -18.45 ps at SS and -2.36 ps at FF, setup +42.6 ps at SS"
+flat-r11-judged,2026-12-21,working tree after 8e5b15b,both,flat timing,42.6,0.0,-18.45,not run,not run,not counted,not counted,"make checks-flat with --min-setup 0 --min-hold 0 on the sign-off outputs of flow-r11: fails on hold at SS, TT and FF on the top's input port paths (-18.45, -5.86, -2.36 ps), A0 and B1"

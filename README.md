@@ -27,13 +27,13 @@ each, then every own check and both B1 equivalence proofs, all passing, in 114 m
 `e2e-release-2`). That commit still rebuilds release 1.0 with `make signoff`. The table below
 gives release 1.0's figures.
 
-Release 1.1 is in progress on the current commits and is not released. It takes out the cells
+Release 1.1 is in progress and is not released: its candidate, commit 8e5b15b, misses hold in the project's flat timing check (see Open). It takes out the cells
 that answer no limit of the specification, on the same RTL and testbench: each bank's SRAM is
 clocked from its capture gate's clock net, the tile's scan chains are in clock order, the router's
 crosstalk buffering is off, the ECO takes the port budgets' reference as sign-off does, and the
 top's tree has a 40 ps skew bound (run records `2026-12-21-tile-capture-clocks`,
 `2026-12-21-top-repair-cells`, `2026-12-21-cell-growth`). Figures of run `flow-r11` and of the
-whole sign-off runs on it, with typical-only SRAM views, so estimates where they pass an SRAM:
+whole sign-off runs on it, with typical-only SRAM views, so estimates where they pass an SRAM. `make signoff` on a clean clone of 8e5b15b (run `e2e-release-3`, 104 minutes) rebuilt all four layouts, byte-identical to those of `flow-r11` and its B1, and gave SIGNOFF PASS with `--release` on all four (tile A0 29 checks, top A0 30, tile B1 30, top B1 31); its own checks passed only because the flat timing check then reported slack without judging it:
 
 | target | specification | release 1.0 | release 1.1 candidate |
 | --- | --- | --- | --- |
@@ -44,12 +44,12 @@ whole sign-off runs on it, with typical-only SRAM views, so estimates where they
 | sign-off, B1 | SIGNOFF PASS | tile PASS, top PASS | tile PASS (29 checks), top PASS (30 checks, frozen and levels included), both with `--record`; setup at SS tile +43.4 ps, top +27.9 ps, hold at FF +6.7 and +8.1 ps |
 | setup at SS | 909 ps met | tile +80.3 ps, top +54.5 ps | tile +43.4 ps, top +29.2 ps |
 | hold at FF | met | tile +4.4 ps, top +8.1 ps | tile +6.7 ps, top +8.1 ps |
-| flat timing, A0 | met | setup +37.8 ps at SS, hold +5.7 ps at FF | setup +26.1 ps at SS, hold +6.7 ps at FF (`make checks-flat`) |
+| flat timing, A0 and B1 | met | setup +37.8 ps at SS, hold +5.7 ps at FF | setup +42.6 ps at SS; hold missed: -18.45 ps at SS, -5.86 ps at TT, -2.36 ps at FF on the top's input port paths (`make checks-flat`, which now judges slack) |
 | power, workload | from the workload run | tile 105.4 mW (SRAMs 98.7, logic 6.7), engine 651.0 mW (tiles 632.2, top logic 18.9) | tile 105.4 mW (SRAMs 98.7, logic 6.7), engine 650.9 mW (tiles 632.4, top logic 18.5) |
 | B1 spare use | 30 gates and two flops a change | read-first 8 and 1, port order 2 and 0 | read-first 8 and 2, port order 2 and 0; none added, moved or resized (`make checks-spares`) |
 | GDS XOR through V0 | clean | clean | clean at both levels, 17 layers (`make checks-xor`) |
 | B1 equivalence | each B1 netlist equal to its RTL | tile from a 4-cycle reset, top from any state | the same, tile 93 s, top 9 s (`make b1-lec`) |
-| own checks | pass | all pass | scan shift, four-state reset, targets, floorplan, flat timing and drop shares pass for A0; scan, reset, flat, spares and XOR for B1 |
+| own checks | pass | all pass | scan shift, four-state reset, targets, floorplan and drop shares pass for A0; scan, reset, drop, spares and XOR for B1; flat timing fails on hold at both steppings |
 | static IR drop | 3% per rail | 0.42% + 1.98% = 2.40% | 0.40% + 1.98% = 2.38% (`make checks-drop`) |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | A0 and B1 | A0 and B1 (`make handoff`, 43 s), the tile's A0 and B1 LEFs identical |
 
@@ -59,7 +59,7 @@ the functional mode too: its two hold cells (200 ps at SS) come from the flow's 
 pads input paths in sessions of both corners. The top's worst is the search port's table lookup
 into its queue (`search1_table[1]` to `g_ingress[1].u_ingress.fresh_candidates[8]`); the tree's
 skew bound no longer lets the tree builder clock those registers late (run record
-`2026-12-21-top-repair-cells`). Flat timing loses 11.7 ps on the same kind of path.
+`2026-12-21-top-repair-cells`).
 Power is unchanged to 0.1 mW, since the cells taken out are hold and repair buffers that switch
 little in the workload run.
 
@@ -137,8 +137,8 @@ Closed for release 1.1, on the current commits:
 - the cells that no limit asks for: SRAM clocks from the capture gates, the tile's chains in clock
   order, the router's crosstalk buffering off, the ECO's port budgets as sign-off takes them, the
   top's route hold margin dropped and its tree's skew bounded; 205,560 placed cells with six tiles;
-- whole sign-off of A0 and B1 at both levels with `--record` (SIGNOFF PASS on all four), every own
-  check of both steppings, B1 rebuilt from the new A0 by the same ECO scripts with its spare count,
+- whole sign-off of A0 and B1 at both levels with `--record` (SIGNOFF PASS on all four, and again with `--release` on a clean clone), every own
+  check of both steppings but flat timing, B1 rebuilt from the new A0 by the same ECO scripts with its spare count,
   XOR and both proofs, and `make handoff`;
 - the top's scan stitching no longer leaves a net named after a scan port that it left, which had
   joined the two in netlists written from the layout (sign-off's structure check and the own scan
@@ -146,7 +146,12 @@ Closed for release 1.1, on the current commits:
 
 Open (release 1.1):
 
-- `make signoff SIGNOFF_FLAGS=--release` on a clean clone, which names release 1.1;
+- flat timing of both levels misses hold on the top's input port paths, -18.45 ps at SS
+  (`write_mask[87]` into `u_write_dispatch.g_entry[1].stored_mask[87]`), -5.86 ps at TT and
+  -2.36 ps at FF in A0 (B1: -19.37, -5.59 and -2.19 ps), while each level's own sign-off passes. In the flat session the
+  port budgets count from the mean arrival of all registers, the tiles' included, which lies later
+  than the top's own registers now that the top's tree is bounded. Listed in `signoff/pending`.
+  Until this run the flat timing check reported slack without judging it; it now fails below 0 ps;
 - setup at SS is 37 ps (tile) and 25 ps (top) below release 1.0's, on input port paths (see
   Releases).
 
