@@ -232,6 +232,7 @@ foreach inst [$block getInsts] {
         spare_* { count "spares" }
         clkbuf_* { count "clock tree" }
         capture_delay_* { count "clock tree, branch delays" }
+        tile_wait_* { count "clock tree, tile waits" }
         input* - output* { count "port buffers" }
         hold* {
             set class [hold_class $inst]

@@ -174,13 +174,6 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 
 # capture branches after the SRAM clocks
-proc arrival_at {pin scene} {
-    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no rising clk arrival at [get_full_name $pin]"
-    }
-    list $early $late
-}
 
 proc capture_figures {macro data_pins register_clocks} {
     set figures {}

@@ -38,6 +38,101 @@ read_flow_sdc
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
+# the tiles' registers at the mean clock arrival of the top's registers
+# the top's sign-off counts the port budgets from the mean arrival of the top's own registers, and flat timing from
+# that of all registers, four in five of them inside the tiles. The tree builder balances a tile's clock pin by the
+# latest register of its view, which comes after the tile's mean, so the tiles' registers were clocked before the
+# top's and flat timing missed hold on the top's input ports. Each tile's clock pin now waits behind a chain of
+# buffers until the mean of its registers, which the tile's view session writes beside each view, lies at the mean
+# of the top's registers at SS: each step takes the buffer that brings the two closest, and the chain ends when no
+# buffer brings them closer.
+set tile_latency {}
+foreach scene {slow fast} {
+    set path [file join $block_views fcam_tile_routed_$scene.clock]
+    if {![file isfile $path]} {
+        error "cts: $path is missing"
+    }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp {^mean_register_latency_ps ([0-9.]+)\s*$} $text -> latency]} {
+        error "cts: $path does not give mean_register_latency_ps"
+    }
+    dict set tile_latency $scene $latency
+}
+set top_mean {}
+foreach scene {slow fast} {
+    dict set top_mean $scene [mean_clock_arrival clk $scene]
+}
+
+# ps from the top registers' mean to the mean of a tile's registers
+proc tile_offset {tile scene} {
+    lassign [arrival_at [get_pins $tile/$::macro_clock_pin] $scene] early late
+    expr {($early + $late) / 2 + [dict get $::tile_latency $scene] - [dict get $::top_mean $scene]}
+}
+
+proc report_tile_offsets {title} {
+    puts "cts: $title: the top's registers' mean, and each tile's registers from it, ps"
+    foreach scene {fast slow} {
+        puts [format "cts:   %-4s %6.1f  %s" $scene [dict get $::top_mean $scene] \
+            [join [lmap tile $::tiles {format %+.1f [tile_offset $tile $scene]}] " "]]
+    }
+}
+
+# one buffer of a cell between a tile's clock pin and its net, placed at the net's driver for the legaliser
+proc tile_wait {tile pin cell} {
+    global block alignment_total
+    set feed [$pin getNet]
+    set drivers [lmap iterm [$feed getITerms] {if {[$iterm isOutputSignal]} {$iterm getInst} else continue}]
+    if {[llength $drivers] != 1} {
+        error "cts: the clock net [$feed getName] of $tile has [llength $drivers] drivers"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "tile_wait_${alignment_total}"]
+    set net [odb::dbNet_create $block "tile_wait_net_${alignment_total}"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $buffer setLocation {*}[[lindex $drivers 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    list $buffer $net
+}
+
+report_tile_offsets "tiles before the wait"
+set alignment_total 0
+foreach tile $tiles {
+    set pin [[$block findInst $tile] findITerm $macro_clock_pin]
+    set offset [tile_offset $tile slow]
+    set count 0
+    while {$offset < 0} {
+        # the buffer that brings the tile's mean closest to the top's, tried in place one at a time
+        set best {}
+        foreach cell $tile_wait_cells {
+            set feed [$pin getNet]
+            lassign [tile_wait $tile $pin $cell] buffer net
+            set tried [tile_offset $tile slow]
+            if {![llength $best] || abs($tried) < abs([lindex $best 1])} {
+                set best [list $cell $tried]
+            }
+            $pin disconnect
+            $pin connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        if {abs([lindex $best 1]) >= abs($offset)} {
+            break
+        }
+        tile_wait $tile $pin [lindex $best 0]
+        set offset [tile_offset $tile slow]
+        incr count
+        incr alignment_total
+    }
+    puts [format "cts: %s waits behind %d buffers, its registers %+.1f ps from the top's at SS" $tile $count $offset]
+}
+report_tile_offsets "tiles after the wait"
+
 # scan enable tree
 set scan_net [[$block findBTerm $scan_enable_port] getNet]
 set scan_sinks 0

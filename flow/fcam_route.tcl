@@ -19,6 +19,8 @@ set macro_clock_pin clk
 # the tree builder spends skew on timing unless it is bounded. The registers' arrivals at SS lay within 36 to 40 ps
 # of each other but for a tail of 1%, so that is the bound, and the tree then stays balanced
 set clock_max_skew 40
+# cells that each tile's clock pin may wait behind, of the tree's own threshold flavor, the smallest giving the finest steps
+set tile_wait_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # repair after the tree and after global route
 set setup_margin 10

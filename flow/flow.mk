@@ -183,14 +183,18 @@ endef
 
 $(foreach corner,$(TILE_CORNERS),$(eval $(call routed_view_rules,$(corner))))
 
+# the session that writes a view writes its registers' mean clock arrival beside it
+$(BUILD)/fcam_tile/fcam_tile_routed_%.clock: $(BUILD)/fcam_tile/fcam_tile_routed_%.lib
+	@test -f $@ || { echo "$@ was not written with its view"; exit 1; }
+
 .PHONY: fcam_tile-views
 fcam_tile-views: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib)
 
 # clock trees and global route of the top, with repair after each
 FLOW_TOP_LATE := flow/open_corners.tcl flow/fcam_route.tcl $(FLOW_TOP_SDC) \
-	$(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib)
+	$(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib $(BUILD)/fcam_tile/fcam_tile_routed_$(corner).clock)
 $(eval $(call stage_rules,fcam,4_1,cts,$(BUILD)/fcam/3_3_detail.odb,flow/cts_top.tcl flow/scan.tcl flow/scan_order.tcl $(FLOW_TOP_LATE)))
-$(BUILD)/fcam/4_1_cts.sum: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib)
+$(BUILD)/fcam/4_1_cts.sum: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib $(BUILD)/fcam_tile/fcam_tile_routed_$(corner).clock)
 $(eval $(call stage_rules,fcam,4_2,grt,$(BUILD)/fcam/4_1_cts.odb,flow/global_route.tcl $(FLOW_TOP_LATE)))
 
 $(BUILD)/fcam/4_1_cts_clock_%.rpt: $(BUILD)/fcam/4_1_cts.odb flow/clock_report.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)

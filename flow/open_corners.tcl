@@ -86,3 +86,12 @@ proc report_corners {stage} {
         puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $name {*}$figures]
     }
 }
+
+# early and late arrival of the rising clk edge at a pin in one corner, in ps
+proc arrival_at {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "open: no rising clk arrival at [get_full_name $pin]"
+    }
+    list $early $late
+}
