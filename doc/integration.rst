@@ -69,9 +69,13 @@ scan chain 8                               north           4.5 ns in shift and c
 
 The block has 754 input and 372 output pins. Outside delays count from the mean clock arrival at
 the block's port registers, so the chip must deliver each input within 430 ps of that arrival and
-capture each output with 430 ps of its own path left. The block is timed with a BUFx4 driver on
-every input and a 10 fF load on every output. Every input goes to a register and every output,
-the ready outputs included, comes from a register. No path runs from an input to an output.
+capture each output with 430 ps of its own path left. The tiles' registers are clocked at the mean
+arrival of the top's registers (their mean 7.3 ps after it at SS and 10.0 ps at FF, on the
+extracted wires of run ``tile-wait``), so the mean over all of the block's registers, which a flat
+timing of the chip takes, and the mean over the top's registers, which the block's own sign-off
+takes, agree to 5.9 ps at SS. The block is timed with a BUFx4 driver on every input and a 10 fF
+load on every output. Every input goes to a register and every output, the ready outputs included,
+comes from a register. No path runs from an input to an output.
 
 Scan
 ----

@@ -161,30 +161,34 @@ Release 1.1 takes the padding and buffering above out at their causes (run recor
 comes from its capture gate's clock net and the capture branches wait behind short chains where
 hold is still missing, the tile's scan chains are in clock order, the router's crosstalk buffering is
 off, the ECO and the global routes take the port budgets' reference as sign-off does, the top's route
-hold margin is -0.5 ps and its tree is built with a 40 ps skew bound. Run ``flow-r11`` on the
-release 1.1 candidate, after the ECO of each level (``make fcam_tile-cells fcam-cells``):
+hold margin is -0.5 ps and its tree is built with a 40 ps skew bound; each tile's clock pin then
+waits behind two buffers, which bring its registers to the top's mean arrival (run record
+``2026-12-21-flat-port-hold``). Tile of run ``flow-r11`` and top of run ``tile-wait``, after the ECO
+of each level (``make fcam_tile-cells fcam-cells``):
 
 =================================  ==========  ==========  ==========  ==========
 class                              tile 1.0    tile 1.1    top 1.0     top 1.1
 =================================  ==========  ==========  ==========  ==========
-synthesized logic                  22,073      21,584      17,944      17,494
+synthesized logic                  22,073      21,584      17,944      17,410
 port buffers                       729         729         982         1,053
 clock tree                         453         453         1,214       1,197
 clock tree, branch delays          none        28          none        none
-repair at placement                2,415       2,330       4,965       5,902
-setup repair after the tree        730         1,268       393         739
+clock tree, tile waits             none        none        none        12
+repair at placement                2,415       2,330       4,965       5,707
+setup repair after the tree        730         1,268       393         1,082
 slew and load repair, tree on      5           4           3,793       none
 hold, SRAM inputs                  2,212       193         none        none
 hold, inputs of delayed registers  none        38          none        none
-hold, scan inputs                  435         128         519         247
-hold, port paths                   332         379         1,911       1,163
-hold, register to register         16          24          1,846       851
+hold, scan inputs                  435         128         519         227
+hold, port paths                   332         379         1,911       1,114
+hold, register to register         16          24          1,846       517
 spares and their tie cells         1,760       1,760       3,392       3,392
 tie cells                          1           1           8           8
-placed cells                       31,161      28,919      36,967      32,046
+placed cells                       31,161      28,919      36,967      31,719
 =================================  ==========  ==========  ==========  ==========
 
-The placed total with six tiles is 205,560, 2.1% under the plan's 210,000 (223,933 in release 1.0).
+The placed total with six tiles is 205,233, 2.3% under the plan's 210,000 (223,933 in release 1.0;
+205,560 with the top of ``flow-r11``, before the tiles' clock pins waited).
 Of the SRAM inputs' 193 hold cells, 146 sit at the write data of the four small SRAMs, which take
 their data from the bypass slots through a select and have no capture gate. The top's repair at
 placement counts more cells because it now builds inverter pairs where it built buffer chains.

@@ -52,4 +52,5 @@ record                                     decision
 ``2026-12-21-cell-growth.rst``             cells by class, scan chains in clock order at the top
 ``2026-12-21-tile-capture-clocks.rst``     SRAM clocks from the capture gates, not delayed branches
 ``2026-12-21-top-repair-cells.rst``        crosstalk cures off, port hold, tree skew bound
+``2026-12-21-flat-port-hold.rst``          tiles' registers at the top's mean clock arrival
 =========================================  =====================================================

@@ -117,3 +117,9 @@ signoff-tile-b1-r11,2026-12-21,1459d24,fcam_tile,sign-off,43.4,0.0,6.7,not run,0
 signoff-top-b1-r11,2026-12-21,710da83,fcam,sign-off,27.9,0.0,8.1,not run,0,5064.1,32046,"whole sign-off of B1 with --record: SIGNOFF PASS, 30 checks (frozen and levels included); power 651.7 mW; own checks of B1 pass (scan, reset, flat, drop 2.38%, spares, XOR, both proofs)"
 e2e-release-3,2026-12-21,8e5b15b,both,sign-off,27.9,0.0,6.7,not run,0,not counted,205560,"make signoff SIGNOFF_FLAGS=--release on a clean clone, 104 min, four DEFs byte-identical to flow-r11 and its B1: SIGNOFF PASS fcam_tile-a0 (29), fcam-a0 (30), fcam_tile-b1 (30), fcam-b1 (31); every own check passed as the make file then stood, but the flat timing check did not judge slack: flat hold -18.45 ps at SS and -2.36 ps at FF, setup +42.6 ps at SS"
 flat-r11-judged,2026-12-21,working tree after 8e5b15b,both,flat timing,42.6,0.0,-18.45,not run,not run,not counted,not counted,"make checks-flat with --min-setup 0 --min-hold 0 on the sign-off outputs of flow-r11: fails on hold at SS, TT and FF on the top's input port paths (-18.45, -5.86, -2.36 ps), A0 and B1"
+tile-wait,2026-12-21,cf7bdf3,fcam,detailed route,25.0,0.0,8.9,36,0,not counted,31719,"each tile's clock pin behind two buffers (12 in all), its registers' mean then -1.3 to +4.3 ps from the top registers' mean at SS on the placement's wires; 205,233 placed cells with six tiles; sign-off slack, clocks and electrical pass (setup +31.8 ps SS, hold +6.0 ps); B1 spares read-first 8 gates 2 flops, port order 2 gates, XOR clean; the same DEFs on a clean clone"
+flat-tile-wait,2026-12-21,cf7bdf3,both,flat timing,23.17,not run,6.72,not run,not run,not counted,not counted,"make checks-flat on the sign-off slack outputs of tile-wait and the unchanged tile: hold +9.47 ps SS, +13.51 TT, +6.72 FF (was -18.45, -5.86, -2.36); setup +23.17 ps SS on scan_in[5] into tile 5's t0_write_data[3]/SI, functional worst +28.14 ps (write_ready); register means at SS: top 612.9 ps, tiles 620.2, all 618.8 (before 614.0, 576.0, 583.3)"
+signoff-tile-a0-r11b,2026-12-21,cf7bdf3,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,4041.7,28919,"whole sign-off with --record on the unchanged tile: SIGNOFF PASS, 28 checks, 394 s at -j 12; power 105.4 mW (SRAMs 98.7); drop 0.40%"
+signoff-top-a0-r11b,2026-12-21,cf7bdf3,fcam,sign-off,31.8,0.0,6.0,not run,0,5082.6,31719,"whole sign-off with --record on tile-wait: SIGNOFF PASS, 29 checks, 1,148 s; worst setup scan_in[5] into tile 5 (+31.8 ps), functional +38.7 ps; hold +6.0 ps SS, +7.5 ps FF; power 651.2 mW (tiles 632.4); drop 1.98%; clock skew 32.3 ps, port skew 17.6 ps; mutants 30/30 and 16/20; own checks of A0 pass (flat +23.17/+6.72 ps, drop 2.38%)"
+signoff-tile-b1-r11b,2026-12-21,cf7bdf3,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,4041.7,28919,"whole sign-off of B1 with --record: SIGNOFF PASS, 29 checks, 435 s; power 105.5 mW; the same figures as signoff-tile-b1-r11"
+signoff-top-b1-r11b,2026-12-21,cf7bdf3,fcam,sign-off,31.9,0.0,6.0,not run,0,5082.6,31719,"whole sign-off of B1 with --record: SIGNOFF PASS, 30 checks (frozen and levels included), 1,164 s; power 652.0 mW; mutants 30/30 and 17/20; own checks of B1 pass (flat +23.16 ps setup, hold +9.47 SS / +6.72 FF, drop 2.38%, spares read-first 8 gates 2 flops and port order 2 gates, XOR clean, both proofs)"

@@ -1,34 +1,34 @@
 name,figure,value
 fcam-a0,bench_latency_cycles,11
 fcam-a0,bench_results_per_cycle,4
-fcam-a0,cell_area_um2,5064.13
+fcam-a0,cell_area_um2,5082.57
 fcam-a0,core_area_um2,204437
 fcam-a0,die_area_um2,206396
 fcam-a0,excepted_endpoints,408
 fcam-a0,exceptions,10
-fcam-a0,hold_slack_ns,0.008139
+fcam-a0,hold_slack_ns,0.005986
 fcam-a0,max_delays_ns,1.454
 fcam-a0,period_ns,0.909
-fcam-a0,power_mw,650.91
-fcam-a0,setup_slack_ns,0.029184
+fcam-a0,power_mw,651.224
+fcam-a0,setup_slack_ns,0.031849
 fcam-a0,synth_cells,17997
 fcam-a0,timed_endpoints,54105
-fcam-a0,wire_length_um,710392
+fcam-a0,wire_length_um,711748
 fcam-b1,bench_latency_cycles,11
 fcam-b1,bench_results_per_cycle,4
-fcam-b1,cell_area_um2,5064.13
+fcam-b1,cell_area_um2,5082.57
 fcam-b1,core_area_um2,204437
 fcam-b1,die_area_um2,206396
 fcam-b1,excepted_endpoints,408
 fcam-b1,exceptions,10
-fcam-b1,hold_slack_ns,0.008139
+fcam-b1,hold_slack_ns,0.005986
 fcam-b1,max_delays_ns,1.454
 fcam-b1,period_ns,0.909
-fcam-b1,power_mw,651.703
-fcam-b1,setup_slack_ns,0.027904
+fcam-b1,power_mw,652.034
+fcam-b1,setup_slack_ns,0.031859
 fcam-b1,synth_cells,17998
 fcam-b1,timed_endpoints,54105
-fcam-b1,wire_length_um,710495
+fcam-b1,wire_length_um,711854
 fcam_tile-a0,bench_latency_cycles,11
 fcam_tile-a0,bench_results_per_cycle,4
 fcam_tile-a0,cell_area_um2,4041.71
