@@ -123,3 +123,5 @@ signoff-tile-a0-r11b,2026-12-21,cf7bdf3,fcam_tile,sign-off,43.4,0.0,6.7,not run,
 signoff-top-a0-r11b,2026-12-21,cf7bdf3,fcam,sign-off,31.8,0.0,6.0,not run,0,5082.6,31719,"whole sign-off with --record on tile-wait: SIGNOFF PASS, 29 checks, 1,148 s; worst setup scan_in[5] into tile 5 (+31.8 ps), functional +38.7 ps; hold +6.0 ps SS, +7.5 ps FF; power 651.2 mW (tiles 632.4); drop 1.98%; clock skew 32.3 ps, port skew 17.6 ps; mutants 30/30 and 16/20; own checks of A0 pass (flat +23.17/+6.72 ps, drop 2.38%)"
 signoff-tile-b1-r11b,2026-12-21,cf7bdf3,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,4041.7,28919,"whole sign-off of B1 with --record: SIGNOFF PASS, 29 checks, 435 s; power 105.5 mW; the same figures as signoff-tile-b1-r11"
 signoff-top-b1-r11b,2026-12-21,cf7bdf3,fcam,sign-off,31.9,0.0,6.0,not run,0,5082.6,31719,"whole sign-off of B1 with --record: SIGNOFF PASS, 30 checks (frozen and levels included), 1,164 s; power 652.0 mW; mutants 30/30 and 17/20; own checks of B1 pass (flat +23.16 ps setup, hold +9.47 SS / +6.72 FF, drop 2.38%, spares read-first 8 gates 2 flops and port order 2 gates, XOR clean, both proofs)"
+handoff-r11b,2026-12-21,cf7bdf3,both,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"make handoff on tile-wait and its B1, 49 s; A0 and B1 LEFs identical at both levels"
+e2e-release-4,2026-12-22,24a2e6a,both,sign-off,31.8,0.0,6.0,not run,0,not counted,205233,"make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 on a clean clone, 77 min on a new machine, four DEFs byte-identical to flow-r11, tile-wait and their B1: SIGNOFF PASS fcam_tile-a0 (29), fcam-a0 (30), fcam_tile-b1 (30), fcam-b1 (31); every own check of both steppings passes (scan, reset, targets, floorplan, flat +23.17 ps setup and +6.72 ps hold at FF, drop, spares, XOR) and both B1 proofs"
