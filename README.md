@@ -12,7 +12,7 @@ documents and the run records.
 
 <img src="doc/images/fcam_routed.png" alt="routed engine" width="300">
 
-The picture is the routed engine of run `flow-r11` (the release 1.1 candidate): six tiles in two
+The picture is the routed engine of run `tile-wait` (release 1.1): six tiles in two
 rows of three, the south row mirrored, around the spine that carries the request crossbar,
 arbitration, write dispatch and merge. The picture is written by `make fcam-picture`; the routed
 tile is `doc/images/fcam_tile_routed.png`.
@@ -27,40 +27,58 @@ each, then every own check and both B1 equivalence proofs, all passing, in 114 m
 `e2e-release-2`). That commit still rebuilds release 1.0 with `make signoff`. The table below
 gives release 1.0's figures.
 
-Release 1.1 is in progress and is not released: its candidate, commit 8e5b15b, misses hold in the project's flat timing check (see Open). It takes out the cells
-that answer no limit of the specification, on the same RTL and testbench: each bank's SRAM is
-clocked from its capture gate's clock net, the tile's scan chains are in clock order, the router's
-crosstalk buffering is off, the ECO takes the port budgets' reference as sign-off does, and the
-top's tree has a 40 ps skew bound (run records `2026-12-21-tile-capture-clocks`,
-`2026-12-21-top-repair-cells`, `2026-12-21-cell-growth`). Figures of run `flow-r11` and of the
-whole sign-off runs on it, with typical-only SRAM views, so estimates where they pass an SRAM. `make signoff` on a clean clone of 8e5b15b (run `e2e-release-3`, 104 minutes) rebuilt all four layouts, byte-identical to those of `flow-r11` and its B1, and gave SIGNOFF PASS with `--release` on all four (tile A0 29 checks, top A0 30, tile B1 30, top B1 31); its own checks passed only because the flat timing check then reported slack without judging it:
+Release 1.1 is commit 24a2e6a. It takes out the cells that answer no limit of the
+specification, on the same RTL and testbench as release 1.0: each bank's SRAM is clocked from its
+capture gate's clock net, the tile's scan chains are in clock order, the router's crosstalk
+buffering is off, the ECO takes the port budgets' reference as sign-off does, the top's tree has a
+40 ps skew bound, and each tile's clock pin waits behind two buffers, which bring the tile's
+registers to the top registers' mean clock arrival at SS (run records
+`2026-12-21-tile-capture-clocks`, `2026-12-21-top-repair-cells`, `2026-12-21-flat-port-hold`,
+`2026-12-21-cell-growth`). Its layouts are the tile of run `flow-r11` and the top of run
+`tile-wait`, and B1 is made from them by the same ECO scripts. `make signoff` on a clean clone of
+24a2e6a (run `e2e-release-4`, 77 minutes) rebuilt all four layouts, byte-identical to those of
+the runs above, gave SIGNOFF PASS with `--release` on all four (tile A0 29 checks, top A0 30, tile
+B1 30, top B1 31), then passed every own check of both steppings, flat timing included, and both
+B1 equivalence proofs. Figures of the whole sign-off runs with `--record` (signoff-*-r11b, on
+cf7bdf3, whose layouts 24a2e6a keeps) and of the flat timing run `flat-tile-wait`; every figure of
+a path through an SRAM, and every power and drop figure, rests on typical-only SRAM views and is
+an estimate:
 
-| target | specification | release 1.0 | release 1.1 candidate |
+| target | specification | release 1.0 (040d1ff) | release 1.1 (24a2e6a) |
 | --- | --- | --- | --- |
-| cells | about 210,000 placed | tile 31,161, top 36,967, 223,933 with six tiles | tile 28,919, top 32,046, 205,560 with six tiles |
-| hold cells at SRAM inputs (tile) | none asked | 2,212 | 193 (146 at the small SRAMs) |
+| cells | about 210,000 placed | tile 31,161, top 36,967, 223,933 with six tiles | tile 28,919, top 31,719, 205,233 with six tiles |
+| hold cells at SRAM inputs (tile) | none asked | 2,212 | 193 (146 at the small SRAMs), and 38 at the inputs of the delayed capture registers |
 | repair on the top's global routes | none asked | 3,793 | none |
-| sign-off, A0 | SIGNOFF PASS | tile PASS, top PASS | tile PASS (28 checks), top PASS (29 checks), both with `--record` |
-| sign-off, B1 | SIGNOFF PASS | tile PASS, top PASS | tile PASS (29 checks), top PASS (30 checks, frozen and levels included), both with `--record`; setup at SS tile +43.4 ps, top +27.9 ps, hold at FF +6.7 and +8.1 ps |
-| setup at SS | 909 ps met | tile +80.3 ps, top +54.5 ps | tile +43.4 ps, top +29.2 ps |
-| hold at FF | met | tile +4.4 ps, top +8.1 ps | tile +6.7 ps, top +8.1 ps |
-| flat timing, A0 and B1 | met | setup +37.8 ps at SS, hold +5.7 ps at FF | setup +42.6 ps at SS; hold missed: -18.45 ps at SS, -5.86 ps at TT, -2.36 ps at FF on the top's input port paths (`make checks-flat`, which now judges slack) |
-| power, workload | from the workload run | tile 105.4 mW (SRAMs 98.7, logic 6.7), engine 651.0 mW (tiles 632.2, top logic 18.9) | tile 105.4 mW (SRAMs 98.7, logic 6.7), engine 650.9 mW (tiles 632.4, top logic 18.5) |
+| sign-off, A0 | SIGNOFF PASS | tile PASS, top PASS | tile PASS (28 checks; 29 under `--release`), top PASS (29; 30) |
+| sign-off, B1 | SIGNOFF PASS | tile PASS, top PASS | tile PASS (29 checks; 30 under `--release`), top PASS (30, frozen and levels included; 31) |
+| setup at SS | 909 ps met | tile +80.3 ps, top +54.5 ps | tile +43.4 ps, top +31.8 ps (functional mode +38.7 ps); B1 tile +43.4 ps, top +31.9 ps |
+| hold at FF | met | tile +4.4 ps, top +8.1 ps | tile +6.7 ps, top +7.5 ps (+6.0 ps at SS); B1 the same |
+| flat timing, A0 and B1 | met | setup +37.8 ps at SS, hold +5.7 ps at FF | A0 setup +23.17 ps at SS (functional mode +28.14 ps), hold +9.47 ps at SS, +13.51 ps at TT, +6.72 ps at FF; B1 setup +23.16 ps, the same hold (`make checks-flat`) |
+| power, workload | from the workload run | tile 105.4 mW (SRAMs 98.7, logic 6.7), engine 651.0 mW (tiles 632.2, top logic 18.9) | tile 105.4 mW (SRAMs 98.7, logic 6.7), engine 651.2 mW (tiles 632.4, top logic 18.9); B1 engine 652.0 mW |
 | B1 spare use | 30 gates and two flops a change | read-first 8 and 1, port order 2 and 0 | read-first 8 and 2, port order 2 and 0; none added, moved or resized (`make checks-spares`) |
 | GDS XOR through V0 | clean | clean | clean at both levels, 17 layers (`make checks-xor`) |
-| B1 equivalence | each B1 netlist equal to its RTL | tile from a 4-cycle reset, top from any state | the same, tile 93 s, top 9 s (`make b1-lec`) |
-| own checks | pass | all pass | scan shift, four-state reset, targets, floorplan and drop shares pass for A0; scan, reset, drop, spares and XOR for B1; flat timing fails on hold at both steppings |
+| B1 equivalence | each B1 netlist equal to its RTL | tile from a 4-cycle reset, top from any state | the same (`make b1-lec`) |
+| own checks | pass | all pass | all pass in both steppings: scan shift, four-state reset, targets, floorplan, flat timing, drop shares, spare use, XOR |
 | static IR drop | 3% per rail | 0.42% + 1.98% = 2.40% | 0.40% + 1.98% = 2.38% (`make checks-drop`) |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | A0 and B1 | A0 and B1 (`make handoff`, 43 s), the tile's A0 and B1 LEFs identical |
+| clock trees | insertion delay and skew | sign-off's skew tile 32.9 ps, top 48.9 ps | tile unchanged from `flow-r11`; top's skew 32.3 ps, port skew 17.6 ps; tiles' registers' mean clock arrival 7.3 ps after the top registers' at SS and 10.0 ps at FF, on extracted wires (run record `2026-12-21-flat-port-hold`) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | A0 and B1 | A0 and B1 (`make handoff`, 49 s), A0 and B1 LEFs identical at both levels |
 
-The setup lost at SS sits on input port paths, whose budgets count from the mean clock arrival.
-The tile's worst path is `scan_in[1]` into `u_input.t0_write_data[11]`, which sign-off times in
-the functional mode too: its two hold cells (200 ps at SS) come from the flow's hold repair, which
-pads input paths in sessions of both corners. The top's worst is the search port's table lookup
-into its queue (`search1_table[1]` to `g_ingress[1].u_ingress.fresh_candidates[8]`); the tree's
-skew bound no longer lets the tree builder clock those registers late (run record
-`2026-12-21-top-repair-cells`).
-Power is unchanged to 0.1 mW, since the cells taken out are hold and repair buffers that switch
+Setup at SS is more than 10 ps below release 1.0's at each level and flat, and each loss sits on a
+port path whose budget counts from the mean clock arrival:
+
+- tile (-36.9 ps): the worst path is `scan_in[1]` into `u_input.t0_write_data[11]`, which
+  sign-off times in the functional mode too; its two hold cells (200 ps at SS) come from the
+  flow's hold repair of input paths;
+- top (-22.7 ps): the worst path is `scan_in[5]` into tile 5's scan input, a port-to-tile path
+  whose repair at the top is sized only to its margin against the tile's view; the worst path of
+  the functional mode, `search2_table[2]` into `g_ingress[2].u_ingress.fresh_candidates[23]`, has
+  +38.7 ps (-15.8 ps), since the tree's skew bound no longer lets the tree builder clock those
+  registers late (run record `2026-12-21-top-repair-cells`);
+- flat (-14.6 ps): the same scan path into tile 5 (`t0_write_data[3]`, scan input), +23.17 ps;
+  the functional mode's worst (`write_ready`) has +28.14 ps, 9.7 ps below release 1.0's flat
+  figure.
+
+Power is unchanged to 0.3 mW, since the cells taken out are hold and repair buffers that switch
 little in the workload run.
 
 Targets and results
@@ -100,9 +118,16 @@ typical-only views and is an estimate.
 Status
 ------
 
+Release 1.1 (24a2e6a) is signed off, A0 and B1 at both levels. The whole runs
+signoff-tile-a0-r11b, signoff-top-a0-r11b, signoff-tile-b1-r11b and signoff-top-b1-r11b (cf7bdf3,
+whose layouts 24a2e6a keeps) give SIGNOFF PASS against the specification's limits and are recorded
+in `runs/signoff.csv`; `make signoff` on a clean clone of 24a2e6a (run e2e-release-4) rebuilt all
+four layouts and gave SIGNOFF PASS with `--release` on all four, then passed every own check of
+both steppings and both equivalence proofs. Its open items are listed below.
+
 Release 1.0 is signed off, A0 and B1 at both levels. The whole runs signoff-tile-a0 and signoff-top-a0
-(1448add) give SIGNOFF PASS against the specification's limits and are recorded in
-`runs/signoff.csv`, as are the B1 runs signoff-tile-b1 and signoff-top-b1. `make signoff` on a
+(1448add) gave SIGNOFF PASS against the specification's limits and were recorded in
+`runs/signoff.csv` until release 1.1's runs replaced them, as were the B1 runs signoff-tile-b1 and signoff-top-b1. `make signoff` on a
 clean clone of 040d1ff (run e2e-release-2) rebuilt all four layouts and gave SIGNOFF PASS with
 `--release` on all four (tile A0 29 checks, top A0 30, tile B1 30, top B1 31), then passed every
 own check of both steppings: scan shift, four-state reset, targets, floorplan, flat timing, drop
@@ -132,28 +157,32 @@ Closed:
   power-up state (run record `2026-12-21-b1-top-proof`), and better tests for the B1 bench's
   surviving mutants 17 (tile), 2 and 13 (top), which the sign-off's mutant check now catches.
 
-Closed for release 1.1, on the current commits:
+Closed for release 1.1 (24a2e6a):
 
 - the cells that no limit asks for: SRAM clocks from the capture gates, the tile's chains in clock
   order, the router's crosstalk buffering off, the ECO's port budgets as sign-off takes them, the
-  top's route hold margin dropped and its tree's skew bounded; 205,560 placed cells with six tiles;
-- whole sign-off of A0 and B1 at both levels with `--record` (SIGNOFF PASS on all four, and again with `--release` on a clean clone), every own
-  check of both steppings but flat timing, B1 rebuilt from the new A0 by the same ECO scripts with its spare count,
-  XOR and both proofs, and `make handoff`;
+  top's route hold margin dropped and its tree's skew bounded; 205,233 placed cells with six tiles
+  (cell-growth record, section Release 1.1, for the table by class);
+- each tile's registers at the top registers' mean clock arrival, by buffers before each tile's
+  clock pin that the top's clock-tree stage picks from the tile view's mean arrival; flat timing
+  of both levels, which had missed hold on the top's input port paths (-18.45 ps at SS), passes
+  in both steppings (run record `2026-12-21-flat-port-hold`);
+- whole sign-off of A0 and B1 at both levels with `--record` (SIGNOFF PASS on all four), and
+  `make signoff SIGNOFF_FLAGS=--release` on a clean clone (run `e2e-release-4`): SIGNOFF PASS on
+  all four, every own check of both steppings and both B1 equivalence proofs; B1 rebuilt from
+  the new A0 by the same ECO scripts with its spare count and XOR, and `make handoff`;
 - the top's scan stitching no longer leaves a net named after a scan port that it left, which had
   joined the two in netlists written from the layout (sign-off's structure check and the own scan
   check failed on the first candidate).
 
 Open (release 1.1):
 
-- flat timing of both levels misses hold on the top's input port paths, -18.45 ps at SS
-  (`write_mask[87]` into `u_write_dispatch.g_entry[1].stored_mask[87]`), -5.86 ps at TT and
-  -2.36 ps at FF in A0 (B1: -19.37, -5.59 and -2.19 ps), while each level's own sign-off passes. In the flat session the
-  port budgets count from the mean arrival of all registers, the tiles' included, which lies later
-  than the top's own registers now that the top's tree is bounded. Listed in `signoff/pending`.
-  Until this run the flat timing check reported slack without judging it; it now fails below 0 ps;
-- setup at SS is 37 ps (tile) and 25 ps (top) below release 1.0's, on input port paths (see
-  Releases).
+- setup at SS is 36.9 ps (tile), 22.7 ps (top) and 14.6 ps (flat) below release 1.0's, each on a
+  port path whose loss is explained in Releases and was not recovered; in the functional mode the
+  top loses 15.8 ps and flat timing 9.7 ps;
+- the tiles' clock waits align the registers' mean arrivals at SS only; at FF the tiles'
+  registers come 10.0 ps after the top's, which eases port hold and costs setup only at FF, where
+  it is not binding.
 
 Listed misses and weaknesses:
 
@@ -167,13 +196,13 @@ Listed misses and weaknesses:
 - B1 mutants that survive the B1 bench: tile 25 and 99, top 92, 93 and 101, the counterparts
   of the A0 survivors above;
 - global routing of the tile keeps 102 tracks of overflow after repair at the top of its south pin
-  channels, and the top 10, each on an edge with free tracks, which detailed routing clears with no
-  violation; fewer wires through the tile's south channels would need a change of its pin order
+  channels, and the top 10 in release 1.0 (each on an edge with free tracks) and 36 in release 1.1
+  (run `tile-wait`, whose edges were not read); detailed routing clears both with no violation; fewer wires through the tile's south channels would need a change of its pin order
   or RTL, which was not tried;
 - release 1.0 pads its SRAMs' write data with 2,212 hold cells and buffers 3,793 nets into or
-  over the tiles, which no limit asks for, and places 223,933 cells; the release 1.1 candidate
-  removes both (see Releases), and keeps 146 hold cells at the small SRAMs' write data, which come
-  from the bypass slots without a clock gate of their own;
+  over the tiles, which no limit asks for, and places 223,933 cells; release 1.1 removes both (see
+  Releases), and keeps 146 hold cells at the small SRAMs' write data, which come from the bypass
+  slots without a clock gate of their own;
 - sign-off takes a tile's whole current at one point of its supply pins in the top's drop analysis
   (its voltage file has one node a tile, at the tile's centre), so the top's figure is set by the
   vias around that point;
