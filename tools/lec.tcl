@@ -17,7 +17,14 @@ foreach rtl_folder $rtl_dirs {
         }
     }
 }
-read_rtl -top $design {*}$packages {*}$modules
+# a level may choose parameters by macro definitions (the eight-tile derivative's tile count)
+set define_options {}
+if {[info exists rtl_defines]} {
+    foreach define $rtl_defines {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top $design {*}$define_options {*}$packages {*}$modules
 remove_ports scan_out
 write_reference -findings $folder/in/findings.txt $folder/in/reference.v
 

@@ -27,7 +27,14 @@ foreach folder $rtl_dirs {
         }
     }
 }
-read_rtl -top $design {*}$packages {*}$modules
+# a level may choose parameters by macro definitions (the eight-tile derivative's tile count)
+set define_options {}
+if {[info exists rtl_defines]} {
+    foreach define $rtl_defines {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top $design {*}$define_options {*}$packages {*}$modules
 link_design $design
 foreach name $kept_nets {
     set net [get_nets -quiet $name]
