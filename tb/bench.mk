@@ -4,6 +4,7 @@
 #   make -f tb/bench.mk bench-sim        the simulator only
 #   make -f tb/bench.mk bench-b1         the stepping B1 bench on the patched RTL, in both
 #   bench-b1-verilator, bench-b1-sim     the B1 bench in one of them
+#   make -f tb/bench.mk bench8, bench8-b1  the same benches on the eight-tile derivative fcam8
 #   BENCH_ONLY=workload,ordering         a subset of the runs
 
 BUILD ?= build
@@ -21,59 +22,36 @@ ifeq ($(firstword $(MAKEFILE_LIST)),tb/bench.mk)
 include eco/eco.mk
 endif
 
-BENCH_DIR := $(BUILD)/bench
-BENCH_DESIGN := designs/fcam.json
-BENCH_RUNNER := $(PYTHON) tb/run_bench.py --design $(BENCH_DESIGN)
-BENCH_FILES := $(BENCH_DIR)/files.f
-BENCH_BINARY := $(BENCH_DIR)/verilator/fcam_tb
 BENCH_SOURCES := $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh tb/models/*.sv)
-BENCH_RUN = $(BENCH_RUNNER) run --logs $(BENCH_DIR)/logs --jobs $(BENCH_THREADS) $(if $(BENCH_ONLY),--only $(BENCH_ONLY))
 
-.PHONY: bench bench-verilator bench-sim
+# $(call bench_rules,TARGET,FOLDER,DESIGN,BENCH TOP,FILE LIST INPUTS)
+#   TARGET runs the bench in both simulators, TARGET-verilator and TARGET-sim in one of them
+define bench_rules
+$(2)/files.f: $(3) tb/run_bench.py $(5)
+	@mkdir -p $$(@D)
+	$(PYTHON) tb/run_bench.py --design $(3) files > $$@
 
-$(BENCH_FILES): $(BENCH_DESIGN) tb/run_bench.py $(wildcard rtl/*/*.sv)
-	@mkdir -p $(@D)
-	$(BENCH_RUNNER) files > $@
-
-$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_SOURCES)
-	@mkdir -p $(@D)
+$(2)/verilator/$(4): $(2)/files.f $(BENCH_SOURCES)
+	@mkdir -p $$(@D)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	    --top-module fcam_tb -Mdir $(@D) -j $(BENCH_THREADS) -o fcam_tb -f $(BENCH_FILES) > $(@D)/build.log 2>&1
+	    --top-module $(4) -Mdir $$(@D) -j $(BENCH_THREADS) -o $(4) -f $(2)/files.f > $$(@D)/build.log 2>&1
 
-bench-verilator: $(BENCH_BINARY)
-	$(BENCH_RUN) --sim "verilator=$(BENCH_BINARY)"
+.PHONY: $(1) $(1)-verilator $(1)-sim
+$(1)-verilator: $(2)/verilator/$(4)
+	$(PYTHON) tb/run_bench.py --design $(3) run --logs $(2)/logs --jobs $(BENCH_THREADS) $$(if $$(BENCH_ONLY),--only $$(BENCH_ONLY)) \
+	    --sim "verilator=$(2)/verilator/$(4)"
 
-bench-sim: $(BENCH_FILES)
-	$(BENCH_RUN) --sim "simulator=$(call sim_bench_command,$(BENCH_FILES))"
+$(1)-sim: $(2)/files.f
+	$(PYTHON) tb/run_bench.py --design $(3) run --logs $(2)/logs --jobs $(BENCH_THREADS) $$(if $$(BENCH_ONLY),--only $$(BENCH_ONLY)) \
+	    --sim "simulator=$$(call sim_bench_command,$(2)/files.f,$(4))"
 
-bench: $(BENCH_BINARY) $(BENCH_FILES)
-	$(BENCH_RUN) --sim "verilator=$(BENCH_BINARY)" --sim "simulator=$(call sim_bench_command,$(BENCH_FILES))"
+$(1): $(2)/verilator/$(4) $(2)/files.f
+	$(PYTHON) tb/run_bench.py --design $(3) run --logs $(2)/logs --jobs $(BENCH_THREADS) $$(if $$(BENCH_ONLY),--only $$(BENCH_ONLY)) \
+	    --sim "verilator=$(2)/verilator/$(4)" --sim "simulator=$$(call sim_bench_command,$(2)/files.f,$(4))"
+endef
 
-# stepping B1, built and logged apart from A0
-BENCH_B1_DIR := $(BUILD)/bench_b1
-BENCH_B1_DESIGN := designs/fcam_b1.json
-BENCH_B1_RUNNER := $(PYTHON) tb/run_bench.py --design $(BENCH_B1_DESIGN)
-BENCH_B1_FILES := $(BENCH_B1_DIR)/files.f
-BENCH_B1_BINARY := $(BENCH_B1_DIR)/verilator/fcam_b1_tb
-BENCH_B1_SIM = $(call sim_bench_command,$(BENCH_B1_FILES),fcam_b1_tb)
-BENCH_B1_RUN = $(BENCH_B1_RUNNER) run --logs $(BENCH_B1_DIR)/logs --jobs $(BENCH_THREADS) $(if $(BENCH_ONLY),--only $(BENCH_ONLY))
-
-.PHONY: bench-b1 bench-b1-verilator bench-b1-sim
-
-$(BENCH_B1_FILES): $(BENCH_B1_DESIGN) tb/run_bench.py $(BUILD)/b1/rtl.stamp
-	@mkdir -p $(@D)
-	$(BENCH_B1_RUNNER) files > $@
-
-$(BENCH_B1_BINARY): $(BENCH_B1_FILES) tb/fcam_tb_pkg.sv tb/fcam_tb_common.svh tb/fcam_tb_tests.svh tb/fcam_b1_tb.sv $(wildcard tb/models/*.sv)
-	@mkdir -p $(@D)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	    --top-module fcam_b1_tb -Mdir $(@D) -j $(BENCH_THREADS) -o fcam_b1_tb -f $(BENCH_B1_FILES) > $(@D)/build.log 2>&1
-
-bench-b1-verilator: $(BENCH_B1_BINARY)
-	$(BENCH_B1_RUN) --sim "verilator=$(BENCH_B1_BINARY)"
-
-bench-b1-sim: $(BENCH_B1_FILES)
-	$(BENCH_B1_RUN) --sim "simulator=$(BENCH_B1_SIM)"
-
-bench-b1: $(BENCH_B1_BINARY) $(BENCH_B1_FILES)
-	$(BENCH_B1_RUN) --sim "verilator=$(BENCH_B1_BINARY)" --sim "simulator=$(BENCH_B1_SIM)"
+# A0 and stepping B1 of the six-tile engine, each built and logged apart, and the same of the derivative fcam8
+$(eval $(call bench_rules,bench,$(BUILD)/bench,designs/fcam.json,fcam_tb,$(wildcard rtl/*/*.sv)))
+$(eval $(call bench_rules,bench-b1,$(BUILD)/bench_b1,designs/fcam_b1.json,fcam_b1_tb,$(BUILD)/b1/rtl.stamp))
+$(eval $(call bench_rules,bench8,$(BUILD)/bench8,designs/fcam8.json,fcam_tb,$(wildcard rtl/*/*.sv)))
+$(eval $(call bench_rules,bench8-b1,$(BUILD)/bench8_b1,designs/fcam8_b1.json,fcam_b1_tb,$(BUILD)/b1/rtl.stamp))

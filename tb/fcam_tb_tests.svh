@@ -1216,6 +1216,8 @@
     int extra;
     start_bench();
     env.measure_matches = 1'b1;
+    // the run writes and searches every entry of every tile, so each tile beyond six gives it more time
+    watchdog_cycles = watchdog_cycles + 25000 * (env.tiles - 6);
 
     // table t lives in tiles t/16 and t/16 + 4, and some descriptors leave one of them out or are invalid
     for (int t = 0; t < TABLES; t++) begin

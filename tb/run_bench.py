@@ -45,10 +45,18 @@ def kit_cell_models(files):
     return models
 
 
+def defines_of(table):
+    """Macro definitions of a design or bench table, given as a list of NAME=VALUE or as a table."""
+    defines = table.get("defines") or []
+    if isinstance(defines, dict):
+        defines = [f"{name}={value}" for name, value in defines.items()]
+    return [f"+define+{define}" for define in defines]
+
+
 def file_list(design):
     bench = design["bench"]
     include_dirs = [f"+incdir+{path}" for path in design["inc"] + bench["inc"]]
-    return include_dirs + MACRO_MODELS + kit_cell_models(design["files"]) + design["files"] + bench["files"]
+    return include_dirs + defines_of(design) + defines_of(bench) + MACRO_MODELS + kit_cell_models(design["files"]) + design["files"] + bench["files"]
 
 
 def run_name(plusargs):

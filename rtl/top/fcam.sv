@@ -1,5 +1,11 @@
+// the tile count is chosen at build time: FCAM_TILES = 8 builds the eight-tile derivative fcam8,
+// and without it the engine has the released six tiles
+`ifndef FCAM_TILES
+`define FCAM_TILES 6
+`endif
+
 module fcam #(
-  parameter int TILES = 6
+  parameter int TILES = `FCAM_TILES
 ) (
   input  logic        clk,
   input  logic        rst_n,
