@@ -23,8 +23,10 @@ CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
 CHECKS_CELL_LEFS := $(foreach flavor,R L SL,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 CHECKS_MACRO_LEFS := $(CHECKS_KIT)/lef/fakeram_256x128.lef $(CHECKS_KIT)/lef/fakeram7_128x64.lef
 CHECKS_MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
+# the top level checked: fcam, or the eight-tile derivative fcam8 (CHECKS_TOP_LEVEL=fcam8)
+CHECKS_TOP_LEVEL ?= fcam
 CHECKS_TILE_DEF ?= $(BUILD)/fcam_tile/3_3_detail.def
-CHECKS_TOP_DEF ?= $(BUILD)/fcam/3_3_detail.def
+CHECKS_TOP_DEF ?= $(BUILD)/$(CHECKS_TOP_LEVEL)/3_3_detail.def
 CHECKS_TILE_LEF := $(BUILD)/fcam_tile/fcam_tile.lef
 CHECKS_WORKLOAD_LOG ?= $(BUILD)/bench/logs/verilator_testworkload.log
 
@@ -39,7 +41,7 @@ checks: checks-scan-tile checks-scan-top checks-reset checks-targets checks-floo
 checks-scan-tile: $(BUILD)/fcam_tile/3_3_detail.odb
 	$(CHECKS_SCAN) --def $(CHECKS_TILE_DEF) --chains 4 --clock clk --work $(CHECKS_DIR)/scan_tile
 
-checks-scan-top: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/fcam/3_3_detail.odb
+checks-scan-top: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/$(CHECKS_TOP_LEVEL)/3_3_detail.odb
 	$(CHECKS_SCAN) --def $(CHECKS_TOP_DEF) --block fcam_tile=$(CHECKS_TILE_DEF) --lef $(CHECKS_TILE_LEF) \
 	    --chains 9 --clock clk --clock pclk --set presetn=1 --work $(CHECKS_DIR)/scan_top
 
@@ -48,13 +50,14 @@ checks-scan-top: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/fcam/3_3_detail.odb
 CHECKS_STEP ?= a0
 CHECKS_DESIGN_a0 := designs/fcam.json
 CHECKS_DESIGN_b1 := designs/fcam_b1.json
+CHECKS_DESIGN ?= $(CHECKS_DESIGN_$(CHECKS_STEP))
 
 checks-reset: $(if $(filter b1,$(CHECKS_STEP)),$(BUILD)/b1/rtl.stamp)
-	$(CHECKS_PYTHON) checks/reset_known.py --design $(CHECKS_DESIGN_$(CHECKS_STEP)) $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
+	$(CHECKS_PYTHON) checks/reset_known.py --design $(CHECKS_DESIGN) $(addprefix --model ,$(CHECKS_MACRO_MODELS)) \
 	    --model tb/models/ICGx1_ASAP7_75t_R.sv --model tb/models/AO22x1_ASAP7_75t_R.sv \
 	    --simulator '$(SIM_CHECK_COMMAND)' --work $(CHECKS_DIR)/reset_$(CHECKS_STEP)
 
-checks-targets: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/fcam/3_3_detail.odb
+checks-targets: $(BUILD)/fcam_tile/3_3_detail.odb $(BUILD)/$(CHECKS_TOP_LEVEL)/3_3_detail.odb
 	$(CHECKS_PYTHON) checks/targets.py --tile $(CHECKS_TILE_DEF) --top $(CHECKS_TOP_DEF) \
 	    $(addprefix --lef ,$(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) $(CHECKS_TILE_LEF)) \
 	    --workload-log $(CHECKS_WORKLOAD_LOG)
@@ -64,20 +67,22 @@ checks-floorplan: $(BUILD)/fcam_tile/3_3_detail.odb
 	    $(addprefix --lef ,$(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS))
 
 FLAT_TILE_OUT ?= $(BUILD)/signoff/fcam_tile-$(CHECKS_STEP)
-FLAT_TOP_OUT ?= $(BUILD)/signoff/fcam-$(CHECKS_STEP)
+FLAT_TOP_OUT ?= $(BUILD)/signoff/$(CHECKS_TOP_LEVEL)-$(CHECKS_STEP)
+# the tile's drop: its own sign-off run, or a run of its own on the derivative's landings
+DROP_TILE_OUT ?= $(FLAT_TILE_OUT)
 
 checks-flat:
 	$(CHECKS_PYTHON) checks/flat_timing.py --tile $(FLAT_TILE_OUT) --top $(FLAT_TOP_OUT) \
 	    --command '$(FLAT_TIMING_COMMAND)' --work $(CHECKS_DIR)/flat_$(CHECKS_STEP) --min-setup 0 --min-hold 0
 
 checks-drop:
-	$(CHECKS_PYTHON) checks/drop_share.py --tile $(FLAT_TILE_OUT)/report.json --top $(FLAT_TOP_OUT)/report.json
+	$(CHECKS_PYTHON) checks/drop_share.py --tile $(DROP_TILE_OUT)/report.json --top $(FLAT_TOP_OUT)/report.json
 
 # final views of both steppings, without suffix
 STEPPING_TILE_A0 ?= $(BUILD)/fcam_tile/6_final
 STEPPING_TILE_B1 ?= $(BUILD)/fcam_tile_b1/6_final
-STEPPING_TOP_A0 ?= $(BUILD)/fcam/6_final
-STEPPING_TOP_B1 ?= $(BUILD)/fcam_b1/6_final
+STEPPING_TOP_A0 ?= $(BUILD)/$(CHECKS_TOP_LEVEL)/6_final
+STEPPING_TOP_B1 ?= $(BUILD)/$(CHECKS_TOP_LEVEL)_b1/6_final
 
 checks-spares:
 	$(CHECKS_PYTHON) checks/spare_use.py --level fcam_tile $(STEPPING_TILE_A0).def $(STEPPING_TILE_B1).def \

@@ -17,6 +17,7 @@ $(B1_DIR)/rtl.stamp: $(wildcard rtl/*/*.sv) $(B1_PATCHES)
 # tile: read-first on the routed A0 tile, its GDS and the views that the B1 top reads
 #   make fcam_tile-b1        the B1 tile database, DEF and GDS in build/fcam_tile_b1
 #   make fcam-b1             the B1 top from the A0 top and the B1 tile, in build/fcam_b1
+#   make fcam8-b1            the same for the eight-tile derivative, in build/fcam8_b1
 B1_TILE := $(BUILD)/fcam_tile_b1
 B1_TOP := $(BUILD)/fcam_b1
 B1_SCRIPTS := flow/b1_eco.tcl flow/open_corners.tcl $(FLOW_COMMON)
@@ -49,24 +50,48 @@ fcam_tile-b1-views: $(B1_TILE)/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(
 # top: read-first, then the alternating port order, on the routed A0 top with the B1 tile's views
 B1_TOP_VIEWS := $(B1_TILE)/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(B1_TILE)/fcam_tile_routed_$(corner).lib)
 
-$(B1_TOP)/7_1_read_first.odb: $(BUILD)/fcam/6_final.gds $(B1_TOP_VIEWS) flow/b1_read_first.tcl $(B1_SCRIPTS) flow/fcam.tcl flow/fcam_route.tcl
-	@mkdir -p $(@D)
-	CORNER=slow B1_CHANGE=read_first DESIGN=fcam BUILD_DIR=$(B1_TOP) TILE_VIEWS=$(B1_TILE) STAGE_IN=$(BUILD)/fcam/6_final.odb \
-	STAGE_OUT=7_1_read_first $(call layout,flow/b1_read_first.tcl,$(B1_TOP)/7_1_read_first.log)
+# $(call b1_top_rules,LEVEL,B1 FOLDER)
+define b1_top_rules
+$(2)/7_1_read_first.odb: $(BUILD)/$(1)/6_final.gds $(B1_TOP_VIEWS) flow/b1_read_first.tcl $(B1_SCRIPTS) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) flow/fcam_route.tcl
+	@mkdir -p $$(@D)
+	CORNER=slow B1_CHANGE=read_first DESIGN=$(1) BUILD_DIR=$(2) TILE_VIEWS=$(B1_TILE) STAGE_IN=$(BUILD)/$(1)/6_final.odb \
+	STAGE_OUT=7_1_read_first $$(call layout,flow/b1_read_first.tcl,$(2)/7_1_read_first.log)
 
-$(B1_TOP)/7_2_port_order.odb: $(B1_TOP)/7_1_read_first.odb flow/b1_port_order.tcl
-	CORNER=slow B1_CHANGE=port_order DESIGN=fcam BUILD_DIR=$(B1_TOP) TILE_VIEWS=$(B1_TILE) STAGE_IN=$< \
-	STAGE_OUT=7_2_port_order $(call layout,flow/b1_port_order.tcl,$(B1_TOP)/7_2_port_order.log)
+$(2)/7_2_port_order.odb: $(2)/7_1_read_first.odb flow/b1_port_order.tcl
+	CORNER=slow B1_CHANGE=port_order DESIGN=$(1) BUILD_DIR=$(2) TILE_VIEWS=$(B1_TILE) STAGE_IN=$$< \
+	STAGE_OUT=7_2_port_order $$(call layout,flow/b1_port_order.tcl,$(2)/7_2_port_order.log)
 
-$(B1_TOP)/6_final.gds: $(B1_TOP)/7_2_port_order.odb $(B1_TILE)/6_final.gds flow/stream.py
-	cp $(B1_TOP)/7_2_port_order.odb $(B1_TOP)/6_final.odb
-	cp $(B1_TOP)/7_2_port_order.def $(B1_TOP)/6_final.def
-	$(PYTHON) flow/stream.py --def $(B1_TOP)/6_final.def --out $@ --design fcam \
+$(2)/6_final.gds: $(2)/7_2_port_order.odb $(B1_TILE)/6_final.gds flow/stream.py
+	cp $(2)/7_2_port_order.odb $(2)/6_final.odb
+	cp $(2)/7_2_port_order.def $(2)/6_final.def
+	$(PYTHON) flow/stream.py --def $(2)/6_final.def --out $$@ --design fcam \
 		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_CELL_LEFS) $(B1_TILE)/fcam_tile.lef) \
-		$(addprefix --gds ,$(FLOW_KIT_GDS) $(B1_TILE)/6_final.gds) > $(B1_TOP)/6_1_gds.log 2>&1
+		$(addprefix --gds ,$(FLOW_KIT_GDS) $(B1_TILE)/6_final.gds) > $(2)/6_1_gds.log 2>&1
 
-.PHONY: fcam-b1
-fcam-b1: $(B1_TOP)/6_final.gds
+.PHONY: $(1)-b1
+$(1)-b1: $(2)/6_final.gds
+
+# the patched RTL synthesized, for the equivalence check of the B1 layout
+$(2)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_TOP_SDC) $(BUILD)/fcam_tile/fcam_tile_slow.lib
+	@mkdir -p $$(@D)
+	rm -rf $(2)/1_synth_stages
+	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(2) $$(call synthesize,$(1),$$@,$(2)/1_synth_stages,$(2)/1_synth.log)
+
+# the top's changed registers both have a reset, so it is proved from any power-up state, as A0 is
+# the ECO keeps A0's register instances, so the A0 stages name them for the B1 stages' register map
+$(2)/lec.json: $(2)/6_final.gds $(2)/1_synth.v $(BUILD)/$(1)/1_synth.v tools/lec.tcl tools/lec_netlist.tcl tools/lec_hints.py
+	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS= && $$(call prove,$(1),$(2)/6_final.odb,$(2)/1_synth_stages,$(2)/lec,$(BUILD)/$(1)/1_synth_stages)
+	cp $(2)/lec/report.json $$@
+
+# slack of the B1 database on its extracted wires, one corner a session
+$(2)/7_2_port_order_timing_%.rpt: $(2)/7_2_port_order.odb flow/route_timing.tcl
+	CORNER=$$* DESIGN=$(1) BUILD_DIR=$(2) TILE_VIEWS=$(B1_TILE) STAGE_IN=$$< STAGE_OUT=7_2_port_order \
+	$$(call layout,flow/route_timing.tcl,$(2)/7_2_port_order_timing_$$*.log)
+endef
+
+B1_TOP8 := $(BUILD)/fcam8_b1
+$(eval $(call b1_top_rules,fcam,$(B1_TOP)))
+$(eval $(call b1_top_rules,fcam8,$(B1_TOP8)))
 
 # the patched RTL synthesized at each level, for the equivalence checks of the B1 layouts
 #   make b1-lec     each B1 layout's netlist proven equal to the patched RTL
@@ -75,39 +100,29 @@ $(B1_TILE)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/fcam
 	rm -rf $(B1_TILE)/1_synth_stages
 	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(B1_TILE) $(call synthesize,fcam_tile,$@,$(B1_TILE)/1_synth_stages,$(B1_TILE)/1_synth.log)
 
-$(B1_TOP)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/fcam.tcl $(FLOW_TOP_SDC) $(BUILD)/fcam_tile/fcam_tile_slow.lib
-	@mkdir -p $(@D)
-	rm -rf $(B1_TOP)/1_synth_stages
-	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(B1_TOP) $(call synthesize,fcam,$@,$(B1_TOP)/1_synth_stages,$(B1_TOP)/1_synth.log)
-
 # the ECO keeps A0's register instances, so the A0 stages name them for the B1 stages' register map
 $(B1_TILE)/lec.json: $(B1_TILE)/6_final.gds $(B1_TILE)/1_synth.v $(BUILD)/fcam_tile/1_synth.v tools/lec.tcl tools/lec_netlist.tcl tools/lec_hints.py
 	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS=rst_n && $(call prove,fcam_tile,$(B1_TILE)/6_final.odb,$(B1_TILE)/1_synth_stages,$(B1_TILE)/lec,$(BUILD)/fcam_tile/1_synth_stages)
 	cp $(B1_TILE)/lec/report.json $@
 
-# the top's changed registers both have a reset, so it is proved from any power-up state, as A0 is
-$(B1_TOP)/lec.json: $(B1_TOP)/6_final.gds $(B1_TOP)/1_synth.v $(BUILD)/fcam/1_synth.v tools/lec.tcl tools/lec_netlist.tcl tools/lec_hints.py
-	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS= && $(call prove,fcam,$(B1_TOP)/6_final.odb,$(B1_TOP)/1_synth_stages,$(B1_TOP)/lec,$(BUILD)/fcam/1_synth_stages)
-	cp $(B1_TOP)/lec/report.json $@
-
-.PHONY: b1-synth b1-lec b1-lec-tile b1-lec-top
+.PHONY: b1-synth b1-lec b1-lec-tile b1-lec-top fcam8-b1-synth fcam8-b1-lec fcam8-b1-timing
 b1-synth: $(B1_TILE)/1_synth.v $(B1_TOP)/1_synth.v
 b1-lec-tile: $(B1_TILE)/lec.json
 b1-lec-top: $(B1_TOP)/lec.json
 b1-lec: b1-lec-tile b1-lec-top
+fcam8-b1-synth: $(B1_TOP8)/1_synth.v
+fcam8-b1-lec: $(B1_TOP8)/lec.json
+fcam8-b1-timing: $(foreach corner,$(REPAIR_CORNERS),$(B1_TOP8)/7_2_port_order_timing_$(corner).rpt)
 
 # hand-off views of both B1 levels
 $(eval $(call handoff_rules,b1,fcam_tile,$(B1_TILE),$(B1_TILE)/6_final.odb,7_1_read_first.spef))
 $(eval $(call handoff_rules,b1,fcam,$(B1_TOP),$(B1_TOP)/6_final.odb,7_2_port_order.spef,TILE_VIEWS=$(B1_TILE)))
+$(eval $(call handoff_rules,b1,fcam8,$(B1_TOP8),$(B1_TOP8)/6_final.odb,7_2_port_order.spef,TILE_VIEWS=$(B1_TILE)))
 
 # slack of each B1 database on its extracted wires, one corner a session
 $(B1_TILE)/7_1_read_first_timing_%.rpt: $(B1_TILE)/7_1_read_first.odb flow/route_timing.tcl
 	CORNER=$* DESIGN=fcam_tile BUILD_DIR=$(B1_TILE) STAGE_IN=$< STAGE_OUT=7_1_read_first \
 	$(call layout,flow/route_timing.tcl,$(B1_TILE)/7_1_read_first_timing_$*.log)
-
-$(B1_TOP)/7_2_port_order_timing_%.rpt: $(B1_TOP)/7_2_port_order.odb flow/route_timing.tcl
-	CORNER=$* DESIGN=fcam BUILD_DIR=$(B1_TOP) TILE_VIEWS=$(B1_TILE) STAGE_IN=$< STAGE_OUT=7_2_port_order \
-	$(call layout,flow/route_timing.tcl,$(B1_TOP)/7_2_port_order_timing_$*.log)
 
 .PHONY: b1-timing
 b1-timing: $(foreach corner,$(REPAIR_CORNERS),$(B1_TILE)/7_1_read_first_timing_$(corner).rpt $(B1_TOP)/7_2_port_order_timing_$(corner).rpt)

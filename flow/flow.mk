@@ -5,6 +5,13 @@ FLOW_TILE_SDC := constraints/fcam_tile.sdc constraints/fcam_tile_func.sdc
 FLOW_TOP_RTL  := $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv))
 FLOW_TOP_SDC  := constraints/fcam.sdc constraints/fcam_func.sdc
 
+# the top levels: the released six-tile engine, and the eight-tile derivative fcam8 on the same tile
+# a level's settings file may source another level's, which its stages then count among their inputs
+FLOW_TOP_LEVELS := fcam fcam8
+FLOW_SETTINGS_fcam8 := flow/fcam.tcl
+# the derivative's top module is the engine's
+FLOW_MODULE_fcam8 := fcam
+
 .PHONY: flow FORCE
 flow: fcam_tile-detail fcam_tile-clock fcam_tile-grt fcam_tile-route fcam_tile-eco fcam_tile-eco-timing fcam_tile-cells \
 	fcam_tile-gds fcam-detail fcam-clock fcam-grt fcam-grt-timing fcam-route fcam-eco fcam-eco-timing fcam-cells fcam-gds
@@ -16,7 +23,7 @@ stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && if cmp -s $(1).new 
 # $(call synthesis_rules,LEVEL,SOURCES,CONSTRAINTS)
 define synthesis_rules
 $(BUILD)/$(1)/1_synth.sum: $(filter $(BUILD)/%,$(2)) FORCE
-	@$$(call stamp,$$@,tools/synth.tcl flow/kit.tcl flow/$(1).tcl $(2) $(3))
+	@$$(call stamp,$$@,tools/synth.tcl flow/kit.tcl flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(2) $(3))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	rm -rf $(BUILD)/$(1)/1_synth_stages
@@ -29,7 +36,7 @@ endef
 # $(call stage_rules,LEVEL,STEP,STAGE,PREVIOUS,SCRIPTS)
 define stage_rules
 $(BUILD)/$(1)/$(2)_$(3).sum: $(4) FORCE
-	@$$(call stamp,$$@,$(5) flow/$(1).tcl $(FLOW_COMMON) $(4))
+	@$$(call stamp,$$@,$(5) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_COMMON) $(4))
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).sum
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_OUT=$(2)_$(3) \
@@ -80,9 +87,14 @@ $(foreach corner,$(TILE_CORNERS),$(eval $(call timing_view_rules,$(corner))))
 .PHONY: fcam_tile-abstract
 fcam_tile-abstract: $(BUILD)/fcam_tile/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_$(corner).lib)
 
-$(eval $(call synthesis_rules,fcam,$(FLOW_TOP_RTL) $(BUILD)/fcam_tile/fcam_tile_slow.lib,$(FLOW_TOP_SDC)))
-$(eval $(call placement_rules,fcam,flow/floorplan_top.tcl $(BUILD)/fcam_tile/fcam_tile.lef,flow/pdn_top.tcl))
-$(BUILD)/fcam/2_1_floorplan.sum: $(BUILD)/fcam_tile/fcam_tile.lef
+# $(call top_placement_rules,LEVEL)
+define top_placement_rules
+$(call synthesis_rules,$(1),$(FLOW_TOP_RTL) $(BUILD)/fcam_tile/fcam_tile_slow.lib,$(FLOW_TOP_SDC))
+$(call placement_rules,$(1),flow/floorplan_top.tcl $(BUILD)/fcam_tile/fcam_tile.lef,flow/pdn_top.tcl)
+$(BUILD)/$(1)/2_1_floorplan.sum: $(BUILD)/fcam_tile/fcam_tile.lef
+endef
+
+$(foreach level,$(FLOW_TOP_LEVELS),$(eval $(call top_placement_rules,$(level))))
 
 # clock tree and global route of the tile, with repair after each, then detailed route and fill
 FLOW_TILE_LATE := flow/open_corners.tcl flow/fcam_tile_route.tcl $(FLOW_TILE_SDC)
@@ -94,7 +106,7 @@ $(eval $(call stage_rules,fcam_tile,5_1,route,$(BUILD)/fcam_tile/4_2_grt.odb,flo
 # $(call eco_rules,LEVEL,SCRIPTS)
 define eco_rules
 $(BUILD)/$(1)/5_2_eco.sum: $(BUILD)/$(1)/5_1_route.odb FORCE
-	@$$(call stamp,$$@,flow/eco.tcl $(2) flow/$(1).tcl $(FLOW_COMMON) $(BUILD)/$(1)/5_1_route.odb $(BUILD)/$(1)/5_1_route.spef)
+	@$$(call stamp,$$@,flow/eco.tcl $(2) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_COMMON) $(BUILD)/$(1)/5_1_route.odb $(BUILD)/$(1)/5_1_route.spef)
 
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_2_eco.sum
 	CORNER=fast DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$(BUILD)/$(1)/5_1_route.odb STAGE_IN_SPEF=5_1_route.spef \
@@ -144,7 +156,7 @@ $(1)-lec: $(BUILD)/$(1)/3_3_detail.lec.json
 endef
 
 $(eval $(call equivalence_rules,fcam_tile))
-$(eval $(call equivalence_rules,fcam))
+$(foreach level,$(FLOW_TOP_LEVELS),$(eval $(call equivalence_rules,$(level))))
 
 # pictures of the placement and its estimated congestion, and global routes for the congestion figures and map
 # $(call report_rules,LEVEL,MACRO LEFS)
@@ -168,7 +180,7 @@ PYTHON ?= python3
 FLOW_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 $(eval $(call report_rules,fcam_tile,$(FLOW_KIT_LEF)/fakeram_256x128.lef $(FLOW_KIT_LEF)/fakeram7_128x64.lef))
-$(eval $(call report_rules,fcam,$(BUILD)/fcam_tile/fcam_tile.lef))
+$(foreach level,$(FLOW_TOP_LEVELS),$(eval $(call report_rules,$(level),$(BUILD)/fcam_tile/fcam_tile.lef)))
 
 # views of the routed tile, which carry the latency of its clock tree, for the top's clock tree and later stages
 # $(call routed_view_rules,CORNER)
@@ -193,16 +205,22 @@ fcam_tile-views: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_r
 # clock trees and global route of the top, with repair after each
 FLOW_TOP_LATE := flow/open_corners.tcl flow/fcam_route.tcl $(FLOW_TOP_SDC) \
 	$(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib $(BUILD)/fcam_tile/fcam_tile_routed_$(corner).clock)
-$(eval $(call stage_rules,fcam,4_1,cts,$(BUILD)/fcam/3_3_detail.odb,flow/cts_top.tcl flow/scan.tcl flow/scan_order.tcl $(FLOW_TOP_LATE)))
-$(BUILD)/fcam/4_1_cts.sum: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib $(BUILD)/fcam_tile/fcam_tile_routed_$(corner).clock)
-$(eval $(call stage_rules,fcam,4_2,grt,$(BUILD)/fcam/4_1_cts.odb,flow/global_route.tcl $(FLOW_TOP_LATE)))
 
-$(BUILD)/fcam/4_1_cts_clock_%.rpt: $(BUILD)/fcam/4_1_cts.odb flow/clock_report.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
-	CORNER=$* DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< STAGE_OUT=4_1_cts \
-	$(call layout,flow/clock_report.tcl,$(BUILD)/fcam/4_1_cts_clock_$*.log)
+# $(call top_tree_rules,LEVEL)
+define top_tree_rules
+$(call stage_rules,$(1),4_1,cts,$(BUILD)/$(1)/3_3_detail.odb,flow/cts_top.tcl flow/scan.tcl flow/scan_order.tcl $(FLOW_TOP_LATE))
+$(BUILD)/$(1)/4_1_cts.sum: $(foreach corner,$(TILE_CORNERS),$(BUILD)/fcam_tile/fcam_tile_routed_$(corner).lib $(BUILD)/fcam_tile/fcam_tile_routed_$(corner).clock)
+$(call stage_rules,$(1),4_2,grt,$(BUILD)/$(1)/4_1_cts.odb,flow/global_route.tcl $(FLOW_TOP_LATE))
 
-.PHONY: fcam-clock
-fcam-clock: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/fcam/4_1_cts_clock_$(corner).rpt)
+$(BUILD)/$(1)/4_1_cts_clock_%.rpt: $(BUILD)/$(1)/4_1_cts.odb flow/clock_report.tcl flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_TOP_LATE) $(FLOW_COMMON)
+	CORNER=$$* DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$$< STAGE_OUT=4_1_cts \
+	$$(call layout,flow/clock_report.tcl,$(BUILD)/$(1)/4_1_cts_clock_$$*.log)
+
+.PHONY: $(1)-clock
+$(1)-clock: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/$(1)/4_1_cts_clock_$(corner).rpt)
+endef
+
+$(foreach level,$(FLOW_TOP_LEVELS),$(eval $(call top_tree_rules,$(level))))
 
 # final views of each level: its database and DEF after the ECO, and the GDS with the cells' layouts merged in
 # the SRAMs' kit has no layout, so they stay empty cells in the GDS
@@ -216,7 +234,7 @@ define final_rules
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_2_eco.odb flow/stream.py $(3)
 	cp $(BUILD)/$(1)/5_2_eco.odb $(BUILD)/$(1)/6_final.odb
 	cp $(BUILD)/$(1)/5_2_eco.def $(BUILD)/$(1)/6_final.def
-	$(PYTHON) flow/stream.py --def $(BUILD)/$(1)/6_final.def --out $$@ --design $(1) \
+	$(PYTHON) flow/stream.py --def $(BUILD)/$(1)/6_final.def --out $$@ --design $(or $(FLOW_MODULE_$(1)),$(1)) \
 		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $$(addprefix --lef ,$(2)) \
 		$$(addprefix --gds ,$(FLOW_KIT_GDS) $(3)) > $(BUILD)/$(1)/6_1_gds.log 2>&1
 
@@ -238,29 +256,37 @@ $(1)-picture: $(BUILD)/$(1)/routed.png
 endef
 
 $(eval $(call routed_picture_rules,fcam_tile))
-$(eval $(call routed_picture_rules,fcam))
+$(foreach level,$(FLOW_TOP_LEVELS),$(eval $(call routed_picture_rules,$(level))))
 
-# slack of the top's global routes, one corner a session
-$(BUILD)/fcam/4_2_grt_timing_%.rpt: $(BUILD)/fcam/4_2_grt.odb flow/grt_timing.tcl flow/fcam.tcl $(FLOW_TOP_LATE) $(FLOW_COMMON)
-	CORNER=$* DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< STAGE_OUT=4_2_grt \
-	$(call layout,flow/grt_timing.tcl,$(BUILD)/fcam/4_2_grt_timing_$*.log)
+# slack of the top's global routes, one corner a session, then detailed route and fill of the top, its ECO and GDS
+# $(call top_route_rules,LEVEL)
+define top_route_rules
+$(BUILD)/$(1)/4_2_grt_timing_%.rpt: $(BUILD)/$(1)/4_2_grt.odb flow/grt_timing.tcl flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_TOP_LATE) $(FLOW_COMMON)
+	CORNER=$$* DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$$< STAGE_OUT=4_2_grt \
+	$$(call layout,flow/grt_timing.tcl,$(BUILD)/$(1)/4_2_grt_timing_$$*.log)
 
-.PHONY: fcam-grt-timing
-fcam-grt-timing: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/fcam/4_2_grt_timing_$(corner).rpt)
+.PHONY: $(1)-grt-timing
+$(1)-grt-timing: $(foreach corner,$(REPAIR_CORNERS),$(BUILD)/$(1)/4_2_grt_timing_$(corner).rpt)
 
-# detailed route and fill of the top, then its ECO and GDS
-$(eval $(call stage_rules,fcam,5_1,route,$(BUILD)/fcam/4_2_grt.odb,flow/detail_route.tcl $(FLOW_TOP_LATE)))
+$(call stage_rules,$(1),5_1,route,$(BUILD)/$(1)/4_2_grt.odb,flow/detail_route.tcl $(FLOW_TOP_LATE))
+$(call eco_rules,$(1),$(FLOW_TOP_LATE))
+$(call final_rules,$(1),$(FLOW_CELL_LEFS) $(BUILD)/fcam_tile/fcam_tile.lef,$(BUILD)/fcam_tile/6_final.gds)
+endef
 
-$(eval $(call eco_rules,fcam,$(FLOW_TOP_LATE)))
-$(eval $(call final_rules,fcam,$(FLOW_CELL_LEFS) $(BUILD)/fcam_tile/fcam_tile.lef,$(BUILD)/fcam_tile/6_final.gds))
+$(foreach level,$(FLOW_TOP_LEVELS),$(eval $(call top_route_rules,$(level))))
 
 # feed points of both levels' drop analysis, from the top's power grid, committed under signoff/
-.PHONY: power-sources
+#   make power-sources         the six-tile engine's, for the top and the tile
+#   make fcam8-power-sources   the derivative's, in files of its own
+.PHONY: power-sources fcam8-power-sources
 power-sources: $(BUILD)/fcam/2_3_pdn.odb
 	DESIGN=fcam BUILD_DIR=$(BUILD)/fcam STAGE_IN=$< $(call layout,flow/power_sources.tcl,$(BUILD)/fcam/power_sources.log)
 
+fcam8-power-sources: $(BUILD)/fcam8/2_3_pdn.odb
+	DESIGN=fcam8 BUILD_DIR=$(BUILD)/fcam8 STAGE_IN=$< $(call layout,flow/power_sources.tcl,$(BUILD)/fcam8/power_sources.log)
+
 # hand-off views of each level and stepping: GDS, LEF, Liberty at each corner, netlist, parasitics and constraints by mode
-#   make handoff    A0 and B1 of the tile and the top, in build/handoff/a0 and build/handoff/b1
+#   make handoff    A0 and B1 of the tile, the top and the eight-tile derivative fcam8, in build/handoff/a0 and build/handoff/b1
 HANDOFF_DIR := $(BUILD)/handoff
 
 # $(call handoff_rules,STEP,LEVEL,FOLDER,DATABASE,SPEF,SETTINGS)
@@ -280,3 +306,4 @@ endef
 
 $(eval $(call handoff_rules,a0,fcam_tile,$(BUILD)/fcam_tile,$(BUILD)/fcam_tile/5_2_eco.odb,5_2_eco.spef))
 $(eval $(call handoff_rules,a0,fcam,$(BUILD)/fcam,$(BUILD)/fcam/5_2_eco.odb,5_2_eco.spef))
+$(eval $(call handoff_rules,a0,fcam8,$(BUILD)/fcam8,$(BUILD)/fcam8/5_2_eco.odb,5_2_eco.spef))

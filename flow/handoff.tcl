@@ -5,16 +5,18 @@ set ::timing_views 1
 set ::scan_free 0
 source flow/open_corners.tcl
 set out $::env(HANDOFF_DIR)
+# files take the level's name, which for the eight-tile derivative fcam8 differs from its top module's
+set name $::env(DESIGN)
 read_spef $build/$::env(STAGE_IN_SPEF)
 
 # views carry no driving cell on the ports, which the level above gives
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef
-    write_verilog $out/$design.v
+    write_abstract_lef -bloat_occupied_layers $out/$name.lef
+    write_verilog $out/$name.v
     foreach mode {func shift capture} {
         read_sdc constraints/${design}_$mode.sdc
-        write_sdc -digits 3 $out/${design}_$mode.sdc
+        write_sdc -digits 3 $out/${name}_$mode.sdc
     }
 }

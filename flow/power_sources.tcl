@@ -2,7 +2,12 @@
 #   the top: each rail's micro-bumps on a grid of bump_pitch, with a pad of bump_pad over the M9 straps
 #   the tile: the M6-M7 vias where the top's grid lands on the tile's supply pins, of the copy with the fewest
 source flow/kit.tcl
-source flow/fcam.tcl
+source flow/$::env(DESIGN).tcl
+# the level names its feed files, the six-tile engine's being these
+if {![info exists sources_top]} {
+    set sources_top signoff/fcam.sources.toml
+    set sources_tile signoff/fcam_tile.sources.toml
+}
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -29,8 +34,13 @@ proc write_sources {path generator lines} {
 set half_pad [expr {$bump_pad / 2}]
 set width [expr {[$die dx] / double($units)}]
 set height [expr {[$die dy] / double($units)}]
-set first_column [first_bump $width]
-set first_row [first_bump $height]
+# the pattern is centred on the die, unless the level keeps another die's origin
+if {[info exists bump_origin]} {
+    lassign $bump_origin first_column first_row
+} else {
+    set first_column [first_bump $width]
+    set first_row [first_bump $height]
+}
 set lines {}
 foreach {name shift} {VDD 0 VSS 1} {
     set straps {}
@@ -71,7 +81,7 @@ foreach {name shift} {VDD 0 VSS 1} {
     puts "sources: $count bumps of $name, [llength $points] points"
     lappend lines "sources.$name = \[\n    [join $points ",\n    "],\n\]"
 }
-write_sources signoff/fcam.sources.toml flow/power_sources.tcl $lines
+write_sources $sources_top flow/power_sources.tcl $lines
 
 # landing points on each tile copy, in the tile's own coordinates
 set best {}
@@ -118,15 +128,21 @@ foreach inst [$block getInsts] {
         incr total [llength $points]
     }
     puts "sources: [$inst getName] lands on [dict size $copy] nets at $total points"
-    if {$best eq "" || $total < [lindex $best 1]} {
+    # the copy that the level names, else the one with the fewest
+    if {[info exists sources_tile_copy]} {
+        if {[string map {\\ {}} [$inst getName]] eq $sources_tile_copy} {
+            set best [list [$inst getName] $total $copy]
+        }
+    } elseif {$best eq "" || $total < [lindex $best 1]} {
         set best [list [$inst getName] $total $copy]
     }
 }
 if {$best eq ""} {
-    error "sources: no tile on the top"
+    error "sources: no tile on the top, or none of the name that the level gives"
 }
-set lines [list "# landing points of [string map {\\ {}} [lindex $best 0]], the copy with the fewest"]
+set chosen [expr {[info exists sources_tile_copy] ? "the copy that the level names" : "the copy with the fewest"}]
+set lines [list "# landing points of [string map {\\ {}} [lindex $best 0]], $chosen"]
 dict for {name points} [lindex $best 2] {
     lappend lines "sources.$name = \[\n    [join $points ",\n    "],\n\]"
 }
-write_sources signoff/fcam_tile.sources.toml flow/power_sources.tcl $lines
+write_sources $sources_tile flow/power_sources.tcl $lines

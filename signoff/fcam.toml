@@ -1,61 +1,6 @@
-include = ["signoff/fcam.limits.toml", "signoff/fcam.sources.toml", "signoff/fcam_$step.toml"]
+include = ["signoff/fcam.limits.toml", "signoff/fcam.sources.toml", "signoff/fcam_top.toml", "signoff/fcam_$step.toml"]
 name = "fcam-$step"
 
 # stepping: a0, or b1 (signoff run signoff/fcam.toml -D step=b1)
 [vars]
 step = "a0"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fcam_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fcam_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/fcam_capture.sdc"]
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.43]
-output_ns = [0.0, 0.43]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[inserted]]
-ports = ["scan_in*", "scan_out*"]
-hold = { scan_en = 0 }
-stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the nine chains are stitched by location after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
-reason = "APB addresses are word-aligned, so bits 1 and 0 are ignored, and no register holds write-data bits 30 to 15 (interface specification, section APB)"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "both resets are asynchronous at the pins, and each enters a synchronizer in every domain that it resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
-reason = "four-phase request and acknowledge of the APB bridge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_wdata", "u_apb_bridge.response_data", "u_apb_bridge.response_error"]
-reason = "held from the request until the acknowledge, and taken only once the synchronized handshake says so"

@@ -1,9 +1,11 @@
-include = ["signoff/fcam_tile.limits.toml", "signoff/fcam_tile.sources.toml", "signoff/fcam_tile_$step.toml"]
+include = ["signoff/fcam_tile.limits.toml", "signoff/$feed.sources.toml", "signoff/fcam_tile_$step.toml"]
 name = "fcam_tile-$step"
 
 # stepping: a0, or b1 (signoff run signoff/fcam_tile.toml -D step=b1)
 [vars]
 step = "a0"
+# feed points of the drop analysis: the six-tile engine's landings, or fcam8_tile for the eight-tile derivative's
+feed = "fcam_tile"
 
 [[macro]]
 name = "fakeram_256x128"

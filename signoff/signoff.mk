@@ -17,23 +17,62 @@ SIGNOFF_CHECKS := a0:checks-scan-tile a0:checks-scan-top a0:checks-reset a0:chec
 	a0:checks-flat a0:checks-drop b1:checks-scan-tile b1:checks-scan-top b1:checks-reset b1:checks-flat b1:checks-drop \
 	b1:checks-spares b1:checks-xor b1:b1-lec-tile b1:b1-lec-top
 
+# shell functions of the sign-off targets: 'run LOG ARGUMENTS' runs the sign-off command and prints its verdict lines,
+# 'check LOG LABEL TARGET VARIABLES' runs one own check and prints its verdict; either sets status on a failure
+SIGNOFF_SHELL = status=0; \
+	run() { log=$(SIGNOFF_LOGS)/$$1.log; shift; $(SIGNOFF) run "$$@" > $$log 2>&1 || status=1; \
+	    grep -E '^(FAIL|OPEN) |^        (fail|error) |^SIGNOFF ' $$log || { echo "FAIL $$log: no verdict"; status=1; }; }; \
+	check() { log=$(SIGNOFF_LOGS)/$$1.log; label=$$2; shift 2; \
+	    if $(MAKE) --no-print-directory "$$@" > $$log 2>&1; then echo "PASS $$label"; else echo "FAIL $$label ($$log)"; status=1; fi; }
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory bench bench-b1 flow fcam_tile-gds fcam-gds fcam_tile-b1 fcam-b1 b1-synth
-	@status=0; \
-	for run in $(SIGNOFF_RUNS); do \
-	    level=$${run%%:*}; step=$${run##*:}; \
-	    $(SIGNOFF) run signoff/$$level.toml -D step=$$step -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level-$$step.log 2>&1 || status=1; \
-	    grep -E '^(FAIL|OPEN) |^        (fail|error) |^SIGNOFF ' $(SIGNOFF_LOGS)/$$level-$$step.log || { echo "FAIL $$level-$$step: no verdict"; status=1; }; \
+	@$(SIGNOFF_SHELL); \
+	for entry in $(SIGNOFF_RUNS); do \
+	    level=$${entry%%:*}; step=$${entry##*:}; \
+	    run $$level-$$step signoff/$$level.toml -D step=$$step -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	done; \
 	for entry in $(SIGNOFF_CHECKS); do \
-	    step=$${entry%%:*}; check=$${entry##*:}; \
+	    step=$${entry%%:*}; name=$${entry##*:}; \
 	    if [ $$step = b1 ]; then vars="$(SIGNOFF_B1_VARS)"; else vars="$(SIGNOFF_A0_VARS)"; fi; \
-	    if $(MAKE) --no-print-directory $$check $$vars > $(SIGNOFF_LOGS)/$$check-$$step.log 2>&1; then \
-	        echo "PASS $$check ($$step)"; \
-	    else \
-	        echo "FAIL $$check ($$step, $(SIGNOFF_LOGS)/$$check-$$step.log)"; status=1; \
-	    fi; \
+	    check $$name-$$step "$$name ($$step)" $$name $$vars; \
+	done; \
+	exit $$status
+
+# the eight-tile derivative fcam8, A0 and B1, on the released tile of each stepping
+#   make signoff-fcam8   from a clean checkout too: the tiles as make signoff builds them, the derivative to GDS and its
+#                        B1, the tiles' own runs (never recorded here, which keeps the tile's records of the six-tile
+#                        release), the derivative's runs, the tile's drop on the derivative's landings, then the
+#                        derivative's own checks and the B1 equivalence proof of its top
+SIGNOFF8_TILE_FLAGS ?= $(filter-out --record,$(SIGNOFF_FLAGS))
+SIGNOFF8_COMMON_VARS := CHECKS_TOP_LEVEL=fcam8 CHECKS_DIR=$(BUILD)/checks8 \
+	CHECKS_WORKLOAD_LOG=$(BUILD)/bench8/logs/verilator_testworkload.log
+SIGNOFF8_A0_VARS := $(SIGNOFF8_COMMON_VARS) CHECKS_STEP=a0 CHECKS_DESIGN=designs/fcam8.json \
+	CHECKS_TILE_DEF=$(BUILD)/fcam_tile/6_final.def CHECKS_TOP_DEF=$(BUILD)/fcam8/6_final.def \
+	DROP_TILE_OUT=$(BUILD)/signoff/fcam8_tile-drop-a0
+SIGNOFF8_B1_VARS := $(SIGNOFF8_COMMON_VARS) CHECKS_STEP=b1 CHECKS_DESIGN=designs/fcam8_b1.json \
+	CHECKS_TILE_DEF=$(BUILD)/fcam_tile_b1/6_final.def CHECKS_TOP_DEF=$(BUILD)/fcam8_b1/6_final.def \
+	DROP_TILE_OUT=$(BUILD)/signoff/fcam8_tile-drop-b1
+SIGNOFF8_CHECKS := a0:checks-scan-top a0:checks-reset a0:checks-targets a0:checks-flat a0:checks-drop \
+	b1:checks-scan-top b1:checks-reset b1:checks-flat b1:checks-drop b1:checks-spares b1:checks-xor b1:fcam8-b1-lec
+
+.PHONY: signoff-fcam8
+signoff-fcam8:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory bench8 bench8-b1 fcam_tile-gds fcam_tile-b1 fcam8-gds fcam8-eco-timing fcam8-cells \
+	    fcam8-b1 fcam8-b1-synth
+	@$(SIGNOFF_SHELL); \
+	for step in a0 b1; do \
+	    run fcam_tile-$$step signoff/fcam_tile.toml -D step=$$step -j $(SIGNOFF_JOBS) $(SIGNOFF8_TILE_FLAGS); \
+	    run fcam8-$$step signoff/fcam8.toml -D step=$$step -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	    run fcam8_tile-drop-$$step signoff/fcam_tile.toml -D step=$$step -D feed=fcam8_tile --only power,ir \
+	        -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fcam8_tile-drop-$$step; \
+	done; \
+	for entry in $(SIGNOFF8_CHECKS); do \
+	    step=$${entry%%:*}; name=$${entry##*:}; \
+	    if [ $$step = b1 ]; then vars="$(SIGNOFF8_B1_VARS)"; else vars="$(SIGNOFF8_A0_VARS)"; fi; \
+	    check fcam8-$$name-$$step "$$name (fcam8 $$step)" $$name $$vars; \
 	done; \
 	exit $$status
