@@ -10,7 +10,7 @@ TILE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
 TILE_PLACED := $(BUILD)/fcam_tile/3_3_detail.def
 TOP_NETLIST := $(BUILD)/fcam/1_synth.v
 
-CI_STEPS := ci-function-tile ci-function-top ci-bench-b1 ci-flow-tile ci-placed-tile ci-equivalence-tile \
+CI_STEPS := ci-function-tile ci-function-top ci-bench-b1 ci-bench8 ci-flow-tile ci-placed-tile ci-equivalence-tile \
 	ci-early-tile ci-early-top ci-pytest ci-floorplan
 
 # every step runs, even after a failure, so one landing shows all that is broken
@@ -40,6 +40,10 @@ ci-function-top:
 # the stepping B1 bench on the patched RTL
 ci-bench-b1:
 	$(MAKE) --no-print-directory bench-b1-verilator BENCH_THREADS=$(CI_THREADS)
+
+# both benches on the eight-tile derivative's RTL
+ci-bench8:
+	$(MAKE) --no-print-directory bench8-verilator bench8-b1-verilator BENCH_THREADS=$(CI_THREADS)
 
 # tile through placement
 ci-flow-tile:
