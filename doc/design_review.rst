@@ -303,6 +303,51 @@ fault in A0, which is fixed there.
      - the spare count of B1 (runs, B1 spare budget), ``+test=control`` and ``+test=alternate`` of
        the B1 bench, equivalence of each B1 netlist with its patched RTL
 
+Eight-tile derivative
+---------------------
+
+The derivative ``fcam8`` was reviewed against its limits and the released six-tile engine before
+its floorplan. Its three findings are fixed in its build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - D1
+     - The six-tile top places 31,719 cells against the ceiling of 32,000, and the top grows with
+       its columns (column copies of the issue register, merge and read-back chain, and repair
+       along a longer spine), so the eight-tile top cannot meet the ceiling as it stands.
+     - serious
+     - The ceiling stays. The top's cells are budgeted by class before its floorplan, a trial
+       placement is judged against the ceiling before routing, and a miss after three
+       well-founded attempts is listed with its best figure. The derivative's placed total is
+       listed against the plan's 210,000.
+     - cells by class of the trial placements and the final layout (runs, eight-tile
+       derivative), sign-off's size check
+   * - D2
+     - Built with the port-order script alone, B1 of the derivative leaves ``read_first`` at 0
+       after a ``CONTROL[0]`` write, so a search in the cycle of a write to its entry sees the new
+       contents, and the B1 bench and the proof against the patched RTL fail.
+     - serious
+     - Both of the top's scripts run on the routed derivative in the released order, read-first
+       then port order, with the B1 tile.
+     - B1 bench on eight tiles, spare count, XOR and equivalence proof of ``fcam8-b1``
+   * - D3
+     - A flow that centres the bumps on the wider die moves the first VDD column from 20.13 to
+       9.31 um and takes the tiles 20 to 23 um from it, and the feed-point script writes fixed
+       file names, which the derivative would overwrite.
+     - serious
+     - The bump pattern keeps the six-tile die's origin and extends east, the derivative writes
+       feed files of its own, and a tile whose landings differ from its analysed feed points has
+       its drop judged again on the derivative's landings.
+     - drop runs of the derivative at both levels and the drop-share check, the six-tile feed
+       files unchanged in the six-tile rebuild
+
 Status of the covers
 --------------------
 

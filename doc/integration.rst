@@ -113,12 +113,14 @@ Hand-off views
 
 ``make handoff`` builds the views of both steppings and both levels from a clean checkout, into
 ``build/handoff/a0`` and ``build/handoff/b1``, from the routed databases after their last stage
-(the hold ECO for A0, the B1 ECO scripts for B1). Every figure of a path through an SRAM is an
+(the hold ECO for A0, the B1 ECO scripts for B1). The eight-tile derivative's files are named
+``fcam8``, while its cell and netlist module stay ``fcam``, so a chip takes one build or the
+other. Every figure of a path through an SRAM is an
 estimate, because the SRAM macros have typical timing views only.
 
 ==================================  ===============================================================
-view (``LEVEL`` is ``fcam`` or      contents
-``fcam_tile``)
+view (``LEVEL`` is ``fcam``,        contents
+``fcam8`` or ``fcam_tile``)
 ==================================  ===============================================================
 ``LEVEL.gds``                       the routed and filled layout with the cells' layouts merged,
                                     the top's with the tile's; the SRAMs are empty cells, since

@@ -6,8 +6,10 @@ and a 96-bit key, and 11 cycles later the port returns the lowest-numbered match
 the tiles that the table's descriptor names, with its result data. Entries are set and cleared
 through one write port. Descriptors, tile modes and read-back are reached through APB. Each tile
 runs either in ternary mode (128 entries with a key mask) or in hashed mode (3,328 exact-match
-rows). The number of tiles is the parameter ``TILES`` (6 to 8), and every figure below that
-depends on it is given for the default of six tiles. This specification covers stepping A0. The
+rows). The number of tiles is the parameter ``TILES`` (6 to 8), set at build time by the macro
+``FCAM_TILES``, and every figure below that depends on it is given for the default of six tiles.
+The eight-tile derivative ``fcam8`` has the same ports, registers and latency of 11 cycles, with
+``ID`` reading 0x4643_4108, and ``write_tile`` and ``readback_tile`` naming tiles 0 to 7. This specification covers stepping A0. The
 differences of stepping B1 are listed at the end.
 
 Ports of fcam

@@ -570,12 +570,25 @@ the repair cells in the placed counts were sized against the same views. No cloc
 or detailed routing has been run, so the spares are in the counts but the tree and the hold cells
 are not.
 
+Eight-tile derivative
+---------------------
+
+A chip that needs the planned capacity takes the derivative ``fcam8``: the same top RTL with
+``FCAM_TILES`` at 8 (1,024 ternary entries or 26,624 hashed rows, 136 SRAMs), on the released
+tile of each stepping, which it does not rebuild. Its clocks, modes, ports, budgets and latency
+are those of ``fcam``. The floorplan places four columns of two mirrored tiles, die 618.62 x
+443.61 um (274,425 um2, within the 283,000 um2 that the arrangement of eight tiles around the
+tile's outline gives), with the spine, channels and edge gaps of the six-tile engine. The bumps
+keep the six-tile die's origin and extend east. Its top's cell ceiling is 32,000, the same as the
+six-tile top's, and its placed cells by class are given in the run record of the derivative.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit 688d807. The top's RTL changed once after that, for finding E1 of the
 design review: ``read_first`` and ``port_order`` became registers held at 0, so that the logic
-behind them stays in the A0 netlist for stepping B1. The tile's RTL is unchanged since the freeze.
+behind them stays in the A0 netlist for stepping B1, and once for the derivative, whose tile
+count is now set by a macro whose default keeps six. The tile's RTL is unchanged since the freeze.
 Coverage is measured on the RTL by sign-off's coverage check, which CI runs at both levels. A
 later RTL change needs a reason from a report, a review or a failing test, given in its commit and
 in the run record.
