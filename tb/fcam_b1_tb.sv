@@ -301,7 +301,8 @@ module fcam_b1_tb;
     write_low_run = 0;
     wait_writes_done();
 
-    // random rates with writes to the contended tiles, in both settings
+    // Random rates with writes to the contended tiles, in both settings. The streams search tile 2 in nearly every
+    // cycle, so two writes to it hold write_ready low until they stop, and the stall limit applies from then on.
     for (int setting = 0; setting < 2; setting++) begin
       env.set_streams(70, '{40, 41, 43, 40});
       env.stream_rate[2] = 40;
@@ -310,8 +311,11 @@ module fcam_b1_tb;
       env.write_tiles = '{0, 2, 3};
       env.write_entry_span = 12;
       env.write_rate = 2;
+      write_stall_limit = 1000000;
       wait_cycles(2500);
       env.stop_traffic();
+      write_stall_limit = 3000;
+      write_low_run = 0;
       wait_quiet();
       set_read_first(setting);
     end

@@ -155,6 +155,7 @@
   bit     read_first_either = 1'b0;
   int     order_phase = -1;
   longint order_probe = -1;
+  longint order_origin = 0;
 
   // same-edge pairs and port order coverage
   longint count_pair_together = 0;
@@ -171,11 +172,12 @@
   longint port_lost [PORTS];
   longint trailing_starved = 0;
 
-  // 1 when ports 0 and 1 swap at edge k, counted from the edge at which rst_n rose
+  // 1 when ports 0 and 1 swap at edge k, counted from the edge at which rst_n last rose. That edge is kept when rst_n
+  // falls, because the arbiter runs on for three edges until the synchronized reset reaches it.
   function automatic bit ports_swapped(longint k);
     if (order_phase < 0)
       return 1'b0;
-    return ((k - core_rise + longint'(order_phase)) % 2) == 1;
+    return ((k - order_origin + longint'(order_phase)) % 2) == 1;
   endfunction
 
   function automatic bit ordered_before(search_entry_t search, write_entry_t write);
@@ -267,7 +269,7 @@
     if (PORT_ORDER_ALTERNATES && eligible[0] && eligible[1] && (env.search_queue[0][0].tiles & env.search_queue[1][0].tiles) != '0) begin
       count_contend01++;
       if (order_phase < 0) begin
-        order_phase = int'((k - core_rise) % 2);
+        order_phase = int'((k - order_origin) % 2);
         order_probe = k;
       end
     end
@@ -764,6 +766,7 @@
     end else if (cycle == core_release_at) begin
       rst_n = 1'b1;
       core_rise = cycle;
+      order_origin = cycle;
       rise_earliest = cycle + 256;
       rise_latest = cycle + 420;
       rise_write_too = 1'b1;
@@ -1077,7 +1080,7 @@
     if (order_phase < 0)
       env.fail("ports 0 and 1 did not contend, so the phase of the port order is unknown");
     else
-      $display("port order 1, 0, 2, 3 at the %s edges after rst_n rises", ports_swapped(core_rise + 1) ? string'("odd") : string'("even"));
+      $display("port order 1, 0, 2, 3 at the %s edges after rst_n rises", ports_swapped(order_origin + 1) ? string'("odd") : string'("even"));
     set_descriptor(63, 1'b0, 8'h00);
   endtask
 

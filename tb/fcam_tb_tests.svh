@@ -617,6 +617,7 @@
   // losing ports presenting every cycle
   task automatic run_contention();
     int tables [$];
+    longint base;
     start_bench();
     env.measure_matches = 1'b1;
     write_tile_mode(8'(3 << (env.tiles - 2)), 1'b1);
@@ -670,6 +671,22 @@
     env.stream_tables[2] = '{36, 37, 33, 35};
     env.write_rate = 4;
     wait_cycles(1200);
+
+    // A discarded write to tile 2 passes the searches of it that a stream on port 0 holds on ports 2 and 3. The
+    // random writes above wait for a free slot most of the time, so they may bring no discarded write beside a search.
+    env.stop_traffic();
+    wait_quiet();
+    wait_writes_done();
+    env.stream_tables[0] = '{33};
+    env.stream_rate[0] = 100;
+    wait_cycles(8);
+    base = cycle + 2;
+    env.push_search(3, 33, env.pick_key(33), base);
+    env.push_drawn_write(OP_CLEAR_ROW, 2, 12'h045, 33, 1'b0, base + 1);
+    env.push_search(2, 33, env.pick_key(33), base + 1);
+    wait_cycles(24);
+    env.stop_traffic();
+    wait_quiet();
     env.require(env.count_lost_overlap > 100, "searches losing arbitration");
     env.require(env.count_late_issue > 100, "searches issued later than the cycle after acceptance");
     env.require(env.count_empty_mask > 0, "searches of an invalid table or empty mask under contention");
