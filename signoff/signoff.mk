@@ -47,6 +47,8 @@ signoff:
 #                        release), the derivative's runs, the tile's drop on the derivative's landings, then the
 #                        derivative's own checks and the B1 equivalence proof of its top
 SIGNOFF8_TILE_FLAGS ?= $(filter-out --record,$(SIGNOFF_FLAGS))
+# no, where make signoff has just run the tiles' sign-off on the same checkout
+SIGNOFF8_TILE_RUNS ?= yes
 SIGNOFF8_COMMON_VARS := CHECKS_TOP_LEVEL=fcam8 CHECKS_DIR=$(BUILD)/checks8 \
 	CHECKS_WORKLOAD_LOG=$(BUILD)/bench8/logs/verilator_testworkload.log
 SIGNOFF8_A0_VARS := $(SIGNOFF8_COMMON_VARS) CHECKS_STEP=a0 CHECKS_DESIGN=designs/fcam8.json \
@@ -65,7 +67,9 @@ signoff-fcam8:
 	    fcam8-b1 fcam8-b1-synth
 	@$(SIGNOFF_SHELL); \
 	for step in a0 b1; do \
-	    run fcam_tile-$$step signoff/fcam_tile.toml -D step=$$step -j $(SIGNOFF_JOBS) $(SIGNOFF8_TILE_FLAGS); \
+	    if [ $(SIGNOFF8_TILE_RUNS) = yes ]; then \
+	        run fcam_tile-$$step signoff/fcam_tile.toml -D step=$$step -j $(SIGNOFF_JOBS) $(SIGNOFF8_TILE_FLAGS); \
+	    fi; \
 	    run fcam8-$$step signoff/fcam8.toml -D step=$$step -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	    run fcam8_tile-drop-$$step signoff/fcam_tile.toml -D step=$$step -D feed=fcam8_tile --only power,ir \
 	        -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/fcam8_tile-drop-$$step; \
