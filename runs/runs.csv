@@ -125,3 +125,17 @@ signoff-tile-b1-r11b,2026-12-21,cf7bdf3,fcam_tile,sign-off,43.4,0.0,6.7,not run,
 signoff-top-b1-r11b,2026-12-21,cf7bdf3,fcam,sign-off,31.9,0.0,6.0,not run,0,5082.6,31719,"whole sign-off of B1 with --record: SIGNOFF PASS, 30 checks (frozen and levels included), 1,164 s; power 652.0 mW; mutants 30/30 and 17/20; own checks of B1 pass (flat +23.16 ps setup, hold +9.47 SS / +6.72 FF, drop 2.38%, spares read-first 8 gates 2 flops and port order 2 gates, XOR clean, both proofs)"
 handoff-r11b,2026-12-21,cf7bdf3,both,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"make handoff on tile-wait and its B1, 49 s; A0 and B1 LEFs identical at both levels"
 e2e-release-4,2026-12-22,24a2e6a,both,sign-off,31.8,0.0,6.0,not run,0,not counted,205233,"make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 on a clean clone, 77 min on a new machine, four DEFs byte-identical to flow-r11, tile-wait and their B1: SIGNOFF PASS fcam_tile-a0 (29), fcam-a0 (30), fcam_tile-b1 (30), fcam-b1 (31); every own check of both steppings passes (scan, reset, targets, floorplan, flat +23.17 ps setup and +6.72 ps hold at FF, drop, spares, XOR) and both B1 proofs"
+fcam8-trial0,2026-12-22,working tree at 2026-12-22 04:01,fcam8,placement,-24.9,-178.5,not run,not run,not run,5872.0,36651,"eight tiles with the six-tile top's settings; die 618.62 x 443.61 um; spares 134 clusters (all for the reach) of 32 cells, 7.07% of cell area; 9,845 repair cells at placement, 7,700 of all repair cells inverters"
+fcam8-trial1,2026-12-22,working tree at 2026-12-22 04:05,fcam8,placement,-24.9,-168.7,not run,not run,not run,5698.2,34507,"spare clusters of two flops and eleven gates with one tie group: 134 clusters, 4.49% of cell area"
+fcam8-trial2,2026-12-22,working tree at 2026-12-22 04:08,fcam8,placement,-24.9,-168.7,not run,not run,not run,5698.2,34507,"the placement's repair at its far price of area for period: result identical to fcam8-trial1, setting not kept"
+fcam8-trial1-grt,2026-12-22,working tree at 2026-12-22 04:14,fcam8,global route,11.9,0.0,0.3,29,not run,not recorded,37879,"fcam8-trial1 through the tree and global route: 37,338 cells after the tree; setup +0.4 ps at SS after the tree"
+fcam8-trial3,2026-12-22,working tree at 2026-12-22 04:12,fcam8,placement,-90.7,-4270.4,not run,not run,not run,6512.3,31240,"no new inverters in the layout: repeaters are buffers; worst paths write_ready and the ingress candidates, ideal clocks"
+fcam8-trial3-grt,2026-12-22,working tree at 2026-12-22 04:14,fcam8,global route,13.8,0.0,1.7,20,not run,not recorded,34843,"34,477 cells after the tree (+0.8 ps at SS); overflow M2 10, M4 10 at the first channel's mouth"
+fcam8-route1,2026-12-22,9c314ca,fcam8,detailed route,11.7,0.0,7.1,not run,0,6836.4,34853,"the layout signed off: +30.4 ps at SS before the hold ECO, 20 nets routed again by the ECO; hold +5.4 ps SS and +7.1 ps FF; B1 by both scripts: read-first 4 top spares, port order 2"
+fcam8-a0-try1,2026-12-22,9c314ca,fcam8,sign-off,12.0,0.0,6.9,not run,0,6836.4,34853,"whole sign-off of fcam8-a0 without --record: 29 checks pass, record fails (no row yet); 1,958 s; power 866.5 mW; drop VDD 1.90% (tile 6), VSS 1.98%; mutants pass with survivors 92, 95, 111"
+flat-fcam8-a0,2026-12-22,9c314ca,both,flat timing,4.09,0.0,6.72,not run,not run,not counted,not counted,"make checks-flat CHECKS_TOP_LEVEL=fcam8 on fcam8-a0-try1 and the tile's run: setup +4.09 ps at SS (ingress clock-gate enable), hold +10.76 SS, +13.51 TT, +6.72 FF"
+fcam8_tile-drop-a0,2026-12-22,9c314ca,fcam_tile,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"the tile's power and ir checks on tile 6's landings (signoff/fcam8_tile.sources.toml): VDD 0.397%, VSS 0.303% (0.400% and 0.336% on the released feed points)"
+rebuild-r12,2026-12-22,8fd66ea,both,detailed route,not run,not run,not run,not run,0,not counted,not counted,"make flow and the B1 and fcam8 targets on a clean clone, 9 min: tile, top and both B1 DEFs and both synthesized netlists byte-identical to those of e2e-release-4; fcam8 and fcam8_b1 DEFs identical to fcam8-route1"
+handoff-fcam8,2026-12-22,9c314ca,fcam8,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"hand-off views of fcam8 A0 and B1 (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode), 44 s; A0 and B1 LEFs identical"
+signoff-fcam8-a0,2026-12-22,8fd66ea,fcam8,sign-off,12.0,0.0,6.9,not run,0,6836.4,34853,"whole sign-off of fcam8-a0 with --record on the layout of fcam8-route1: SIGNOFF PASS, 29 checks, 2,310 s; worst setup search1_valid into an ingress clock-gate enable (a functional path); hold +7.6 ps SS, +6.9 ps FF; power 866.5 mW; drop VDD 1.90%, VSS 1.98%; logic cells 21,572 (size check); mutants 30/30 and 17/20 (survivors 92, 95, 111); port skew 13.6 ps at SS; the bench's fix for the B1 runs was being written while it ran, and its A0 runs pass with and without it"
+lec-fcam8-b1,2026-12-22,c366d33,fcam8,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"make fcam8-b1-lec: the B1 top of the derivative proved equal to the patched RTL from any power-up state, 3,737 compare points, 26 s"
