@@ -137,5 +137,5 @@ flat-fcam8-a0,2026-12-22,9c314ca,both,flat timing,4.09,0.0,6.72,not run,not run,
 fcam8_tile-drop-a0,2026-12-22,9c314ca,fcam_tile,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"the tile's power and ir checks on tile 6's landings (signoff/fcam8_tile.sources.toml): VDD 0.397%, VSS 0.303% (0.400% and 0.336% on the released feed points)"
 rebuild-r12,2026-12-22,8fd66ea,both,detailed route,not run,not run,not run,not run,0,not counted,not counted,"make flow and the B1 and fcam8 targets on a clean clone, 9 min: tile, top and both B1 DEFs and both synthesized netlists byte-identical to those of e2e-release-4; fcam8 and fcam8_b1 DEFs identical to fcam8-route1"
 handoff-fcam8,2026-12-22,9c314ca,fcam8,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"hand-off views of fcam8 A0 and B1 (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode), 44 s; A0 and B1 LEFs identical"
-signoff-fcam8-a0,2026-12-22,8fd66ea,fcam8,sign-off,12.0,0.0,6.9,not run,0,6836.4,34853,"whole sign-off of fcam8-a0 with --record on the layout of fcam8-route1: SIGNOFF PASS, 29 checks, 2,310 s; worst setup search1_valid into an ingress clock-gate enable (a functional path); hold +7.6 ps SS, +6.9 ps FF; power 866.5 mW; drop VDD 1.90%, VSS 1.98%; logic cells 21,572 (size check); mutants 30/30 and 17/20 (survivors 92, 95, 111); port skew 13.6 ps at SS; the bench's fix for the B1 runs was being written while it ran, and its A0 runs pass with and without it"
+signoff-fcam8-a0,2026-12-22,8fd66ea,fcam8,sign-off,12.0,0.0,6.9,not run,0,6836.4,34853,"whole sign-off of fcam8-a0 with --record on the layout of fcam8-route1: SIGNOFF PASS, 29 checks, 2,156 s; worst setup search1_valid into an ingress clock-gate enable (a functional path); hold +7.6 ps SS, +6.9 ps FF; power 866.5 mW; drop VDD 1.90%, VSS 1.98%; logic cells 21,572 (size check); mutants 30/30 and 17/20 (survivors 92, 95, 111); port skew 13.6 ps at SS; the bench's fix for the B1 runs was being written while it ran, and its A0 runs pass with and without it"
 lec-fcam8-b1,2026-12-22,c366d33,fcam8,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"make fcam8-b1-lec: the B1 top of the derivative proved equal to the patched RTL from any power-up state, 3,737 compare points, 26 s"
