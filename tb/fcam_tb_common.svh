@@ -1036,19 +1036,13 @@
     env.expect_read(REG_TILE_MODE, {24'h0, env.tile_mode}, 0, "TILE_MODE");
   endtask
 
-  task automatic check_readback(int tile, logic [11:0] addr, string what);
+  // answer of a read-back already taken
+  task automatic expect_readback_answer(int tile, logic [11:0] addr, string what);
     bit valid;
     logic [5:0] table_id;
     logic [95:0] key;
     logic [95:0] mask;
     logic [63:0] data;
-    env.readback_lock = 1'b1;
-    env.readback_lock_tile = tile;
-    env.readback_lock_addr = addr;
-    while (env.writes_pending_to(tile))
-      @(observed);
-    env.expect_write(REG_RB_CMD, {17'b0, 3'(tile), addr}, 0, {"RB_CMD, ", what});
-    apb_sync();
     env.model.readback(3'(tile), addr, valid, table_id, key, mask, data);
     env.expect_poll(REG_STATUS, 32'h5, 32'h3, 30, {"STATUS during read-back, ", what});
     env.expect_read(REG_RB_KEY0, key[31:0], 0, {"RB_KEY0, ", what});
@@ -1061,6 +1055,17 @@
     env.expect_read(REG_RB_DATA0 + 4, data[63:32], 0, {"RB_DATA1, ", what});
     env.expect_read(REG_RB_INFO, {23'b0, valid, 2'b0, table_id}, 0, {"RB_INFO, ", what});
     apb_sync();
+  endtask
+
+  task automatic check_readback(int tile, logic [11:0] addr, string what);
+    env.readback_lock = 1'b1;
+    env.readback_lock_tile = tile;
+    env.readback_lock_addr = addr;
+    while (env.writes_pending_to(tile))
+      @(observed);
+    env.expect_write(REG_RB_CMD, {17'b0, 3'(tile), addr}, 0, {"RB_CMD, ", what});
+    apb_sync();
+    expect_readback_answer(tile, addr, what);
     env.readback_lock = 1'b0;
     env.count_readbacks++;
   endtask

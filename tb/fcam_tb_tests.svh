@@ -1,5 +1,35 @@
   logic [11:0] unmapped_addresses [10] = '{12'h00C, 12'h014, 12'h018, 12'h024, 12'h03C, 12'h064, 12'h0FC, 12'h200, 12'h7F0, 12'hFFC};
 
+  // A read-back waits for an empty write queue, so it can reach its tile one cycle after the last write, as the tile
+  // takes that write up. Discarded writes hold the queue until the RB_CMD is taken, and the write after them must
+  // still land in its own entry, not in the one that the tile wrote before.
+  task automatic readback_behind_write();
+    for (int t = 0; t < env.tiles; t++) begin
+      env.push_drawn_write(OP_SET_ENTRY, t, 12'd122, 3, 1'b0, 0);
+      env.push_drawn_write(OP_SET_ENTRY, t, 12'd120, 3, 1'b0, 0);
+    end
+    wait_writes_done();
+    for (int t = 0; t < env.tiles; t++) begin
+      int ticket;
+      logic [95:0] key;
+      ticket = env.apb_post(1'b1, REG_RB_CMD, {17'b0, 3'(t), 12'd122}, 0, '0, '0, "RB_CMD, read-back behind a write");
+      while (!env.apb_result_cycle.exists(ticket)) begin
+        if (env.write_plan.size() < 2)
+          env.push_write(OP_CLEAR_ROW, t, 12'(env.random_below(4096)), 3, '0, '0, '0, 0);
+        @(observed);
+      end
+      key = env.random_key();
+      env.push_write(OP_SET_ENTRY, t, 12'd121, 3, key, '1, env.random_data(), 0);
+      apb_sync();
+      expect_readback_answer(t, 12'd122, "read-back behind a write");
+      env.count_readbacks++;
+      env.push_search(t % PORTS, 3, key, 0);
+      check_readback(t, 12'd121, "entry written just ahead of a read-back");
+      check_readback(t, 12'd120, "entry written before it");
+      wait_quiet();
+    end
+  endtask
+
   // ternary and binary tables across several tiles
   task automatic run_ternary();
     int tables [$];
@@ -63,6 +93,8 @@
     env.set_streams(60, tables);
     env.write_rate = 3;
     wait_cycles(800);
+    wait_quiet();
+    readback_behind_write();
     env.require(env.count_multi_tile > 0, "a key hitting in several tiles");
     env.require(env.count_multi_entry > 0, "a key hitting several entries of one tile");
     env.require(env.count_empty_mask > 0, "searches of an invalid table or empty mask");
