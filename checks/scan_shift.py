@@ -123,8 +123,8 @@ class Level:
                 inversions += pin == "QN"
                 where = f"{instance}/SI"
                 net = self.inputs.get((instance, "SI"))
-            elif re.match(r"^(INV|BUF|HB)", master) and list(pins.values()).count("INPUT") == 1:
-                inversions += master.startswith("INV")
+            elif re.match(r"^(INV|CKINV|BUF|HB)", master) and list(pins.values()).count("INPUT") == 1:
+                inversions += master.startswith(("INV", "CKINV"))
                 data = next(name for name, direction in pins.items() if direction == "INPUT")
                 where = f"{instance}/{data}"
                 net = self.inputs.get((instance, data))

@@ -40,6 +40,12 @@ def test_good_chains_shift(tmp_path):
     assert "PASS chain1/shift: 3 cycles, inverted" in output
 
 
+def test_clock_inverter_in_chain_inverts(tmp_path):
+    code, failed, output = run("clock_inverter.def", tmp_path)
+    assert code == 0, output
+    assert "PASS chain1/shift: 3 cycles, inverted" in output
+
+
 def test_cut_chain_fails(tmp_path):
     code, failed, output = run("chain_cut.def", tmp_path)
     assert code == 1, output
