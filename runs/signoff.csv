@@ -44,6 +44,21 @@ fcam8-a0,setup_slack_ns,0.012043
 fcam8-a0,synth_cells,21574
 fcam8-a0,timed_endpoints,64940
 fcam8-a0,wire_length_um,997252
+fcam8-b1,bench_latency_cycles,11
+fcam8-b1,bench_results_per_cycle,4
+fcam8-b1,cell_area_um2,6836.43
+fcam8-b1,core_area_um2,272138
+fcam8-b1,die_area_um2,274428
+fcam8-b1,excepted_endpoints,414
+fcam8-b1,exceptions,10
+fcam8-b1,hold_slack_ns,0.006926
+fcam8-b1,max_delays_ns,1.454
+fcam8-b1,period_ns,0.909
+fcam8-b1,power_mw,867.773
+fcam8-b1,setup_slack_ns,0.012902
+fcam8-b1,synth_cells,21561
+fcam8-b1,timed_endpoints,64940
+fcam8-b1,wire_length_um,997360
 fcam_tile-a0,bench_latency_cycles,11
 fcam_tile-a0,bench_results_per_cycle,4
 fcam_tile-a0,cell_area_um2,4041.71
