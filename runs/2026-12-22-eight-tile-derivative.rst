@@ -159,6 +159,75 @@ land. The derivative's 20 tracks (``fcam8-trial3``) are 18 horizontal edges at t
 (x = 150 to 200 um, y = 206 to 222 um), M2 10 and M4 10. Detailed routing cleared both with no
 violation.
 
+Sign-off
+--------
+
+=================================  ======================  ======================
+                                   fcam8-a0                fcam8-b1
+=================================  ======================  ======================
+run                                signoff-fcam8-a0        signoff-fcam8-b1
+verdict                            PASS, 29 checks         PASS, 30 checks
+setup at SS                        +12.0 ps                +12.9 ps
+hold at SS, FF                     +7.6 ps, +6.9 ps        +8.4 ps, +6.9 ps
+flat setup at SS, hold at FF       +4.09 ps, +6.72 ps      +5.29 ps, +6.72 ps
+power, workload                    866.5 mW                867.8 mW
+drop, top (VDD, VSS)               1.90%, 1.98%            1.90%, 1.98%
+drop, tile on tile 6's landings    0.397%                  0.399%
+mutants (all, control)             30/30, 17/20            30/30, 19/20
+=================================  ======================  ======================
+
+The worst setup path of both is ``search1_valid`` into the clock-gate enable of an ingress entry,
+and flat timing's is the same enable. The own scan check at first failed on the derivative: the
+repair places clock inverter cells (``CKINVDCx8``) on the chains, as it builds no plain inverters,
+and the check knew only ``INV``, ``BUF`` and ``HB`` cells as repeaters. It now counts clock
+inverters as inverting repeaters, with a test case of its own, and passes on all nine chains of
+both steppings.
+
+Testbench
+---------
+
+The benches serve eight tiles as written, but for four runs. Each fault below was also seen at six
+tiles with other seeds, and the six-tile logs are unchanged but for the added cases.
+
+* The fill run's watchdog grows by 25,000 cycles for each tile beyond six: eight tiles end at
+  about 157,000 cycles against a limit of 150,000.
+* The B1 bench's port-order model counted the alternation from the edge at which ``rst_n`` rose
+  and forgot it when ``rst_n`` fell, while the arbiter runs three more edges until the
+  synchronized reset reaches it (``a0_alternate+a0_resets`` failed 8 of 12 seeds at six tiles).
+  It now counts from the last rise.
+* The contention run needs a discarded write passing searches of its tile, which the random part
+  reached by chance. A fixed case now follows it.
+* The B1 alternate run's random part searches tile 2 in nearly every cycle, and the interface
+  lets ``write_ready`` stay low for as long as a tile is searched every cycle. Its stall limit of
+  3,000 cycles now applies from the moment those searches stop, as in the run's saturating part.
+* Mutant 95 of the eight-tile draw (``active_entry`` not loaded when a read-back is pending from a
+  write's first cycle) survived. The ternary run now writes an entry while a read-back of another
+  entry follows it into the tile, then reads back and searches both, and catches it. Mutant 111
+  (``!row_loaded`` stuck at 1 in ``hash_capture``) captures the same row from the row bus once
+  more, one cycle after the real capture, with the same slot's fields, so the bank write and the
+  ports are unchanged; it stays listed, as does 92 (a lost reset within the 4-cycle minimum
+  pulse).
+
+All runs of both benches pass on six and eight tiles in Verilator and the simulator.
+
+Scan ports in the functional mode
+---------------------------------
+
+The functional mode's catch-all port budget (0.43 ns on each side) holds for the scan ports too,
+so sign-off times ``scan_in`` into the scan flops' scan inputs in the functional mode, where
+``scan_en`` is held at 0. The scan ports keep that budget. Taking them out would be a false path
+within one clock, which needs a proof, and the tile is reused as signed off; the paths meet with
+margin. The worst of all modes and the worst path from any other start, from sign-off's setup
+reports of the functional mode at SS (five worst paths each):
+
+==============================  ==================================  ==========================================
+level (run)                     worst of all modes                  worst functional path
+==============================  ==================================  ==========================================
+tile (layout of flow-r11)       +43.4 ps, ``scan_in[1]``            +45.2 ps, ``rst_n`` into ``u_input``
+top, six tiles (r11b)           +31.8 ps, ``scan_in[5]``            +38.7 ps, ``search2_table[2]``
+top, fcam8 (signoff-fcam8-a0)   +12.0 ps, ``search1_valid``         the same path
+==============================  ==================================  ==========================================
+
 Not run
 -------
 

@@ -139,3 +139,8 @@ rebuild-r12,2026-12-22,8fd66ea,both,detailed route,not run,not run,not run,not r
 handoff-fcam8,2026-12-22,9c314ca,fcam8,hand-off,not run,not run,not run,not run,not run,not counted,not counted,"hand-off views of fcam8 A0 and B1 (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode), 44 s; A0 and B1 LEFs identical"
 signoff-fcam8-a0,2026-12-22,8fd66ea,fcam8,sign-off,12.0,0.0,6.9,not run,0,6836.4,34853,"whole sign-off of fcam8-a0 with --record on the layout of fcam8-route1: SIGNOFF PASS, 29 checks, 2,156 s; worst setup search1_valid into an ingress clock-gate enable (a functional path); hold +7.6 ps SS, +6.9 ps FF; power 866.5 mW; drop VDD 1.90%, VSS 1.98%; logic cells 21,572 (size check); mutants 30/30 and 17/20 (survivors 92, 95, 111); port skew 13.6 ps at SS; the bench's fix for the B1 runs was being written while it ran, and its A0 runs pass with and without it"
 lec-fcam8-b1,2026-12-22,c366d33,fcam8,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"make fcam8-b1-lec: the B1 top of the derivative proved equal to the patched RTL from any power-up state, 3,737 compare points, 26 s"
+signoff-tile-r12,2026-12-22,4e2e5d7,fcam_tile,sign-off,43.4,0.0,6.7,not run,0,4041.7,28919,"the released tile's whole sign-off of both steppings under --release on a clean clone with this release's testbench: SIGNOFF PASS fcam_tile-a0 (29 checks) and fcam_tile-b1 (30)"
+signoff-fcam8-b1,2026-12-22,4e2e5d7,fcam8,sign-off,12.9,0.0,6.9,not run,0,not recorded,34853,"whole sign-off of fcam8-b1 with --record on the clean clone of signoff-tile-r12: SIGNOFF PASS, 30 checks (frozen and levels included), 1,324 s; hold +8.4 ps SS; power 867.8 mW; drop VDD 1.90%, VSS 1.98%; mutants 30/30 and 19/20"
+flat-fcam8-b1,2026-12-22,c366d33,both,flat timing,5.29,0.0,6.72,not run,not run,not counted,not counted,"make checks-flat CHECKS_STEP=b1 CHECKS_TOP_LEVEL=fcam8: setup +5.29 ps at SS, hold +11.99 SS, +13.51 TT, +6.72 FF"
+fcam8_tile-drop-b1,2026-12-22,c366d33,fcam_tile,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"the B1 tile's power and ir checks on tile 6's landings: VDD 0.399%, VSS 0.303%"
+checks-fcam8,2026-12-22,4e2e5d7,fcam8,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"own checks of the derivative on its final DEFs: scan shift of nine chains through eight tiles A0 and B1 (19 passed each), reset (3 passed), targets (11 passed), drop 0.397% + 1.977% = 2.375%, spares (6 passed), XOR 17 layers at both levels; the scan check first failed on clock inverter cells in the chains, which it now counts as inverters"
