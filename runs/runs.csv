@@ -144,3 +144,5 @@ signoff-fcam8-b1,2026-12-22,4e2e5d7,fcam8,sign-off,12.9,0.0,6.9,not run,0,not re
 flat-fcam8-b1,2026-12-22,c366d33,both,flat timing,5.29,0.0,6.72,not run,not run,not counted,not counted,"make checks-flat CHECKS_STEP=b1 CHECKS_TOP_LEVEL=fcam8: setup +5.29 ps at SS, hold +11.99 SS, +13.51 TT, +6.72 FF"
 fcam8_tile-drop-b1,2026-12-22,c366d33,fcam_tile,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"the B1 tile's power and ir checks on tile 6's landings: VDD 0.399%, VSS 0.303%"
 checks-fcam8,2026-12-22,4e2e5d7,fcam8,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"own checks of the derivative on its final DEFs: scan shift of nine chains through eight tiles A0 and B1 (19 passed each), reset (3 passed), targets (11 passed), drop 0.397% + 1.977% = 2.375%, spares (6 passed), XOR 17 layers at both levels; the scan check first failed on clock inverter cells in the chains, which it now counts as inverters"
+e2e-release-5,2026-12-22,17844fe,fcam8,sign-off,12.0,0.0,6.9,not run,0,not counted,266205,"make signoff-fcam8 SIGNOFF_FLAGS=--release SIGNOFF8_TILE_RUNS=no SIGNOFF_JOBS=15 on the clean clone of signoff-tile-r12 (built from scratch by make, then pulled forward), 62 min: SIGNOFF PASS fcam8-a0 (30 checks) and fcam8-b1 (31); tile drop on tile 6's landings passes in both steppings; every own check of the derivative passes (scan, reset, targets, flat, drop, spares, XOR) and its B1 proof; the six-tile top was not run"
+ci-dry-r12,2026-12-22,95be6ab,both,ci,not run,not run,not run,not run,not run,not counted,not counted,".ci/run on a clean clone with an empty HOME: 10 passed, 1 failed in 19 min; the failed step, ci-function-tile, found files of an aborted earlier run in its output folder, and passed (5 checks) when run again with that folder removed"

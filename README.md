@@ -29,8 +29,8 @@ worst.
 
 | target | specification | `fcam`, six tiles, release 1.1 (24a2e6a) | `fcam8`, eight tiles (17844fe) | runs |
 | --- | --- | --- | --- | --- |
-| sign-off, A0 | SIGNOFF PASS | tile PASS, top PASS | PASS (29 checks) | signoff-*-r11b, e2e-release-4; signoff-fcam8-a0 |
-| sign-off, B1 | SIGNOFF PASS | tile PASS, top PASS | PASS (30 checks, frozen and levels included) | signoff-*-r11b; signoff-fcam8-b1 |
+| sign-off, A0 | SIGNOFF PASS | tile PASS, top PASS | PASS (29 checks; 30 under `--release`) | signoff-*-r11b, e2e-release-4; signoff-fcam8-a0, e2e-release-5 |
+| sign-off, B1 | SIGNOFF PASS | tile PASS, top PASS | PASS (30 checks, frozen and levels included; 31 under `--release`) | signoff-*-r11b; signoff-fcam8-b1, e2e-release-5 |
 | tiles, SRAMs | 6 to 8 tiles, 136 SRAMs planned | 6 tiles, 102 SRAMs | 8 tiles in two mirrored rows of four, 136 SRAMs | |
 | die | top 213,000 um2 (six), 283,000 um2 (eight); tile 29,400 um2 | top 206,396 um2, tile 28,395 um2 | 274,425 um2 (618.62 x 443.61 um), the same tile | signoff goals |
 | setup at SS | 909 ps met | tile +43.4 ps (functional +45.2), top +31.8 ps (functional +38.7); B1 top +31.9 | top +12.0 ps, a functional path; B1 +12.9 ps | signoff slack |
@@ -58,10 +58,11 @@ signed off; on a clean clone of 17844fe the tile's runs of both steppings gave S
 
 Still open:
 
-- the clean-clone run of the derivative with `--release`: `make signoff-fcam8 SIGNOFF_FLAGS=--release
-  SIGNOFF8_TILE_RUNS=no` on the clean clone of 17844fe whose tile runs are named above (run
-  `e2e-release-5`) was started, and its result is not in this commit; the derivative's release
-  therefore rests on its recorded runs;
+- the six-tile build's clean-clone run with `--release` was not made in this release (see the
+  next item); the derivative's was: `make signoff-fcam8 SIGNOFF_FLAGS=--release SIGNOFF8_TILE_RUNS=no`
+  on the clean clone of 17844fe whose tile runs are named above (run `e2e-release-5`, 62 minutes)
+  gave SIGNOFF PASS for fcam8-a0 (30 checks) and fcam8-b1 (31), and passed every own check of both
+  steppings and the B1 proof;
 - the six-tile top was not signed off again in this release: its DEFs and netlists rebuild
   byte-identical to release 1.1's on a clean clone (run `rebuild-r12`), and release 1.1's
   sign-off of them stands, but the sign-off command was not run on them with this release's
