@@ -183,6 +183,30 @@ and the check knew only ``INV``, ``BUF`` and ``HB`` cells as repeaters. It now c
 inverters as inverting repeaters, with a test case of its own, and passes on all nine chains of
 both steppings.
 
+Six-tile release run
+--------------------
+
+The six-tile engine was built from a clean clone of fba4fdc and signed off by
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=15`` (run ``e2e-release-6``, 124 minutes on a
+new machine with the same tool versions). Release 1.1 (24a2e6a) was built beside it by
+``make flow fcam_tile-b1 fcam-b1`` (run ``rebuild-r13``), and the four DEFs (tile, top and their B1)
+and both synthesized netlists have the same md5 in both builds.
+
+=================  ===============  ============  ===========  ==========  =========
+run                verdict          setup at SS   hold         drop        power
+=================  ===============  ============  ===========  ==========  =========
+fcam_tile-a0       PASS, 29 checks  +43.4 ps      +6.7 ps      0.400%      105.4 mW
+fcam-a0            PASS, 30 checks  +31.8 ps      +6.0 ps      1.978%      651.2 mW
+fcam_tile-b1       PASS, 30 checks  +43.4 ps      +6.7 ps      0.401%      105.5 mW
+fcam-b1            PASS, 31 checks  +31.9 ps      +6.0 ps      1.979%      652.0 mW
+=================  ===============  ============  ===========  ==========  =========
+
+Every own check of both steppings passed in that run: scan shift at both levels, four-state reset,
+targets, floorplan, flat timing (A0 setup +23.17 ps at SS and hold +6.72 ps at FF, B1 setup
++23.16 ps), drop shares (2.377% in all), spare use, XOR and both B1 proofs. The figures equal those
+of release 1.1's run ``e2e-release-4``. Power and drop rest on the SRAMs' typical-only views and are
+estimates.
+
 Testbench
 ---------
 

@@ -146,3 +146,5 @@ fcam8_tile-drop-b1,2026-12-22,c366d33,fcam_tile,sign-off,not run,not run,not run
 checks-fcam8,2026-12-22,4e2e5d7,fcam8,sign-off,not run,not run,not run,not run,not run,not counted,not counted,"own checks of the derivative on its final DEFs: scan shift of nine chains through eight tiles A0 and B1 (19 passed each), reset (3 passed), targets (11 passed), drop 0.397% + 1.977% = 2.375%, spares (6 passed), XOR 17 layers at both levels; the scan check first failed on clock inverter cells in the chains, which it now counts as inverters"
 e2e-release-5,2026-12-22,17844fe,fcam8,sign-off,12.0,0.0,6.9,not run,0,not counted,266205,"make signoff-fcam8 SIGNOFF_FLAGS=--release SIGNOFF8_TILE_RUNS=no SIGNOFF_JOBS=15 on the clean clone of signoff-tile-r12 (built from scratch by make, then pulled forward), 62 min: SIGNOFF PASS fcam8-a0 (30 checks) and fcam8-b1 (31); tile drop on tile 6's landings passes in both steppings; every own check of the derivative passes (scan, reset, targets, flat, drop, spares, XOR) and its B1 proof; the six-tile top was not run"
 ci-dry-r12,2026-12-22,95be6ab,both,ci,not run,not run,not run,not run,not run,not counted,not counted,".ci/run on a clean clone with an empty HOME: 10 passed, 1 failed in 19 min; the failed step, ci-function-tile, found files of an aborted earlier run in its output folder, and passed (5 checks) when run again with that folder removed"
+rebuild-r13,2026-12-22,24a2e6a,both,detailed route,not run,not run,not run,not run,0,not counted,not counted,"release 1.1 built by make flow fcam_tile-b1 fcam-b1 on a clean clone on a new machine with the same tool versions: tile, top and both B1 DEFs and both synthesized netlists have the same md5 as those of e2e-release-6"
+e2e-release-6,2026-12-22,fba4fdc,both,sign-off,31.8,0.0,6.0,not run,0,not counted,205233,"make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=15 on a clean clone, 124 min on a new machine: SIGNOFF PASS fcam_tile-a0 (29), fcam-a0 (30), fcam_tile-b1 (30), fcam-b1 (31) with this release's testbench and configuration files; every own check of both steppings passes (scan, reset, targets, floorplan, flat +23.17 ps setup and +6.72 ps hold at FF, drop 2.377%, spares, XOR) and both B1 proofs; figures equal e2e-release-4's"

@@ -29,8 +29,8 @@ worst.
 
 | target | specification | `fcam`, six tiles, release 1.1 (24a2e6a) | `fcam8`, eight tiles (17844fe) | runs |
 | --- | --- | --- | --- | --- |
-| sign-off, A0 | SIGNOFF PASS | tile PASS, top PASS | PASS (29 checks; 30 under `--release`) | signoff-*-r11b, e2e-release-4; signoff-fcam8-a0, e2e-release-5 |
-| sign-off, B1 | SIGNOFF PASS | tile PASS, top PASS | PASS (30 checks, frozen and levels included; 31 under `--release`) | signoff-*-r11b; signoff-fcam8-b1, e2e-release-5 |
+| sign-off, A0 | SIGNOFF PASS | tile PASS, top PASS | PASS (29 checks; 30 under `--release`) | signoff-*-r11b, e2e-release-6; signoff-fcam8-a0, e2e-release-5 |
+| sign-off, B1 | SIGNOFF PASS | tile PASS, top PASS | PASS (30 checks, frozen and levels included; 31 under `--release`) | signoff-*-r11b, e2e-release-6; signoff-fcam8-b1, e2e-release-5 |
 | tiles, SRAMs | 6 to 8 tiles, 136 SRAMs planned | 6 tiles, 102 SRAMs | 8 tiles in two mirrored rows of four, 136 SRAMs | |
 | die | top 213,000 um2 (six), 283,000 um2 (eight); tile 29,400 um2 | top 206,396 um2, tile 28,395 um2 | 274,425 um2 (618.62 x 443.61 um), the same tile | signoff goals |
 | setup at SS | 909 ps met | tile +43.4 ps (functional +45.2), top +31.8 ps (functional +38.7); B1 top +31.9 | top +12.0 ps, a functional path; B1 +12.9 ps | signoff slack |
@@ -52,22 +52,23 @@ Open
 Release 1.2 adds the derivative. Its records are the whole runs signoff-fcam8-a0 and
 signoff-fcam8-b1 with `--record` (SIGNOFF PASS, in `runs/signoff.csv`), and its own checks pass in
 both steppings: scan shift through the eight tiles' chains, four-state reset, targets, flat timing,
-drop shares on the fourth column's landings, spare use, XOR and the B1 proof. The tile is reused as
-signed off; on a clean clone of 17844fe the tile's runs of both steppings gave SIGNOFF PASS under
-`--release` (29 and 30 checks) with this release's testbench.
+drop shares on the fourth column's landings, spare use, XOR and the B1 proof.
+
+Both builds were made and signed off from clean clones with `--release`:
+
+- the six-tile engine, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of fba4fdc (run
+  `e2e-release-6`, 124 minutes): SIGNOFF PASS for fcam_tile-a0 (29 checks), fcam-a0 (30),
+  fcam_tile-b1 (30) and fcam-b1 (31) with this release's testbench and configuration files, every
+  own check of both steppings and both B1 proofs; its four DEFs and both synthesized netlists are
+  byte-identical to those of release 1.1 (24a2e6a) built on the same machine (run `rebuild-r13`);
+- the derivative, `make signoff-fcam8 SIGNOFF_FLAGS=--release SIGNOFF8_TILE_RUNS=no` on a clean
+  clone of 17844fe whose tile runs gave SIGNOFF PASS under `--release` (run `e2e-release-5`, 62
+  minutes): SIGNOFF PASS for fcam8-a0 (30 checks) and fcam8-b1 (31), every own check of both
+  steppings and the B1 proof.
 
 Still open:
 
-- the six-tile build's clean-clone run with `--release` was not made in this release (see the
-  next item); the derivative's was: `make signoff-fcam8 SIGNOFF_FLAGS=--release SIGNOFF8_TILE_RUNS=no`
-  on the clean clone of 17844fe whose tile runs are named above (run `e2e-release-5`, 62 minutes)
-  gave SIGNOFF PASS for fcam8-a0 (30 checks) and fcam8-b1 (31), and passed every own check of both
-  steppings and the B1 proof;
-- the six-tile top was not signed off again in this release: its DEFs and netlists rebuild
-  byte-identical to release 1.1's on a clean clone (run `rebuild-r12`), and release 1.1's
-  sign-off of them stands, but the sign-off command was not run on them with this release's
-  testbench and configuration files (the top's configuration was split into `signoff/fcam.toml`
-  and the shared `signoff/fcam_top.toml`, with the same settings);
+- the derivative's top is over its cell ceiling (first item below), which its records list;
 - setup at SS of the six-tile build is below release 1.0's, as explained in the records of release
   1.1; the derivative's top has +12.0 ps and its flat timing +4.09 ps (A0) and +5.29 ps (B1).
 
@@ -126,7 +127,8 @@ Releases
   clock pins aligned to the top's registers; 205,233 placed cells (run `e2e-release-4`, records
   `2026-12-21-*`).
 - Release 1.2 (17844fe): the eight-tile derivative `fcam8` on the released tiles, A0 and
-  B1; the six-tile build rebuilds byte-identical (run record `2026-12-22-eight-tile-derivative`).
+  B1; the six-tile build rebuilds byte-identical and signs off again under `--release` (runs
+  `rebuild-r13`, `e2e-release-6`; run record `2026-12-22-eight-tile-derivative`).
 
 Layout of the repository
 ------------------------
