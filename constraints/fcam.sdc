@@ -73,6 +73,12 @@ set_input_delay {*}$apb_clock -max $apb_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_clock -max $apb_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
+if {[info exists scan_in_setup] && !$scan_in_setup} {
+    # with scan_en at 0 every scan flop takes its functional input, so no scan input reaches a register's next state;
+    # the equivalence proofs of both levels against RTL that leaves the scan inputs unread show it (specification,
+    # section Scan), so the scan inputs carry no budget in this mode and keep their hold check
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 # resets
 # rst_n and presetn are asynchronous at the pins and enter three-flop synchronizers, so only their wires are bounded
@@ -92,6 +98,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # read-first wires to the tiles
 # the tiles leave cfg_read_first unread in A0, so nothing else times these wires. Stepping B1 registers the pin in
-# each tile, where an input may arrive 60% into the 909 ps cycle, and can add no buffer, so A0 is held to that
-set read_first_bound 545
+# each tile, where an input may arrive 60% into the core clock's cycle, and can add no buffer, so A0 is held to that
+# (545 ps at 909 ps, 500 ps at 833 ps); the asynchronous bound is that period in every mode
+set read_first_bound [expr {round(0.60 * $async_bound)}]
 set_max_delay $read_first_bound -ignore_clock_latency -to [get_pins */cfg_read_first]

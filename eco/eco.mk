@@ -18,61 +18,84 @@ $(B1_DIR)/rtl.stamp: $(wildcard rtl/*/*.sv) $(B1_PATCHES)
 #   make fcam_tile-b1        the B1 tile database, DEF and GDS in build/fcam_tile_b1
 #   make fcam-b1             the B1 top from the A0 top and the B1 tile, in build/fcam_b1
 #   make fcam8-b1            the same for the eight-tile derivative, in build/fcam8_b1
+#   make fcam_tile_1200-b1 fcam_1200-b1   the same for the 1.2 GHz grade, in build/fcam_tile_1200_b1 and build/fcam_1200_b1
 B1_TILE := $(BUILD)/fcam_tile_b1
 B1_TOP := $(BUILD)/fcam_b1
 B1_SCRIPTS := flow/b1_eco.tcl flow/open_corners.tcl $(FLOW_COMMON)
 
-$(B1_TILE)/7_1_read_first.odb: $(BUILD)/fcam_tile/6_final.gds flow/b1_read_first.tcl $(B1_SCRIPTS) flow/fcam_tile.tcl flow/fcam_tile_route.tcl
-	@mkdir -p $(@D)
-	CORNER=slow B1_CHANGE=read_first DESIGN=fcam_tile BUILD_DIR=$(B1_TILE) STAGE_IN=$(BUILD)/fcam_tile/6_final.odb \
-	STAGE_OUT=7_1_read_first $(call layout,flow/b1_read_first.tcl,$(B1_TILE)/7_1_read_first.log)
+# $(call b1_tile_rules,LEVEL,B1 FOLDER)
+define b1_tile_rules
+$(2)/7_1_read_first.odb: $(BUILD)/$(1)/6_final.gds flow/b1_read_first.tcl $(B1_SCRIPTS) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_TILE_LATE_$(1))
+	@mkdir -p $$(@D)
+	CORNER=slow B1_CHANGE=read_first DESIGN=$(1) BUILD_DIR=$(2) STAGE_IN=$(BUILD)/$(1)/6_final.odb \
+	STAGE_OUT=7_1_read_first $$(call layout,flow/b1_read_first.tcl,$(2)/7_1_read_first.log)
 
-$(B1_TILE)/6_final.gds: $(B1_TILE)/7_1_read_first.odb flow/stream.py
-	cp $(B1_TILE)/7_1_read_first.odb $(B1_TILE)/6_final.odb
-	cp $(B1_TILE)/7_1_read_first.def $(B1_TILE)/6_final.def
-	$(PYTHON) flow/stream.py --def $(B1_TILE)/6_final.def --out $@ --design fcam_tile \
+$(2)/6_final.gds: $(2)/7_1_read_first.odb flow/stream.py
+	cp $(2)/7_1_read_first.odb $(2)/6_final.odb
+	cp $(2)/7_1_read_first.def $(2)/6_final.def
+	$(PYTHON) flow/stream.py --def $(2)/6_final.def --out $$@ --design fcam_tile \
 		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_TILE_LEFS)) \
-		$(addprefix --gds ,$(FLOW_KIT_GDS)) > $(B1_TILE)/6_1_gds.log 2>&1
+		$(addprefix --gds ,$(FLOW_KIT_GDS)) > $(2)/6_1_gds.log 2>&1
 
-$(B1_TILE)/fcam_tile.lef: $(B1_TILE)/7_1_read_first.odb flow/abstract.tcl
-	DESIGN=fcam_tile BUILD_DIR=$(B1_TILE) STAGE_IN=$< STAGE_OUT=6_3_abstract \
-	$(call layout,flow/abstract.tcl,$(B1_TILE)/6_3_abstract.log)
+$(2)/fcam_tile.lef: $(2)/7_1_read_first.odb flow/abstract.tcl
+	DESIGN=$(1) BUILD_DIR=$(2) STAGE_IN=$$< STAGE_OUT=6_3_abstract \
+	$$(call layout,flow/abstract.tcl,$(2)/6_3_abstract.log)
 
 # one corner a session, as for A0
-$(B1_TILE)/fcam_tile_routed_%.lib: $(B1_TILE)/7_1_read_first.odb flow/timing_model_routed.tcl $(FLOW_TILE_SDC)
-	CORNER=$* DESIGN=fcam_tile BUILD_DIR=$(B1_TILE) STAGE_IN=$< STAGE_IN_SPEF=7_1_read_first.spef \
-	$(call layout,flow/timing_model_routed.tcl,$(B1_TILE)/6_2_timing_$*.log)
+$(2)/fcam_tile_routed_%.lib: $(2)/7_1_read_first.odb flow/timing_model_routed.tcl $(FLOW_SDC_$(1))
+	CORNER=$$* DESIGN=$(1) BUILD_DIR=$(2) STAGE_IN=$$< STAGE_IN_SPEF=7_1_read_first.spef \
+	$$(call layout,flow/timing_model_routed.tcl,$(2)/6_2_timing_$$*.log)
 
-.PHONY: fcam_tile-b1 fcam_tile-b1-views
-fcam_tile-b1: $(B1_TILE)/6_final.gds
-fcam_tile-b1-views: $(B1_TILE)/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(B1_TILE)/fcam_tile_routed_$(corner).lib)
+.PHONY: $(1)-b1 $(1)-b1-views
+$(1)-b1: $(2)/6_final.gds
+$(1)-b1-views: $(2)/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(2)/fcam_tile_routed_$(corner).lib)
+
+# the patched RTL synthesized, for the equivalence check of the B1 layout
+$(2)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_SDC_$(1))
+	@mkdir -p $$(@D)
+	rm -rf $(2)/1_synth_stages
+	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(2) $$(call synthesize,$(1),$$@,$(2)/1_synth_stages,$(2)/1_synth.log)
+
+# the ECO keeps A0's register instances, so the A0 stages name them for the B1 stages' register map
+$(2)/lec.json: $(2)/6_final.gds $(2)/1_synth.v $(BUILD)/$(1)/1_synth.v tools/lec.tcl tools/lec_netlist.tcl tools/lec_hints.py
+	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS=rst_n && $$(call prove,$(1),$(2)/6_final.odb,$(2)/1_synth_stages,$(2)/lec,$(BUILD)/$(1)/1_synth_stages)
+	cp $(2)/lec/report.json $$@
+
+# slack of the B1 database on its extracted wires, one corner a session
+$(2)/7_1_read_first_timing_%.rpt: $(2)/7_1_read_first.odb flow/route_timing.tcl
+	CORNER=$$* DESIGN=$(1) BUILD_DIR=$(2) STAGE_IN=$$< STAGE_OUT=7_1_read_first \
+	$$(call layout,flow/route_timing.tcl,$(2)/7_1_read_first_timing_$$*.log)
+endef
+
+$(eval $(call b1_tile_rules,fcam_tile,$(B1_TILE)))
 
 # top: read-first, then the alternating port order, on the routed A0 top with the B1 tile's views
-B1_TOP_VIEWS := $(B1_TILE)/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(B1_TILE)/fcam_tile_routed_$(corner).lib)
+B1_TILE_VIEWS = $(1)/fcam_tile.lef $(foreach corner,$(TILE_CORNERS),$(1)/fcam_tile_routed_$(corner).lib)
+B1_TOP_VIEWS := $(call B1_TILE_VIEWS,$(B1_TILE))
 
-# $(call b1_top_rules,LEVEL,B1 FOLDER)
+# $(call b1_top_rules,LEVEL,B1 FOLDER[,B1 TILE FOLDER])
 define b1_top_rules
-$(2)/7_1_read_first.odb: $(BUILD)/$(1)/6_final.gds $(B1_TOP_VIEWS) flow/b1_read_first.tcl $(B1_SCRIPTS) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) flow/fcam_route.tcl
+$(2)/7_1_read_first.odb: $(BUILD)/$(1)/6_final.gds $(call B1_TILE_VIEWS,$(or $(3),$(B1_TILE))) flow/b1_read_first.tcl $(B1_SCRIPTS) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) flow/fcam_route.tcl $(FLOW_ROUTE_SETTINGS_$(1))
 	@mkdir -p $$(@D)
-	CORNER=slow B1_CHANGE=read_first DESIGN=$(1) BUILD_DIR=$(2) TILE_VIEWS=$(B1_TILE) STAGE_IN=$(BUILD)/$(1)/6_final.odb \
+	CORNER=slow B1_CHANGE=read_first DESIGN=$(1) BUILD_DIR=$(2) TILE_VIEWS=$(or $(3),$(B1_TILE)) STAGE_IN=$(BUILD)/$(1)/6_final.odb \
 	STAGE_OUT=7_1_read_first $$(call layout,flow/b1_read_first.tcl,$(2)/7_1_read_first.log)
 
 $(2)/7_2_port_order.odb: $(2)/7_1_read_first.odb flow/b1_port_order.tcl
-	CORNER=slow B1_CHANGE=port_order DESIGN=$(1) BUILD_DIR=$(2) TILE_VIEWS=$(B1_TILE) STAGE_IN=$$< \
+	CORNER=slow B1_CHANGE=port_order DESIGN=$(1) BUILD_DIR=$(2) TILE_VIEWS=$(or $(3),$(B1_TILE)) STAGE_IN=$$< \
 	STAGE_OUT=7_2_port_order $$(call layout,flow/b1_port_order.tcl,$(2)/7_2_port_order.log)
 
-$(2)/6_final.gds: $(2)/7_2_port_order.odb $(B1_TILE)/6_final.gds flow/stream.py
+$(2)/6_final.gds: $(2)/7_2_port_order.odb $(or $(3),$(B1_TILE))/6_final.gds flow/stream.py
 	cp $(2)/7_2_port_order.odb $(2)/6_final.odb
 	cp $(2)/7_2_port_order.def $(2)/6_final.def
 	$(PYTHON) flow/stream.py --def $(2)/6_final.def --out $$@ --design fcam \
-		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_CELL_LEFS) $(B1_TILE)/fcam_tile.lef) \
-		$(addprefix --gds ,$(FLOW_KIT_GDS) $(B1_TILE)/6_final.gds) > $(2)/6_1_gds.log 2>&1
+		--lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_CELL_LEFS) $(or $(3),$(B1_TILE))/fcam_tile.lef) \
+		$(addprefix --gds ,$(FLOW_KIT_GDS) $(or $(3),$(B1_TILE))/6_final.gds) > $(2)/6_1_gds.log 2>&1
 
 .PHONY: $(1)-b1
 $(1)-b1: $(2)/6_final.gds
 
 # the patched RTL synthesized, for the equivalence check of the B1 layout
-$(2)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_TOP_SDC) $(BUILD)/fcam_tile/fcam_tile_slow.lib
+$(2)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_SDC_$(1)) $(BUILD)/$(FLOW_TILE_$(1))/fcam_tile_slow.lib
 	@mkdir -p $$(@D)
 	rm -rf $(2)/1_synth_stages
 	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(2) $$(call synthesize,$(1),$$@,$(2)/1_synth_stages,$(2)/1_synth.log)
@@ -85,7 +108,7 @@ $(2)/lec.json: $(2)/6_final.gds $(2)/1_synth.v $(BUILD)/$(1)/1_synth.v tools/lec
 
 # slack of the B1 database on its extracted wires, one corner a session
 $(2)/7_2_port_order_timing_%.rpt: $(2)/7_2_port_order.odb flow/route_timing.tcl
-	CORNER=$$* DESIGN=$(1) BUILD_DIR=$(2) TILE_VIEWS=$(B1_TILE) STAGE_IN=$$< STAGE_OUT=7_2_port_order \
+	CORNER=$$* DESIGN=$(1) BUILD_DIR=$(2) TILE_VIEWS=$(or $(3),$(B1_TILE)) STAGE_IN=$$< STAGE_OUT=7_2_port_order \
 	$$(call layout,flow/route_timing.tcl,$(2)/7_2_port_order_timing_$$*.log)
 endef
 
@@ -93,18 +116,14 @@ B1_TOP8 := $(BUILD)/fcam8_b1
 $(eval $(call b1_top_rules,fcam,$(B1_TOP)))
 $(eval $(call b1_top_rules,fcam8,$(B1_TOP8)))
 
-# the patched RTL synthesized at each level, for the equivalence checks of the B1 layouts
-#   make b1-lec     each B1 layout's netlist proven equal to the patched RTL
-$(B1_TILE)/1_synth.v: $(B1_DIR)/rtl.stamp tools/synth.tcl flow/kit.tcl flow/fcam_tile.tcl $(FLOW_TILE_SDC)
-	@mkdir -p $(@D)
-	rm -rf $(B1_TILE)/1_synth_stages
-	RTL_ROOT=$(B1_DIR)/rtl BUILD_DIR=$(B1_TILE) $(call synthesize,fcam_tile,$@,$(B1_TILE)/1_synth_stages,$(B1_TILE)/1_synth.log)
+# the 1.2 GHz grade
+B1_TILE_1200 := $(BUILD)/fcam_tile_1200_b1
+B1_TOP_1200 := $(BUILD)/fcam_1200_b1
+$(eval $(call b1_tile_rules,fcam_tile_1200,$(B1_TILE_1200)))
+$(eval $(call b1_top_rules,fcam_1200,$(B1_TOP_1200),$(B1_TILE_1200)))
 
-# the ECO keeps A0's register instances, so the A0 stages name them for the B1 stages' register map
-$(B1_TILE)/lec.json: $(B1_TILE)/6_final.gds $(B1_TILE)/1_synth.v $(BUILD)/fcam_tile/1_synth.v tools/lec.tcl tools/lec_netlist.tcl tools/lec_hints.py
-	export RTL_ROOT=$(B1_DIR)/rtl LEC_RESETS=rst_n && $(call prove,fcam_tile,$(B1_TILE)/6_final.odb,$(B1_TILE)/1_synth_stages,$(B1_TILE)/lec,$(BUILD)/fcam_tile/1_synth_stages)
-	cp $(B1_TILE)/lec/report.json $@
-
+# equivalence of each B1 layout's netlist with the patched RTL
+#   make b1-lec     the six-tile engine's tile and top
 .PHONY: b1-synth b1-lec b1-lec-tile b1-lec-top fcam8-b1-synth fcam8-b1-lec fcam8-b1-timing
 b1-synth: $(B1_TILE)/1_synth.v $(B1_TOP)/1_synth.v
 b1-lec-tile: $(B1_TILE)/lec.json
@@ -119,10 +138,14 @@ $(eval $(call handoff_rules,b1,fcam_tile,$(B1_TILE),$(B1_TILE)/6_final.odb,7_1_r
 $(eval $(call handoff_rules,b1,fcam,$(B1_TOP),$(B1_TOP)/6_final.odb,7_2_port_order.spef,TILE_VIEWS=$(B1_TILE)))
 $(eval $(call handoff_rules,b1,fcam8,$(B1_TOP8),$(B1_TOP8)/6_final.odb,7_2_port_order.spef,TILE_VIEWS=$(B1_TILE)))
 
-# slack of each B1 database on its extracted wires, one corner a session
-$(B1_TILE)/7_1_read_first_timing_%.rpt: $(B1_TILE)/7_1_read_first.odb flow/route_timing.tcl
-	CORNER=$* DESIGN=fcam_tile BUILD_DIR=$(B1_TILE) STAGE_IN=$< STAGE_OUT=7_1_read_first \
-	$(call layout,flow/route_timing.tcl,$(B1_TILE)/7_1_read_first_timing_$*.log)
+# the 1.2 GHz grade's B1 proofs, timing and hand-off views
+.PHONY: fcam_1200-b1-synth fcam_1200-b1-lec-tile fcam_1200-b1-lec-top fcam_1200-b1-timing
+fcam_1200-b1-synth: $(B1_TILE_1200)/1_synth.v $(B1_TOP_1200)/1_synth.v
+fcam_1200-b1-lec-tile: $(B1_TILE_1200)/lec.json
+fcam_1200-b1-lec-top: $(B1_TOP_1200)/lec.json
+fcam_1200-b1-timing: $(foreach corner,$(REPAIR_CORNERS),$(B1_TILE_1200)/7_1_read_first_timing_$(corner).rpt $(B1_TOP_1200)/7_2_port_order_timing_$(corner).rpt)
+$(eval $(call handoff_rules,b1,fcam_tile_1200,$(B1_TILE_1200),$(B1_TILE_1200)/6_final.odb,7_1_read_first.spef))
+$(eval $(call handoff_rules,b1,fcam_1200,$(B1_TOP_1200),$(B1_TOP_1200)/6_final.odb,7_2_port_order.spef,TILE_VIEWS=$(B1_TILE_1200)))
 
 .PHONY: b1-timing
 b1-timing: $(foreach corner,$(REPAIR_CORNERS),$(B1_TILE)/7_1_read_first_timing_$(corner).rpt $(B1_TOP)/7_2_port_order_timing_$(corner).rpt)

@@ -133,6 +133,36 @@ foreach tile $tiles {
 }
 report_tile_offsets "tiles after the wait"
 
+# clock gates that the level names wait behind one buffer each, which gives the enables that come from the ports
+# more of the cycle; their registers then stand as much later
+if {[info exists gate_waits]} {
+    set gate_total 0
+    foreach {pattern cell} $gate_waits {
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} {
+                continue
+            }
+            set pin [$inst findITerm CLK]
+            set feed [$pin getNet]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "gate_wait_$gate_total"]
+            set net [odb::dbNet_create $block "gate_wait_net_$gate_total"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            $pin disconnect
+            $pin connect $net
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            incr gate_total
+            puts "cts: [$inst getName] waits behind a $cell"
+        }
+    }
+    if {!$gate_total} {
+        error "cts: no clock gate matches $gate_waits"
+    }
+    estimate_parasitics -placement
+}
+
 # scan enable tree
 set scan_net [[$block findBTerm $scan_enable_port] getNet]
 set scan_sinks 0

@@ -27,9 +27,13 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# decaps and fillers out, then hold repair on the extracted wires
+# decaps and fillers out, then setup repair where the level asks for it, and hold repair on the extracted wires
 remove_fillers
 global_route -start_incremental
+if {[info exists eco_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+    report_corners "eco after setup repair"
+}
 # the margin goes into the clocks' hold uncertainty, since a repair aiming above zero also pads ends that meet hold
 # present cells are held, since the slow corner is not loaded here, and a port buffer made a delay cell broke the
 # slew limit at SS on its long wire

@@ -54,6 +54,11 @@ if {$height / $width > $max_aspect + 1e-6} {
     set height [expr {$width * $max_aspect}]
     puts [format "floorplan: pin channels widened to %.2f um" $channel]
 }
+# a level that stands in for another build's tile keeps that tile's core
+if {[info exists core_size]} {
+    lassign $core_size width height
+    puts [format "floorplan: core kept at %.2f x %.2f um" $width $height]
+}
 set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 set channel [expr {($width - 7 * $macro_width) / 4}]
 set height [expr {floor($height / $row_height + 1e-6) * $row_height}]

@@ -58,6 +58,19 @@ set spine_top $north_y
 # scan flops
 swap_scan_flops
 
+# clock gates in the level's threshold flavor, where it names one
+if {[info exists clock_gate_flavor]} {
+    set gate_master [$db findMaster [regsub {_R$} [lindex $clock_gate_cells 0] _$clock_gate_flavor]]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $clock_gate_cells} {
+            $inst swapMaster $gate_master
+            incr swapped
+        }
+    }
+    puts "floorplan: $swapped clock gates made [$gate_master getName]"
+}
+
 # scan ports of the core clock's chains by tile slot, north for even slots and south for odd ones
 # a chain whose slot lies beyond the last column shares that column's ports
 set ports [lmap bterm [$block getBTerms] {$bterm getName}]
@@ -126,7 +139,36 @@ foreach port $ports {
 if {[llength $sided] != [llength [lsort -unique $sided]]} {
     error "floorplan: a port is on two sides"
 }
-place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north] -corner_avoidance 2.0
+if {![info exists released_pins]} {
+    place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north] -corner_avoidance 2.0
+} else {
+    # a drop-in build takes every port's pin, layer and size from the released floorplan, since the placer of pins
+    # moves them within their sides to suit the netlist
+    set file [open $released_pins]
+    set text [read $file]
+    close $file
+    if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> count body]} {
+        error "floorplan: no pins in $released_pins"
+    }
+    set taken 0
+    foreach entry [regexp -all -inline {\n\s+- [^;]*;} $body] {
+        if {![regexp {^\s+- (\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*PLACED \( (-?\d+) (-?\d+) \) N ;$} \
+                $entry -> name layer x0 y0 x1 y1 x y]} {
+            error "floorplan: unread pin in $released_pins: [string range $entry 0 80]"
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: the released pin $name is no port here"
+        }
+        set centre [list [expr {double($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {double($y + ($y0 + $y1) / 2.0) / $dbu}]]
+        set size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+        place_pin -pin_name $name -layer $layer -location $centre -pin_size $size -placed_status
+        incr taken
+    }
+    if {$taken != $count || $taken != [llength $ports]} {
+        error "floorplan: $taken pins taken of $count released, for [llength $ports] ports"
+    }
+    puts "floorplan: $taken pins placed as in $released_pins"
+}
 
 write_db $build/$::env(STAGE_OUT).odb
 write_def $build/$::env(STAGE_OUT).def

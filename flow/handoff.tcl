@@ -15,8 +15,13 @@ write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$name.lef
     write_verilog $out/$name.v
+    # a level with mode constraints of its own names their prefix
+    set prefix $design
+    if {[info exists mode_sdc_prefix]} {
+        set prefix $mode_sdc_prefix
+    }
     foreach mode {func shift capture} {
-        read_sdc constraints/${design}_$mode.sdc
+        read_sdc constraints/${prefix}_$mode.sdc
         write_sdc -digits 3 $out/${name}_$mode.sdc
     }
 }

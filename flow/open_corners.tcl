@@ -3,10 +3,16 @@ set build $::env(BUILD_DIR)
 source flow/kit.tcl
 source flow/$design.tcl
 source flow/${design}_route.tcl
+# a level built on another's settings may change their later stages
+if {$::env(DESIGN) ne $design && [file exists flow/$::env(DESIGN)_route.tcl]} {
+    source flow/$::env(DESIGN)_route.tcl
+}
 
-# repair sees the slow and the fast corner at once, a report one corner alone
+# repair sees the slow and the fast corner at once, a report one corner alone, unless the stage names its corners
 set ::session_corners {slow fast}
-if {[info exists ::env(CORNER)]} {
+if {[info exists ::env(SESSION_CORNERS)]} {
+    set ::session_corners $::env(SESSION_CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
     set ::session_corners [list $::env(CORNER)]
 }
 define_corners {*}$::session_corners
