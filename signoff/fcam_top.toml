@@ -1,4 +1,5 @@
-# the top's configuration that the six-tile engine fcam and the eight-tile derivative fcam8 share
+# the top's configuration that the six-tile engine fcam, the eight-tile derivative fcam8 and the 1.2 GHz grade
+# fcam_1200 share
 
 [[macro]]
 name = "fakeram_256x128"
@@ -7,26 +8,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fcam_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fcam_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/fcam_capture.sdc"]
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.43]
-output_ns = [0.0, 0.43]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

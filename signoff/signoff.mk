@@ -80,3 +80,39 @@ signoff-fcam8:
 	    check fcam8-$$name-$$step "$$name (fcam8 $$step)" $$name $$vars; \
 	done; \
 	exit $$status
+
+# the 1.2 GHz speed grade, A0 and B1 of both levels
+#   make signoff-1200   from a clean checkout too: the released six-tile A0 layouts, which the drop-in comparison
+#                       reads, the grade's levels to GDS and B1, its four sign-off runs, then its own checks and both
+#                       B1 equivalence proofs
+# the grade's workload run at its own clock period, for the targets check, beside the released benches
+$(eval $(call bench_rules,bench1200,$(BUILD)/bench1200,designs/fcam_1200.json,fcam_tb,$(wildcard rtl/*/*.sv)))
+
+SIGNOFF1200_RUNS := fcam_tile_1200:a0 fcam_1200:a0 fcam_tile_1200:b1 fcam_1200:b1
+SIGNOFF1200_COMMON_VARS := CHECKS_TOP_LEVEL=fcam_1200 CHECKS_TILE_LEVEL=fcam_tile_1200 CHECKS_CONSTRAINTS=fcam_1200 \
+	CHECKS_DIR=$(BUILD)/checks1200 CHECKS_WORKLOAD_LOG=$(BUILD)/bench1200/logs/verilator_testworkload.log
+SIGNOFF1200_A0_VARS := $(SIGNOFF1200_COMMON_VARS) CHECKS_STEP=a0 CHECKS_DESIGN=designs/fcam_1200.json \
+	CHECKS_TILE_DEF=$(BUILD)/fcam_tile_1200/6_final.def CHECKS_TOP_DEF=$(BUILD)/fcam_1200/6_final.def
+SIGNOFF1200_B1_VARS := $(SIGNOFF1200_COMMON_VARS) CHECKS_STEP=b1 CHECKS_DESIGN=designs/fcam_1200_b1.json \
+	CHECKS_TILE_DEF=$(BUILD)/fcam_tile_1200_b1/6_final.def CHECKS_TOP_DEF=$(BUILD)/fcam_1200_b1/6_final.def
+SIGNOFF1200_CHECKS := a0:checks-scan-tile a0:checks-scan-top a0:checks-reset a0:checks-targets a0:checks-floorplan \
+	a0:checks-dropin a0:checks-flat a0:checks-drop b1:checks-scan-tile b1:checks-scan-top b1:checks-reset b1:checks-flat \
+	b1:checks-drop b1:checks-spares b1:checks-xor b1:fcam_1200-b1-lec-tile b1:fcam_1200-b1-lec-top
+
+.PHONY: signoff-1200
+signoff-1200:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory fcam_tile-gds fcam-gds flow-1200 fcam_tile_1200-b1 fcam_1200-b1 fcam_1200-b1-synth \
+	    fcam_1200-b1-timing
+	$(MAKE) --no-print-directory bench1200-verilator BENCH_ONLY=workload
+	@$(SIGNOFF_SHELL); \
+	for entry in $(SIGNOFF1200_RUNS); do \
+	    level=$${entry%%:*}; step=$${entry##*:}; \
+	    run $$level-$$step signoff/$$level.toml -D step=$$step -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	done; \
+	for entry in $(SIGNOFF1200_CHECKS); do \
+	    step=$${entry%%:*}; name=$${entry##*:}; \
+	    if [ $$step = b1 ]; then vars="$(SIGNOFF1200_B1_VARS)"; else vars="$(SIGNOFF1200_A0_VARS)"; fi; \
+	    check fcam_1200-$$name-$$step "$$name (fcam_1200 $$step)" $$name $$vars; \
+	done; \
+	exit $$status

@@ -1,0 +1,92 @@
+{
+  "top": "fcam_tile",
+  "files": [
+    "rtl/lib/fcam_clock_gate.sv",
+    "rtl/lib/fcam_sram_128x64.sv",
+    "rtl/lib/fcam_sram_256x128.sv",
+    "rtl/lib/fcam_sync.sv",
+    "rtl/tile/fcam_bank.sv",
+    "rtl/tile/fcam_bypass.sv",
+    "rtl/tile/fcam_hash.sv",
+    "rtl/tile/fcam_match.sv",
+    "rtl/tile/fcam_priority.sv",
+    "rtl/tile/fcam_result.sv",
+    "rtl/tile/fcam_search_pipe.sv",
+    "rtl/tile/fcam_tile.sv",
+    "rtl/tile/fcam_tile_input.sv",
+    "rtl/tile/fcam_write_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fcam_tb",
+    "files": [
+      "rtl/lib/fcam_test_mux.sv",
+      "rtl/top/fcam.sv",
+      "rtl/top/fcam_apb_bridge.sv",
+      "rtl/top/fcam_arbiter.sv",
+      "rtl/top/fcam_crossbar.sv",
+      "rtl/top/fcam_egress.sv",
+      "rtl/top/fcam_ingress.sv",
+      "rtl/top/fcam_merge.sv",
+      "rtl/top/fcam_readback_chain.sv",
+      "rtl/top/fcam_regs.sv",
+      "rtl/top/fcam_reset_sync.sv",
+      "rtl/top/fcam_spine_repeater.sv",
+      "rtl/top/fcam_write_dispatch.sv",
+      "tb/fcam_tb_pkg.sv",
+      "tb/fcam_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=ternary",
+      "+test=hashed",
+      "+test=ordering",
+      "+test=contention",
+      "+test=alternate",
+      "+test=readback",
+      "+test=apb_core_reset",
+      "+test=resets",
+      "+test=mode",
+      "+test=fill"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fcam_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fcam_tile_1200.tcl",
+    "sdc": [
+      "constraints/fcam_tile_1200_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
