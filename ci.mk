@@ -10,8 +10,8 @@ TILE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
 TILE_PLACED := $(BUILD)/fcam_tile/3_3_detail.def
 TOP_NETLIST := $(BUILD)/fcam/1_synth.v
 
-CI_STEPS := ci-function-tile ci-function-top ci-bench-b1 ci-bench8 ci-flow-tile ci-placed-tile ci-equivalence-tile \
-	ci-early-tile ci-early-top ci-pytest ci-floorplan
+CI_STEPS := ci-function-tile ci-function-top ci-lock-1200 ci-bench-b1 ci-bench8 ci-flow-tile ci-placed-tile \
+	ci-equivalence-tile ci-early-tile ci-early-top ci-pytest ci-floorplan
 
 # every step runs, even after a failure, so one landing shows all that is broken
 .PHONY: ci $(CI_STEPS)
@@ -36,6 +36,11 @@ ci-function-tile:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/fcam.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_LOGS)/function_top
+
+# the 1.2 GHz grade's configurations against the locked limits
+ci-lock-1200:
+	$(SIGNOFF) run signoff/fcam_tile_1200.toml --only lock -j $(CI_THREADS) --out $(CI_LOGS)/lock_tile_1200
+	$(SIGNOFF) run signoff/fcam_1200.toml --only lock -j $(CI_THREADS) --out $(CI_LOGS)/lock_top_1200
 
 # the stepping B1 bench on the patched RTL
 ci-bench-b1:

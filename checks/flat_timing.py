@@ -56,17 +56,18 @@ def parse(text, corner, mode):
     return {"tiles": tiles, **ends}
 
 
-def missing_inputs(tile, top, corners, modes):
+def missing_inputs(tile, top, corners, modes, constraints):
     paths = [tile / "layout" / "final.v", top / "layout" / "final.v"]
     paths += [level / "parasitics" / f"{corner}.spef" for level in (tile, top) for corner in corners]
-    paths += [ROOT / "constraints" / f"fcam_{mode}.sdc" for mode in modes]
+    paths += [ROOT / "constraints" / f"{constraints}_{mode}.sdc" for mode in modes]
     return [str(path) for path in paths if not path.is_file()]
 
 
 def run_session(arguments, corner, mode):
     log = arguments.work / f"{corner}_{mode}.log"
     environment = {**os.environ, "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_ENDS": str(arguments.ends),
-                   "FLAT_TILE_OUT": str(arguments.tile.resolve()), "FLAT_TOP_OUT": str(arguments.top.resolve())}
+                   "FLAT_TILE_OUT": str(arguments.tile.resolve()), "FLAT_TOP_OUT": str(arguments.top.resolve()),
+                   "FLAT_CONSTRAINTS": arguments.constraints}
     words = [word.replace("{script}", str(SCRIPT)) for word in shlex.split(arguments.command)]
     start = time.monotonic()
     try:
@@ -106,6 +107,8 @@ def main():
     parser.add_argument("--command", default=os.environ.get("FLAT_TIMING_COMMAND", ""),
                         help="timing session command, {script} standing for the session script")
     parser.add_argument("--work", type=Path, required=True, help="folder for the logs and the table")
+    parser.add_argument("--constraints", default="fcam",
+                        help="prefix of the top's mode constraints, fcam or the speed grade's fcam_1200")
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--ends", type=int, default=3, help="worst ends reported for each check")
@@ -119,7 +122,7 @@ def main():
     try:
         if not arguments.command.strip():
             raise Unreadable("no timing session command (--command or FLAT_TIMING_COMMAND)")
-        missing = missing_inputs(arguments.tile, arguments.top, arguments.corners, arguments.modes)
+        missing = missing_inputs(arguments.tile, arguments.top, arguments.corners, arguments.modes, arguments.constraints)
         if missing:
             raise Unreadable("missing input " + ", ".join(missing))
         arguments.work.mkdir(parents=True, exist_ok=True)

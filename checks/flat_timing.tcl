@@ -69,7 +69,7 @@ if {[llength $bare]} {
 # the port budgets follow the mean clock arrival of every register that the session sees, the tiles' included,
 # so they stand later than in the top's own run
 set ::clock_tree_built 1
-read_sdc [need constraints/fcam_$mode.sdc]
+read_sdc [need constraints/$::env(FLAT_CONSTRAINTS)_$mode.sdc]
 
 # the tile's constraints give the SRAMs twice the cells' derate, since their view is typical only
 # a flat run does not read those constraints, so the same derates are set here

@@ -66,3 +66,14 @@ def test_failed_session_fails(tmp_path):
     code, output = run(tmp_path, report="absent.log")
     assert code == 2, output
     assert "ended with code" in output
+
+
+def test_grade_constraints_are_read(tmp_path):
+    code, output = run(tmp_path, options=("--constraints", "fcam_1200"))
+    assert code == 0, output
+
+
+def test_missing_constraints_fail(tmp_path):
+    code, output = run(tmp_path, options=("--constraints", "fcam_2400"))
+    assert code == 2, output
+    assert "missing input" in output and "fcam_2400_func.sdc" in output
