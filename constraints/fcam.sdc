@@ -76,7 +76,7 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
 if {[info exists scan_in_setup] && !$scan_in_setup} {
     # with scan_en at 0 every scan flop takes its functional input, so no scan input reaches a register's next state;
     # the equivalence proofs of both levels against RTL that leaves the scan inputs unread show it (specification,
-    # section Scan), so the scan inputs carry no budget in this mode and keep their hold check
+    # section Speed grade at 1.2 GHz), so the scan inputs carry no budget in this mode and keep their hold check
     set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 

@@ -30,6 +30,12 @@ foreach inst [$block getInsts] {
 # decaps and fillers out, then setup repair where the level asks for it, and hold repair on the extracted wires
 remove_fillers
 global_route -start_incremental
+if {[info exists eco_slew_margin]} {
+    # test_mode is freed for electrical repair, as on the global routes
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $eco_slew_margin
+    set_case_analysis 0 [get_ports test_mode]
+}
 if {[info exists eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin
     report_corners "eco after setup repair"

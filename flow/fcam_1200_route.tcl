@@ -5,6 +5,9 @@
 # keeps the setup slack at SS; that session reads the fast corner's hold at the ports about 5 ps better than
 # one with the fast corner alone, so the hold uncertainty takes 5 ps more
 set eco_setup_margin 15
+# the long wires from the issue register to the column copies broke the slew limit once extracted (a far pin at
+# 0.35 ns against 0.32 in run grade-r4), so electrical repair runs on the extracted wires first
+set eco_slew_margin 10
 set eco_hold_uncertainty 20
 
 # clock trees

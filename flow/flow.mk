@@ -368,3 +368,12 @@ $(eval $(call handoff_rules,a0,fcam_1200,$(BUILD)/fcam_1200,$(BUILD)/fcam_1200/5
 flow-1200: fcam_tile_1200-detail fcam_tile_1200-clock fcam_tile_1200-grt fcam_tile_1200-route fcam_tile_1200-eco \
 	fcam_tile_1200-eco-timing fcam_tile_1200-cells fcam_tile_1200-gds fcam_1200-detail fcam_1200-clock fcam_1200-grt \
 	fcam_1200-grt-timing fcam_1200-route fcam_1200-eco fcam_1200-eco-timing fcam_1200-cells fcam_1200-gds
+
+# placed cells and their leakage by threshold flavor, of the 1.1 GHz and the 1.2 GHz final layouts
+VT_LEVELS := fcam_tile fcam fcam_tile_1200 fcam_1200
+$(BUILD)/vt.rpt: flow/vt_report.py $(foreach level,$(VT_LEVELS),$(BUILD)/$(level)/6_final.gds)
+	$(PYTHON) flow/vt_report.py --libs $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    $(foreach level,$(VT_LEVELS),--def $(level)=$(BUILD)/$(level)/6_final.def) > $@
+
+.PHONY: vt-report
+vt-report: $(BUILD)/vt.rpt
