@@ -348,6 +348,77 @@ its floorplan. Its three findings are fixed in its build.
      - drop runs of the derivative at both levels and the drop-share check, the six-tile feed
        files unchanged in the six-tile rebuild
 
+Speed grade at 1.2 GHz
+----------------------
+
+The speed grade is the six-tile engine built again at a clock period of 0.833 ns, with levels
+``fcam_tile_1200`` and ``fcam_1200``. It was reviewed against the grade's limits and the released
+engine's records before its build. Rows GS1 to GS5 are findings S1 to S5 of that review, which
+are not the second review's S1 to S5 above. All five are adopted, and their fixes stand in the
+architecture, section Speed grade at 1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - GS1
+     - Sign-off times ``scan_in`` in the functional mode through the catch-all port budget of
+       430 ps. The top's ``scan_in[5]`` into tile 5 has +31.8 ps at 0.909 ns and comes to -44 ps
+       at 0.833 ns, and to -53 ps in flat timing. The tile expects the pin by 500 ps, which leaves
+       the top 70 ps after the port delay against the 130 ps that the released route takes, and
+       the drop-in pin positions leave the top nothing to move.
+     - serious
+     - Either a stated split of these paths between the levels, met with the tile's scan-input
+       hold padding sized for FF alone, or no functional budget on the scan ports, with a
+       written proof that no scan input reaches a register's next state while ``scan_en`` is 0.
+     - the grade's A0 sign-off runs ``fcam_tile_1200-a0`` and ``fcam_1200-a0`` in ``func``,
+       ``shift`` and ``capture``, and the grade's flat timing, each with the worst of all modes
+       beside the functional worst
+   * - GS2
+     - The released top places 31,719 cells against the ceiling of 32,000, which leaves 281
+       cells for the grade's repair. Moving the tiles' clock by about 40 ps changed setup repair
+       by 343 cells, and the derivative's top ended at 34,853.
+     - serious
+     - The grade's top is budgeted by class, and levers that add no cells are tried first. The
+       cells of each lever are counted, and a trial placement under the ceiling is the gate to
+       routing. A miss after three well-founded attempts is listed with its best figure.
+     - cells by class of the grade's trial placement and final layout
+   * - GS3
+     - The released constraints set the asynchronous bounds on ``rst_n``, ``presetn`` and both
+       crossings at 909 ps in every mode, and bound the reserved ``cfg_read_first`` wires at
+       545 ps (60% of 909 ps). The grade's limits lock ``max_delay_ns`` at 0.833, so sign-off's
+       constraint check fails in all three modes, and B1's read-first wires would need
+       545 + 303 + 30 = 878 ps within 833 ps with no buffer to add.
+     - serious
+     - The grade's constraints take the period as a variable. The asynchronous bounds are
+       0.833 ns, and the read-first wires are bound at 500 ps, the tile's 60% share, which the
+       grade's A0 sign-off checks before B1 uses the wires.
+     - ``fcam_tile_1200-a0`` and ``fcam_1200-a0`` in ``func``, ``shift`` and ``capture``, the
+       grade's flat timing, and the B1 sign-off runs ``fcam_tile_1200-b1`` and ``fcam_1200-b1``
+   * - GS4
+     - B1 is a script on the database that the frozen A0 RTL and scripts rebuild. If the
+       six-tile build took the grade's changes, it would make a new A0, so its B1 and XOR would
+       run against an A0 that was never delivered, the byte-identical rebuild of release 1.1
+       would fail, and the tile that the derivative reuses would have to be rebuilt.
+     - serious
+     - Logic that only the grade needs is selected at build time, as the tile count is, with a
+       default that leaves the six-tile engine and the derivative byte-identical.
+     - a rebuild of release 1.1 and of the derivative ``fcam8`` whose DEFs and synthesized
+       netlists match the released ones
+   * - GS5
+     - Port registers must stay within 5% of the period of their mean clock arrival, which is
+       41.65 ps at 0.833 ns, and moving the clock of many registers shifts the mean that the
+       port budgets count from.
+     - minor
+     - The window is stated, and each move of clock arrival counts the shift of the mean.
+     - sign-off's port-register skew at both levels in ``fcam_tile_1200-a0`` and
+       ``fcam_1200-a0``
+
 Status of the covers
 --------------------
 
@@ -372,3 +443,5 @@ of them. Both levels of both steppings are routed and signed off, as the README 
 give. The equivalence checker proves both B1 netlists equal to the patched RTL, the top from any
 power-up state and the tile from a reset of 4 cycles (run lec-b1-hints). The B1 parts of R5, R7, S1 and S3 are covered by the protocol models and by the B1 bench's
 ``read_first`` and ``control_change`` runs.
+
+The covers of GS1 to GS5 are open until the speed grade's runs are made.

@@ -582,6 +582,52 @@ tile's outline gives), with the spine, channels and edge gaps of the six-tile en
 keep the six-tile die's origin and extend east. Its top's cell ceiling is 32,000, the same as the
 six-tile top's, and its placed cells by class are given in the run record of the derivative.
 
+Speed grade at 1.2 GHz
+---------------------
+
+The speed grade ``fcam_1200`` is the six-tile engine with ``clk`` at 0.833 ns, for the chip's faster
+bin. It is a drop-in for the 1.1 GHz engine of release 1.1: the RTL, the function, the ports, the
+latency of 11 cycles and the four results a cycle are unchanged, and the top's die, pin positions
+and bump pattern equal the released top's. Its levels are ``fcam_tile_1200`` and ``fcam_1200``,
+built from the same RTL with settings and constraints of their own, and every file that the grade
+writes lies in its own build folder or carries its level's name. The released A0 and B1 of
+``fcam`` and ``fcam8`` are not rebuilt by the grade, and the grade needs no logic of its own, so
+no build-time selection exists.
+
+=================================  ================================  ============================
+ports                              outside the level                 left inside (833 ps cycle)
+=================================  ================================  ============================
+top search, write, result          430 ps                            403 ps
+top APB (pclk, 10 ns)              4.5 ns                            5.5 ns
+top scan inputs, ``func``          no budget (see below)
+tile inputs                        arrive at 60% (500 ps)            333 ps to T0
+tile outputs                       leave by 35% (292 ps)             541 ps to the top's E8
+=================================  ================================  ============================
+
+The asynchronous bounds on ``rst_n``, ``presetn`` and both crossings of the APB bridge are one
+core period, 833 ps, in every mode, and the reserved ``cfg_read_first`` wires are bounded at 60% of
+it, 500 ps, in the grade's A0. The APB, shift and capture clocks, uncertainty, derates, corners,
+layers and drop shares are those of the 1.1 GHz engine. The tile's drop analysis takes 3.3 mW for
+each 256x128 and 1.65 mW for each 128x64 SRAM, the 1.1 GHz figures scaled to the access rate.
+
+Scan inputs in the functional mode. With ``scan_en`` at 0 every scan flop selects its functional
+input, so no scan input reaches the next state of any register. The RTL of both levels leaves the
+scan inputs unread (the tile's ``scan_in`` has no load, and the top only joins ``scan_in[k]`` to
+tile k's ``scan_in[0]``), and the equivalence proofs of both levels' netlists against that RTL,
+with ``scan_en`` held at 0, show that the layouts keep this property. The grade's functional mode
+therefore times the scan inputs for hold only (a setup false path from ``scan_in``), and sign-off's
+shift and capture modes give them their 4.5 ns budget. The tile's own functional mode keeps the
+60% input budget on its scan inputs, which it meets.
+
+The tile keeps the released core of 145.96 x 189.54 um, and its pins stand where the released
+tile's do. The top takes every pin from the released floorplan. Each column's copy of the issue
+register is held by a placement region to a strip along the middle of the spine at its own
+column. The top's clock gates use the SLVT flavor, whose enable setup is about 20 ps shorter at
+SS, and the two clock gates of the write queue wait behind one buffer each. Spare clusters at the
+top are those of the eight-tile derivative (two flops and eleven gates on one tie cell). The tile
+keeps 100 ps of setup slack in the flow on the paths through ``u_bypass.same_cycle_valid``, which
+the B1 read-first gate lengthens.
+
 RTL freeze
 ----------
 
