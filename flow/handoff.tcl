@@ -9,6 +9,13 @@ set out $::env(HANDOFF_DIR)
 set name $::env(DESIGN)
 read_spef $build/$::env(STAGE_IN_SPEF)
 
+# the slack that the flow reserves for stepping B1 is no constraint of the block
+if {[info exists b1_reserve]} {
+    foreach {reserved margin} $b1_reserve {
+        unset_path_exceptions -through [get_nets $reserved]
+    }
+}
+
 # views carry no driving cell on the ports, which the level above gives
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 
