@@ -148,3 +148,18 @@ e2e-release-5,2026-12-22,17844fe,fcam8,sign-off,12.0,0.0,6.9,not run,0,not count
 ci-dry-r12,2026-12-22,95be6ab,both,ci,not run,not run,not run,not run,not run,not counted,not counted,".ci/run on a clean clone with an empty HOME: 10 passed, 1 failed in 19 min; the failed step, ci-function-tile, found files of an aborted earlier run in its output folder, and passed (5 checks) when run again with that folder removed"
 rebuild-r13,2026-12-22,24a2e6a,both,detailed route,not run,not run,not run,not run,0,not counted,not counted,"release 1.1 built by make flow fcam_tile-b1 fcam-b1 on a clean clone on a new machine with the same tool versions: tile, top and both B1 DEFs and both synthesized netlists have the same md5 as those of e2e-release-6"
 e2e-release-6,2026-12-22,fba4fdc,both,sign-off,31.8,0.0,6.0,not run,0,not counted,205233,"make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=15 on a clean clone, 124 min on a new machine: SIGNOFF PASS fcam_tile-a0 (29), fcam-a0 (30), fcam_tile-b1 (30), fcam-b1 (31) with this release's testbench and configuration files; every own check of both steppings passes (scan, reset, targets, floorplan, flat +23.17 ps setup and +6.72 ps hold at FF, drop 2.377%, spares, XOR) and both B1 proofs; figures equal e2e-release-4's"
+grade-m0,2026-12-22,working tree before ebddf71,fcam_1200,ECO,-24.0,not recorded,11.5,not recorded,not run,not counted,32329,"released RTL and floorplan at 833 ps, the tile's core kept, no lever: top -62.7 ps after the tree, -24.0 ps on extracted wires (credits_free and write_ready from write_tile, scan_in into tiles -13.3, ingress clock gate enables -7.7); tile +5.9 ps in the flow, sign-off of that tile +12.4 ps setup, +4.35 ps hold, 116.0 mW"
+grade-m1,2026-12-22,working tree before ebddf71,fcam_1200,ECO,-31.2,-258.8,2.5,not recorded,not run,not counted,32466,"no setup budget on the scan inputs in func; the free-slot counters remain, with 111 ps of hold cells on their trunk"
+grade-m2,2026-12-22,working tree before ebddf71,fcam_1200,ECO,-17.0,-31.5,24.3,not recorded,not run,not counted,34104,"setup repair in the ECO with both corners; write queue clock gate enables remain; hold cells on port paths 2,810"
+grade-m3,2026-12-22,working tree before ebddf71,fcam_1200,ECO,-1.7,-1.7,16.6,not recorded,not run,not counted,30321,"SLVT clock gates (81) and the derivative's spare cluster (spares 3,392 to 1,696 cells)"
+grade-m4,2026-12-22,working tree before ebddf71,fcam_1200,placement,-1754.0,-584174.0,not run,not run,not run,not counted,not counted,"regions over the whole spine height at each column crowd other cells out of the spine; stopped after global route"
+grade-m5,2026-12-22,working tree before ebddf71,fcam_1200,ECO,0.1,0.0,18.5,not recorded,not run,not counted,33829,"regions as 3.5 um strips along the spine across each column; setup repair 3,307 and hold 3,865 cells"
+grade-m6,2026-12-22,working tree before ebddf71,fcam_1200,ECO,-15.7,-600.8,18.3,not recorded,not run,not counted,36878,"the strips in the west third of each column; hold cells on port paths 4,782; taken back"
+grade-b1-first,2026-12-22,working tree before ebddf71,fcam_tile_1200,B1 ECO,-47.3,-162.8,23.1,not run,not run,not counted,not counted,"B1 read-first gate on the grade's tile without reserved slack: e3_term_parts from the registered read-first bit"
+grade-r2,2026-12-22,working tree before ebddf71,fcam_1200,ECO,9.4,0.0,19.0,not recorded,not run,not counted,31378,"the tile keeps 100 ps on the paths through u_bypass.same_cycle_valid (tile +33.2 ps in the flow, B1 tile +33.2); top pins not yet the released ones"
+grade-r3,2026-12-22,working tree before ebddf71,fcam_1200,ECO,-2.1,-2.1,16.2,not recorded,not run,not counted,31619,"the top's pins taken from the released floorplan (drop-in check passes); u_write_dispatch.g_entry[0].u_gate.u_icg/ENA"
+grade-r4,2026-12-22,working tree before ebddf71,fcam_1200,sign-off,10.3,0.0,9.5,not recorded,not run,not counted,31785,"the write queue's two clock gates wait behind a BUFx2 (flow +0.3 ps); sign-off fcam_1200-a0 stopped in drc: slack passes, one far pin at 0.35 ns slew against 0.32, sdc and crossings items mended after, drop VSS 2.18% VDD 1.84%"
+grade-r5,2026-12-22,ebddf71 and working tree,fcam_1200,ECO,1.6,0.0,13.0,not recorded,0,not counted,31788,"electrical repair in the ECO on extracted wires; the layout signed off in signoff-1200-r5"
+grade-m7,2026-12-22,working tree after 8f0bf1c,fcam_1200,ECO,-6.7,-20.9,24.6,not recorded,not run,not counted,36152,"M7 straps widened from 0.544 to 0.8 um for the top's drop: -62.5 ps before the ECO; taken back"
+rebuild-r14,2026-12-22,1a86d4f,both,detailed route,not run,not run,not run,not run,0,not counted,not counted,"the six-tile engine (both steppings) and fcam8 (both steppings) built with this session's scripts: tile, top and both B1 DEFs and the synthesized netlists have the same md5 as release 1.1's and release 1.2's built from cfcdf5c on the same machine"
+signoff-1200-r5,2026-12-22,1a86d4f,both,sign-off,10.3,0.0,9.5,not run,0,not counted,208896,"make signoff-1200 SIGNOFF_FLAGS=--record: SIGNOFF OPEN fcam_tile_1200-a0 (24 passed), fcam_1200-a0 (24), fcam_tile_1200-b1 (25), fcam_1200-b1 (25), open only on the listed bench runs and the top's levels; tile +54.6 ps setup, +9.7 hold, 116.2 mW, drop 0.378%; top +10.3 ps, +9.5 ps, 718.4 mW, drop 2.18%; B1 top +8.1 ps; flat A0 +8.17 / +9.53 ps, B1 +8.45 / +9.53 ps; every own check and both B1 proofs pass"

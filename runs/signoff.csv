@@ -59,6 +59,36 @@ fcam8-b1,setup_slack_ns,0.012902
 fcam8-b1,synth_cells,21561
 fcam8-b1,timed_endpoints,64940
 fcam8-b1,wire_length_um,997360
+fcam_1200-a0,bench_latency_cycles,11
+fcam_1200-a0,bench_results_per_cycle,4
+fcam_1200-a0,cell_area_um2,5129.86
+fcam_1200-a0,core_area_um2,204437
+fcam_1200-a0,die_area_um2,206396
+fcam_1200-a0,excepted_endpoints,417
+fcam_1200-a0,exceptions,11
+fcam_1200-a0,hold_slack_ns,0.009537
+fcam_1200-a0,max_delays_ns,1.333
+fcam_1200-a0,period_ns,0.833
+fcam_1200-a0,power_mw,718.433
+fcam_1200-a0,setup_slack_ns,0.010311
+fcam_1200-a0,synth_cells,18017
+fcam_1200-a0,timed_endpoints,54096
+fcam_1200-a0,wire_length_um,831768
+fcam_1200-b1,bench_latency_cycles,11
+fcam_1200-b1,bench_results_per_cycle,4
+fcam_1200-b1,cell_area_um2,5129.86
+fcam_1200-b1,core_area_um2,204437
+fcam_1200-b1,die_area_um2,206396
+fcam_1200-b1,excepted_endpoints,417
+fcam_1200-b1,exceptions,11
+fcam_1200-b1,hold_slack_ns,0.009537
+fcam_1200-b1,max_delays_ns,1.333
+fcam_1200-b1,period_ns,0.833
+fcam_1200-b1,power_mw,711.772
+fcam_1200-b1,setup_slack_ns,0.008107
+fcam_1200-b1,synth_cells,18026
+fcam_1200-b1,timed_endpoints,54096
+fcam_1200-b1,wire_length_um,831903
 fcam_tile-a0,bench_latency_cycles,11
 fcam_tile-a0,bench_results_per_cycle,4
 fcam_tile-a0,cell_area_um2,4041.71
@@ -87,3 +117,31 @@ fcam_tile-b1,setup_slack_ns,0.043433
 fcam_tile-b1,synth_cells,22660
 fcam_tile-b1,timed_endpoints,36510
 fcam_tile-b1,wire_length_um,526740
+fcam_tile_1200-a0,bench_latency_cycles,11
+fcam_tile_1200-a0,bench_results_per_cycle,4
+fcam_tile_1200-a0,cell_area_um2,4098.58
+fcam_tile_1200-a0,core_area_um2,27665.6
+fcam_tile_1200-a0,die_area_um2,28395
+fcam_tile_1200-a0,excepted_endpoints,0
+fcam_tile_1200-a0,exceptions,1
+fcam_tile_1200-a0,hold_slack_ns,0.00973
+fcam_tile_1200-a0,period_ns,0.833
+fcam_tile_1200-a0,power_mw,116.198
+fcam_tile_1200-a0,setup_slack_ns,0.054643
+fcam_tile_1200-a0,synth_cells,22666
+fcam_tile_1200-a0,timed_endpoints,36507
+fcam_tile_1200-a0,wire_length_um,513182
+fcam_tile_1200-b1,bench_latency_cycles,11
+fcam_tile_1200-b1,bench_results_per_cycle,4
+fcam_tile_1200-b1,cell_area_um2,4098.58
+fcam_tile_1200-b1,core_area_um2,27665.6
+fcam_tile_1200-b1,die_area_um2,28395
+fcam_tile_1200-b1,excepted_endpoints,0
+fcam_tile_1200-b1,exceptions,1
+fcam_tile_1200-b1,hold_slack_ns,0.007636
+fcam_tile_1200-b1,period_ns,0.833
+fcam_tile_1200-b1,power_mw,115.168
+fcam_tile_1200-b1,setup_slack_ns,0.054656
+fcam_tile_1200-b1,synth_cells,22625
+fcam_tile_1200-b1,timed_endpoints,36510
+fcam_tile_1200-b1,wire_length_um,513435

@@ -4,18 +4,20 @@ Freising-CAM
 Freising-CAM is the content-addressable memory engine of an emulator compute chip, in ASAP7 at
 1.1 GHz. It holds up to 64 emulated binary, ternary or hashed tables in hardened tiles of 17 SRAMs
 each (thirteen 256x128 and four 128x64), returns the lowest-numbered hit of up to four searches a
-cycle at a fixed latency of 11 cycles, and is configured over APB. It comes in two builds of the
-same RTL: the engine `fcam` with six tiles, and the derivative `fcam8` with eight (`FCAM_TILES=8`),
-which reuses the signed-off tile. Each build has two steppings: A0, and B1, which adds a read-first
-bit and alternating port priority in metal only. This repository is the block's implementation:
+cycle at a fixed latency of 11 cycles, and is configured over APB. It comes in three builds of the
+same RTL: the engine `fcam` with six tiles, the derivative `fcam8` with eight (`FCAM_TILES=8`),
+which reuses the signed-off tile, and the 1.2 GHz speed grade `fcam_1200` of the six-tile engine,
+a drop-in with its own tile `fcam_tile_1200`. Each build has two steppings: A0, and B1, which adds
+a read-first bit and alternating port priority in metal only. This repository is the block's implementation:
 RTL and testbench, constraints by mode, the synthesis and layout flow, the B1 patches and ECO
 scripts, the sign-off configuration, the documents and the run records.
 
-<img src="doc/images/fcam_routed.png" alt="routed six-tile engine" width="260"> <img src="doc/images/fcam8_routed.png" alt="routed eight-tile derivative" width="340">
+<img src="doc/images/fcam_routed.png" alt="routed six-tile engine" width="260"> <img src="doc/images/fcam8_routed.png" alt="routed eight-tile derivative" width="340"> <img src="doc/images/fcam_1200_routed.png" alt="routed 1.2 GHz grade" width="260">
 
-The routed six-tile engine of release 1.1 (run `tile-wait`) and the routed derivative (run
-`fcam8-route1`): tiles in two rows, the south row mirrored, around the spine that carries the
-request crossbar, arbitration, write dispatch and merge (`make fcam-picture fcam8-picture`).
+The routed six-tile engine of release 1.1 (run `tile-wait`), the routed derivative (run
+`fcam8-route1`) and the routed 1.2 GHz grade (run `grade-r5`): tiles in two rows, the south row
+mirrored, around the spine that carries the request crossbar, arbitration, write dispatch and merge
+(`make fcam-picture fcam8-picture fcam_1200-picture`).
 
 Targets and results
 -------------------
@@ -33,9 +35,14 @@ worst.
 | sign-off, B1 | SIGNOFF PASS | tile PASS, top PASS | PASS (30 checks, frozen and levels included; 31 under `--release`) | signoff-*-r11b, e2e-release-6; signoff-fcam8-b1, e2e-release-5 |
 | tiles, SRAMs | 6 to 8 tiles, 136 SRAMs planned | 6 tiles, 102 SRAMs | 8 tiles in two mirrored rows of four, 136 SRAMs | |
 | die | top 213,000 um2 (six), 283,000 um2 (eight); tile 29,400 um2 | top 206,396 um2, tile 28,395 um2 | 274,425 um2 (618.62 x 443.61 um), the same tile | signoff goals |
+| tile aspect, utilization | at most 1.3:1, at least 48% | aspect 1.294, utilization 51.3% | the same tile | floorplan check, `rebuild-r14` |
+| channels, edge gaps | at most 10 um | 5 um between tiles and at the die edge | 5 um | floorplan settings, targets check in `e2e-release-6`, `checks-fcam8` |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 for power | tile M1 to M6; top signals to M7, supply to M9 | top as `fcam` | floorplan check (`rebuild-r14`), signoff routing |
 | setup at SS | 909 ps met | tile +43.4 ps (functional +45.2), top +31.8 ps (functional +38.7); B1 top +31.9 | top +12.0 ps, a functional path; B1 +12.9 ps | signoff slack |
 | hold | met at every corner | tile +6.7 ps (FF), top +7.5 ps (FF), +6.0 ps (SS) | top +6.9 ps (FF), +7.6 ps (SS); B1 +6.9 ps (FF), +8.4 ps (SS) | signoff slack |
 | flat timing, A0 and B1 | met | A0 setup +23.17 ps (functional +28.14), hold +6.72 ps (FF); B1 setup +23.16 ps | A0 setup +4.09 ps at SS, hold +10.76 (SS), +13.51 (TT), +6.72 ps (FF); B1 setup +5.29 ps, hold +11.99 (SS), +13.51 (TT), +6.72 ps (FF) | `make checks-flat` |
+| port budgets | 430 ps on search, write and result ports, APB 4.5 ns; tile inputs at 60%, outputs by 35% | met; port-register skew tile 15.6 ps, top 17.6 ps (at most 45.45 ps) | met; top skew 13.6 ps | signoff-tile-a0-r11, signoff-top-a0-r11b; signoff-fcam8-a0 |
+| APB and scan-shift clocks | 100 MHz; APB asynchronous | `pclk` 10 ns, asynchronous to `clk`; `shift` and `capture` at 10 ns; met | the same | signoff slack, e2e-release-6; e2e-release-5 |
 | latency, throughput | fixed, at most 12 cycles; four results a cycle | 11 cycles, 4.000 | 11 cycles, 4.000 | bench `workload` |
 | placed cells | about 210,000; top ceiling 32,000 | tile 28,919, top 31,719, 205,233 in all | top 34,853 (over the ceiling, listed below), 266,205 in all; sign-off's size check counts 21,572 logic cells and passes | cell classes, run record of the derivative |
 | power, workload | from the workload run | engine 651.2 mW (tiles 632.4, top logic 18.9) | 866.5 mW (tiles 843.2, top logic 23.3); B1 867.8 mW | signoff power |
@@ -44,7 +51,32 @@ worst.
 | GDS XOR through V0 | clean | clean, 17 layers at both levels | clean, 17 layers at both levels | `make checks-xor` |
 | B1 equivalence | B1 netlist equal to its RTL | tile and top proved | top proved from any power-up state | `make b1-lec`, `fcam8-b1-lec` |
 | spares | 3% of cell area, a two-flop cluster within 30 um of every site | tile 3.81%, 28.6 um; top 6.86% at placement | top 3.69%, 28.1 um | `make checks-targets` |
+| SLVT share | at most 35% of cells at each level | tile 1.7%, top 4.5% | top 10.1% | `make vt-report`, `rebuild-r14` |
+| full scan, clock gating | every flop on a chain, with clock gating | tile 4,906 of 4,906 flops on 4 chains, top 9 chains; clock gates tested in capture | 9 chains through the eight tiles | floorplan check (`rebuild-r14`), scan check in `e2e-release-6`, `checks-fcam8` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | A0 and B1 | A0 and B1 (44 s), A0 and B1 LEFs identical | `make handoff` |
+
+Speed grade at 1.2 GHz
+----------------------
+
+The grade `fcam_1200` runs `clk` at 0.833 ns with release 1.1's RTL, function, ports and latency,
+and the released top's die, pins and bumps (`make checks-dropin`). It is not signed off: its four
+runs end SIGNOFF OPEN on the items listed below. Figures come from the runs `signoff-1200-*` of
+`make signoff-1200 SIGNOFF_FLAGS=--record` on commit 1a86d4f, and the records in
+`runs/2026-12-22-speed-grade.rst`.
+
+| target | specification | `fcam_1200` |
+| --- | --- | --- |
+| sign-off, A0 and B1 | SIGNOFF PASS | OPEN at both levels in both steppings: tile A0 24 checks passed, B1 25; top A0 24, B1 25; open only on the listed bench runs (and the top's levels check, which follows the tile) |
+| setup at SS, 833 ps | met | tile +54.6 ps, top +10.3 ps (a functional path); B1 tile +54.7, top +8.1 ps |
+| hold | met at every corner | tile +9.7 ps, top +9.5 ps (FF); B1 tile +7.6, top +9.5 ps |
+| flat timing, A0 and B1 | met | A0 setup +8.17 ps (functional, at SS), hold +9.53 ps (FF); B1 setup +8.45 ps, hold +9.53 ps |
+| drop-in | die, pins and bumps of release 1.1 | equal; the tile keeps its outline and pins |
+| placed cells | top ceiling 32,000 | tile 29,518, top 31,788, 208,896 in all |
+| SLVT share | at most 35% | tile 2.9%, top 17.8% |
+| power, workload at 833 ps | from the workload run | 718.4 mW (tiles 697.2, top logic 21.2); leakage of the added LVT and SLVT cells over release 1.1 +0.10 mW at TT, +0.65 mW at SS (`make vt-report`) |
+| static IR drop | tile 0.8%, top 2.2% | 0.38% + 2.18% = 2.56% |
+| latency, throughput | 11 cycles, four results a cycle | 11 cycles, 4.000 |
+| B1 | spares, XOR, proofs | read-first 8 gates and 2 flops, port order 2 gates, none added, moved or resized; XOR clean on 17 layers; both B1 levels proved equal to the patched RTL |
 
 Open
 ----
@@ -74,13 +106,21 @@ Still open:
 
 Listed misses and weaknesses:
 
-- the derivative's top places 34,853 cells against the specification's ceiling of 32,000 after
-  three attempts (spare clusters sized to the area share, the placement's repair at its far price,
-  repeaters as buffers); what limits it is the synthesized logic (21,385), the spine's repeaters
-  and the input ports' hold padding (run record `2026-12-22-eight-tile-derivative`);
-- mutants that survive: tile 25 and 99, top 92, 93, 101 and 110 (six tiles), and in the
-  derivative's draw 92, 95 and 111; B1 survivors are the counterparts; none can be seen at the ports
-  under legal inputs as far as was analysed, and each stays listed;
+- the derivative's top places 34,853 cells (run `fcam8-route1`) against the specification's
+  ceiling of 32,000. Two of the three attempts moved the count, spare clusters sized to the area
+  share (`fcam8-trial1`) and repeaters built as buffers (`fcam8-trial3`). The second attempt, the
+  placement's repair at its far price of area (`fcam8-trial2`), gave the identical result. What
+  limits the count is the synthesized logic (21,385), the spine's repeaters and the input ports'
+  hold padding (run record `2026-12-22-eight-tile-derivative`);
+- mutants that survive: the run records name none for the six-tile engine. Its last recorded draws
+  leave two at the tile (29 of 30, and 19 of 20 in control logic, run `e2e-release-2`) and four at
+  the top (30 of 30, 16 of 20, run `signoff-top-a0-r11b`), as many as the tile's 25 and 99 and the
+  top's 92, 93, 101 and 110 listed here since release 1.0. The derivative's A0 sign-off
+  (`signoff-fcam8-a0`) left 92, 95 and 111. The ternary run now catches 95 (run record
+  `2026-12-22-eight-tile-derivative`), and the B1 sign-off on that testbench (`signoff-fcam8-b1`)
+  left one of 20 in control logic, which its record does not name. The release runs
+  `e2e-release-5` and `e2e-release-6` record no mutant figures. The other survivors named cannot be
+  seen at the ports under legal inputs as far as was analysed, and each stays listed;
 - scan ports keep the functional mode's catch-all port budget, so sign-off times `scan_in` into
   the scan inputs in the functional mode too; no exception is taken, since a false path within one
   clock would need its proof, and the paths meet;
