@@ -407,7 +407,9 @@ architecture, section Speed grade at 1.2 GHz.
        would fail, and the tile that the derivative reuses would have to be rebuilt.
      - serious
      - Logic that only the grade needs is selected at build time, as the tile count is, with a
-       default that leaves the six-tile engine and the derivative byte-identical.
+       default that leaves the six-tile engine and the derivative byte-identical. The grade
+       needed no logic of its own: its settings, constraints and flow options stand in files
+       and variables that the released levels do not set.
      - a rebuild of release 1.1 and of the derivative ``fcam8`` whose DEFs and synthesized
        netlists match the released ones
    * - GS5
@@ -444,4 +446,11 @@ give. The equivalence checker proves both B1 netlists equal to the patched RTL, 
 power-up state and the tile from a reset of 4 cycles (run lec-b1-hints). The B1 parts of R5, R7, S1 and S3 are covered by the protocol models and by the B1 bench's
 ``read_first`` and ``control_change`` runs.
 
-The covers of GS1 to GS5 are open until the speed grade's runs are made.
+The covers of GS1 to GS5 were run in ``signoff-1200-r5`` and ``rebuild-r14``. GS1: the grade's
+functional mode gives the scan inputs no setup budget, with the proof in the specification
+(section Speed grade at 1.2 GHz); the worst of all modes is a functional path at both levels
+(tile +54.6 ps, top +10.3 ps, flat +8.17 ps). GS2: the top places 31,788 cells, cells by class in
+the run record of the grade. GS3: ``constrained`` and ``sdc`` pass in all three modes at both
+levels, and the B1 runs pass their timing checks. GS4: the six-tile engine and ``fcam8`` rebuild
+byte-identical in both steppings. GS5: the top's port registers spread 40.0 ps and the tile's
+14.1 ps, within 41.65 ps.

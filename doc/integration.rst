@@ -77,6 +77,12 @@ takes, agree to 5.9 ps at SS. The block is timed with a BUFx4 driver on every in
 load on every output. Every input goes to a register and every output, the ready outputs included,
 comes from a register. No path runs from an input to an output.
 
+The 1.2 GHz grade ``fcam_1200`` is a drop-in for the 1.1 GHz engine: the same die, pins, bumps,
+ports, budgets of 430 ps and 4.5 ns, and latency, with ``clk`` at 0.833 ns. Its scan inputs carry
+no setup budget in the functional mode, where no scan input reaches a register (specification,
+section Speed grade at 1.2 GHz), and keep their 4.5 ns in shift and capture. Its port registers
+spread 40.0 ps at SS, against the window of 5% of the period.
+
 Scan
 ----
 
@@ -114,13 +120,15 @@ Hand-off views
 ``make handoff`` builds the views of both steppings and both levels from a clean checkout, into
 ``build/handoff/a0`` and ``build/handoff/b1``, from the routed databases after their last stage
 (the hold ECO for A0, the B1 ECO scripts for B1). The eight-tile derivative's files are named
-``fcam8``, while its cell and netlist module stay ``fcam``, so a chip takes one build or the
-other. Every figure of a path through an SRAM is an
+``fcam8``, and the 1.2 GHz grade's ``fcam_1200`` and ``fcam_tile_1200``, while their cells and
+netlist modules stay ``fcam`` and ``fcam_tile``, so a chip takes one build or another. Every figure of a path through an SRAM is an
 estimate, because the SRAM macros have typical timing views only.
 
 ==================================  ===============================================================
 view (``LEVEL`` is ``fcam``,        contents
-``fcam8`` or ``fcam_tile``)
+``fcam8``, ``fcam_tile`` or the
+grade's ``fcam_1200`` and
+``fcam_tile_1200``)
 ==================================  ===============================================================
 ``LEVEL.gds``                       the routed and filled layout with the cells' layouts merged,
                                     the top's with the tile's; the SRAMs are empty cells, since

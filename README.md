@@ -81,28 +81,31 @@ runs end SIGNOFF OPEN on the items listed below. Figures come from the runs `sig
 Open
 ----
 
-Release 1.2 adds the derivative. Its records are the whole runs signoff-fcam8-a0 and
-signoff-fcam8-b1 with `--record` (SIGNOFF PASS, in `runs/signoff.csv`), and its own checks pass in
-both steppings: scan shift through the eight tiles' chains, four-state reset, targets, flat timing,
-drop shares on the fourth column's landings, spare use, XOR and the B1 proof.
-
-Both builds were made and signed off from clean clones with `--release`:
-
-- the six-tile engine, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of fba4fdc (run
-  `e2e-release-6`, 124 minutes): SIGNOFF PASS for fcam_tile-a0 (29 checks), fcam-a0 (30),
-  fcam_tile-b1 (30) and fcam-b1 (31) with this release's testbench and configuration files, every
-  own check of both steppings and both B1 proofs; its four DEFs and both synthesized netlists are
-  byte-identical to those of release 1.1 (24a2e6a) built on the same machine (run `rebuild-r13`);
-- the derivative, `make signoff-fcam8 SIGNOFF_FLAGS=--release SIGNOFF8_TILE_RUNS=no` on a clean
-  clone of 17844fe whose tile runs gave SIGNOFF PASS under `--release` (run `e2e-release-5`, 62
-  minutes): SIGNOFF PASS for fcam8-a0 (30 checks) and fcam8-b1 (31), every own check of both
-  steppings and the B1 proof.
+Release 1.3 adds the 1.2 GHz grade, which is not signed off. Its records are the whole runs of
+`signoff-1200-r5` with `--record` (SIGNOFF OPEN at both levels in both steppings, in
+`runs/signoff.csv`). Every own check of the grade passes in both steppings, with both B1 proofs.
+The six-tile engine and the derivative are unchanged: with this release's scripts their DEFs and
+synthesized netlists of both steppings rebuild byte-identical to releases 1.1 and 1.2 (run
+`rebuild-r14`), which signed off from clean clones under `--release` (runs `e2e-release-6` and
+`e2e-release-5`).
 
 Still open:
 
-- the derivative's top is over its cell ceiling (first item below), which its records list;
-- setup at SS of the six-tile build is below release 1.0's, as explained in the records of release
-  1.1; the derivative's top has +12.0 ps and its flat timing +4.09 ps (A0) and +5.29 ps (B1).
+- the grade's sign-off is open on two runs of the locked testbench, which fail on release 1.1's
+  RTL at 0.833 ns: `fill` with seed 1, where `write_ready` stays low for the testbench's limit of
+  3,000 cycles while every port searches, and B1's `control_change` with seeds 1 and 4. Coverage,
+  mutants and the netlists' runs of the bench cannot pass while these fail, and the top's levels
+  check follows the tile's OPEN. `signoff/pending` gives the figures;
+- B1's `control_change` also fails at 0.909 ns with seeds 2 and 21 of the first 24 on release
+  1.1's B1 RTL (seed 1, which sign-off runs, passes): a port issues a search of a tile in the edge
+  at which the model issues an earlier write to that tile. Whether the RTL or the testbench's
+  model is wrong is not settled, so release 1.1's B1 carries this open question too;
+- the grade's top drop is 2.18% of its 2.2% share (VSS, at each tile's current point). Widening
+  the M7 straps to strengthen the grid took the routed top to -62.5 ps and 36,152 cells (run
+  `grade-m7`), so the grid is the released one;
+- the grade's clean-clone run with `--release` (`e2e-release-7`) cannot pass while items are open;
+  its outcome is in the run table;
+- the derivative's top is over its cell ceiling (first item below), which its records list.
 
 Listed misses and weaknesses:
 
@@ -113,21 +116,19 @@ Listed misses and weaknesses:
   limits the count is the synthesized logic (21,385), the spine's repeaters and the input ports'
   hold padding (run record `2026-12-22-eight-tile-derivative`);
 - mutants that survive: the run records name none for the six-tile engine. Its last recorded draws
-  leave two at the tile (29 of 30, and 19 of 20 in control logic, run `e2e-release-2`) and four at
-  the top (30 of 30, 16 of 20, run `signoff-top-a0-r11b`), as many as the tile's 25 and 99 and the
-  top's 92, 93, 101 and 110 listed here since release 1.0. The derivative's A0 sign-off
-  (`signoff-fcam8-a0`) left 92, 95 and 111. The ternary run now catches 95 (run record
-  `2026-12-22-eight-tile-derivative`), and the B1 sign-off on that testbench (`signoff-fcam8-b1`)
-  left one of 20 in control logic, which its record does not name. The release runs
-  `e2e-release-5` and `e2e-release-6` record no mutant figures. The other survivors named cannot be
-  seen at the ports under legal inputs as far as was analysed, and each stays listed;
-- scan ports keep the functional mode's catch-all port budget, so sign-off times `scan_in` into
-  the scan inputs in the functional mode too; no exception is taken, since a false path within one
-  clock would need its proof, and the paths meet;
+  leave two at the tile (29 of 30, 19 of 20 in control logic, run `e2e-release-2`) and four at the
+  top (30 of 30, 16 of 20, run `signoff-top-a0-r11b`), the tile's 25 and 99 and the top's 92, 93,
+  101 and 110 as listed since release 1.0. The derivative's last named draw (`signoff-fcam8-a0`)
+  left 92, 95 and 111, and its ternary run now catches 95; `signoff-fcam8-b1` left one of 20 in
+  control logic, unnamed. The grade has no mutant figure (first item above);
+- the 1.1 GHz builds' scan ports keep the functional mode's catch-all port budget, which they meet.
+  The grade's functional mode gives the scan inputs no setup budget, with the proof in the
+  specification (section Speed grade at 1.2 GHz), and its top's port registers spread 40.0 ps
+  against the window of 41.65 ps;
 - global routing leaves overflow that detailed routing clears: tile 102 tracks, six-tile top 36
   (mouth of the first channel, M2 to M4 and M7), derivative 20 (the same place, M2 and M4);
-- the column copies of the issue register stand where the placer puts them, the last one west of
-  its column in both builds;
+- the column copies of the issue register stand where the placer puts them in the released
+  builds, the last one west of its column; the grade holds each at its own column;
 - sign-off takes a tile's whole current at one point of its supply pins in the top's drop analysis,
   and its drc runs the deck on a seeded share of the windows.
 
@@ -139,19 +140,24 @@ Building and testing
 | `make ci` | what CI runs on every landing (the test command): sign-off's lock, design, bench, coverage and mutant checks at both levels, the B1 bench, both benches on eight tiles, the tile flow through detailed placement with its placed-design checks, the equivalence check of that netlist against the RTL, the early sign-off run of both levels, the project's tests and the floorplan check |
 | `make signoff` | the six-tile engine, A0 and B1 of both levels, from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_FLAGS=--release` or `--record`), then the own checks of both steppings and the B1 equivalence proofs |
 | `make signoff-fcam8` | the same for the eight-tile derivative on the same tiles: the tiles' runs (never recorded there), `fcam8` A0 and B1, the tile's drop on the derivative's landings, and the derivative's own checks and B1 proof |
+| `make signoff-1200` | the 1.2 GHz grade from a clean checkout: the released A0 layouts that the drop-in check compares with, both grade levels to GDS and B1, the four sign-off runs, the grade's own checks and both B1 proofs |
+| `make flow-1200`, `fcam_tile_1200-b1 fcam_1200-b1` | the grade's A0 levels to GDS, and its B1 |
 | `make flow` | synthesis and layout of both A0 levels to GDS, with the timing reports of each stage and the cells by class |
 | `make fcam_tile-b1 fcam-b1` | stepping B1 from the routed A0 databases; `make b1-timing`, `b1-lec`, `b1-rtl` |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC by mode of A0 and B1 of the tile, the top and the derivative, in `build/handoff/a0` and `build/handoff/b1` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC by mode of A0 and B1 of the tile, the top, the derivative and the grade's levels, in `build/handoff/a0` and `build/handoff/b1` |
 | `make bench`, `make bench-b1`, `bench8`, `bench8-b1` | every testbench run of A0 or B1 in Verilator and in the team's simulator, with a summary, on six or eight tiles |
-| `make checks`, `checks-flat`, `checks-drop`, `checks-spares`, `checks-xor` | the project's own checks; `CHECKS_STEP=b1` takes the B1 RTL and sign-off runs |
+| `make checks`, `checks-flat`, `checks-drop`, `checks-spares`, `checks-xor`, `checks-dropin` | the project's own checks; `CHECKS_STEP=b1` takes the B1 RTL and sign-off runs; `checks-dropin` compares the grade's die, pins and bumps with release 1.1's |
+| `make vt-report` | placed cells and their leakage by threshold flavor of the 1.1 GHz and 1.2 GHz layouts |
 | `make model` | the protocol models (needs the Debian package `rumur`; not part of CI) |
-| `make power-sources`, `fcam8-power-sources` | the feed points of both levels' drop analysis, written from the top's grid into `signoff/`, for each build |
+| `make power-sources`, `fcam8-power-sources`, `fcam_1200-power-sources` | the feed points of both levels' drop analysis, written from the top's grid into `signoff/`, for each build |
 
 Build results go to `build/`, which may be a link to a cache folder. Every stage writes a
 checkpoint and is redone only when the content of its inputs changes. Each level's sign-off
 configuration takes the stepping as a variable: `signoff run signoff/fcam.toml -D step=b1`
-(`signoff/fcam8.toml` for the derivative). Make targets of a top level take `fcam` or `fcam8`, as in
-`make fcam8-gds fcam8-b1`, and the own checks take `CHECKS_TOP_LEVEL=fcam8`.
+(`signoff/fcam8.toml` for the derivative, `signoff/fcam_tile_1200.toml` and `signoff/fcam_1200.toml`
+for the grade). Make targets of a level take its name, as in `make fcam8-gds fcam8-b1` or
+`make fcam_1200-gds`, and the own checks take `CHECKS_TOP_LEVEL=fcam8`, or for the grade
+`CHECKS_TOP_LEVEL=fcam_1200 CHECKS_TILE_LEVEL=fcam_tile_1200 CHECKS_CONSTRAINTS=fcam_1200`.
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is
 signed off. Synthesis, place and route, simulation and equivalence run through the tool layer in
@@ -169,6 +175,10 @@ Releases
 - Release 1.2 (17844fe): the eight-tile derivative `fcam8` on the released tiles, A0 and
   B1; the six-tile build rebuilds byte-identical and signs off again under `--release` (runs
   `rebuild-r13`, `e2e-release-6`; run record `2026-12-22-eight-tile-derivative`).
+- Release 1.3 (bb9203a): the 1.2 GHz speed grade `fcam_1200`, A0 and B1, a drop-in for release 1.1
+  whose sign-off stays open on the listed bench runs (runs `signoff-1200-r5`, `e2e-release-7`; run
+  record `2026-12-22-speed-grade`); the six-tile engine and `fcam8` rebuild byte-identical
+  (`rebuild-r14`).
 
 Layout of the repository
 ------------------------
