@@ -28,7 +28,9 @@ endpoint (start)                                     slack, ps  path
 After the tree the top stood at -62.7 ps (estimated wires), and the tile met setup at SS (+5.9 ps
 in the flow; sign-off of that tile gave +12.4 ps setup, +4.35 ps hold and 116.0 mW). The top
 placed 32,329 cells against the ceiling of 32,000. The register-to-register paths of the
-arbitration, the spine stages and the APB bridge did not appear among the worst. What bound the
+arbitration, the spine stages and the APB bridge did not appear among the worst. The worst
+endpoints were read from the flow's report of each group; the tile's SRAM and port paths were not
+split out, and flat timing was not run on ``grade-m0``. What bound the
 top's input paths was not their logic but the clock: a port budget counts from the late mean
 arrival of the registers (about 617 ps at SS), while a capturing register's early arrival is about
 536 ps, and a clock gate's about 410 ps, since it stands high in the tree. Hold on the same ports
@@ -59,7 +61,8 @@ grade-r5          electrical repair in the ECO on the extracted wires           
 grade-m7          M7 straps widened from 0.544 to 0.8 um                        -6.7     36,152
 ================  ===========================================================  ========  =======
 
-Vt and sizing came first: the repair already swaps cells to LVT and SLVT, and the clock gates,
+Vt and sizing came first: the repair already swaps cells to LVT and SLVT (SLVT ends at 2.9% of the
+tile's cells and 17.8% of the top's; every hold cell on a scan input stays RVT), and the clock gates,
 whose enable setup is 23 ps shorter in SLVT at SS, were swapped as a whole (81 gates). The
 derivative's spare cluster took the top's spares from 3,392 to 1,696 cells at the same reach,
 which paid for the repair. The clock arrival lever was taken for the two gates of the write queue
@@ -108,3 +111,31 @@ writes wait for idle SRAM cycles, which the specification allows. ``control_chan
 0.909 ns too, with seeds 2 and 21 of the first 24, so the fault is in release 1.1's B1 RTL or in
 the testbench's model of it, which was not settled. The rows in ``signoff/pending`` give the
 figures. Coverage and mutants cannot run for the grade while a run fails.
+
+Sign-off
+--------
+
+``make signoff-1200 SIGNOFF_FLAGS=--record`` on commit 1a86d4f (run ``signoff-1200-r5``):
+
+==================  ===========  ==========  ==========  ===========  ===========
+run                 verdict      setup, ps   hold, ps    power, mW    drop
+==================  ===========  ==========  ==========  ===========  ===========
+fcam_tile_1200-a0   OPEN, 24     +54.6       +9.7        116.2        0.378%
+fcam_1200-a0        OPEN, 24     +10.3       +9.5        718.4        2.18%
+fcam_tile_1200-b1   OPEN, 25     +54.7       +7.6        115.2        0.376%
+fcam_1200-b1        OPEN, 25     +8.1        +9.5        711.8        2.16%
+==================  ===========  ==========  ==========  ===========  ===========
+
+Each run is open only on the bench runs listed in ``signoff/pending`` (and the tops on the levels
+check, which follows the tile's verdict). The own checks all pass: scan shift through four tile
+chains and nine top chains, reset, targets (spares 3.76% and 3.74% of cell area, farthest site
+28.2 and 28.3 um from a cluster), floorplan (utilization 52.1%, aspect 1.294), drop-in, flat timing
+(A0 +8.17 ps setup at SS and +9.53 ps hold at FF; B1 +8.45 and +9.53 ps), drop 2.56% in all, spare
+use (read-first 8 gates and 2 flops, port order 2 gates), XOR on 17 layers at both levels, and
+the B1 proofs of both levels.
+
+The clean-clone run with ``--release`` (``e2e-release-7``, commit bb9203a, 71 minutes) built the
+same DEFs and ended SIGNOFF FAIL at each level and stepping on the same open items, which
+``--release`` does not take (25, 25, 26 and 26 checks passed). Its own checks and both B1 proofs
+pass.
+

@@ -163,3 +163,4 @@ grade-r5,2026-12-22,ebddf71 and working tree,fcam_1200,ECO,1.6,0.0,13.0,not reco
 grade-m7,2026-12-22,working tree after 8f0bf1c,fcam_1200,ECO,-6.7,-20.9,24.6,not recorded,not run,not counted,36152,"M7 straps widened from 0.544 to 0.8 um for the top's drop: -62.5 ps before the ECO; taken back"
 rebuild-r14,2026-12-22,1a86d4f,both,detailed route,not run,not run,not run,not run,0,not counted,not counted,"the six-tile engine (both steppings) and fcam8 (both steppings) built with this session's scripts: tile, top and both B1 DEFs and the synthesized netlists have the same md5 as release 1.1's and release 1.2's built from cfcdf5c on the same machine"
 signoff-1200-r5,2026-12-22,1a86d4f,both,sign-off,10.3,0.0,9.5,not run,0,not counted,208896,"make signoff-1200 SIGNOFF_FLAGS=--record: SIGNOFF OPEN fcam_tile_1200-a0 (24 passed), fcam_1200-a0 (24), fcam_tile_1200-b1 (25), fcam_1200-b1 (25), open only on the listed bench runs and the top's levels; tile +54.6 ps setup, +9.7 hold, 116.2 mW, drop 0.378%; top +10.3 ps, +9.5 ps, 718.4 mW, drop 2.18%; B1 top +8.1 ps; flat A0 +8.17 / +9.53 ps, B1 +8.45 / +9.53 ps; every own check and both B1 proofs pass"
+e2e-release-7,2026-12-23,bb9203a,both,sign-off,10.3,0.0,9.5,not run,0,not counted,208896,"make signoff-1200 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 on a clean clone, 71 min: SIGNOFF FAIL fcam_tile_1200-a0 (25 passed), fcam_1200-a0 (25), fcam_tile_1200-b1 (26), fcam_1200-b1 (26), failed only on the open bench items (bench, coverage, mutants, gatesim) and the tops' levels, since --release takes no open item; the grade's four DEFs and the released A0 DEFs equal those of signoff-1200-r5; every own check of both steppings and both B1 proofs pass"

@@ -103,8 +103,10 @@ Still open:
 - the grade's top drop is 2.18% of its 2.2% share (VSS, at each tile's current point). Widening
   the M7 straps to strengthen the grid took the routed top to -62.5 ps and 36,152 cells (run
   `grade-m7`), so the grid is the released one;
-- the grade's clean-clone run with `--release` (`e2e-release-7`) cannot pass while items are open;
-  its outcome is in the run table;
+- the grade's clean-clone run with `--release` (`e2e-release-7`, 71 minutes) ends SIGNOFF FAIL at
+  every run on those open items alone, since `--release` takes none (25, 25, 26 and 26 checks
+  passed), and every own check and both B1 proofs pass; its layouts equal those of
+  `signoff-1200-r5`;
 - the derivative's top is over its cell ceiling (first item below), which its records list.
 
 Listed misses and weaknesses:
