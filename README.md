@@ -60,7 +60,7 @@ Speed grade at 1.2 GHz
 
 The grade `fcam_1200` runs `clk` at 0.833 ns with release 1.1's RTL, function, ports and latency,
 and the released top's die, pins and bumps (`make checks-dropin`). It is not signed off: its four
-runs end SIGNOFF OPEN on the items listed below. Figures come from the runs `signoff-1200-*` of
+runs end SIGNOFF OPEN on the items listed below. Figures come from run `signoff-1200-r5`,
 `make signoff-1200 SIGNOFF_FLAGS=--record` on commit 1a86d4f, and the records in
 `runs/2026-12-22-speed-grade.rst`.
 
