@@ -19,8 +19,10 @@ clock         func                          shift and capture
 ============  ============================  ==============================================
 
 The block has no generated or divided clock, and it makes no assumption about the phase between
-``clk`` and ``pclk``. Every crossing is inside the APB bridge and the reset synchronizers. The
-timing views carry the clock insertion delay of each clock pin, and the chip's tree balances
+``clk`` and ``pclk``. ``pclk`` may stop between APB transfers, with no access in progress, while
+``clk`` runs: core traffic goes on and the next access is served normally. Both clocks must run
+while either reset is applied. Every crossing is inside the APB bridge and the reset synchronizers.
+The timing views carry the clock insertion delay of each clock pin, and the chip's tree balances
 ``clk`` at the block's pin against its own registers.
 
 ===============================  =====================  ======================  ===================

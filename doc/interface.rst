@@ -153,15 +153,15 @@ At most two writes to one tile can be accepted and not yet complete. ``write_rea
 the write queue will hold at most one entry after the current edge and no tile has two such
 writes. Writes to a tile complete one at a time in acceptance order.
 
-A write completes in cycles in which its tile has no search at its input register (idle cycles).
-A ternary write reads and writes back each of 256 rows, each row in two idle cycles at least two
+A write completes in cycles in which its tile has no search at its input register (idle cycles). A
+ternary write reads and writes back each of 256 rows, each row in two idle cycles at least two
 cycles apart, and then writes the entry's key, mask and result. A hashed write needs one cycle in
 which no search enters the tile's SRAM read stage, which brings its row to the bank, followed by
-one idle cycle, in which the row is written once. With no search to its tile, a ternary write
-completes about 780 cycles after it issues and a hashed write about 12 cycles after. A tile that
-is searched in every other cycle uses every idle cycle. A tile that is searched in every cycle
-never completes a write, and once it has two accepted writes ``write_ready`` stays low for every
-tile.
+one idle cycle, in which the row is written once. With no search to its tile, a write that issues
+at edge E1 lets ``write_ready`` be 1 again after edge E1 + 781 if it is ternary and after edge
+E1 + 12 if it is hashed. A tile that is searched in every other cycle uses every idle cycle. A tile
+that is searched in every cycle never completes a write, and once it has two accepted writes
+``write_ready`` stays low for every tile.
 
 Ordering
 --------
@@ -291,9 +291,9 @@ address               register     access   fields
 0x100 + 4t, t < 64    DESC[t]      RW       [31] valid, [TILES-1:0] tile mask
 ====================  ===========  =======  =====================================================
 
-Bits not listed read 0. A ``DESC`` write stores bit 31 and bits ``[TILES-1:0]`` only, and a
-``TILE_MODE`` write ignores bits ``TILES`` and above, so bits 7 and 6 of both read 0. A
-descriptor reads back its stored mask also while it is invalid.
+Bits not listed read 0, and writes ignore them. A ``DESC`` write stores bit 31 and bits
+``[TILES-1:0]`` only, and a ``TILE_MODE`` write ignores bits ``TILES`` and above, so bits 7 and 6
+of both read 0. A descriptor reads back its stored mask also while it is invalid.
 
 ==================================================  ==============================================
 access                                              response
@@ -365,10 +365,11 @@ falls. When the pin changes within the setup window of edge 1, every count can b
 
 First access after ``rst_n``
     The search and write ready outputs stay low until the core is out of reset and every tile has
-    cleared its memories, at least 256 cycles after ``rst_n`` rises. The first search then behaves
-    like any other, and with the descriptors still invalid it returns a miss. An APB access whose
-    setup phase starts after ``rst_n`` rises is served normally, because its request reaches the
-    core at least one ``pclk`` cycle later, when the core is out of reset.
+    cleared its memories. With no tile mode change accepted meanwhile, they are 1 again after edge
+    262 in the functional mode, where edge 1 is the first ``clk`` edge after ``rst_n`` rises. The
+    first search then behaves like any other, and with the descriptors still invalid it returns a
+    miss. An APB access whose setup phase starts after ``rst_n`` rises is served normally, because
+    its request reaches the core at least one ``pclk`` cycle later, when the core is out of reset.
 
 First access after ``presetn``
     An access whose setup phase falls in the first ``pclk`` cycle after ``presetn`` rises is held
@@ -468,13 +469,14 @@ Stepping B1
 
 B1 differs from A0 in two points. Everything not listed here is the same.
 
-* ``CONTROL[0]`` is the read-first bit (RW, 0 after a core reset). When it is 1, a write accepted at
-  the same edge as a search is ordered after the search, so the search returns the old contents.
-  That search does not wait for the write. The write waits for it as rule 4 says, except that both
-  may issue at the same edge, and rule 3's exception no longer applies. A search accepted at a later
-  edge than a write still issues at least one edge after it. Every tile then has
-  ``cfg_read_first`` = 1, and a search in the tile no longer sees the write that enters the tile
-  input register at the same edge.
+* ``CONTROL[0]`` is the read-first bit (RW, 0 after a core reset). When it is 1, a write accepted
+  at the same edge as a search is ordered after the search, so the search returns the old contents.
+  That search does not wait for the write. The write waits for it as rule 4 says, except that a
+  search accepted at the same edge as the write does not hold it back at the edge at which that
+  search issues, so the write issues together with the last such search unless rule 4 holds it for
+  another search. Rule 3's exception no longer applies. A search accepted at a later edge than a
+  write still issues at least one edge after it. Every tile then has ``cfg_read_first`` = 1, and a
+  search in the tile no longer sees the write that enters the tile input register at the same edge.
 * The search port order alternates at every edge between 0, 1, 2, 3 and 1, 0, 2, 3, so that ports 0
   and 1 share a contended tile. Ports 2 and 3 stay last, and a steady stream on ports 0 and 1 can
   still hold them back without bound. The alternation is reset with the core, so its phase is the
