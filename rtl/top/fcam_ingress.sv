@@ -161,10 +161,14 @@ module fcam_ingress #(
       end
     end
 
+    // a search pairs only with the write accepted beside it, which is the first write to leave once none is
+    // ordered before the search, so that leave ends the pairing whether or not the search issues with it
     always_ff @(posedge clk) begin
       if (load) begin
         entry_beside[e] <= beside_write;
         entry_beside_next[e] <= write_accept & !same_cycle_write_first;
+      end else if (write_leave & (entry_earlier_slots[e] == 2'b00)) begin
+        entry_beside_next[e] <= 1'b0;
       end
     end
   end

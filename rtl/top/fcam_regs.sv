@@ -67,6 +67,7 @@ module fcam_regs #(
   logic [TILES-1:0]      tile_busy;
   logic                  mode_conflict;
   logic                  sweep_wait;
+  logic [1:0]            sweep_count;
   logic [TILES-1:0]      init_done_seen;
   logic                  all_init_done;
   logic                  readback_write;
@@ -158,11 +159,14 @@ module fcam_regs #(
   assign mode_conflict = |(mode_changing & tile_busy);
 
   // the change is judged one cycle after the request, once the ready outputs are low
+  // a changed tile registers its mode and then drops init_done, so init_done_seen shows its clear from the
+  // third edge after TILE_MODE changes, also where another clear ends meanwhile. The hold lasts until then
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_pending <= 1'b0;
       tile_hashed <= '0;
       sweep_wait <= 1'b0;
+      sweep_count <= 2'd0;
     end else begin
       mode_pending <= mode_write;
       if (mode_pending & !mode_conflict) begin
@@ -170,8 +174,13 @@ module fcam_regs #(
       end
       if (mode_pending & !mode_conflict & (|mode_changing)) begin
         sweep_wait <= 1'b1;
-      end else if (!all_init_done) begin
-        sweep_wait <= 1'b0;
+        sweep_count <= 2'd3;
+      end else begin
+        if (sweep_count != 2'd0) begin
+          sweep_count <= sweep_count - 2'd1;
+        end else if (!all_init_done) begin
+          sweep_wait <= 1'b0;
+        end
       end
     end
   end
