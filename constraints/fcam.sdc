@@ -23,7 +23,9 @@ if {$test_mode} {
 }
 
 # drivers and loads
-if {![info exists ::timing_views] || !$::timing_views} {
+# views leave the ports' drivers to the level above
+set views [expr {[info exists ::timing_views] && $::timing_views}]
+if {!$views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
@@ -73,10 +75,16 @@ set_input_delay {*}$apb_clock -max $apb_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_clock -max $apb_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
-if {[info exists scan_in_setup] && !$scan_in_setup} {
+if {$scan_free && $test_mode} {
+    # in test, scan_en and test_mode reach the pclk registers too, where the tester's cycle bounds them as it does
+    # at the clk registers, in place of the crossing's bound below
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+}
+if {[info exists scan_in_setup] && !$scan_in_setup && !$views} {
     # with scan_en at 0 every scan flop takes its functional input, so no scan input reaches a register's next state;
     # the equivalence proofs of both levels against RTL that leaves the scan inputs unread show it (specification,
-    # section Speed grade at 1.2 GHz), so the scan inputs carry no budget in this mode and keep their hold check
+    # section Speed grade at 1.2 GHz), so the scan inputs carry no budget in this mode and keep their hold check.
+    # Views keep the arcs, since the other modes time these inputs
     set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 

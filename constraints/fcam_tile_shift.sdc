@@ -1,4 +1,4 @@
 set clk_period 10000
-set scan_enable 1
-set scan_free 0
+# scan_en is an input with the ports' budget, so no case analysis holds it
+set scan_free 1
 source [file join [file dirname [info script]] fcam_tile.sdc]

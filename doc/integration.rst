@@ -137,13 +137,15 @@ grade's ``fcam_1200`` and
                                     their kit has no layout
 ``LEVEL.lef``                       outline, pins and obstructions, the used layers blocked
 ``LEVEL_slow.lib``,                 timing views at the kit's SS, TT and FF corners, one corner a
-``LEVEL_typical.lib``,              session, from constraints without driving cells, on the
-``LEVEL_fast.lib``                  extracted wires
+``LEVEL_typical.lib``,              session, on the extracted wires, from the functional
+``LEVEL_fast.lib``                  constraints without driving cells, with ``scan_en`` and
+                                    ``test_mode`` free and no exception of one mode, so that every
+                                    input keeps its setup and hold arcs
 ``LEVEL.v``                         the routed netlist; the top holds the tiles as instances of
                                     ``fcam_tile``
 ``LEVEL.spef``                      parasitics extracted from the final routes
-``LEVEL_func.sdc``,                 the constraints of each mode, with every value written out
-``LEVEL_shift.sdc``,
+``LEVEL_func.sdc``,                 the constraints of each mode, with every value written out,
+``LEVEL_shift.sdc``,                each from a session that holds that mode alone
 ``LEVEL_capture.sdc``
 ==================================  ===============================================================
 

@@ -324,6 +324,16 @@ mode         ``clk``      ``pclk``       ``scan_en``  ``test_mode``
 ``capture``  10 ns        10 ns          0            1
 ===========  ===========  =============  ===========  =============
 
+The table gives the values that the tester applies. The functional mode's constraints hold
+``scan_en`` and ``test_mode`` at 0 by case analysis. Those of shift and capture hold neither, and
+give both the scan ports' 4.5 ns input budget against the 10 ns test clock (at the tile, the 60%
+input budget), so the paths from ``scan_en`` to every scan enable and clock gate and from
+``test_mode`` to the reset multiplexers are timed at both levels. Both pins also reach the
+``pclk`` registers (scan chain 8, the APB bridge and its reset synchronizer), where the arrival
+given against ``clk`` is a crossing. These paths are bounded by the 10 ns test cycle, since the
+crossings' bound of one core period can't hold an input that arrives 4.5 ns into the cycle, and
+their hold is not checked. The two test modes read the same constraints.
+
 Clock gates take their test enable from ``scan_en``, so capture tests their functional enables.
 With ``test_mode`` = 1 each synchronized reset is replaced by its port value (a ``fcam_test_mux``
 after the chain), and leaving test mode needs a reset. Scan chains stay within one clock domain

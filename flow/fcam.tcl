@@ -74,6 +74,10 @@ set place_density 0.35
 # chains 2c and 2c+1 share the c-th slice of the flops from the west, the even one taking those nearer the north edge
 set scan_chains 9
 set scan_enable_port scan_en
+# the top's spare flops take scan_en from the port's first buffer and missed hold in shift and capture by up to
+# 39 ps, so the ECO on the routed top repairs the scan enable's hold, which leaves the stages before it as they
+# were. The tile's tree meets it unrepaired
+set scan_enable_hold_stages {5_2_eco}
 set scan_domains {clk {{0 1} {2 3} {4 5} {6 7}} pclk {8}}
 set sync_first_stage *sync*first*
 

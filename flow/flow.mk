@@ -60,7 +60,7 @@ endef
 # $(call stage_rules,LEVEL,STEP,STAGE,PREVIOUS,SCRIPTS)
 define stage_rules
 $(BUILD)/$(1)/$(2)_$(3).sum: $(4) FORCE
-	@$$(call stamp,$$@,$(5) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_COMMON) $(4))
+	@$$(call stamp,$$@,$(5) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_COMMON) $(FLOW_SDC_$(1)) $(4))
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).sum
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_OUT=$(2)_$(3) \
@@ -145,7 +145,7 @@ FLOW_TILE_LATE := $(FLOW_TILE_LATE_fcam_tile)
 # $(call eco_rules,LEVEL,SCRIPTS)
 define eco_rules
 $(BUILD)/$(1)/5_2_eco.sum: $(BUILD)/$(1)/5_1_route.odb FORCE
-	@$$(call stamp,$$@,flow/eco.tcl $(2) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_COMMON) $(BUILD)/$(1)/5_1_route.odb $(BUILD)/$(1)/5_1_route.spef)
+	@$$(call stamp,$$@,flow/eco.tcl $(2) flow/$(1).tcl $(FLOW_SETTINGS_$(1)) $(FLOW_COMMON) $(FLOW_SDC_$(1)) $(BUILD)/$(1)/5_1_route.odb $(BUILD)/$(1)/5_1_route.spef)
 
 $(BUILD)/$(1)/5_2_eco.odb: $(BUILD)/$(1)/5_2_eco.sum
 	CORNER=fast $(FLOW_ECO_SESSION_$(1)) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$(BUILD)/$(1)/5_1_route.odb STAGE_IN_SPEF=5_1_route.spef \
@@ -341,15 +341,22 @@ fcam_1200-power-sources: $(BUILD)/fcam_1200/2_3_pdn.odb
 #   make handoff    A0 and B1 of the tile, the top, the eight-tile derivative fcam8 and the 1.2 GHz grade, in
 #                   build/handoff/a0 and build/handoff/b1
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
 
 # $(call handoff_rules,STEP,LEVEL,FOLDER,DATABASE,SPEF,SETTINGS)
 define handoff_rules
-$(HANDOFF_DIR)/$(1)/$(2)_%.lib: $(3)/6_final.gds flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_DIR)/$(1)/$(2)_%.lib: $(3)/6_final.gds flow/handoff.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)
 	@mkdir -p $$(@D)
 	CORNER=$$* DESIGN=$(2) BUILD_DIR=$(3) STAGE_IN=$(4) STAGE_IN_SPEF=$(5) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(6) \
 	$$(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/$(2)_handoff_$$*.log)
 
-$(HANDOFF_DIR)/$(1)/$(2).gds: $(foreach corner,$(TILE_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).lib)
+$(HANDOFF_DIR)/$(1)/$(2)_%.sdc: $(3)/6_final.gds flow/handoff.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)
+	@mkdir -p $$(@D)
+	CORNER=slow HANDOFF_MODE=$$* DESIGN=$(2) BUILD_DIR=$(3) STAGE_IN=$(4) STAGE_IN_SPEF=$(5) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(6) \
+	$$(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$(1)/$(2)_handoff_$$*.log)
+
+$(HANDOFF_DIR)/$(1)/$(2).gds: $(foreach corner,$(TILE_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)_$(mode).sdc)
 	cp $(3)/6_final.gds $$@
 	cp $(3)/$(5) $(HANDOFF_DIR)/$(1)/$(2).spef
 
