@@ -76,7 +76,8 @@
       "+test=apb_core_reset",
       "+test=resets",
       "+test=mode",
-      "+test=fill"
+      "+test=fill",
+      "+test=mode_change_overlap"
     ]
   },
   "spec": "doc/specification.rst",

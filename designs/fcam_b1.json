@@ -77,7 +77,9 @@
       "+test=a0_alternate+a0_resets",
       "+test=a0_readback",
       "+test=a0_apb_core_reset+a0_mode",
-      "+test=a0_fill"
+      "+test=a0_fill",
+      "+test=read_first_pairing",
+      "+test=mode_change_overlap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -518,6 +518,211 @@ module fcam_b1_tb;
     end_run();
   endtask
 
+  // Read-first pairing. Tile y is searched by ports 0 and 1 at every edge, which holds a search S of tiles x and y on
+  // port 2, accepted beside a write Wa to tile z. A write Wb to S's entry in tile x, accepted three edges later, must
+  // wait until S has issued, and the searches of tile x that ports 0 and 1 switch to wait for Wb.
+  bit          pairing_running = 1'b0;
+  int          pairing_table = 0;
+  longint      pairing_accepted = -1;
+  longint      pairing_result = -1;
+  bit          pairing_hit;
+  logic [14:0] pairing_index;
+  logic [63:0] pairing_data;
+  longint      pairing_results [2][$];
+
+  task automatic pairing_stream(int port, logic [95:0] key);
+    while (pairing_running) begin
+      if (env.search_plan[port].size() < 2)
+        env.push_search(port, pairing_table, key, 0);
+      @(observed);
+    end
+  endtask
+
+  task automatic pairing_monitor();
+    while (pairing_running) begin
+      @(observed);
+      if (search_accept_now[2] && pairing_accepted < 0)
+        pairing_accepted = cycle;
+      if (result_valid[2] === 1'b1 && pairing_result < 0) begin
+        pairing_result = cycle;
+        pairing_hit = result_hit[2];
+        pairing_index = result_index[2];
+        pairing_data = result_data[2];
+      end
+      for (int p = 0; p < 2; p++)
+        if (result_valid[p] === 1'b1)
+          pairing_results[p].push_back(cycle);
+    end
+  endtask
+
+  // the ports switch from tile y to tile x after the edges that remain queued
+  task automatic pairing_switch(int table_id);
+    pairing_table = table_id;
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < env.search_plan[p].size(); i++)
+        env.search_plan[p][i].table_id = 6'(table_id);
+  endtask
+
+  localparam int PAIRING_TILE_X = 1;
+  localparam int PAIRING_TILE_Y = 2;
+  localparam int PAIRING_TILE_Z = 3;
+  localparam int PAIRING_ENTRY = 9;
+
+  int pairing_landings [$];
+
+  // One case, where a write of 0 to CONTROL starts at edge a + 5 and the ports switch `lead` edges after the edge at
+  // which the core applies it, or with CONTROL[0] left at 1 `lead` edges after edge a + 5. The clk cycles from an APB
+  // setup phase to the core drift by one every few cases as pclk slides against clk, so the switch is placed from the
+  // edge that a TILE_MODE write of the current value shows just before.
+  task automatic pairing_case(int lead, bit change, logic [95:0] key, inout logic [63:0] old_data);
+    longint base;
+    longint switch_at;
+    longint landing;
+    longint apb_delay;
+    logic [63:0] new_data;
+    int other_entry;
+    logic [95:0] other_key;
+    logic [63:0] other_data;
+    int ticket;
+    int accepted;
+    int late;
+    string what;
+    what = change ? $sformatf("CONTROL written 0 from edge a + 5, ports switching at edge %0d from the one at which the core takes it", lead)
+                  : $sformatf("CONTROL left at 1, ports switching at edge a + %0d", 5 + lead);
+    wait_quiet();
+    wait_tile_free(PAIRING_TILE_X);
+    wait_tile_free(PAIRING_TILE_Z);
+    apb_delay = 0;
+    if (change) begin
+      ticket = env.apb_next_ticket;
+      write_tile_mode(env.tile_mode, 1'b1);
+      apb_sync();
+      apb_delay = mode_fall - 1 - env.apb_setup_cycle[ticket];
+    end
+    if (!read_first)
+      set_read_first(1'b1);
+    new_data = env.random_data();
+
+    // tile y taken at every edge by ports 0 and 1
+    pairing_accepted = -1;
+    pairing_result = -1;
+    pairing_results[0].delete();
+    pairing_results[1].delete();
+    pairing_table = 50;
+    pairing_running = 1'b1;
+    fork
+      pairing_stream(0, key);
+      pairing_stream(1, key);
+      pairing_monitor();
+    join_none
+    wait_cycles(8);
+
+    // S and Wa at edge a, Wb at edge a + 3, where a is counted from a pclk falling edge when CONTROL is written
+    other_entry = 20 + env.random_below(16);
+    other_key = env.random_key();
+    other_data = env.random_data();
+    accepted = env.write_accept_edges.size();
+    base = cycle + 2;
+    if (change) begin
+      apb_sync();
+      @(apb_observed);
+      base = cycle + 26;
+    end
+    env.push_search(2, 52, key, base);
+    env.push_write(OP_SET_ENTRY, PAIRING_TILE_Z, 12'(other_entry), 53, other_key, '1, other_data, base);
+    env.push_write(OP_SET_ENTRY, PAIRING_TILE_X, 12'(PAIRING_ENTRY), 52, key, '1, new_data, base + 3);
+    last_write_to[PAIRING_TILE_Z] = base;
+    last_write_to[PAIRING_TILE_X] = base + 3;
+    if (change) begin
+      apb_align(base + 5);
+      ticket = env.apb_post(1'b1, REG_CONTROL, 32'h0, 0, '0, '0, "CONTROL, read-first cleared while a search waits");
+      while (!env.apb_setup_cycle.exists(ticket))
+        @(observed);
+      switch_at = env.apb_setup_cycle[ticket] + apb_delay + 1 + lead;
+    end else begin
+      while (cycle < base + 5)
+        @(observed);
+      switch_at = base + 5 + lead;
+    end
+    while (cycle < switch_at)
+      @(observed);
+    pairing_switch(51);
+    wait_cycles(40);
+    pairing_running = 1'b0;
+    wait_quiet();
+    if (change) begin
+      apb_sync();
+      read_first = 1'b0;
+    end
+
+    // S returns the old contents, and the searches of tile x return at least two edges after it
+    if (env.write_accept_edges.size() != accepted + 2 || pairing_accepted != base || env.write_accept_edges[accepted] != base
+        || env.write_accept_edges[accepted + 1] != base + 3) begin
+      env.fail($sformatf("read_first_pairing, %s: S and the writes were not accepted at edges %0d and %0d", what, base, base + 3));
+      return;
+    end
+    if (pairing_result < 0) begin
+      env.fail($sformatf("read_first_pairing, %s: no result for the search accepted at edge %0d", what, base));
+      return;
+    end
+    if (pairing_result - ISSUE_TO_RESULT <= base + 3)
+      env.fail($sformatf("read_first_pairing, %s: the search issued at edge %0d, before the write to its entry was accepted",
+                         what, pairing_result - ISSUE_TO_RESULT));
+    if (pairing_hit !== 1'b1 || pairing_index !== {3'(PAIRING_TILE_X), 5'b0, 7'(PAIRING_ENTRY)} || pairing_data !== old_data)
+      env.fail($sformatf("read_first_pairing, %s: the search accepted at edge %0d beside a write to tile %0d returned %s, expected %s",
+                         what, base, PAIRING_TILE_Z, env.describe_result(pairing_hit, pairing_index, pairing_data),
+                         env.describe_result(1'b1, {3'(PAIRING_TILE_X), 5'b0, 7'(PAIRING_ENTRY)}, old_data)));
+    late = 0;
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < pairing_results[p].size(); i++) begin
+        if (pairing_results[p][i] == pairing_result || pairing_results[p][i] == pairing_result + 1)
+          env.fail($sformatf("read_first_pairing, %s: port %0d returned at edge %0d, so a search of tile %0d issued at edge %0d, not after edge %0d at which the write accepted at edge %0d can issue at the earliest",
+                             what, p, pairing_results[p][i], PAIRING_TILE_X, pairing_results[p][i] - ISSUE_TO_RESULT,
+                             pairing_result - ISSUE_TO_RESULT + 1, base + 3));
+        if (pairing_results[p][i] > pairing_result + 1)
+          late++;
+      end
+    env.require(late > 0, $sformatf("searches of tile %0d behind the write to its entry, %s", PAIRING_TILE_X, what));
+
+    // the core takes CONTROL in the cycle after which it applies the bit
+    if (change) begin
+      landing = env.apb_setup_cycle[ticket] + apb_delay + 1;
+      pairing_landings.push_back(int'(landing - (pairing_result - ISSUE_TO_RESULT)));
+    end
+    old_data = new_data;
+  endtask
+
+  task automatic run_read_first_pairing();
+    logic [95:0] key;
+    logic [63:0] old_data;
+    bit seen [int];
+    string text;
+    start_bench();
+    set_descriptor(50, 1'b1, 8'(1 << PAIRING_TILE_Y));
+    set_descriptor(51, 1'b1, 8'(1 << PAIRING_TILE_X));
+    set_descriptor(52, 1'b1, 8'((1 << PAIRING_TILE_X) | (1 << PAIRING_TILE_Y)));
+    key = env.random_key();
+    old_data = env.random_data();
+    env.push_write(OP_SET_ENTRY, PAIRING_TILE_X, 12'(PAIRING_ENTRY), 52, key, '1, old_data, 0);
+    wait_writes_done();
+    write_stall_limit = 1000000;
+
+    // switching 12 to 35 edges after the setup phase of the CONTROL write, about 20 edges before the core takes it
+    for (int lead = -8; lead <= 15; lead++)
+      pairing_case(lead, 1'b1, key, old_data);
+    for (int lead = 0; lead < 4; lead++)
+      pairing_case(7 * lead, 1'b0, key, old_data);
+
+    text = "";
+    foreach (pairing_landings[i]) begin
+      seen[pairing_landings[i]] = 1'b1;
+      text = {text, $sformatf(" %0d", pairing_landings[i])};
+    end
+    $display("read_first_pairing: CONTROL taken at edges%s from the edge at which the search issues", text);
+    env.require(seen.exists(0) && seen.exists(1), "CONTROL taken at the edge at which the search issues and at the next");
+    end_run();
+  endtask
+
   // every port on its own pair of tiles, searching every cycle, with read-first set
   task automatic run_workload();
     start_bench();
@@ -573,6 +778,11 @@ module fcam_b1_tb;
       "alternate": run_port_alternation();
       "resets": run_read_first_resets();
       "control_change": run_control_change();
+      "read_first_pairing": begin
+        watchdog_cycles = 150000;
+        run_read_first_pairing();
+      end
+      "mode_change_overlap": run_mode_change_overlap();
       "workload": begin
         watchdog_cycles = 20000;
         run_workload();

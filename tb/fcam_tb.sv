@@ -38,6 +38,7 @@ module fcam_tb;
       "apb_core_reset": run_apb_core_reset();
       "resets": run_resets();
       "mode": run_mode();
+      "mode_change_overlap": run_mode_change_overlap();
       "fill": begin
         watchdog_cycles = 150000;
         run_fill();

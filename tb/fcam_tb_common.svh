@@ -7,6 +7,7 @@
   int clk_high_ps = 455;
   int clk_low_ps = 454;
   int pclk_offset_ps = 1300;
+  int pclk_stretch_ps = 0;
   longint unsigned apb_idle_random = 64'h2545_F491_4F6C_DD1D;
 
   // ports
@@ -1000,15 +1001,40 @@
     env.table_locked[table_id] = 1'b0;
   endtask
 
-  task automatic write_tile_mode(logic [7:0] value, bit expect_accept);
+  // The next APB transfer starts its setup phase near clk cycle setup_at. The master waits for the last pclk cycle that
+  // starts before it and stretches that cycle by whole clk periods, so the phase within a clk cycle is kept.
+  task automatic apb_align(longint setup_at);
+    int period_ps;
+    int step;
+    longint gap;
+    period_ps = clk_high_ps + clk_low_ps;
+    step = 10000 / period_ps;
+    apb_sync();
+    @(apb_observed);
+    gap = setup_at - cycle;
+    while (gap >= 2 * step) begin
+      @(apb_observed);
+      gap = setup_at - cycle;
+    end
+    if (gap < step)
+      env.fail($sformatf("internal, an APB transfer aimed at cycle %0d can start at cycle %0d at the earliest", setup_at, cycle + step));
+    else
+      pclk_stretch_ps = int'(gap - step) * period_ps;
+  endtask
+
+  task automatic write_tile_mode(logic [7:0] value, bit expect_accept, longint setup_at = -1, bit read_back = 1'b1);
     int ticket;
     logic error;
     logic [7:0] previous;
     bit watched;
+    bit overlaps;
+    longint latest_before;
     string what;
     previous = env.tile_mode;
     value &= env.tile_mask;
     what = !expect_accept ? "TILE_MODE, changing a busy tile" : (value == previous) ? "TILE_MODE, unchanged" : "TILE_MODE, changing idle tiles";
+    if (setup_at >= 0)
+      apb_align(setup_at);
     watched = ready_phase == READY_RUN;
     if (watched) begin
       ready_phase = READY_MODE;
@@ -1016,9 +1042,21 @@
       mode_quiet_edge = -10;
       mode_sweep = expect_accept && value != previous;
     end
+
+    // A change taken while the ports are held for another clear holds them until its own clear ends, 262 edges after
+    // the cycle in which the core takes it. That cycle lies between the posting and the response.
+    overlaps = ready_phase == READY_HELD && !core_logic_reset && expect_accept && value != previous;
+    latest_before = rise_latest;
+    if (overlaps) begin
+      if (rise_earliest < cycle + 262)
+        rise_earliest = cycle + 262;
+      rise_latest = 64'h7FFF_FFFF_FFFF;
+    end
     ticket = env.apb_post(1'b1, REG_TILE_MODE, {24'h0, value}, expect_accept ? 0 : 1, '0, '0, what);
     apb_sync();
     error = env.apb_result_error[ticket];
+    if (overlaps)
+      rise_latest = (latest_before > env.apb_result_cycle[ticket] + 262) ? latest_before : env.apb_result_cycle[ticket] + 262;
     if (watched && mode_step < 3) begin
       env.fail($sformatf("ready outputs did not stay low for two edges after the TILE_MODE write 0x%02h (%s)", value, what));
       mode_step = 3;
@@ -1033,7 +1071,8 @@
         end
       env.tile_mode = value;
     end
-    env.expect_read(REG_TILE_MODE, {24'h0, env.tile_mode}, 0, "TILE_MODE");
+    if (read_back)
+      env.expect_read(REG_TILE_MODE, {24'h0, env.tile_mode}, 0, "TILE_MODE");
   endtask
 
   // answer of a read-back already taken
@@ -1385,10 +1424,16 @@
     if ($value$plusargs("seed=%d", pclk_offset_ps))
       pclk_offset_ps = 300 + (pclk_offset_ps * 7919) % 9000;
     #(pclk_offset_ps);
+
+    // a test may lengthen one cycle to move the APB clock against clk, as an asynchronous clock may drift
     forever begin
       #5000;
       pclk = 1'b1;
       #5000;
+      if (pclk_stretch_ps > 0) begin
+        #(pclk_stretch_ps);
+        pclk_stretch_ps = 0;
+      end
       pclk = 1'b0;
     end
   end

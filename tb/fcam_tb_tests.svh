@@ -1676,3 +1676,223 @@
         wait_quiet();
       end
   endtask
+
+  // tile mode changes taken while another clear ends, where the ports stay closed until every tile has cleared
+  bit     overlap_watching = 1'b0;
+  longint overlap_closed_from = 0;
+  longint overlap_closed_to = -1;
+  int     overlap_tile = 0;
+  string  overlap_case = "";
+  int     overlap_offsets [$];
+
+  task automatic watch_overlap();
+    while (overlap_watching) begin
+      @(observed);
+      if (cycle >= overlap_closed_from && cycle < overlap_closed_to) begin
+        for (int p = 0; p < PORTS; p++)
+          if (search_accept_now[p])
+            env.fail($sformatf("port %0d accepted a search at edge %0d while tile %0d clears (%s)", p, cycle, overlap_tile, overlap_case));
+        if (write_accept_now)
+          env.fail($sformatf("a write was accepted at edge %0d while tile %0d clears (%s)", cycle, overlap_tile, overlap_case));
+      end
+      if (result_valid[0] === 1'b1 && !result_is(0, 1'b0, '0, '0))
+        env.fail($sformatf("port 0: search returned %s, expected a miss (%s)",
+                           env.describe_result(result_hit[0], result_index[0], result_data[0]), overlap_case));
+    end
+  endtask
+
+  // rows of a hashed tile where a ternary search of the table and key reads, row K[8s+7:8s] of bank s and row t of
+  // bank 12, each with key bit 0 set and away from the probe rows of its own key
+  task automatic plant_overlap_rows(int tile, int table_id, logic [95:0] key);
+    for (int s = 0; s < BANKS; s++) begin
+      logic [95:0] row_key;
+      logic [7:0] row;
+      row_key = env.random_key();
+      row_key[0] = 1'b1;
+      row = (s < 12) ? key[8*s +: 8] : 8'(table_id);
+      if (probe_row(row_key, 6'(table_id), s) == row)
+        row_key[8] = ~row_key[8];
+      env.push_write(OP_SET_ROW, tile, {4'(s), row}, table_id, row_key, '1, env.random_data(), 0);
+    end
+    wait_plans_sent();
+  endtask
+
+  // A change of tile `changed` taken `aim` cycles before the edge after which the clear in progress would open the
+  // ports, with a search of the table on port 0 and a discarded write waiting meanwhile. delay is the number of clk
+  // cycles from an APB setup phase to the cycle in which the core takes the access.
+  // A read-back of tile 0 waits too from an aim of 4 on. Taken closer to the end, a change is still being judged when
+  // every tile shows init_done, and the command may leave before the change takes effect.
+  task automatic overlap_change(int changed, int table_id, logic [95:0] key, longint ready_at, longint delay, int aim,
+                                logic [11:0] readback_addr, string what);
+    bit readback;
+    int ticket;
+    longint taken;
+    overlap_case = $sformatf("%s, taken about %0d cycles before the clear ends", what, aim);
+    overlap_tile = changed;
+    overlap_closed_from = cycle;
+    overlap_closed_to = 64'h7FFF_FFFF_FFFF;
+    readback = aim >= 4;
+    if (readback) begin
+      env.expect_write(REG_RB_CMD, {17'b0, 3'd0, readback_addr}, 0, {"RB_CMD while a tile clears, ", what});
+      apb_sync();
+    end
+
+    // tile 0 is ternary, so a set of a hashed row is discarded
+    env.push_write(OP_SET_ROW, 0, 12'h0A5, 0, key, '1, '0, ready_at - 12);
+    fork
+      begin
+        while (cycle < ready_at - 12)
+          @(observed);
+        steady_search = 1'b1;
+        search_every_edge(0, table_id, key);
+      end
+    join_none
+
+    ticket = env.apb_next_ticket;
+    write_tile_mode(env.tile_mode ^ 8'(1 << changed), 1'b1, ready_at - aim - delay);
+    taken = env.apb_setup_cycle[ticket] + delay;
+    overlap_closed_to = env.apb_setup_cycle[ticket] + 262;
+    overlap_offsets.push_back(int'(ready_at - taken));
+    if (readback)
+      env.expect_read(REG_STATUS, 32'h2, 0, {"STATUS while a tile clears with a read-back waiting, ", what});
+    apb_sync();
+    wait_ready();
+    wait_cycles(20);
+    steady_search = 1'b0;
+    wait_quiet();
+    if (readback) begin
+      expect_readback_answer(0, readback_addr, what);
+      env.count_readbacks++;
+    end
+  endtask
+
+  // The edge after which the ports reopen from the clear of an accepted TILE_MODE write, and the APB delay it shows.
+  // The register is not read back, so that the transfers of the next change still fit into the clear at 833 ps.
+  task automatic change_idle_tile(int tile, output longint ready_at, output longint delay);
+    int ticket;
+    wait_quiet();
+    ticket = env.apb_next_ticket;
+    write_tile_mode(env.tile_mode ^ 8'(1 << tile), 1'b1, -1, 1'b0);
+    if (ready_phase != READY_HELD)
+      env.fail($sformatf("ports not held for the clear of tile %0d", tile));
+    ready_at = mode_fall + 261;
+    delay = mode_fall - 1 - env.apb_setup_cycle[ticket];
+  endtask
+
+  function automatic int offset_missing(int low, int high);
+    bit seen [int];
+    foreach (overlap_offsets[i])
+      seen[overlap_offsets[i]] = 1'b1;
+    for (int offset = low; offset <= high; offset++)
+      if (!seen.exists(offset))
+        return offset;
+    return -1;
+  endfunction
+
+  function automatic string offsets_text();
+    string text;
+    text = "";
+    foreach (overlap_offsets[i])
+      text = {text, $sformatf(" %0d", overlap_offsets[i])};
+    return text;
+  endfunction
+
+  // The change is aimed 2 to 10 cycles ahead of the end of the other clear, so that the edges at which that clear
+  // alone would let every tile's init_done be seen high fall into the first cycles of the new change.
+  localparam int OVERLAP_AIM_FIRST = 2;
+  localparam int OVERLAP_AIM_LAST = 10;
+  localparam int OVERLAP_RETRIES = 6;
+
+  int          overlap_ours;
+  int          overlap_other;
+  int          overlap_tables [2];
+  logic [95:0] overlap_key;
+  longint      overlap_init_edges;
+
+  function automatic int overlap_table(int tile);
+    return (tile == overlap_ours) ? overlap_tables[0] : overlap_tables[1];
+  endfunction
+
+  // one change of each kind: beside another tile's clear, a second change of a tile at the end of its own clear, and
+  // a change at the end of the initialization after rst_n
+  task automatic overlap_step(int kind, int aim);
+    longint ready_at;
+    longint delay;
+    int ticket;
+    int hashed;
+    int ternary;
+    hashed = env.model.hashed[overlap_ours] ? overlap_ours : overlap_other;
+    ternary = (hashed == overlap_ours) ? overlap_other : overlap_ours;
+    case (kind)
+      0: begin
+        change_idle_tile(ternary, ready_at, delay);
+        overlap_change(hashed, overlap_table(hashed), overlap_key, ready_at, delay, aim, 12'd7, "change beside another clear");
+        plant_overlap_rows(ternary, overlap_table(ternary), overlap_key);
+      end
+      1: begin
+        change_idle_tile(ternary, ready_at, delay);
+        overlap_change(ternary, overlap_table(ternary), overlap_key, ready_at, delay, aim, 12'd7,
+                       "second change of a tile at the end of its own clear");
+      end
+      default: begin
+        wait_quiet();
+        ticket = env.apb_next_ticket;
+        write_tile_mode(env.tile_mode, 1'b1);
+        apb_sync();
+        delay = mode_fall - 1 - env.apb_setup_cycle[ticket];
+        pulse_core_reset(6);
+        ready_at = core_rise + overlap_init_edges;
+        set_descriptor(overlap_tables[0], 1'b1, 8'(1 << overlap_ours));
+        overlap_change(overlap_ours, overlap_tables[0], overlap_key, ready_at, delay, aim, 12'd7,
+                       "change at the end of the initialization after rst_n");
+      end
+    endcase
+  endtask
+
+  // APB drifts against clk by a cycle now and then, so an aim that no change reached is taken again
+  task automatic overlap_sweep(int kind, string what);
+    overlap_offsets.delete();
+    for (int aim = OVERLAP_AIM_FIRST; aim <= OVERLAP_AIM_LAST; aim++)
+      overlap_step(kind, aim);
+    for (int retry = 0; retry < OVERLAP_RETRIES && offset_missing(4, 5) >= 0; retry++)
+      overlap_step(kind, offset_missing(4, 5));
+    $display("mode_change_overlap: changes taken%s cycles before %s", offsets_text(), what);
+    env.require(offset_missing(4, 5) < 0, {"changes taken 4 and 5 cycles before ", what});
+  endtask
+
+  task automatic run_mode_change_overlap();
+    start_bench();
+
+    // every byte of the key and the table at least 32, above the rows that the first clearing steps reach
+    overlap_key = env.random_key();
+    for (int i = 0; i < 12; i++)
+      overlap_key[8*i + 5] = 1'b1;
+    overlap_ours = 1;
+    overlap_other = env.tiles - 2;
+    overlap_tables = '{44, 45};
+    env.push_write(OP_SET_ENTRY, 0, 12'd7, 3, env.random_key(), env.random_mask(), env.random_data(), 0);
+    set_descriptor(overlap_tables[0], 1'b1, 8'(1 << overlap_ours));
+    set_descriptor(overlap_tables[1], 1'b1, 8'(1 << overlap_other));
+    write_tile_mode(8'(1 << overlap_ours), 1'b1);
+    wait_ready();
+    plant_overlap_rows(overlap_ours, overlap_tables[0], overlap_key);
+    wait_writes_done();
+    overlap_watching = 1'b1;
+    fork
+      watch_overlap();
+    join_none
+
+    // the hashed tile with rows becomes ternary as the other tile's clear ends, the two tiles taking turns
+    overlap_sweep(0, "another clear ends");
+    overlap_sweep(1, "the first clear of the tile ends");
+
+    // the length of the initialization from the first reset
+    wait_quiet();
+    wait_writes_done();
+    pulse_core_reset(6);
+    wait_ready();
+    overlap_init_edges = last_rise - core_rise;
+    overlap_sweep(2, "the initialization ends");
+    overlap_watching = 1'b0;
+    end_run();
+  endtask
