@@ -35,3 +35,10 @@ reason = "four-phase request and acknowledge of the APB bridge, each through a t
 scheme = "qualified"
 from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_wdata", "u_apb_bridge.response_data", "u_apb_bridge.response_error"]
 reason = "held from the request until the acknowledge, and taken only once the synchronized handshake says so"
+
+[[crossing]]
+scheme = "other"
+from = ["test_mode"]
+to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pready", "u_apb_bridge.apb_pslverr", "u_apb_bridge.request"]
+modes = ["shift", "capture"]
+reason = "test_mode is static through every pattern: the tester sets it before the reset that starts test mode, and leaving test mode needs a reset of both domains (specification, section Scan and test mode); in shift and capture its paths to these pclk registers are bounded by the 10 ns test cycle"
