@@ -74,12 +74,10 @@
       "+test=workload",
       "+test=a0_ternary+a0_hashed",
       "+test=a0_ordering+a0_contention",
-      "+test=a0_alternate+a0_resets",
-      "+test=a0_readback",
-      "+test=a0_apb_core_reset+a0_mode",
+      "+test=a0_alternate+a0_resets+a0_readback",
+      "+test=a0_apb_core_reset+a0_mode+a0_mode_change_overlap",
       "+test=a0_fill",
-      "+test=read_first_pairing",
-      "+test=mode_change_overlap"
+      "+test=read_first_pairing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -760,6 +760,7 @@ module fcam_b1_tb;
         "a0_resets": run_resets();
         "a0_mode": run_mode();
         "a0_fill": run_fill();
+        "a0_mode_change_overlap": run_mode_change_overlap();
         default: unknown_test();
       endcase
     end
