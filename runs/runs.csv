@@ -164,3 +164,10 @@ grade-m7,2026-12-22,working tree after 8f0bf1c,fcam_1200,ECO,-6.7,-20.9,24.6,not
 rebuild-r14,2026-12-22,1a86d4f,both,detailed route,not run,not run,not run,not run,0,not counted,not counted,"the six-tile engine (both steppings) and fcam8 (both steppings) built with this session's scripts: tile, top and both B1 DEFs and the synthesized netlists have the same md5 as release 1.1's and release 1.2's built from cfcdf5c on the same machine"
 signoff-1200-r5,2026-12-22,1a86d4f,both,sign-off,10.3,0.0,9.5,not run,0,not counted,208896,"make signoff-1200 SIGNOFF_FLAGS=--record: SIGNOFF OPEN fcam_tile_1200-a0 (24 passed), fcam_1200-a0 (24), fcam_tile_1200-b1 (25), fcam_1200-b1 (25), open only on the listed bench runs and the top's levels; tile +54.6 ps setup, +9.7 hold, 116.2 mW, drop 0.378%; top +10.3 ps, +9.5 ps, 718.4 mW, drop 2.18%; B1 top +8.1 ps; flat A0 +8.17 / +9.53 ps, B1 +8.45 / +9.53 ps; every own check and both B1 proofs pass"
 e2e-release-7,2026-12-23,bb9203a,both,sign-off,10.3,0.0,9.5,not run,0,not counted,208896,"make signoff-1200 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 on a clean clone, 71 min: SIGNOFF FAIL fcam_tile_1200-a0 (25 passed), fcam_1200-a0 (25), fcam_tile_1200-b1 (26), fcam_1200-b1 (26), failed only on the open bench items (bench, coverage, mutants, gatesim) and the tops' levels, since --release takes no open item; the grade's four DEFs and the released A0 DEFs equal those of signoff-1200-r5; every own check of both steppings and both B1 proofs pass"
+rel14-r3,2026-12-23,working tree after 97c03fe,fcam_tile,detailed route,23.0,0.0,7.0,not recorded,0,not counted,28949,"scan enable's hold repaired through the tile's whole flow: 30 cells more than the released tile, whose sign-off meets that hold unrepaired; taken back"
+rel14-r5,2026-12-23,working tree after 97c03fe,fcam_1200,detailed route,-5.9,-8.4,10.2,not recorded,0,not counted,32335,"scan enable's hold repaired through the top's whole flow, with a pclk copy of the test controls in the flow's constraints: from +10.2 ps and 31,146 cells to -5.9 ps and 32,335 cells; taken back, the ECO alone repairs it"
+rel14-x1,2026-12-23,working tree after 97c03fe,fcam_1200,detailed route,10.2,0.0,18.8,not recorded,0,not counted,31145,"clean build of the grade's top in its own folder: placed differently from the working build of the same files (rel14-r8, +5.6 ps, 32,442 cells), which had kept a placement of an earlier SDC because the layout stages' stamps left out the constraints"
+rel14-t1,2026-12-23,working tree after 97c03fe,fcam,sign-off,-5744.6,not recorded,-39.2,not run,not run,not counted,31470,"signoff --only timing with scan_en and test_mode free in shift and capture: setup -5.74 ns at SS from scan_en to the pclk registers (102 endpoints, crossing bound 0.909 ns against a 4.5 ns input), hold -39.2 ps at SS from scan_en to spare flops beside the port's first buffer"
+rel14-t4,2026-12-23,working tree after 9342f7f,fcam,sign-off,not recorded,not recorded,not recorded,not run,not run,not counted,31471,"signoff --only timing with the test controls' paths to the pclk registers bounded by the 10 ns test cycle and the scan enable's hold repaired in the ECO: slack, corners, clocks, constrained and exceptions pass; sdc fails only on the specification's max_delay_ns of 0.909 ns (listed in signoff/pending)"
+rel14-r10,2026-12-23,working tree after 9342f7f,both,detailed route,10.2,0.0,6.5,not recorded,0,not counted,not counted,"every level from the new RTL and constraints with the constraints in the layout stages' stamps: tiles with the released cell counts (28,919 and 29,518) and the same DEF in every run of this release; fcam +24.9 ps at SS, +6.5 ps hold at FF, 31,471 cells; fcam8 +16.9 / +7.6 ps, 35,671 cells; fcam_1200 +10.2 / +10.5 ps, 31,146 cells; the flow's own slack after the ECO"
+signoff-rel14,2026-12-23,3f1d688,both,sign-off,24.4,0.0,3.8,not run,0,not counted,204985,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14, 89 min: fcam_tile-a0 PASS (28), fcam_tile-b1 PASS (29), fcam-a0 FAIL on crossings (test_mode into the APB bridge in shift and capture, listed in b693fe4), fcam-b1 FAIL on design (14 bench runs, at most 12; merged in 524caf8); rerun fcam-a0 with --record: OPEN on the sdc limits of shift and capture only, +24.4 ps setup, +3.8 ps hold, 651.0 mW, drop 1.978%; own checks pass but targets (top spare reach 36.4 um at (208.06, 197.10))"

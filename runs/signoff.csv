@@ -1,34 +1,34 @@
 name,figure,value
 fcam-a0,bench_latency_cycles,11
 fcam-a0,bench_results_per_cycle,4
-fcam-a0,cell_area_um2,5082.57
+fcam-a0,cell_area_um2,5052.04
 fcam-a0,core_area_um2,204437
 fcam-a0,die_area_um2,206396
-fcam-a0,excepted_endpoints,408
-fcam-a0,exceptions,10
-fcam-a0,hold_slack_ns,0.005986
-fcam-a0,max_delays_ns,1.454
+fcam-a0,excepted_endpoints,888
+fcam-a0,exceptions,11
+fcam-a0,hold_slack_ns,0.003824
+fcam-a0,max_delays_ns,11.454
 fcam-a0,period_ns,0.909
-fcam-a0,power_mw,651.224
-fcam-a0,setup_slack_ns,0.031849
-fcam-a0,synth_cells,17997
-fcam-a0,timed_endpoints,54105
-fcam-a0,wire_length_um,711748
+fcam-a0,power_mw,650.993
+fcam-a0,setup_slack_ns,0.024398
+fcam-a0,synth_cells,18024
+fcam-a0,timed_endpoints,69785
+fcam-a0,wire_length_um,707921
 fcam-b1,bench_latency_cycles,11
 fcam-b1,bench_results_per_cycle,4
-fcam-b1,cell_area_um2,5082.57
+fcam-b1,cell_area_um2,5052.04
 fcam-b1,core_area_um2,204437
 fcam-b1,die_area_um2,206396
-fcam-b1,excepted_endpoints,408
-fcam-b1,exceptions,10
-fcam-b1,hold_slack_ns,0.005986
-fcam-b1,max_delays_ns,1.454
+fcam-b1,excepted_endpoints,888
+fcam-b1,exceptions,11
+fcam-b1,hold_slack_ns,0.003818
+fcam-b1,max_delays_ns,11.454
 fcam-b1,period_ns,0.909
-fcam-b1,power_mw,652.034
-fcam-b1,setup_slack_ns,0.031859
-fcam-b1,synth_cells,17998
-fcam-b1,timed_endpoints,54105
-fcam-b1,wire_length_um,711854
+fcam-b1,power_mw,651.797
+fcam-b1,setup_slack_ns,0.024259
+fcam-b1,synth_cells,18048
+fcam-b1,timed_endpoints,69785
+fcam-b1,wire_length_um,707981
 fcam8-a0,bench_latency_cycles,11
 fcam8-a0,bench_results_per_cycle,4
 fcam8-a0,cell_area_um2,6836.43
@@ -101,7 +101,7 @@ fcam_tile-a0,period_ns,0.909
 fcam_tile-a0,power_mw,105.394
 fcam_tile-a0,setup_slack_ns,0.043424
 fcam_tile-a0,synth_cells,22693
-fcam_tile-a0,timed_endpoints,36507
+fcam_tile-a0,timed_endpoints,46387
 fcam_tile-a0,wire_length_um,526492
 fcam_tile-b1,bench_latency_cycles,11
 fcam_tile-b1,bench_results_per_cycle,4
@@ -115,7 +115,7 @@ fcam_tile-b1,period_ns,0.909
 fcam_tile-b1,power_mw,105.48
 fcam_tile-b1,setup_slack_ns,0.043433
 fcam_tile-b1,synth_cells,22660
-fcam_tile-b1,timed_endpoints,36510
+fcam_tile-b1,timed_endpoints,46390
 fcam_tile-b1,wire_length_um,526740
 fcam_tile_1200-a0,bench_latency_cycles,11
 fcam_tile_1200-a0,bench_results_per_cycle,4

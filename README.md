@@ -19,6 +19,39 @@ The routed six-tile engine of release 1.1 (run `tile-wait`), the routed derivati
 mirrored, around the spine that carries the request crossbar, arbitration, write dispatch and merge
 (`make fcam-picture fcam8-picture fcam_1200-picture`).
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of the top's RTL and the timing of the test controls, and lays out
+every top level again. With read-first, a search no longer pairs with a write of its tile other
+than the one accepted at its own edge, and a tile mode change now holds the ready outputs until the
+changed tiles are seen clearing, also where another clear ends meanwhile (testbench runs
+`read_first_pairing` and `mode_change_overlap`, which fail on the earlier RTL). Shift and capture
+time `scan_en` and `test_mode` at 4.5 ns against the 10 ns test clock, and the hand-off writes each
+mode's SDC and each view in a session of its own, so the views keep every input's arcs. The
+tiles' layouts and cell counts are unchanged. Figures come from `make signoff
+SIGNOFF_FLAGS=--record` and the single-level reruns named below, on commits 3f1d688 to b693fe4, and
+from run record `2026-12-23-pairing-mode-hold-test-timing`.
+
+| target | specification | `fcam`, six tiles, release 1.4 | runs |
+| --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS | tile A0 PASS (28 checks), tile B1 PASS (29); top A0 OPEN (28 passed), top B1 not settled (its rerun with the twelve-run B1 list had passed every check but `sdc`, which is open on the same limits, when this README was written, and had not finished); both tops open only on the `sdc` limits of shift and capture listed below | signoff-rel14 (`make signoff`), fcam-a0 and fcam-b1 rerun after the crossing entry and the B1 bench list |
+| setup at SS | 909 ps met | tile +43.4 ps, top +24.4 ps (functional) | signoff slack |
+| hold | met at every corner | tile +6.7 ps (FF), top +3.8 ps (FF, a scan input in shift and capture), +15.0 ps (SS) | signoff slack |
+| test controls | `scan_en`, `test_mode` 4.5 ns in shift and capture | timed at both levels: worst `scan_en` setup slack +2.28 ns at SS in the tile, +2.36 ns at SS from the top's pin into the tiles; the paths to the `pclk` registers are bounded by the 10 ns test cycle (listed below) and their hold is not checked | runs `rel14-t4` and the tile's timing run on the same layouts |
+| flat timing, A0 and B1 | met | passes at every corner, A0 and B1 | `make checks-flat` in signoff-rel14 |
+| placed cells | top ceiling 32,000 | tile 28,919, top 31,471, 204,985 in all | signoff placed cells |
+| power, workload | from the workload run | engine 651.0 mW | signoff power |
+| static IR drop | tile 0.8%, top 2.2% | 0.40% + 1.98% = 2.38% | `make checks-drop` |
+| spares | a two-flop cluster within 30 um of every site | top: a site 36.4 um from a cluster at (208.06, 197.10), a miss | `make checks-targets` in signoff-rel14 |
+| B1 | spares, XOR, proofs | spares check, XOR of 17 layers and both proofs pass | signoff-rel14 |
+
+The derivative `fcam8` and the grade `fcam_1200` were laid out again from the new RTL (run
+`rel14-r10`: `fcam8` top 35,671 cells, +16.9 ps setup at SS and +7.6 ps hold at FF in the flow's
+own timing; `fcam_1200` top 31,146 cells, +10.2 ps and +10.5 ps), but neither was run through
+sign-off on these layouts, so their figures below are those of releases 1.2 and 1.3 and no longer
+describe the layouts that the scripts build.
+
 Targets and results
 -------------------
 
@@ -81,6 +114,29 @@ runs end SIGNOFF OPEN on the items listed below. Figures come from run `signoff-
 Open
 ----
 
+Release 1.4 is not signed off, and these items are open:
+
+- both six-tile tops are OPEN on the `sdc` check's limits in shift and capture: the specification's
+  `max_delay_ns` of 0.909 ns (0.833 ns for the grade) holds every `set_max_delay` to the
+  functional period, while the test controls' paths to the `pclk` registers, a crossing of the
+  asynchronous clocks, are bounded by the 10 ns test cycle that their 4.5 ns budget needs. The rows
+  stand in `signoff/pending`, and the hold of these paths is not checked;
+- the six-tile top's spares miss the 30 um reach at one site (36.4 um at (208.06, 197.10), own
+  targets check in `signoff-rel14`), which the new placement left; not mended;
+- `fcam8` and `fcam_1200` were laid out again from the new RTL but not signed off, and their own
+  checks were not run on these layouts; the derivative's top places 35,671 cells against the
+  ceiling of 32,000;
+- the grade's B1 `control_change` rows in `signoff/pending` stay until the grade's sign-off is run
+  again: on the new RTL the run passes at seeds 1 and 4 with the grade's 0.833 ns in the testbench
+  (see the run record);
+- a read-back of an unchanged tile that is pending when a tile mode change is taken one or two
+  cycles before another clear ends is sent while the change is still judged, where the interface
+  specification has it wait until no change is pending; its answer is right, and no test holds the
+  timing (seen by the testbench's author, not tested);
+- no clean-clone run with `--release` was made for release 1.4.
+
+The items below describe releases 1.1 to 1.3 as they were signed off.
+
 Release 1.3 adds the 1.2 GHz grade, which is not signed off. Its records are the whole runs of
 `signoff-1200-r5` with `--record` (SIGNOFF OPEN at both levels in both steppings, in
 `runs/signoff.csv`). Every own check of the grade passes in both steppings, with both B1 proofs.
@@ -96,10 +152,10 @@ Still open:
   3,000 cycles while every port searches, and B1's `control_change` with seeds 1 and 4. Coverage,
   mutants and the netlists' runs of the bench cannot pass while these fail, and the top's levels
   check follows the tile's OPEN. `signoff/pending` gives the figures;
-- B1's `control_change` also fails at 0.909 ns with seeds 2 and 21 of the first 24 on release
-  1.1's B1 RTL (seed 1, which sign-off runs, passes): a port issues a search of a tile in the edge
-  at which the model issues an earlier write to that tile. Whether the RTL or the testbench's
-  model is wrong is not settled, so release 1.1's B1 carries this open question too;
+- B1's `control_change` failed at 0.909 ns with seeds 2 and 21 of the first 24 on release 1.1's
+  B1 RTL: the search issued with a later write of its tile, the read-first pairing fault that
+  release 1.4 mends. On the new RTL it passes at seeds 1 to 24 at 0.909 ns and at seeds 1 and 4
+  at 0.833 ns (Verilator);
 - the grade's top drop is 2.18% of its 2.2% share (VSS, at each tile's current point). Widening
   the M7 straps to strengthen the grid took the routed top to -62.5 ps and 36,152 cells (run
   `grade-m7`), so the grid is the released one;
@@ -177,6 +233,10 @@ Releases
 - Release 1.2 (17844fe): the eight-tile derivative `fcam8` on the released tiles, A0 and
   B1; the six-tile build rebuilds byte-identical and signs off again under `--release` (runs
   `rebuild-r13`, `e2e-release-6`; run record `2026-12-22-eight-tile-derivative`).
+- Release 1.4 (not named; commits 9342f7f to the README's): the read-first pairing and the mode
+  change hold mended in the top's RTL, the test controls timed in shift and capture, the hand-off
+  views and SDC written one session each; every top laid out again, the six-tile engine run
+  through sign-off (record `2026-12-23-pairing-mode-hold-test-timing`).
 - Release 1.3 (bb9203a): the 1.2 GHz speed grade `fcam_1200`, A0 and B1, a drop-in for release 1.1
   whose sign-off stays open on the listed bench runs (runs `signoff-1200-r5`, `e2e-release-7`; run
   record `2026-12-22-speed-grade`); the six-tile engine and `fcam8` rebuild byte-identical
