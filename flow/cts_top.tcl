@@ -19,6 +19,14 @@ if {[llength $tiles] == 0} {
 }
 puts "cts: [llength $tiles] tiles on clk"
 
+# spare flops stay where the detailed placement left them
+# the legaliser had pushed a spare flop 11 um aside for the tree's buffers, which left a site 36 um from its cluster
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # trees of clk and pclk
 # the tiles stay on the register tree of clk, which takes the latency of their own trees from their views
 set_wire_rc -clock -layer $clock_wire_layer
