@@ -171,3 +171,6 @@ rel14-t1,2026-12-23,working tree after 97c03fe,fcam,sign-off,-5744.6,not recorde
 rel14-t4,2026-12-23,working tree after 9342f7f,fcam,sign-off,not recorded,not recorded,not recorded,not run,not run,not counted,31471,"signoff --only timing with the test controls' paths to the pclk registers bounded by the 10 ns test cycle and the scan enable's hold repaired in the ECO: slack, corners, clocks, constrained and exceptions pass; sdc fails only on the specification's max_delay_ns of 0.909 ns (listed in signoff/pending)"
 rel14-r10,2026-12-23,working tree after 9342f7f,both,detailed route,10.2,0.0,6.5,not recorded,0,not counted,not counted,"every level from the new RTL and constraints with the constraints in the layout stages' stamps: tiles with the released cell counts (28,919 and 29,518) and the same DEF in every run of this release; fcam +24.9 ps at SS, +6.5 ps hold at FF, 31,471 cells; fcam8 +16.9 / +7.6 ps, 35,671 cells; fcam_1200 +10.2 / +10.5 ps, 31,146 cells; the flow's own slack after the ECO"
 signoff-rel14,2026-12-23,3f1d688,both,sign-off,24.4,0.0,3.8,not run,0,not counted,204985,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14, 89 min: fcam_tile-a0 PASS (28), fcam_tile-b1 PASS (29), fcam-a0 FAIL on crossings (test_mode into the APB bridge in shift and capture, listed in b693fe4), fcam-b1 FAIL on design (14 bench runs, at most 12; merged in 524caf8); rerun fcam-a0 with --record: OPEN on the sdc limits of shift and capture only, +24.4 ps setup, +3.8 ps hold, 651.0 mW, drop 1.978%; own checks pass but targets (top spare reach 36.4 um at (208.06, 197.10))"
+rel14-r11,2026-12-23,working tree after 30554da,fcam,detailed route,not recorded,not recorded,not recorded,not recorded,0,not counted,32421,"every spare cell of the top firm from the clock tree on: farthest site 28.3 um from a cluster's two flops (36.4 um at (208.06, 197.10) in the same stages rebuilt from f2030bf in a folder of their own, 31,471 cells), but 950 cells more, over the ceiling of 32,000, since the tree and hold repair went round the fixed clusters (hold TNS before repair -66.5 ns against -59.2 ns); taken back"
+rel14-r12,2026-12-23,bb0a38a,both,detailed route,11.4,0.0,6.1,not recorded,0,not counted,not counted,"only the spare flops firm from the tree on, every top level: fcam 31,441 cells, +25.4 ps at SS, +6.1 ps hold at FF, farthest site 28.3 um; fcam8 34,884, +18.2 / +7.5 ps, 28.3 um; fcam_1200 31,655, +11.4 / +9.7 ps, 28.1 um; the flow's own slack after the ECO; tiles unchanged"
+signoff-rel14b,2026-12-23,bb0a38a,both,sign-off,27.2,0.0,5.8,not run,0,not counted,204955,"sign-off of the rel14-r12 layouts, one whole run at a time, --record on the tops: fcam_tile-a0 PASS (29), fcam_tile-b1 PASS (30); fcam-a0 OPEN (28 passed; +27.2 / +5.8 ps, 650.4 mW, drop 1.977%), fcam-b1 OPEN (29; +27.8 / +5.8 ps, 651.2 mW), fcam8-a0 OPEN (28; +19.6 / +7.4 ps, 866.1 mW, 34,884 cells), fcam8-b1 OPEN (29; +19.6 / +7.4 ps, 867.4 mW), each open on the sdc limits of shift and capture alone; fcam_tile_1200-a0 OPEN (24, the listed fill run); the grade's tile B1 (design and bench pass) and tops (layout, timing and constraint checks pass but sdc; A0 +10.6 / +5.4 ps, B1 +12.5 / +5.4 ps; A0 718.7 mW, drop 2.181%) with --only; own checks pass at every level; figures of the six-tile engine in the columns"

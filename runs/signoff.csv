@@ -1,64 +1,64 @@
 name,figure,value
 fcam-a0,bench_latency_cycles,11
 fcam-a0,bench_results_per_cycle,4
-fcam-a0,cell_area_um2,5052.04
+fcam-a0,cell_area_um2,4996.48
 fcam-a0,core_area_um2,204437
 fcam-a0,die_area_um2,206396
 fcam-a0,excepted_endpoints,888
 fcam-a0,exceptions,11
-fcam-a0,hold_slack_ns,0.003824
+fcam-a0,hold_slack_ns,0.005807
 fcam-a0,max_delays_ns,11.454
 fcam-a0,period_ns,0.909
-fcam-a0,power_mw,650.993
-fcam-a0,setup_slack_ns,0.024398
+fcam-a0,power_mw,650.434
+fcam-a0,setup_slack_ns,0.027237
 fcam-a0,synth_cells,18024
 fcam-a0,timed_endpoints,69785
-fcam-a0,wire_length_um,707921
+fcam-a0,wire_length_um,707485
 fcam-b1,bench_latency_cycles,11
 fcam-b1,bench_results_per_cycle,4
-fcam-b1,cell_area_um2,5052.04
+fcam-b1,cell_area_um2,4996.48
 fcam-b1,core_area_um2,204437
 fcam-b1,die_area_um2,206396
 fcam-b1,excepted_endpoints,888
 fcam-b1,exceptions,11
-fcam-b1,hold_slack_ns,0.003818
+fcam-b1,hold_slack_ns,0.005807
 fcam-b1,max_delays_ns,11.454
 fcam-b1,period_ns,0.909
-fcam-b1,power_mw,651.797
-fcam-b1,setup_slack_ns,0.024259
+fcam-b1,power_mw,651.231
+fcam-b1,setup_slack_ns,0.027755
 fcam-b1,synth_cells,18048
 fcam-b1,timed_endpoints,69785
-fcam-b1,wire_length_um,707981
+fcam-b1,wire_length_um,707564
 fcam8-a0,bench_latency_cycles,11
 fcam8-a0,bench_results_per_cycle,4
-fcam8-a0,cell_area_um2,6836.43
+fcam8-a0,cell_area_um2,6831.4
 fcam8-a0,core_area_um2,272138
 fcam8-a0,die_area_um2,274428
-fcam8-a0,excepted_endpoints,414
-fcam8-a0,exceptions,10
-fcam8-a0,hold_slack_ns,0.006926
-fcam8-a0,max_delays_ns,1.454
+fcam8-a0,excepted_endpoints,894
+fcam8-a0,exceptions,11
+fcam8-a0,hold_slack_ns,0.007437
+fcam8-a0,max_delays_ns,11.454
 fcam8-a0,period_ns,0.909
-fcam8-a0,power_mw,866.479
-fcam8-a0,setup_slack_ns,0.012043
-fcam8-a0,synth_cells,21574
-fcam8-a0,timed_endpoints,64940
-fcam8-a0,wire_length_um,997252
+fcam8-a0,power_mw,866.121
+fcam8-a0,setup_slack_ns,0.019585
+fcam8-a0,synth_cells,21585
+fcam8-a0,timed_endpoints,83528
+fcam8-a0,wire_length_um,996801
 fcam8-b1,bench_latency_cycles,11
 fcam8-b1,bench_results_per_cycle,4
-fcam8-b1,cell_area_um2,6836.43
+fcam8-b1,cell_area_um2,6831.4
 fcam8-b1,core_area_um2,272138
 fcam8-b1,die_area_um2,274428
-fcam8-b1,excepted_endpoints,414
-fcam8-b1,exceptions,10
-fcam8-b1,hold_slack_ns,0.006926
-fcam8-b1,max_delays_ns,1.454
+fcam8-b1,excepted_endpoints,894
+fcam8-b1,exceptions,11
+fcam8-b1,hold_slack_ns,0.007437
+fcam8-b1,max_delays_ns,11.454
 fcam8-b1,period_ns,0.909
-fcam8-b1,power_mw,867.773
-fcam8-b1,setup_slack_ns,0.012902
-fcam8-b1,synth_cells,21561
-fcam8-b1,timed_endpoints,64940
-fcam8-b1,wire_length_um,997360
+fcam8-b1,power_mw,867.414
+fcam8-b1,setup_slack_ns,0.01958
+fcam8-b1,synth_cells,21585
+fcam8-b1,timed_endpoints,83528
+fcam8-b1,wire_length_um,996914
 fcam_1200-a0,bench_latency_cycles,11
 fcam_1200-a0,bench_results_per_cycle,4
 fcam_1200-a0,cell_area_um2,5129.86
@@ -129,7 +129,7 @@ fcam_tile_1200-a0,period_ns,0.833
 fcam_tile_1200-a0,power_mw,116.198
 fcam_tile_1200-a0,setup_slack_ns,0.054643
 fcam_tile_1200-a0,synth_cells,22666
-fcam_tile_1200-a0,timed_endpoints,36507
+fcam_tile_1200-a0,timed_endpoints,46387
 fcam_tile_1200-a0,wire_length_um,513182
 fcam_tile_1200-b1,bench_latency_cycles,11
 fcam_tile_1200-b1,bench_results_per_cycle,4
