@@ -97,43 +97,111 @@ Layouts
 -------
 
 ===========================  ==============  ==============  =================  =================
-level (``rel14-r10``)        placed cells    release before  setup at SS, ps    hold at FF, ps
+level                        placed cells    release before  setup at SS, ps    hold at FF, ps
 ===========================  ==============  ==============  =================  =================
 ``fcam_tile``                28,919          28,919          unchanged          unchanged
-``fcam``                     31,471          31,719          +24.9              +6.5
-``fcam8``                    35,671          34,853          +16.9              +7.6
+``fcam`` (``rel14-r10``)     31,471          31,719          +24.9              +6.5
+``fcam`` (``rel14-r12``)     31,441                          +25.4              +6.1
+``fcam8`` (``rel14-r10``)    35,671          34,853          +16.9              +7.6
+``fcam8`` (``rel14-r12``)    34,884                          +18.2              +7.5
 ``fcam_tile_1200``           29,518          29,518          unchanged          unchanged
-``fcam_1200``                31,146          31,788          +10.2              +10.5
+``fcam_1200`` (``rel14-r10``)  31,146        31,788          +10.2              +10.5
+``fcam_1200`` (``rel14-r12``)  31,655                        +11.4              +9.7
 ===========================  ==============  ==============  =================  =================
 
 Slack is the flow's own on the extracted wires after the ECO. The derivative's top stays over the
-ceiling of 32,000, now by 3,671 cells; its synthesized logic rose from 21,385 to 21,585 cells.
+ceiling of 32,000, now by 2,884 cells; its synthesized logic rose from 21,385 to 21,585 cells.
+
+Spare reach
+-----------
+
+The targets check of ``signoff-rel14`` failed on the six-tile top's spares::
+
+    FAIL spares/top/reach: 2260944 sites, the farthest 36.4 um from a cluster's 2 flops at (208.06, 197.10) (at most 30 um)
+
+The spare stage puts each cluster on a point chosen with 90% of the reach, and the detailed
+placement spreads its cells by about a micron. Cluster 39 then stood at (213.6, 210.3) and
+(213.3, 210.6), but the legaliser after the clock tree pushed its second flop to (227.2, 214.4) to
+make room for the tree's buffers, and the site between clusters 38 and 39 lost its cover. The same
+stages rebuilt from the earlier scripts in a folder of their own gave the same figure, so the
+tree's legaliser is the cause. The spare flops are now firm from the clock tree on (bb0a38a).
+Fixing every spare cell (``rel14-r11``) also cured the reach, but the tree and hold repair went
+round the fixed clusters and the top placed 32,421 cells, over the ceiling; fixing the flops alone
+(``rel14-r12``) gave 31,441. The farthest site is now 28.3 um from its cluster in ``fcam`` and
+``fcam8`` and 28.1 um in ``fcam_1200``.
 
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14`` (``signoff-rel14``, 89 minutes, commit
-3f1d688 with the working tree of the sign-off configuration) gave:
+The first whole sign-off, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14``
+(``signoff-rel14``, 89 minutes, on the ``rel14-r10`` layouts at commit 3f1d688), gave:
 
 ==================  ================================================================================
 run                 verdict
 ==================  ================================================================================
 ``fcam_tile-a0``    PASS, 28 checks: setup +43.4 ps at SS, hold +6.7 ps, 105.4 mW, drop 0.400%
-``fcam_tile-b1``    PASS, 29 checks: setup +43.4 ps, hold +6.7 ps, 105.5 mW, drop 0.401%
+``fcam_tile-b1``    PASS, 29 checks
 ``fcam-a0``         FAIL on ``crossings``: ``test_mode`` into four ``pclk`` registers of the APB
-                    bridge had no entry in shift and capture, now listed (b693fe4); rerun with
-                    ``--record``: OPEN, 28 checks passed, open on ``sdc`` limits/shift and
-                    limits/capture only; setup +24.4 ps (func, SS), hold +3.8 ps (shift and
-                    capture, FF), 651.0 mW, drop 1.978%, 31,471 placed cells
-``fcam-b1``         FAIL on ``design``: 14 bench runs where sign-off takes 12, now merged (524caf8);
-                    rerun with ``--record``: unfinished when this record was written, with
-                    every check that had reported passed but ``sdc``, open on the same limits
+                    bridge had no entry in shift and capture, now listed (b693fe4); rerun: OPEN on
+                    the ``sdc`` limits of shift and capture only
+``fcam-b1``         FAIL on ``design``: 14 bench runs where sign-off takes 12, now merged (524caf8)
 ==================  ================================================================================
 
-Own checks of both steppings in ``signoff-rel14``: scan shift, reset, floorplan, flat timing, drop
-(0.40% + 1.98% = 2.38%), B1 spares, XOR and both B1 proofs pass. The targets check fails on the
-top's spare reach: a site 36.4 um from a cluster's two flops at (208.06, 197.10), against 30 um;
-the new placement left that gap, and it is not mended.
+Its own checks passed but the targets check, on the spare reach above.
+
+``signoff-rel14b`` ran every level on the ``rel14-r12`` layouts (commit bb0a38a), one whole run at a
+time with ``-j 12`` and ``--record`` for the tops, and took 35 to 60 minutes a top. The six-tile
+engine and the derivative ran whole. Time did not allow whole runs of the grade's tile B1 and
+tops, so these ran with ``--only``: the tile B1's design and bench checks, the tops' layout, timing
+and constraint checks, and the A0 top's power and drop.
+
+========================  ====================================================================================
+run                       verdict
+========================  ====================================================================================
+``fcam_tile-a0``          PASS, 29 checks: setup +43.4 ps, hold +6.7 ps, 105.4 mW, drop 0.400% (not recorded)
+``fcam_tile-b1``          PASS, 30 checks: setup +43.4 ps, hold +6.7 ps, 105.5 mW, drop 0.401% (not recorded)
+``fcam-a0``               OPEN, 28 passed, open on ``sdc`` alone: setup +27.2 ps, hold +5.8 ps, 650.4 mW,
+                          drop 1.977%, 31,441 placed cells
+``fcam-b1``               OPEN, 29 passed, open on ``sdc`` alone: setup +27.8 ps, hold +5.8 ps, 651.2 mW,
+                          drop 1.979%
+``fcam8-a0``              OPEN, 28 passed, open on ``sdc`` alone: setup +19.6 ps, hold +7.4 ps, 866.1 mW,
+                          drop 1.977%, 34,884 placed cells
+``fcam8-b1``              OPEN, 29 passed, open on ``sdc`` alone: setup +19.6 ps, hold +7.4 ps, 867.4 mW,
+                          drop 1.978%
+``fcam_tile_1200-a0``     OPEN, 24 passed, open on the listed ``fill`` run and the checks that need it:
+                          setup +54.6 ps, hold +9.7 ps, 116.2 mW, drop 0.378%
+``fcam_tile_1200-b1``     ``--only design,bench``: both pass, the bench's 15 runs at 0.833 ns with
+                          ``control_change``, so that run's rows left ``signoff/pending``. A first
+                          whole run failed because the B1 sources had not been built; its figures
+                          were taken out of ``signoff.csv``
+``fcam_1200-a0``          ``--only`` 15 checks: all pass but ``sdc``, on the same limits; setup +10.6 ps,
+                          hold +5.4 ps; ``--only power,ir``: 718.7 mW, drop 2.181%
+``fcam_1200-b1``          ``--only`` 16 checks: all pass but ``sdc``, on the same limits; setup +12.5 ps,
+                          hold +5.4 ps
+========================  ====================================================================================
+
+The open ``sdc`` items, as the six-tile top's run prints them::
+
+    OPEN  sdc          31 of 33 items passed, 736 s
+            fail limits/shift: set_max_delay: 10 (at most 0.909) [open: ...]
+            fail limits/capture: set_max_delay: 10 (at most 0.909) [open: ...]
+
+Own checks on the same layouts: scan shift, reset, floorplan, targets, flat timing (six-tile A0
+setup +23.28 ps at SS and hold +5.81 ps at FF, B1 +23.31 and +5.81 ps; derivative A0 +14.94 and
++6.72 ps, B1 +15.06 and +6.72 ps; grade A0 +10.00 and
++6.84 ps, B1 +8.30 and +6.84 ps on the partial top runs, the B1 one with the tile's first run,
+whose layout and timing checks had run), drop (six-tile 0.400% + 1.977% = 2.377%, derivative A0 0.397% + 1.977% = 2.374%, grade A0 0.378% + 2.181% = 2.559% on its partial run), B1 spares, XOR and the
+B1 proofs pass at every level. The derivative's B1 tile drop on its own landings did not finish,
+so its B1 drop-share check was not run.
+
+The mutant draws leave survivors 92, 100 and 109 at the six-tile top, A0 and B1::
+
+    note: survivor 92 (control): rtl/tile/fcam_tile_input.sv:38: g_tile[2].u_tile.u_input.reset_south stuck at 0
+    note: survivor 100 (control): rtl/tile/fcam_write_engine.sv:130: '!row_loaded' stuck at 1, in the logic of g_tile[1].u_tile.u_write_engine.hash_capture
+    note: survivor 109 (control): rtl/top/fcam_apb_bridge.sv:107: u_apb_bridge.capture stuck at 1 as the condition of 'if (capture) begin', in the logic of u_apb_bridge.access_wdata
+
+and 92 and 110 (the same fault as 100) at the derivative's top. No better test was written for them
+in this release.
 
 Not checked
 -----------
@@ -142,6 +210,6 @@ The hold of ``scan_en`` and ``test_mode`` at the ``pclk`` registers is not check
 capture, since the crossing's hold false path covers those paths. A pending read-back of an
 unchanged tile is sent while a mode change taken one or two cycles before another clear ends is
 still judged, which the interface specification does not allow; its answer is right, and no test
-holds this timing. The runs above were made on one
-machine from the working tree and commits named in ``runs.csv``; no clean-clone run with
-``--release`` was made for this release.
+holds this timing. The grade's tops and B1 tile were not run whole on these layouts (see above).
+The runs above were made on one machine from the commits named in ``runs.csv``; no clean-clone run
+with ``--release`` was made for this release.

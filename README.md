@@ -14,10 +14,9 @@ scripts, the sign-off configuration, the documents and the run records.
 
 <img src="doc/images/fcam_routed.png" alt="routed six-tile engine" width="260"> <img src="doc/images/fcam8_routed.png" alt="routed eight-tile derivative" width="340"> <img src="doc/images/fcam_1200_routed.png" alt="routed 1.2 GHz grade" width="260">
 
-The routed six-tile engine of release 1.1 (run `tile-wait`), the routed derivative (run
-`fcam8-route1`) and the routed 1.2 GHz grade (run `grade-r5`): tiles in two rows, the south row
-mirrored, around the spine that carries the request crossbar, arbitration, write dispatch and merge
-(`make fcam-picture fcam8-picture fcam_1200-picture`).
+The routed six-tile engine, derivative and 1.2 GHz grade of release 1.4 (run `rel14-r12`): tiles
+in two rows, the south row mirrored, around the spine that carries the request crossbar,
+arbitration, write dispatch and merge (`make fcam-picture fcam8-picture fcam_1200-picture`).
 
 Release 1.4
 -----------
@@ -28,29 +27,43 @@ than the one accepted at its own edge, and a tile mode change now holds the read
 changed tiles are seen clearing, also where another clear ends meanwhile (testbench runs
 `read_first_pairing` and `mode_change_overlap`, which fail on the earlier RTL). Shift and capture
 time `scan_en` and `test_mode` at 4.5 ns against the 10 ns test clock, and the hand-off writes each
-mode's SDC and each view in a session of its own, so the views keep every input's arcs. The
-tiles' layouts and cell counts are unchanged. Figures come from `make signoff
-SIGNOFF_FLAGS=--record` and the single-level reruns named below, on commits 3f1d688 to b693fe4, and
-from run record `2026-12-23-pairing-mode-hold-test-timing`.
+mode's SDC and each view in a session of its own, so the views keep every input's arcs. The top's
+spare flops stay where the detailed placement put them from the clock tree on, which keeps every
+site within 30 um of a cluster. The tiles' layouts and cell counts are unchanged. Figures come from
+the sign-off runs with `--record` on commit bb0a38a and the own checks on the same layouts (run
+`signoff-rel14b`), and from run record `2026-12-23-pairing-mode-hold-test-timing`. Every figure
+of a path through an SRAM, and every power and drop figure, rests on the SRAMs' typical-only views
+and is an estimate.
 
 | target | specification | `fcam`, six tiles, release 1.4 | runs |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | tile A0 PASS (28 checks), tile B1 PASS (29); top A0 OPEN (28 passed), top B1 not settled (its rerun with the twelve-run B1 list had passed every check but `sdc`, which is open on the same limits, when this README was written, and had not finished); both tops open only on the `sdc` limits of shift and capture listed below | signoff-rel14 (`make signoff`), fcam-a0 and fcam-b1 rerun after the crossing entry and the B1 bench list |
-| setup at SS | 909 ps met | tile +43.4 ps, top +24.4 ps (functional) | signoff slack |
-| hold | met at every corner | tile +6.7 ps (FF), top +3.8 ps (FF, a scan input in shift and capture), +15.0 ps (SS) | signoff slack |
-| test controls | `scan_en`, `test_mode` 4.5 ns in shift and capture | timed at both levels: worst `scan_en` setup slack +2.28 ns at SS in the tile, +2.36 ns at SS from the top's pin into the tiles; the paths to the `pclk` registers are bounded by the 10 ns test cycle (listed below) and their hold is not checked | runs `rel14-t4` and the tile's timing run on the same layouts |
-| flat timing, A0 and B1 | met | passes at every corner, A0 and B1 | `make checks-flat` in signoff-rel14 |
-| placed cells | top ceiling 32,000 | tile 28,919, top 31,471, 204,985 in all | signoff placed cells |
-| power, workload | from the workload run | engine 651.0 mW | signoff power |
-| static IR drop | tile 0.8%, top 2.2% | 0.40% + 1.98% = 2.38% | `make checks-drop` |
-| spares | a two-flop cluster within 30 um of every site | top: a site 36.4 um from a cluster at (208.06, 197.10), a miss | `make checks-targets` in signoff-rel14 |
-| B1 | spares, XOR, proofs | spares check, XOR of 17 layers and both proofs pass | signoff-rel14 |
+| sign-off | SIGNOFF PASS | tile A0 PASS (29 checks), tile B1 PASS (30); top A0 OPEN (28 passed), top B1 OPEN (29 passed), both open only on the `sdc` limits of shift and capture listed below | signoff-rel14b |
+| setup at SS | 909 ps met | tile +43.4 ps, top +27.2 ps (functional); B1 top +27.8 ps | signoff slack |
+| hold | met at every corner | tile +6.7 ps (FF), top +5.8 ps (FF), A0 and B1 | signoff slack |
+| test controls | `scan_en`, `test_mode` 4.5 ns in shift and capture | timed at both levels: worst `scan_en` setup slack +2.28 ns at SS in the tile (run `rel14-t4`), +2.34 ns at SS from the top's pin into the tiles; the paths to the `pclk` registers are bounded by the 10 ns test cycle (listed below) and their hold is not checked | signoff slack, shift |
+| flat timing, A0 and B1 | met | A0 setup +23.28 ps at SS, hold +5.81 ps at FF; B1 +23.31 ps, +5.81 ps | `make checks-flat` |
+| placed cells | top ceiling 32,000 | tile 28,919, top 31,441, 204,955 in all | signoff placed cells |
+| power, workload | from the workload run | engine 650.4 mW, B1 651.2 mW | signoff power |
+| static IR drop | tile 0.8%, top 2.2% | 0.40% + 1.98% = 2.38%, A0 and B1 | `make checks-drop` |
+| spares | 3% of cell area, a two-flop cluster within 30 um of every site | top 5.94%, farthest site 28.3 um; tile 3.81%, 28.6 um | `make checks-targets` |
+| B1 | spares, XOR, proofs | spares check, XOR of 17 layers and both proofs pass | own checks |
 
-The derivative `fcam8` and the grade `fcam_1200` were laid out again from the new RTL (run
-`rel14-r10`: `fcam8` top 35,671 cells, +16.9 ps setup at SS and +7.6 ps hold at FF in the flow's
-own timing; `fcam_1200` top 31,146 cells, +10.2 ps and +10.5 ps), but neither was run through
-sign-off on these layouts, so their figures below are those of releases 1.2 and 1.3 and no longer
-describe the layouts that the scripts build.
+The derivative and the grade were laid out again from the same scripts (run `rel14-r12`). The
+derivative's A0 and B1 ran through sign-off whole. Of the grade, only the tile A0 ran whole: its
+tile B1 ran the design and bench checks alone, its tops the layout, timing and constraint checks
+alone (`--only`), and its A0 top the power and drop checks, so the grade's tops have no bench,
+coverage, mutant, netlist simulation or equivalence figure on these layouts.
+
+| target | specification | `fcam8`, release 1.4 | `fcam_1200`, release 1.4 | runs |
+| --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS | A0 OPEN (28 passed), open only on the `sdc` limits of shift and capture; B1 OPEN (29 passed), on the same item | tile A0 OPEN (24 passed), open only on the listed `fill` run and the coverage, mutant and netlist checks that need it; tile B1 bench passes its 15 runs at 0.833 ns, `control_change` included; tops A0 and B1: of the 15 and 16 layout, timing and constraint checks run, all pass but `sdc`, open on the same limits | signoff-rel14b |
+| setup at SS | 909 ps (`fcam8`), 833 ps (grade) met | A0 +19.6 ps, B1 +19.6 ps | tile +54.6 ps, top A0 +10.6 ps, B1 +12.5 ps | signoff slack |
+| hold | met at every corner | A0 +7.4 ps, B1 +7.4 ps | tile +9.7 ps, top A0 +5.4 ps, B1 +5.4 ps | signoff slack |
+| flat timing | met | A0 setup +14.94 ps at SS, hold +6.72 ps at FF; B1 +15.06 ps, +6.72 ps | A0 setup +10.00 ps at SS, hold +6.84 ps at FF; B1 +8.30 ps, +6.84 ps (on the partial runs) | `make checks-flat` |
+| placed cells | top ceiling 32,000 | top 34,884, over the ceiling (listed below) | tile 29,518, top 31,655 | signoff placed cells, targets check |
+| power, drop | tile 0.8%, top 2.2% | 866.1 mW (B1 867.4); tile 0.40% on the derivative's landings, top 1.98%, 2.37% in all | tile 116.2 mW, 0.38%; top A0 718.7 mW, 2.18% (`--only power,ir`), 0.38% + 2.18% = 2.56% | signoff power and ir |
+| spares | a two-flop cluster within 30 um of every site | top 3.68%, 28.3 um | top 3.69%, 28.1 um | `make checks-targets` |
+| own checks | pass | scan shift, reset, targets, flat timing, A0 drop, B1 spares, XOR and proof pass; the B1 drop on the derivative's landings was not run | scan shift, reset, floorplan, drop-in, targets, B1 spares, XOR and both proofs pass | own checks |
 
 Targets and results
 -------------------
@@ -116,23 +129,24 @@ Open
 
 Release 1.4 is not signed off, and these items are open:
 
-- both six-tile tops are OPEN on the `sdc` check's limits in shift and capture: the specification's
+- every top is OPEN on the `sdc` check's limits in shift and capture: the specification's
   `max_delay_ns` of 0.909 ns (0.833 ns for the grade) holds every `set_max_delay` to the
   functional period, while the test controls' paths to the `pclk` registers, a crossing of the
   asynchronous clocks, are bounded by the 10 ns test cycle that their 4.5 ns budget needs. The rows
-  stand in `signoff/pending`, and the hold of these paths is not checked;
-- the six-tile top's spares miss the 30 um reach at one site (36.4 um at (208.06, 197.10), own
-  targets check in `signoff-rel14`), which the new placement left; not mended;
-- `fcam8` and `fcam_1200` were laid out again from the new RTL but not signed off, and their own
-  checks were not run on these layouts; the derivative's top places 35,671 cells against the
-  ceiling of 32,000;
-- the grade's B1 `control_change` rows in `signoff/pending` stay until the grade's sign-off is run
-  again: on the new RTL the run passes at seeds 1 and 4 with the grade's 0.833 ns in the testbench
-  (see the run record);
+  stand in `signoff/pending`, also for the early check that CI runs, and the hold of these paths is
+  not checked;
+- the grade's sign-off on the new layouts is partial (see above): its tile B1 and both tops were
+  not run whole, and the records of its tops and B1 tile in `runs/signoff.csv` are those of release 1.3;
+- the derivative's B1 tile drop on its own landings and its B1 drop-share check were not run;
+- the derivative's top places 34,884 cells against the ceiling of 32,000 (listed below);
+- the mutant draws of this release leave survivors 92, 100 and 109 at the six-tile top (A0 and
+  B1) and 92 and 110 at the derivative's top (100 and 110 are the same fault of
+  `fcam_write_engine`, `!row_loaded` stuck at 1, under two numbers); no better test was written
+  for them in this release;
 - a read-back of an unchanged tile that is pending when a tile mode change is taken one or two
   cycles before another clear ends is sent while the change is still judged, where the interface
   specification has it wait until no change is pending; its answer is right, and no test holds the
-  timing (seen by the testbench's author, not tested);
+  timing (found by reading the RTL, not tested);
 - no clean-clone run with `--release` was made for release 1.4.
 
 The items below describe releases 1.1 to 1.3 as they were signed off.
@@ -151,7 +165,7 @@ Still open:
   RTL at 0.833 ns: `fill` with seed 1, where `write_ready` stays low for the testbench's limit of
   3,000 cycles while every port searches, and B1's `control_change` with seeds 1 and 4. Coverage,
   mutants and the netlists' runs of the bench cannot pass while these fail, and the top's levels
-  check follows the tile's OPEN. `signoff/pending` gives the figures;
+  check follows the tile's OPEN. `signoff/pending` gives the figures of `fill`;
 - B1's `control_change` failed at 0.909 ns with seeds 2 and 21 of the first 24 on release 1.1's
   B1 RTL: the search issued with a later write of its tile, the read-first pairing fault that
   release 1.4 mends. On the new RTL it passes at seeds 1 to 24 at 0.909 ns and at seeds 1 and 4
@@ -235,8 +249,9 @@ Releases
   `rebuild-r13`, `e2e-release-6`; run record `2026-12-22-eight-tile-derivative`).
 - Release 1.4 (not named; commits 9342f7f to the README's): the read-first pairing and the mode
   change hold mended in the top's RTL, the test controls timed in shift and capture, the hand-off
-  views and SDC written one session each; every top laid out again, the six-tile engine run
-  through sign-off (record `2026-12-23-pairing-mode-hold-test-timing`).
+  views and SDC written one session each, the top's spare flops held in place from the clock tree
+  on; every top laid out again and run through sign-off, the grade in part (run `signoff-rel14b`,
+  record `2026-12-23-pairing-mode-hold-test-timing`).
 - Release 1.3 (bb9203a): the 1.2 GHz speed grade `fcam_1200`, A0 and B1, a drop-in for release 1.1
   whose sign-off stays open on the listed bench runs (runs `signoff-1200-r5`, `e2e-release-7`; run
   record `2026-12-22-speed-grade`); the six-tile engine and `fcam8` rebuild byte-identical
