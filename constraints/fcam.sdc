@@ -75,11 +75,6 @@ set_input_delay {*}$apb_clock -max $apb_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_clock -max $apb_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
-if {$scan_free && $test_mode} {
-    # in test, scan_en and test_mode reach the pclk registers too, where the tester's cycle bounds them as it does
-    # at the clk registers, in place of the crossing's bound below
-    set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
-}
 if {[info exists scan_in_setup] && !$scan_in_setup && !$views} {
     # with scan_en at 0 every scan flop takes its functional input, so no scan input reaches a register's next state;
     # the equivalence proofs of both levels against RTL that leaves the scan inputs unread show it (specification,
@@ -98,11 +93,19 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # the core half takes each APB request through a two-flop synchronizer and address and data stay stable until the acknowledge, so only the wires are bounded
 set_max_delay $async_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # the APB half takes the acknowledge through a two-flop synchronizer and the response stays stable while it is high, so only the wires are bounded
-set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+if {$test_mode} {
+    # in shift and capture the tester drives scan_en and test_mode in the 10 ns cycle that both clocks share, so their
+    # paths into the pclk registers are timed as ordinary paths of that cycle, setup and hold; the crossing's
+    # exceptions name the clk registers that cross, the acknowledge and the response, and so leave these inputs out
+    set clk_crossing [get_cells {u_apb_bridge.acknowledge* u_apb_bridge.response_data* u_apb_bridge.response_error*}]
+} else {
+    set clk_crossing [get_clocks clk]
+}
+set_max_delay $async_bound -ignore_clock_latency -from $clk_crossing -to [get_clocks pclk]
 # clk and pclk are asynchronous and each crossing ends in a synchronizer or a held register, so no hold check applies
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # the same holds for the acknowledge and the response going back to pclk
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from $clk_crossing -to [get_clocks pclk]
 
 # read-first wires to the tiles
 # the tiles leave cfg_read_first unread in A0, so nothing else times these wires. Stepping B1 registers the pin in

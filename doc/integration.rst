@@ -99,7 +99,10 @@ even k and the south edge for odd k, with ``scan_in[k]`` at the west end of the 
 their ports stand beside those of chains 4 and 5. The ports of chain 8 are on the north edge just
 east of the APB ports. ``scan_en`` = 1 shifts and ``test_mode`` = 1 selects test mode, in which
 the synchronized resets follow the reset pins directly. Clock gates take their test enable from
-``scan_en``. Leaving test mode needs a reset of both domains.
+``scan_en``. Leaving test mode needs a reset of both domains. In shift and capture the tester
+drives ``clk`` and ``pclk`` from one 10 ns cycle with aligned rising edges: ``scan_en`` and
+``test_mode`` are timed with their 4.5 ns against that cycle at the registers of both clocks,
+setup and hold, while the crossings of the APB bridge keep the bounds of the functional mode.
 
 Power
 -----

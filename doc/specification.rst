@@ -329,10 +329,12 @@ The table gives the values that the tester applies. The functional mode's constr
 give both the scan ports' 4.5 ns input budget against the 10 ns test clock (at the tile, the 60%
 input budget), so the paths from ``scan_en`` to every scan enable and clock gate and from
 ``test_mode`` to the reset multiplexers are timed at both levels. Both pins also reach the
-``pclk`` registers (scan chain 8, the APB bridge and its reset synchronizer), where the arrival
-given against ``clk`` is a crossing. These paths are bounded by the 10 ns test cycle, since the
-crossings' bound of one core period can't hold an input that arrives 4.5 ns into the cycle, and
-their hold is not checked. The two test modes read the same constraints.
+``pclk`` registers (scan chain 8, the APB bridge and its reset synchronizer). In shift and capture
+the tester drives ``clk`` and ``pclk`` from one 10 ns cycle with aligned rising edges, so these
+paths are timed as ordinary paths of that cycle, setup and hold, from the arrival given against
+``clk``. The bounds of the crossings from ``clk`` to ``pclk`` then name the ``clk`` registers that
+cross (the acknowledge and the response), so that they leave the test controls out; in the
+functional mode they name the clock. The two test modes read the same constraints.
 
 Clock gates take their test enable from ``scan_en``, so capture tests their functional enables.
 With ``test_mode`` = 1 each synchronized reset is replaced by its port value (a ``fcam_test_mux``

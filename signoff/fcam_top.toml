@@ -41,4 +41,4 @@ scheme = "other"
 from = ["test_mode"]
 to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pready", "u_apb_bridge.apb_pslverr", "u_apb_bridge.request"]
 modes = ["shift", "capture"]
-reason = "test_mode is static through every pattern: the tester sets it before the reset that starts test mode, and leaving test mode needs a reset of both domains (specification, section Scan and test mode); in shift and capture its paths to these pclk registers are bounded by the 10 ns test cycle"
+reason = "test_mode is static through every pattern: the tester sets it before the reset that starts test mode, and leaving test mode needs a reset of both domains (specification, section Scan and test mode); in shift and capture its paths to these pclk registers are timed as ordinary paths of the 10 ns test cycle that both clocks share"
