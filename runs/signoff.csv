@@ -61,34 +61,34 @@ fcam8-b1,timed_endpoints,83528
 fcam8-b1,wire_length_um,996914
 fcam_1200-a0,bench_latency_cycles,11
 fcam_1200-a0,bench_results_per_cycle,4
-fcam_1200-a0,cell_area_um2,5129.86
+fcam_1200-a0,cell_area_um2,5195.36
 fcam_1200-a0,core_area_um2,204437
 fcam_1200-a0,die_area_um2,206396
 fcam_1200-a0,excepted_endpoints,417
 fcam_1200-a0,exceptions,11
-fcam_1200-a0,hold_slack_ns,0.009537
+fcam_1200-a0,hold_slack_ns,0.005422
 fcam_1200-a0,max_delays_ns,1.333
 fcam_1200-a0,period_ns,0.833
-fcam_1200-a0,power_mw,718.433
-fcam_1200-a0,setup_slack_ns,0.010311
-fcam_1200-a0,synth_cells,18017
-fcam_1200-a0,timed_endpoints,54096
-fcam_1200-a0,wire_length_um,831768
+fcam_1200-a0,power_mw,718.693
+fcam_1200-a0,setup_slack_ns,0.010623
+fcam_1200-a0,synth_cells,18274
+fcam_1200-a0,timed_endpoints,69776
+fcam_1200-a0,wire_length_um,824637
 fcam_1200-b1,bench_latency_cycles,11
 fcam_1200-b1,bench_results_per_cycle,4
-fcam_1200-b1,cell_area_um2,5129.86
+fcam_1200-b1,cell_area_um2,5195.36
 fcam_1200-b1,core_area_um2,204437
 fcam_1200-b1,die_area_um2,206396
 fcam_1200-b1,excepted_endpoints,417
 fcam_1200-b1,exceptions,11
-fcam_1200-b1,hold_slack_ns,0.009537
+fcam_1200-b1,hold_slack_ns,0.005384
 fcam_1200-b1,max_delays_ns,1.333
 fcam_1200-b1,period_ns,0.833
-fcam_1200-b1,power_mw,711.772
-fcam_1200-b1,setup_slack_ns,0.008107
-fcam_1200-b1,synth_cells,18026
-fcam_1200-b1,timed_endpoints,54096
-fcam_1200-b1,wire_length_um,831903
+fcam_1200-b1,power_mw,712.028
+fcam_1200-b1,setup_slack_ns,0.01249
+fcam_1200-b1,synth_cells,18298
+fcam_1200-b1,timed_endpoints,69776
+fcam_1200-b1,wire_length_um,824781
 fcam_tile-a0,bench_latency_cycles,11
 fcam_tile-a0,bench_results_per_cycle,4
 fcam_tile-a0,cell_area_um2,4041.71
@@ -143,5 +143,5 @@ fcam_tile_1200-b1,period_ns,0.833
 fcam_tile_1200-b1,power_mw,115.168
 fcam_tile_1200-b1,setup_slack_ns,0.054656
 fcam_tile_1200-b1,synth_cells,22625
-fcam_tile_1200-b1,timed_endpoints,36510
+fcam_tile_1200-b1,timed_endpoints,46390
 fcam_tile_1200-b1,wire_length_um,513435
