@@ -4,10 +4,10 @@ fcam-a0,bench_results_per_cycle,4
 fcam-a0,cell_area_um2,4996.48
 fcam-a0,core_area_um2,204437
 fcam-a0,die_area_um2,206396
-fcam-a0,excepted_endpoints,888
-fcam-a0,exceptions,11
+fcam-a0,excepted_endpoints,408
+fcam-a0,exceptions,10
 fcam-a0,hold_slack_ns,0.005807
-fcam-a0,max_delays_ns,11.454
+fcam-a0,max_delays_ns,1.454
 fcam-a0,period_ns,0.909
 fcam-a0,power_mw,650.434
 fcam-a0,setup_slack_ns,0.027237
@@ -19,10 +19,10 @@ fcam-b1,bench_results_per_cycle,4
 fcam-b1,cell_area_um2,4996.48
 fcam-b1,core_area_um2,204437
 fcam-b1,die_area_um2,206396
-fcam-b1,excepted_endpoints,888
-fcam-b1,exceptions,11
+fcam-b1,excepted_endpoints,408
+fcam-b1,exceptions,10
 fcam-b1,hold_slack_ns,0.005807
-fcam-b1,max_delays_ns,11.454
+fcam-b1,max_delays_ns,1.454
 fcam-b1,period_ns,0.909
 fcam-b1,power_mw,651.231
 fcam-b1,setup_slack_ns,0.027755
