@@ -213,3 +213,7 @@ still judged, which the interface specification does not allow; its answer is ri
 holds this timing. The grade's tops and B1 tile were not run whole on these layouts (see above).
 The runs above were made on one machine from the commits named in ``runs.csv``; no clean-clone run
 with ``--release`` was made for this release.
+
+The test-mode constraints that meet the ``sdc`` limits and check the hold of these paths, and the
+whole sign-off of the grade's tile B1 and tops, follow in run record
+``2026-12-24-test-mode-crossing-bounds``.

@@ -26,44 +26,45 @@ every top level again. With read-first, a search no longer pairs with a write of
 than the one accepted at its own edge, and a tile mode change now holds the ready outputs until the
 changed tiles are seen clearing, also where another clear ends meanwhile (testbench runs
 `read_first_pairing` and `mode_change_overlap`, which fail on the earlier RTL). Shift and capture
-time `scan_en` and `test_mode` at 4.5 ns against the 10 ns test clock, and the hand-off writes each
-mode's SDC and each view in a session of its own, so the views keep every input's arcs. The top's
-spare flops stay where the detailed placement put them from the clock tree on, which keeps every
-site within 30 um of a cluster. The tiles' layouts and cell counts are unchanged. Figures come from
-the sign-off runs with `--record` on commit bb0a38a and the own checks on the same layouts (run
-`signoff-rel14b`), and from run record `2026-12-23-pairing-mode-hold-test-timing`. Every figure
+time `scan_en` and `test_mode` with 4.5 ns against the 10 ns test clock at the registers of both
+clocks, setup and hold, within the specification's `max_delay_ns`; the hand-off writes each mode's
+SDC and each view in a session of its own, so the views keep every input's arcs. The top's spare
+flops stay where the detailed placement put them from the clock tree on, which keeps every site
+within 30 um of a cluster. The tiles' layouts and cell counts are unchanged. Figures come from the
+whole sign-off runs with `--record` of run `signoff-rel14c` on commit 859950c (the layouts of run
+`rel14-r12`, which that commit rebuilds byte-identical, run `rebuild-r15`), the tiles' whole runs of
+`signoff-rel14b`, and the own checks on the same layouts, in run records
+`2026-12-23-pairing-mode-hold-test-timing` and `2026-12-24-test-mode-crossing-bounds`. Every figure
 of a path through an SRAM, and every power and drop figure, rests on the SRAMs' typical-only views
 and is an estimate.
 
 | target | specification | `fcam`, six tiles, release 1.4 | runs |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | tile A0 PASS (29 checks), tile B1 PASS (30); top A0 OPEN (28 passed), top B1 OPEN (29 passed), both open only on the `sdc` limits of shift and capture listed below | signoff-rel14b |
+| sign-off | SIGNOFF PASS | tile A0 PASS (29 checks), tile B1 PASS (30); top A0 PASS (29), top B1 PASS (30) | signoff-rel14b (tiles), signoff-rel14c (tops) |
 | setup at SS | 909 ps met | tile +43.4 ps, top +27.2 ps (functional); B1 top +27.8 ps | signoff slack |
 | hold | met at every corner | tile +6.7 ps (FF), top +5.8 ps (FF), A0 and B1 | signoff slack |
-| test controls | `scan_en`, `test_mode` 4.5 ns in shift and capture | timed at both levels: worst `scan_en` setup slack +2.28 ns at SS in the tile (run `rel14-t4`), +2.34 ns at SS from the top's pin into the tiles; the paths to the `pclk` registers are bounded by the 10 ns test cycle (listed below) and their hold is not checked | signoff slack, shift |
-| flat timing, A0 and B1 | met | A0 setup +23.28 ps at SS, hold +5.81 ps at FF; B1 +23.31 ps, +5.81 ps | `make checks-flat` |
+| test controls | `scan_en`, `test_mode` 4.5 ns in shift and capture | timed at both levels, setup and hold: worst `scan_en` setup slack +2.28 ns at SS in the tile (run `rel14-t4`), +2.34 ns at SS from the top's pin into the tiles, +3.56 ns into the `pclk` registers; their hold there is at least +20.2 ps at FF | signoff slack, shift and capture; `exp-sdc` |
+| flat timing, A0 and B1 | met | A0 setup +23.28 ps at SS, hold +5.81 ps at FF; B1 +23.31 ps, +5.81 ps, with the new constraints | `make checks-flat` |
 | placed cells | top ceiling 32,000 | tile 28,919, top 31,441, 204,955 in all | signoff placed cells |
 | power, workload | from the workload run | engine 650.4 mW, B1 651.2 mW | signoff power |
 | static IR drop | tile 0.8%, top 2.2% | 0.40% + 1.98% = 2.38%, A0 and B1 | `make checks-drop` |
 | spares | 3% of cell area, a two-flop cluster within 30 um of every site | top 5.94%, farthest site 28.3 um; tile 3.81%, 28.6 um | `make checks-targets` |
 | B1 | spares, XOR, proofs | spares check, XOR of 17 layers and both proofs pass | own checks |
 
-The derivative and the grade were laid out again from the same scripts (run `rel14-r12`). The
-derivative's A0 and B1 ran through sign-off whole. Of the grade, only the tile A0 ran whole: its
-tile B1 ran the design and bench checks alone, its tops the layout, timing and constraint checks
-alone (`--only`), and its A0 top the power and drop checks, so the grade's tops have no bench,
-coverage, mutant, netlist simulation or equivalence figure on these layouts.
+The derivative and the grade were laid out again from the same scripts (run `rel14-r12`). Every
+level of the grade ran through sign-off whole on commit 859950c, and the derivative's tops on
+commit bb0a38a.
 
 | target | specification | `fcam8`, release 1.4 | `fcam_1200`, release 1.4 | runs |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | A0 OPEN (28 passed), open only on the `sdc` limits of shift and capture; B1 OPEN (29 passed), on the same item | tile A0 OPEN (24 passed), open only on the listed `fill` run and the coverage, mutant and netlist checks that need it; tile B1 bench passes its 15 runs at 0.833 ns, `control_change` included; tops A0 and B1: of the 15 and 16 layout, timing and constraint checks run, all pass but `sdc`, open on the same limits | signoff-rel14b |
-| setup at SS | 909 ps (`fcam8`), 833 ps (grade) met | A0 +19.6 ps, B1 +19.6 ps | tile +54.6 ps, top A0 +10.6 ps, B1 +12.5 ps | signoff slack |
-| hold | met at every corner | A0 +7.4 ps, B1 +7.4 ps | tile +9.7 ps, top A0 +5.4 ps, B1 +5.4 ps | signoff slack |
-| flat timing | met | A0 setup +14.94 ps at SS, hold +6.72 ps at FF; B1 +15.06 ps, +6.72 ps | A0 setup +10.00 ps at SS, hold +6.84 ps at FF; B1 +8.30 ps, +6.84 ps (on the partial runs) | `make checks-flat` |
+| sign-off | SIGNOFF PASS | A0 OPEN (28 passed), B1 OPEN (29 passed) in `signoff-rel14b`, open only on the `sdc` limits of shift and capture, which the constraints of commit 859950c meet; not yet run whole on that commit | tile A0 OPEN (24 passed), open only on the listed `fill` run and the coverage, mutant and netlist checks that need it; tile B1 PASS (29); top A0 OPEN (24 passed), on the same listed items and the levels check that follows the tile; top B1 PASS (30) | signoff-rel14b, signoff-rel14c |
+| setup at SS | 909 ps (`fcam8`), 833 ps (grade) met | A0 +19.6 ps, B1 +19.6 ps | tile +54.6 ps, B1 +54.7 ps; top A0 +10.6 ps, B1 +12.5 ps | signoff slack |
+| hold | met at every corner | A0 +7.4 ps, B1 +7.4 ps | tile +9.7 ps, B1 +7.6 ps; top A0 +5.4 ps, B1 +5.4 ps | signoff slack |
+| flat timing | met | A0 setup +14.94 ps at SS, hold +6.72 ps at FF; B1 +15.06 ps, +6.72 ps | A0 setup +10.00 ps at SS, hold +6.84 ps at FF; B1 +8.30 ps, +6.84 ps | `make checks-flat` |
 | placed cells | top ceiling 32,000 | top 34,884, over the ceiling (listed below) | tile 29,518, top 31,655 | signoff placed cells, targets check |
-| power, drop | tile 0.8%, top 2.2% | 866.1 mW (B1 867.4); tile 0.40% on the derivative's landings, top 1.98%, 2.37% in all | tile 116.2 mW, 0.38%; top A0 718.7 mW, 2.18% (`--only power,ir`), 0.38% + 2.18% = 2.56% | signoff power and ir |
+| power, drop | tile 0.8%, top 2.2% | 866.1 mW (B1 867.4); tile 0.40% on the derivative's landings, top 1.98%: A0 2.374%, B1 2.377% in all | tile 116.2 mW (B1 115.2); top A0 718.7 mW, B1 712.0 mW; A0 0.378% + 2.181% = 2.559%, B1 0.376% + 2.161% = 2.537% | signoff power and ir, `make checks-drop` |
 | spares | a two-flop cluster within 30 um of every site | top 3.68%, 28.3 um | top 3.69%, 28.1 um | `make checks-targets` |
-| own checks | pass | scan shift, reset, targets, flat timing, A0 drop, B1 spares, XOR and proof pass; the B1 drop on the derivative's landings was not run | scan shift, reset, floorplan, drop-in, targets, B1 spares, XOR and both proofs pass | own checks |
+| own checks | pass | scan shift, reset, targets, flat timing, drop of both steppings, B1 spares, XOR and proof pass | scan shift, reset, floorplan, drop-in, targets, flat timing, drop, B1 spares, XOR and both proofs pass | own checks |
 
 Targets and results
 -------------------
@@ -105,8 +106,9 @@ Speed grade at 1.2 GHz
 ----------------------
 
 The grade `fcam_1200` runs `clk` at 0.833 ns with release 1.1's RTL, function, ports and latency,
-and the released top's die, pins and bumps (`make checks-dropin`). It is not signed off: its four
-runs end SIGNOFF OPEN on the items listed below. Figures come from run `signoff-1200-r5`,
+and the released top's die, pins and bumps (`make checks-dropin`). This section gives it as
+release 1.3 left it, whose four runs ended SIGNOFF OPEN on the listed bench runs; release 1.4's
+figures are in the section Release 1.4 above. Figures come from run `signoff-1200-r5`,
 `make signoff-1200 SIGNOFF_FLAGS=--record` on commit 1a86d4f, and the records in
 `runs/2026-12-22-speed-grade.rst`.
 
@@ -127,22 +129,22 @@ runs end SIGNOFF OPEN on the items listed below. Figures come from run `signoff-
 Open
 ----
 
-Release 1.4 is not signed off, and these items are open:
+The six-tile engine signs off at both levels in both steppings. The grade's B1 signs off at both
+levels. These items are open:
 
-- every top is OPEN on the `sdc` check's limits in shift and capture: the specification's
-  `max_delay_ns` of 0.909 ns (0.833 ns for the grade) holds every `set_max_delay` to the
-  functional period, while the test controls' paths to the `pclk` registers, a crossing of the
-  asynchronous clocks, are bounded by the 10 ns test cycle that their 4.5 ns budget needs. The rows
-  stand in `signoff/pending`, also for the early check that CI runs, and the hold of these paths is
-  not checked;
-- the grade's sign-off on the new layouts is partial (see above): its tile B1 and both tops were
-  not run whole, and the records of its tops and B1 tile in `runs/signoff.csv` are those of release 1.3;
-- the derivative's B1 tile drop on its own landings and its B1 drop-share check were not run;
+- the derivative's tops were run whole only on commit bb0a38a, where they were OPEN on the `sdc`
+  limits that commit 859950c meets;
+- the grade's tile A0 and top A0 stay OPEN on the listed `fill` run of the locked testbench at
+  0.833 ns, the coverage, mutant and netlist checks that need it, and the top's levels check that
+  follows the tile (rows in `signoff/pending`; run record `2026-12-22-speed-grade`);
 - the derivative's top places 34,884 cells against the ceiling of 32,000 (listed below);
 - the mutant draws of this release leave survivors 92, 100 and 109 at the six-tile top (A0 and
-  B1) and 92 and 110 at the derivative's top (100 and 110 are the same fault of
-  `fcam_write_engine`, `!row_loaded` stuck at 1, under two numbers); no better test was written
-  for them in this release;
+  B1), 92 and 110 at the derivative's top (100 and 110 are the same fault of `fcam_write_engine`,
+  `!row_loaded` stuck at 1, under two numbers) and 3, 92 and 100 at the grade's B1 top. Reading
+  the RTL gives 92, 100 and 109 as changes with no effect at the ports, which is not proven. 3, an
+  inverted select of bit 19 of the small fields in tile 1's read-back (`pick_small[0]` in
+  `fields_next`), is a gap of the read-back runs: no run reads back a tile-1 entry through that
+  path with that bit set. No better test was written for any of them in this release;
 - a read-back of an unchanged tile that is pending when a tile mode change is taken one or two
   cycles before another clear ends is sent while the change is still judged, where the interface
   specification has it wait until no change is pending; its answer is right, and no test holds the
@@ -159,23 +161,14 @@ synthesized netlists of both steppings rebuild byte-identical to releases 1.1 an
 `rebuild-r14`), which signed off from clean clones under `--release` (runs `e2e-release-6` and
 `e2e-release-5`).
 
-Still open:
+Of release 1.3:
 
-- the grade's sign-off is open on two runs of the locked testbench, which fail on release 1.1's
-  RTL at 0.833 ns: `fill` with seed 1, where `write_ready` stays low for the testbench's limit of
-  3,000 cycles while every port searches, and B1's `control_change` with seeds 1 and 4. Coverage,
-  mutants and the netlists' runs of the bench cannot pass while these fail, and the top's levels
-  check follows the tile's OPEN. `signoff/pending` gives the figures of `fill`;
-- B1's `control_change` failed at 0.909 ns with seeds 2 and 21 of the first 24 on release 1.1's
-  B1 RTL: the search issued with a later write of its tile, the read-first pairing fault that
-  release 1.4 mends. On the new RTL it passes at seeds 1 to 24 at 0.909 ns and at seeds 1 and 4
-  at 0.833 ns (Verilator);
 - the grade's top drop is 2.18% of its 2.2% share (VSS, at each tile's current point). Widening
   the M7 straps to strengthen the grid took the routed top to -62.5 ps and 36,152 cells (run
   `grade-m7`), so the grid is the released one;
-- the grade's clean-clone run with `--release` (`e2e-release-7`, 71 minutes) ends SIGNOFF FAIL at
-  every run on those open items alone, since `--release` takes none (25, 25, 26 and 26 checks
-  passed), and every own check and both B1 proofs pass; its layouts equal those of
+- the grade's clean-clone run with `--release` (`e2e-release-7`, 71 minutes) ended SIGNOFF FAIL at
+  every run on its listed bench items alone, since `--release` takes none (25, 25, 26 and 26 checks
+  passed), and every own check and both B1 proofs passed; its layouts equal those of
   `signoff-1200-r5`;
 - the derivative's top is over its cell ceiling (first item below), which its records list.
 
@@ -192,7 +185,8 @@ Listed misses and weaknesses:
   top (30 of 30, 16 of 20, run `signoff-top-a0-r11b`), the tile's 25 and 99 and the top's 92, 93,
   101 and 110 as listed since release 1.0. The derivative's last named draw (`signoff-fcam8-a0`)
   left 92, 95 and 111, and its ternary run now catches 95; `signoff-fcam8-b1` left one of 20 in
-  control logic, unnamed. The grade has no mutant figure (first item above);
+  control logic, unnamed. The grade's A0 has no mutant figure, since its `fill` run fails; the
+  draws of release 1.4 are in the list above;
 - the 1.1 GHz builds' scan ports keep the functional mode's catch-all port budget, which they meet.
   The grade's functional mode gives the scan inputs no setup budget, with the proof in the
   specification (section Speed grade at 1.2 GHz), and its top's port registers spread 40.0 ps
@@ -248,10 +242,11 @@ Releases
   B1; the six-tile build rebuilds byte-identical and signs off again under `--release` (runs
   `rebuild-r13`, `e2e-release-6`; run record `2026-12-22-eight-tile-derivative`).
 - Release 1.4 (not named; commits 9342f7f to the README's): the read-first pairing and the mode
-  change hold mended in the top's RTL, the test controls timed in shift and capture, the hand-off
-  views and SDC written one session each, the top's spare flops held in place from the clock tree
-  on; every top laid out again and run through sign-off, the grade in part (run `signoff-rel14b`,
-  record `2026-12-23-pairing-mode-hold-test-timing`).
+  change hold mended in the top's RTL, the test controls timed in shift and capture at the
+  registers of both clocks, the hand-off views and SDC written one session each, the top's spare
+  flops held in place from the clock tree on; every top laid out again and every level run through
+  sign-off whole (runs `signoff-rel14b`, `signoff-rel14c`; records
+  `2026-12-23-pairing-mode-hold-test-timing`, `2026-12-24-test-mode-crossing-bounds`).
 - Release 1.3 (bb9203a): the 1.2 GHz speed grade `fcam_1200`, A0 and B1, a drop-in for release 1.1
   whose sign-off stays open on the listed bench runs (runs `signoff-1200-r5`, `e2e-release-7`; run
   record `2026-12-22-speed-grade`); the six-tile engine and `fcam8` rebuild byte-identical
