@@ -34,10 +34,10 @@ fcam8-a0,bench_results_per_cycle,4
 fcam8-a0,cell_area_um2,6831.4
 fcam8-a0,core_area_um2,272138
 fcam8-a0,die_area_um2,274428
-fcam8-a0,excepted_endpoints,894
-fcam8-a0,exceptions,11
+fcam8-a0,excepted_endpoints,414
+fcam8-a0,exceptions,10
 fcam8-a0,hold_slack_ns,0.007437
-fcam8-a0,max_delays_ns,11.454
+fcam8-a0,max_delays_ns,1.454
 fcam8-a0,period_ns,0.909
 fcam8-a0,power_mw,866.121
 fcam8-a0,setup_slack_ns,0.019585
