@@ -49,10 +49,10 @@ fcam8-b1,bench_results_per_cycle,4
 fcam8-b1,cell_area_um2,6831.4
 fcam8-b1,core_area_um2,272138
 fcam8-b1,die_area_um2,274428
-fcam8-b1,excepted_endpoints,894
-fcam8-b1,exceptions,11
+fcam8-b1,excepted_endpoints,414
+fcam8-b1,exceptions,10
 fcam8-b1,hold_slack_ns,0.007437
-fcam8-b1,max_delays_ns,11.454
+fcam8-b1,max_delays_ns,1.454
 fcam8-b1,period_ns,0.909
 fcam8-b1,power_mw,867.414
 fcam8-b1,setup_slack_ns,0.01958
