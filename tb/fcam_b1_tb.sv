@@ -748,7 +748,7 @@ module fcam_b1_tb;
       if (i > 0)
         next_test();
       more_tests = i < names.size() - 1;
-      watchdog_cycles = cycle + ((test_name == "a0_ordering" || test_name == "a0_fill") ? 150000 : 100000);
+      watchdog_cycles = cycle + ((test_name == "a0_ordering" || test_name == "a0_fill" || test_name == "a0_readback") ? 150000 : 100000);
       case (test_name)
         "a0_ternary": run_ternary();
         "a0_hashed": run_hashed();

@@ -34,7 +34,10 @@ module fcam_tb;
       end
       "contention": run_contention();
       "alternate": run_alternate();
-      "readback": run_readback();
+      "readback": begin
+        watchdog_cycles = 150000;
+        run_readback();
+      end
       "apb_core_reset": run_apb_core_reset();
       "resets": run_resets();
       "mode": run_mode();

@@ -957,6 +957,17 @@
     env.expect_write(REG_DESC + 12'd4 * 12'd63, 32'h0, 0, "DESC[63]");
 
     held_slot_readbacks();
+    // every tile answers from its key, mask and result memories, with every field bit at 1 and then at 0
+    for (int t = 0; t < env.tiles; t++) begin
+      env.push_write(OP_SET_ENTRY, t, 12'd13, 20 + t, '1, '1, '1, 0);
+      env.push_write(OP_SET_ENTRY, t, 12'd14, 20 + t, '0, '0, '0, 0);
+    end
+    wait_plans_sent();
+    wait_writes_done();
+    for (int t = 0; t < env.tiles; t++) begin
+      check_readback(t, 12'd13, "entry with every field bit at 1");
+      check_readback(t, 12'd14, "entry with every field bit at 0");
+    end
     write_tile_mode(8'h02, 1'b1);
     wait_ready();
     set_descriptor(7, 1'b1, 8'h01);
