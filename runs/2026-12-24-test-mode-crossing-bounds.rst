@@ -43,7 +43,8 @@ Sign-off
 --------
 
 ``signoff-rel14c`` ran one whole sign-off at a time with ``-j 12`` and ``--record`` on commit
-859950c (layouts of ``rel14-r12``, tiles unchanged):
+859950c (layouts of ``rel14-r12``, tiles unchanged; the commits after it that these runs met change
+records and documents alone):
 
 ========================  ====================================================================================
 run                       verdict
@@ -56,14 +57,14 @@ run                       verdict
 ``fcam_1200-b1``          PASS, 30 checks: setup +12.5 ps, hold +5.4 ps, 712.0 mW, drop 2.161%
 ``fcam-a0``               PASS, 29 checks: setup +27.2 ps, hold +5.8 ps, 650.4 mW
 ``fcam-b1``               PASS, 30 checks: setup +27.8 ps, hold +5.8 ps, 651.2 mW
-``fcam8-a0``, ``-b1``     not run whole on 859950c; in ``signoff-rel14b`` OPEN on the ``sdc`` limits
-                          of shift and capture alone
+``fcam8-a0``              PASS, 29 checks: setup +19.6 ps, hold +7.4 ps, 866.1 mW
+``fcam8-b1``              PASS, 30 checks: setup +19.6 ps, hold +7.4 ps, 867.4 mW
 ========================  ====================================================================================
 
 The tiles' own runs of ``signoff-rel14b`` stand (``fcam_tile-a0`` PASS, 29 checks; ``fcam_tile-b1``
 PASS, 30; ``fcam_tile_1200-a0`` OPEN, 24, on the listed ``fill`` run), since no tile file changed.
-The six-tile tops took 25 and 55 minutes, the grade's 25 and 53. The grade's B1 mutant draw leaves
-survivors 3, 92 and 100; 3 inverts the select of bit 19 of the small fields in tile 1's read-back
+The six-tile tops took 25 and 55 minutes, the grade's 25 and 53, the derivative's 38 and 65. The
+grade's B1 mutant draw leaves survivors 3, 92 and 100; 3 inverts the select of bit 19 of the small fields in tile 1's read-back
 (``pick_small[0]`` in ``fields_next``), which no read-back run showed::
 
     note: survivor 3 (all): .../b1/rtl/tile/fcam_write_engine.sv:495: g_tile[1].u_tile.u_write_engine.pick_small[0] inverted in 'small_fields[32*group +: 32] & {32{pick_small[group]}}', in the logic of g_tile[1].u_tile.u_write_engine.fields_next (Yosys's $and, pin B, bit 19 of 32)
@@ -112,6 +113,19 @@ none of this is proven, and no test was written:
 - 109, ``capture`` stuck at 1 for ``access_wdata``: the register then follows ``held_wdata``,
   which the ``pclk`` half changes only at the start of a transfer, after the previous access has
   been finished and acknowledged.
+
+The grade's B1 survivor 3 is a gap of the read-back runs: they read back ternary entries of tile 0
+alone, and tile 1 only in hashed mode. The ``readback`` run now reads back, in every tile, an entry
+with every field bit at 1 and one with every bit at 0 (commit c664670, after the runs above). On
+a copy of the RTL with bit 19 of the small-field select of group 0 inverted in tile 1 alone, it
+fails::
+
+    BENCH FAIL cycle 22388: APB read of RB_DATA0, entry with every field bit at 1 (0x058): prdata=0xfff7ffff, expected 0xffffffff
+
+It passes on the RTL in both simulators, in the B1 bench (12 runs) and on eight tiles (A0
+``readback``, B1 12 runs), Verilator. The run now ends after about 111,000 cycles on six tiles and
+118,000 on eight, beyond the 100,000-cycle watchdog of the other runs, so its watchdog is 150,000
+cycles, as for ``ordering`` and ``fill``. No sign-off run has been made with this testbench.
 
 Not checked
 -----------

@@ -51,13 +51,13 @@ and is an estimate.
 | spares | 3% of cell area, a two-flop cluster within 30 um of every site | top 5.94%, farthest site 28.3 um; tile 3.81%, 28.6 um | `make checks-targets` |
 | B1 | spares, XOR, proofs | spares check, XOR of 17 layers and both proofs pass | own checks |
 
-The derivative and the grade were laid out again from the same scripts (run `rel14-r12`). Every
-level of the grade ran through sign-off whole on commit 859950c, and the derivative's tops on
-commit bb0a38a.
+The derivative and the grade were laid out again from the same scripts (run `rel14-r12`), and
+every level of both ran through sign-off whole (the derivative's and the grade's tops and the
+grade's B1 tile on commit 859950c).
 
 | target | specification | `fcam8`, release 1.4 | `fcam_1200`, release 1.4 | runs |
 | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | A0 OPEN (28 passed), B1 OPEN (29 passed) in `signoff-rel14b`, open only on the `sdc` limits of shift and capture, which the constraints of commit 859950c meet; not yet run whole on that commit | tile A0 OPEN (24 passed), open only on the listed `fill` run and the coverage, mutant and netlist checks that need it; tile B1 PASS (29); top A0 OPEN (24 passed), on the same listed items and the levels check that follows the tile; top B1 PASS (30) | signoff-rel14b, signoff-rel14c |
+| sign-off | SIGNOFF PASS | A0 PASS (29 checks), B1 PASS (30) | tile A0 OPEN (24 passed), open only on the listed `fill` run and the coverage, mutant and netlist checks that need it; tile B1 PASS (29); top A0 OPEN (24 passed), on the same listed items and the levels check that follows the tile; top B1 PASS (30) | signoff-rel14b, signoff-rel14c |
 | setup at SS | 909 ps (`fcam8`), 833 ps (grade) met | A0 +19.6 ps, B1 +19.6 ps | tile +54.6 ps, B1 +54.7 ps; top A0 +10.6 ps, B1 +12.5 ps | signoff slack |
 | hold | met at every corner | A0 +7.4 ps, B1 +7.4 ps | tile +9.7 ps, B1 +7.6 ps; top A0 +5.4 ps, B1 +5.4 ps | signoff slack |
 | flat timing | met | A0 setup +14.94 ps at SS, hold +6.72 ps at FF; B1 +15.06 ps, +6.72 ps | A0 setup +10.00 ps at SS, hold +6.84 ps at FF; B1 +8.30 ps, +6.84 ps | `make checks-flat` |
@@ -129,11 +129,9 @@ figures are in the section Release 1.4 above. Figures come from run `signoff-120
 Open
 ----
 
-The six-tile engine signs off at both levels in both steppings. The grade's B1 signs off at both
-levels. These items are open:
+The six-tile engine and the derivative sign off at both levels in both steppings, and the grade's
+B1 at both levels. These items are open:
 
-- the derivative's tops were run whole only on commit bb0a38a, where they were OPEN on the `sdc`
-  limits that commit 859950c meets;
 - the grade's tile A0 and top A0 stay OPEN on the listed `fill` run of the locked testbench at
   0.833 ns, the coverage, mutant and netlist checks that need it, and the top's levels check that
   follows the tile (rows in `signoff/pending`; run record `2026-12-22-speed-grade`);
@@ -141,10 +139,14 @@ levels. These items are open:
 - the mutant draws of this release leave survivors 92, 100 and 109 at the six-tile top (A0 and
   B1), 92 and 110 at the derivative's top (100 and 110 are the same fault of `fcam_write_engine`,
   `!row_loaded` stuck at 1, under two numbers) and 3, 92 and 100 at the grade's B1 top. Reading
-  the RTL gives 92, 100 and 109 as changes with no effect at the ports, which is not proven. 3, an
-  inverted select of bit 19 of the small fields in tile 1's read-back (`pick_small[0]` in
-  `fields_next`), is a gap of the read-back runs: no run reads back a tile-1 entry through that
-  path with that bit set. No better test was written for any of them in this release;
+  the RTL gives 92, 100 and 109 as changes with no effect at the ports, which is not proven, and
+  no test was written for them. 3 inverts the select of bit 19 of the small fields in tile 1's
+  read-back (`pick_small[0]` in `fields_next`), which the read-back runs did not see: the
+  `readback` run now reads back, in every tile, an entry with every field bit at 1 and one with
+  every bit at 0, and fails on a copy of the RTL with that change made in tile 1 alone. The test
+  came after the sign-off runs above, which ran the earlier testbench, and was run on the bench
+  alone (`readback` in both simulators, the B1 bench, and both benches on eight tiles in
+  Verilator, commit c664670);
 - a read-back of an unchanged tile that is pending when a tile mode change is taken one or two
   cycles before another clear ends is sent while the change is still judged, where the interface
   specification has it wait until no change is pending; its answer is right, and no test holds the
